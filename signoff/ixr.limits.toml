@@ -75,8 +75,22 @@ max = 115000
 figure = "bench_sweep_cycles"
 max = 28750
 
+# every accepted sample reaches its lane's raw SRAM write within 8 cycles of
+# the top input port, at start-up and between back-to-back sweeps too
+[[goal]]
+figure = "bench_sample_latency_cycles"
+max = 8
+
 # 32 iterations a sweep at 16 accumulators, 24 at 12 and 48 at 24
 [[goal]]
 figure = "iteration_count_margin"
 value = "bench_iterations - 2 * bench_accumulators"
 min = 0
+
+# OUTLINE
+
+# the die's bounding box at RTL freeze, 3,440.48 x 3,421.04 um: three lanes at 53%
+# utilization and two 40 um channels up the west arm, the hub under lane 1
+[[goal]]
+figure = "die_area_um2"
+max = 11771000

@@ -27,3 +27,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# OUTLINE
+
+# the lane's outline at RTL freeze, 1,650.24 x 1,058.40 um, set by 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1747000
