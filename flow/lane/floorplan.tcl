@@ -5,11 +5,11 @@ link_design ixr_lane
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-# The width holds the two north SRAMs side by side with a channel between
-# them. The height gives 53% utilization of the core by the macros and by
-# the synthesized cells grown by 1.3 for scan, clock tree and repair.
+# The outline is frozen at 1,650.24 x 1,058.40 um. The width holds the two north SRAMs
+# side by side with a channel between them, and the height gave 53% utilization of the
+# core by the macros and by the synthesized cells grown by 1.3 for scan, clock tree and
+# repair. The figure below is printed for the floorplan check, and never moves the outline.
 set block [ord::get_db_block]
-set target_utilization 0.53
 set growth 1.3
 set macro_area 0.0
 set cell_area 0.0
@@ -22,15 +22,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 3.78
 set margin_x 4.8
 set margin_y 3.78
 set die_width 1650.24
-set core_width [expr {$die_width - 2 * $margin_x}]
-set core_area [expr {($macro_area + $growth * $cell_area) / $target_utilization}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-puts [format "outline: macros %.0f um2, cells %.0f um2, die %.2f x %.2f um" $macro_area $cell_area $die_width $die_height]
+set die_height 1058.40
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+puts [format "outline: macros %.0f um2, cells %.0f um2, die %.2f x %.2f um, %.1f%% with cells grown by %.1f" \
+  $macro_area $cell_area $die_width $die_height \
+  [expr {100.0 * ($macro_area + $growth * $cell_area) / $core_area}] $growth]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -13,22 +13,25 @@ proc um {value} {
 }
 
 # DIE AND ROWS
-# The die is the bounding box of the L, sized from the lane outline. The west arm stacks
-# three lanes with two channels and a margin all round. Its width, one lane with a margin
-# and the channel to the southeast arm, is half the die, and so is the height of the
-# southeast arm, because the front end takes the northeast quarter.
+# The die is the bounding box of the L, frozen at 3,440.48 x 3,421.04 um. The west arm
+# stacks three lanes with two channels and a margin all round. Its width, one lane with a
+# margin and the channel to the southeast arm, is half the die, and so is the height of
+# the southeast arm, because the front end takes the northeast quarter. The hub takes the
+# southeast arm under lane 1 and the south strip under the west arm, sized at freeze to
+# hold the SRAMs and the synthesized cells grown by 1.3 at 60%.
 set lane_master [$db findMaster ixr_lane]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 set channel 40.0
 set margin 30.0
-set die_width [expr {2 * ($margin + $lane_width + $channel)}]
+set die_width 3440.48
+set die_height 3421.04
 set stack_height [expr {2 * $margin + 3 * $lane_height + 2 * $channel}]
+set south_strip [expr {$die_height - $stack_height}]
+if {abs($die_width - 2 * ($margin + $lane_width + $channel)) > 0.005 || $south_strip < 0} {
+  error [format "the lane's outline %.2f x %.2f um no longer fits the frozen die" $lane_width $lane_height]
+}
 
-# The hub takes the southeast arm under lane 1 and the south margin under lane 0. Both grow
-# with a strip added under the west arm, which raises the notch by half its height, until
-# they hold the SRAMs and the synthesized cells grown by 1.3 (scan, clock tree and repair)
-# at 60%.
 set sram_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -42,13 +45,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set hub_need [expr {($sram_area + 1.3 * $cell_area) / 0.6}]
-set hub_width [expr {$die_width / 2}]
-set south_width [expr {$die_width / 2 - $channel}]
-set hub_base [expr {$hub_width * ($stack_height / 2 - $margin - $lane_height - $channel)}]
-set south_strip [expr {max(0.0, ($hub_need - $hub_base) / ($hub_width / 2 + $south_width))}]
-set south_strip [expr {ceil($south_strip / 3.78) * 3.78}]
-set die_height [expr {$stack_height + $south_strip}]
 puts [format "die %.2f x %.2f um: SRAMs %.0f um2, cells %.0f um2, south strip %.2f um" \
   $die_width $die_height $sram_area $cell_area $south_strip]
 set core_margin 5.0
