@@ -82,7 +82,8 @@ Figures come from the runs listed in `runs/README.rst`.
 ## Building and testing
 
 The project needs the sign-off command `signoff`, the four tools named in `tools/README.rst`,
-OpenROAD, Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+OpenROAD, Verilator, Python 3 with NumPy and pytest (`.ci/run` installs both with pip, and
+pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
