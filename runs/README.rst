@@ -154,6 +154,15 @@ working tree that this commit then took in.
      - 1,526
      - 0
      - SIGNOFF PASS, 30 checks; ir 0.80%, 149.2 mW, 90,257 cells at all levels
+   * - T8
+     - e456d32
+     - top, global route of e456d32's layout
+     - n/a
+     - n/a
+     - n/a
+     - 1,338
+     - not run
+     - overflow mapped by region and layer: corridor beside lane 2, hub east margin
 
 Records:
 
@@ -164,3 +173,4 @@ Records:
 - b1_lane_window.rst: detector pacing at start-up
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
+- t8_top_overflow.rst: where the top's global route overflows, why, and the fix

@@ -9,6 +9,8 @@ source $::env(FLOW_DIR)/top/parasitics.tcl
 source $::env(FLOW_DIR)/top/routing.tcl
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $results/grt_congestion.rpt
+source $::env(FLOW_DIR)/top/gcells.tcl
+write_gcells $results/grt_gcells.csv
 
 # TIMING REPAIR
 # Detours of the detailed route took one buffer 9% over its 600 fF limit, so loads are
@@ -37,5 +39,6 @@ source $::env(FLOW_DIR)/top/report.tcl
 source $::env(FLOW_DIR)/top/trunks.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/grt_electrical.rpt
 
+write_gcells $results/grt_gcells_final.csv
 write_db $results/7_grt.odb
 write_guides $results/7_grt.guide

@@ -18,7 +18,7 @@ TOP_PICTURE = QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE) \
 TOP_BACK_FLOW = flow/top/corners.tcl flow/top/report.tcl flow/top/trunks.tcl $(TOP_FLOW)
 PYTHON_EXE ?= python3
 
-.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top congestion-map
 .PHONY: do-synth-top do-floorplan-top do-pdn-top do-gpl-top do-place-top
 .PHONY: do-cts-top do-grt-top do-route-top do-gds-top
 
@@ -51,7 +51,7 @@ cts-top: place-top
 
 grt-top: cts-top
 	$(TOP_STAMP) $(TOP_RESULTS)/7_grt.stamp $(TOP_RESULTS)/6_cts.stamp flow/top/grt.tcl \
-	  flow/top/routing.tcl $(TOP_BACK_FLOW) \
+	  flow/top/routing.tcl flow/top/gcells.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-grt-top
 
 route-top: grt-top
@@ -96,6 +96,18 @@ readme-picture: place-top
 	DEF_FILE=$(TOP_RESULTS)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/ixr_placed.png PICTURE_RESOLUTION=6.0 \
 	  $(TOP_PICTURE) > $(TOP_RESULTS)/readme_png.log 2>&1
 	test -s doc/images/ixr_placed.png
+
+# Overflow of the global route by region and layer, and its map, from the gcell tables
+# that the global route stage writes after its first route and at its end.
+congestion-map: grt-top
+	mkdir -p doc/images
+	GCELL_FILE=$(TOP_RESULTS)/grt_gcells.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow.rpt \
+	  TABLE_TITLE="Global route of the top, first route" IMAGE_FILE=$(CURDIR)/doc/images/ixr_congestion.png \
+	  $(PYTHON_EXE) flow/top/congestion_map.py
+	GCELL_FILE=$(TOP_RESULTS)/grt_gcells_final.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow_final.rpt \
+	  TABLE_TITLE="Global route of the top, after the repairs and the incremental route" \
+	  $(PYTHON_EXE) flow/top/congestion_map.py
+	test -s doc/images/ixr_congestion.png
 
 do-cts-top:
 	$(TOP_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_RESULTS)/6_cts.log)
