@@ -10,7 +10,7 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TILE_UM = 20.0
 TOLERANCE_UM = 0.002
-VIA_MARGIN_UM = 0.5
+VIA_MARGIN_UM = 3.0
 
 
 class CheckError(Exception):
@@ -55,7 +55,7 @@ def read_lef_vias(text, layers):
 
 
 def via_from_rects(name, body, layers, scale=1.0):
-    current, cuts, metals, boxes = None, 0, [], []
+    current, cuts, metals, boxes, pads = None, 0, [], [], {}
     for token in re.finditer(r"\bLAYER\s+(\S+)\s*;|\bRECT\s+(?:MASK\s+\d+\s+)?([-0-9.\s()]+?);|"
                              r"\+\s*RECT\s+(\S+)\s*\(\s*([-0-9]+)\s+([-0-9]+)\s*\)\s*\(\s*([-0-9]+)\s+([-0-9]+)\s*\)",
                              body):
@@ -72,12 +72,15 @@ def via_from_rects(name, body, layers, scale=1.0):
         if layers[current]["type"] == "CUT":
             cuts += 1
             boxes.append(values)
-        elif current not in metals:
-            metals.append(current)
+        else:
+            if current not in metals:
+                metals.append(current)
+            pads.setdefault(current, []).append(tuple(values))
     if cuts == 0:
         raise CheckError(f"via {name}: no cut")
     cut_layer = [layer for layer in layers if layers[layer]["type"] == "CUT" and layer in body.split()]
-    return {"cuts": cuts, "cut_layer": cut_layer[0] if cut_layer else None, "box": bounding(boxes)}
+    return {"cuts": cuts, "cut_layer": cut_layer[0] if cut_layer else None, "box": bounding(boxes),
+            "pads": {layer: [bounding(rects)] for layer, rects in pads.items()}}
 
 
 def bounding(boxes):
@@ -162,7 +165,14 @@ def read_def_vias(body, layers, scale):
                 raise CheckError(f"via {name}: {rule.group(4)} is no cut layer of the technology LEF")
             half_x = (columns * cut_x + (columns - 1) * space_x) / 2 / scale
             half_y = (rows * cut_y + (rows - 1) * space_y) / 2 / scale
-            vias[name] = {"cuts": rows * columns, "cut_layer": rule.group(4), "box": (-half_x, -half_y, half_x, half_y)}
+            enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+            if not enclosure:
+                raise CheckError(f"DEF via {name} has no ENCLOSURE")
+            bottom_x, bottom_y, top_x, top_y = (int(value) / scale for value in enclosure.groups())
+            pads = {rule.group(3): [(-half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y)],
+                    rule.group(5): [(-half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y)]}
+            vias[name] = {"cuts": rows * columns, "cut_layer": rule.group(4), "box": (-half_x, -half_y, half_x, half_y),
+                          "pads": pads}
         elif "RECT" in statement:
             vias[name] = via_from_rects(name, statement, layers, scale)
         else:
@@ -223,7 +233,15 @@ def read_net_geometry(statement, layers, vias, scale):
                     via = vias[tokens[index]]
                     x1, y1, x2, y2 = via["box"]
                     px, py = previous[0] / scale, previous[1] / scale
+                    pad_boxes = [pad for pads in via["pads"].values() for pad in pads] + [via["box"]]
+                    x1, y1, x2, y2 = bounding(pad_boxes)
                     placed_vias.setdefault(via["cut_layer"], []).append((px + x1, py + y1, px + x2, py + y2, via["cuts"]))
+                    # A via's metal pads carry current too: the solver splits the long pads
+                    # of a stacked via into segments of their own.
+                    for pad_layer, pads in via["pads"].items():
+                        for a, b, c, d in pads:
+                            wires.setdefault(pad_layer, []).append(
+                                (px + a, py + b, px + c, py + d, min(c - a, d - b)))
                 elif tokens[index] == ")":
                     pass
                 else:
@@ -257,11 +275,16 @@ class ShapeIndex:
 
     def containing(self, layer, points, margin=TOLERANCE_UM):
         x, y = points[0]
-        found = []
-        for box, payload in self.tiles.get((layer, math.floor(x / TILE_UM), math.floor(y / TILE_UM)), []):
-            if all(box[0] - margin <= px <= box[2] + margin and
-                   box[1] - margin <= py <= box[3] + margin for px, py in points):
-                found.append((box, payload))
+        found, seen = [], set()
+        for tile_x in range(math.floor((x - margin) / TILE_UM), math.floor((x + margin) / TILE_UM) + 1):
+            for tile_y in range(math.floor((y - margin) / TILE_UM), math.floor((y + margin) / TILE_UM) + 1):
+                for box, payload in self.tiles.get((layer, tile_x, tile_y), []):
+                    if (box, payload) in seen:
+                        continue
+                    seen.add((box, payload))
+                    if all(box[0] - margin <= px <= box[2] + margin and
+                           box[1] - margin <= py <= box[3] + margin for px, py in points):
+                        found.append((box, payload))
         return found
 
 
@@ -315,21 +338,35 @@ def check_table(path, layers, order, wires, placed_vias, cells, scale_factor, ba
     return results, unmapped, count, inside_cells
 
 
+def distance(box, point):
+    dx = max(box[0] - point[0], 0.0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0.0, point[1] - box[3])
+    return math.hypot(dx, dy)
+
+
 def wire_density(layer, point0, point1, wires, milliamperes, cells):
+    where = f"({point0[0]:.3f}, {point0[1]:.3f})"
+    in_cell = [bool(cells.containing("cell", [point])) for point in (point0, point1)]
     found = wires.containing(layer, [point0, point1])
-    # Segments from a rail into a cell's own supply pin are the cell's metal.
-    if not found and all(cells.containing("cell", [point]) or wires.containing(layer, [point])
-                         for point in (point0, point1)):
-        return None
     if not found:
-        return f"{layer} segment ({point0[0]:.3f}, {point0[1]:.3f}) to ({point1[0]:.3f}, {point1[1]:.3f}) lies on no grid wire or pin"
+        ends = [wires.containing(layer, [point]) for point in (point0, point1)]
+        # Segments from a rail into a cell's own supply pin are the cell's metal.
+        if any(in_cell) and all(in_cell[index] or ends[index] for index in (0, 1)):
+            return None
+        if not all(ends):
+            return f"{layer} segment {where} to ({point1[0]:.3f}, {point1[1]:.3f}) lies on no grid wire or pin"
+        # A link between two touching shapes, such as a strap and a via pad, is held to the
+        # narrower of them.
+        width = min(min(box[2] - box[0], box[3] - box[1]) for end in ends for box, _ in end)
+        return layer, milliamperes / width, f"{layer} link {width:.3f} um wide at {where}"
     horizontal = abs(point0[1] - point1[1]) <= TOLERANCE_UM
     vertical = abs(point0[0] - point1[0]) <= TOLERANCE_UM
     if not horizontal and not vertical:
         # A slanted link from a rail node to a cell's supply pin inside the rail is the cell's metal.
-        if all(cells.containing("cell", [point]) for point in (point0, point1)):
+        if all(in_cell):
             return None
-        return f"{layer} segment at ({point0[0]:.3f}, {point0[1]:.3f}) is neither horizontal nor vertical"
+        width = max(min(box[2] - box[0], box[3] - box[1]) for box, _ in found)
+        return layer, milliamperes / width, f"{layer} slanted link {width:.3f} um wide at {where}"
     widths = []
     for box, _ in found:
         across_y, across_x = box[3] - box[1], box[2] - box[0]
@@ -338,7 +375,7 @@ def wire_density(layer, point0, point1, wires, milliamperes, cells):
         else:
             widths.append(across_y if horizontal else across_x)
     width = max(widths)
-    return layer, milliamperes / width, f"{layer} wire {width:.3f} um wide at ({point0[0]:.3f}, {point0[1]:.3f})"
+    return layer, milliamperes / width, f"{layer} wire {width:.3f} um wide at {where}"
 
 
 def via_density(layer0, layer1, point0, point1, metals, order, placed_vias, milliamperes):
@@ -349,13 +386,14 @@ def via_density(layer0, layer1, point0, point1, metals, order, placed_vias, mill
     if len(between) != 1:
         return f"no single cut layer between {layer0} and {layer1}"
     cut_layer = between[0]
-    # The solver puts a via's two nodes on the grid of each metal, which can
-    # lie just outside the cut array, so one node inside it is enough.
+    # The solver puts a via's two nodes on its own grid of each metal, up to a few um
+    # off the via's pads, so the nearest via of the cut layer within 3 um is taken.
     found = placed_vias.containing(cut_layer, [point0], VIA_MARGIN_UM) + \
         placed_vias.containing(cut_layer, [point1], VIA_MARGIN_UM)
     if not found:
         return f"{cut_layer} at ({point0[0]:.3f}, {point0[1]:.3f}) matches no via of the net"
-    cuts = max(payload for _, payload in found)
+    middle = ((point0[0] + point1[0]) / 2, (point0[1] + point1[1]) / 2)
+    cuts = min(found, key=lambda item: distance(item[0], middle))[1]
     return cut_layer, milliamperes / cuts, f"{cut_layer} via of {cuts} cuts at ({point0[0]:.3f}, {point0[1]:.3f})"
 
 
@@ -437,16 +475,17 @@ def main():
         return 1
 
     lines.append("")
-    lines.append(f"{'Layer':<10} {'Items':>7} {'Bar':>8} {'Worst':>9} {'Unit':<6} {'Share of bar':>12} {'Over':>5}")
+    lines.append(f"{'Layer':<10} {'Items':>7} {'Bar':>8} {'Worst':>9} {'Unit':<6} {'Share of bar':>12} {'Over':>5}  "
+                 f"Worst item")
     for layer in order:
         if layer not in totals:
             continue
         total = totals[layer]
         unit = "mA/um" if layers[layer]["type"] == "ROUTING" else "mA/cut"
         bar = arguments.bar * layers[layer]["limit"]
-        ratio, density = total["worst"][0], total["worst"][1]
+        ratio, density, where, line, net = total["worst"]
         lines.append(f"{layer:<10} {total['items']:>7} {bar:>8.3f} {density:>9.4f} {unit:<6} {ratio:>11.1%} "
-                     f"{len(total['over']):>5}")
+                     f"{len(total['over']):>5}  {net} {where}, table line {line}")
     over = sorted((item for total in totals.values() for item in total["over"]), reverse=True)
     for ratio, density, where, line, net in over[:20]:
         lines.append(f"  over the bar: {net} {where}, {density:.4f} ({ratio:.0%} of the bar), table line {line}")
