@@ -140,12 +140,47 @@ shortest for lines of intermediate length. *Diffusivity variation in electromigr
 take no credit for short segments. Every segment of the grid is held to the bar whatever its
 length.
 
+Sizing of the top's grid
+------------------------
+
+The top's grid is sized from the current that each part carries at 1.25 times the measured
+peak (149.2 mW), against the bars above.
+
+- A Metal1 rail of 0.44 um may carry 0.257 x 1 x 0.44 = 0.113 mA. A stacked via from a
+  TopMetal1 strap takes a rail's current from both sides, at most 0.226 mA, which three
+  cuts of 0.103 mA carry on Via1 to Via4 and one cut of 0.360 mA on TopVia1. The stacks
+  have three cuts a layer.
+- The stacks' resistance matters as well. With 14 cuts a layer (about 6 ohm a stack) the
+  rails under lane 1 joined a strap that carries lane 1's current to the hub's straps, and
+  a rail took up to 0.17 mA of that current (run T7). With three cuts (about 28 ohm) the
+  rails carry their cells' current and little else.
+- A west tap feeds about 33 mA into one TopMetal2 strap, the whole of what 10 um may carry
+  (41.1 mA at 1.25 times). That strap is 20 um wide from the die edge to the lane.
+
+=========================================  ========  ============  ===========  ===========
+Item (run T10)                             Size      Bar           Worst        Share
+=========================================  ========  ============  ===========  ===========
+Metal1 rail                                0.44 um   0.113 mA      0.071 mA     63%
+Rail stack, Via1 to Via4                   3 cuts    0.309 mA      0.079 mA     26%
+Rail stack, TopVia1                        3 cuts    1.08 mA       0.079 mA     7%
+TopMetal1 strap of the top                 6 um      23.1 mA       7.5 mA       33%
+Metal5 strap over a history SRAM           2 um      1.03 mA       0.36 mA      35%
+TopVia2 array onto a lane's strap          10 cuts   25.7 mA       11.5 mA      45%
+TopMetal2 strap                            10 um     41.1 mA       23.1 mA      56%
+TopMetal2 strap at a west tap              20 um     82.3 mA       42.1 mA      51%
+Lane's TopMetal1 strap beside a west tap   4 um      15.4 mA       14.9 mA      97%
+=========================================  ========  ============  ===========  ===========
+
+The last row is the lane's own first strap, where a west tap's current enters the lane. The
+check holds the solver's slanted link there to the full 4 um of the strap, although the
+current divides up and down the strap from the via.
+
 Where the figures are used
 --------------------------
 
 - The power grids of the lane and the top are sized so that no strap or via array exceeds the
   bar at 1.25 times the composed peak power. Strap widths and via counts in the grid scripts
-  follow from this note.
+  follow from this note and the sizing above.
 - The project's EM script reads the current tables that the sign-off power and IR run writes
   for every grid wire and via at the composed peak load, scales them by 1.25 and compares each
   with the bar of its layer. It fails on any item above the bar, on a layer it does not know

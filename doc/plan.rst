@@ -491,8 +491,8 @@ Lane
   down (R0), and the estimate SRAM sits on the south edge with its pins facing up (MX).
 - The engine fills the middle band, about 1,650 x 600 um.
 - The port logic and the port pins form a cluster at the southeast corner. The 74 stream
-  pins (down and up groups) are on the south edge within 300 um of the corner. The other 29
-  (clk, rst_n, scan_en, test_mode, scan, status, BIST) are on the east edge within 300 um of
+  pins (down and up groups) are on the east edge, 96 to 250 um above the corner. The other 29
+  (clk, rst_n, scan_en, test_mode, scan, status, BIST) are on the south edge within 400 um of
   the corner.
 - Signals route on Metal1 to Metal5. The grid is Metal5 horizontal straps, which cross the
   SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the lane's supply pins.
@@ -535,6 +535,12 @@ corridor. The first global route of the top showed that its stream pins, on the 
 edge, then faced into the corridor beside lane 0 and crowded it with the far lanes' buses.
 Upright, lane 1 reaches the hub down its east margin, and the corridor keeps its tracks for
 lanes 2 and 3 (runs T5 and T6 in the runs table).
+
+Lane 2's stream pins face the corridor beside lane 1. The lanes' 10 um halos would leave
+too narrow a strip there for rows, so the corridor beside lane 1 has rows of its own 2 um
+from each lane, and lane 2's port diodes and repair buffers stand beside its pins. Over
+the hub's top 60 um the corridor has no rows, because the far lanes' buses turn there from
+the hub into the corridor (run T9).
 
 Data flow sets the plan. The hub sits on the south edge, where the AHB, test and clock pins
 and two supply taps are, and its west end meets the corridor that comes down from the
@@ -603,7 +609,12 @@ Power and current
   and the margins, fed from the south edge. Lanes join the TopMetal2 straps at their
   TopMetal1 supply straps.
 - Five VDD and five VSS taps on TopMetal2: three pairs on the west edge at lanes 0, 2 and 3,
-  and two pairs on the south edge under the hub.
+  and two pairs on the south edge under the hub. A west tap feeds its lane's share into one
+  strap, which is drawn 20 um wide from the edge to the lane.
+- The TopMetal1 verticals reach the rails through stacked vias of three cuts a layer, which
+  carry the most that a rail can bring from both sides. Longer arrays took 12 of the 83
+  vertical tracks of a 40 um channel under each strap. VDD and VSS verticals both run the
+  whole corridor beside lane 1.
 - Peak load is all lanes iterating while a sweep enters and the detector runs. It never
   occurs in one window, because a lane loads only when it is not iterating, so it is
   composed. Each lane's own run takes its power from a window in which that lane iterates

@@ -185,6 +185,48 @@ if {$srams_placed != 4} {
 
 cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 20
 
+# CORRIDOR BESIDE LANE 1
+# The two lanes' halos leave 19.8 um of the corridor beside lane 1, under the rows' least
+# width. Lane 2's stream pins face that stretch, so its port diodes and repair buffers were
+# legalized 300 um up, above lane 1, and its stream nets ran up the corridor past their pins
+# and back. That stretch gets rows 2 um from each lane, copied from the rows in lane 1's
+# east margin.
+set site_width 480
+set lane1_box [$lane_inst(1) getBBox]
+set corridor_low [expr {([[$lane_inst(0) getBBox] xMax] + 2000 + $site_width - 1) / $site_width * $site_width}]
+set corridor_high [expr {([$lane1_box xMin] - 2000) / $site_width * $site_width}]
+set corridor_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < [$lane1_box xMax] || [$box yMin] < [$lane1_box yMin] || [$box yMax] > [$lane1_box yMax]} {
+    continue
+  }
+  odb::dbRow_create $block "CORRIDOR_ROW_$corridor_rows" [$row getSite] $corridor_low [$box yMin] \
+    [$row getOrient] HORIZONTAL [expr {($corridor_high - $corridor_low) / $site_width}] $site_width
+  incr corridor_rows
+}
+puts "corridor rows beside lane 1: $corridor_rows"
+
+# The corridor's mouth below lane 1 is kept free of rows over the hub's top 60 um, where the
+# far lanes' buses turn from the hub into the corridor. The hub's rows there start at lane 1.
+set mouth_low [expr {[$lane1_box yMin] - 60000}]
+set mouth_east [expr {([$lane1_box xMin] + $site_width - 1) / $site_width * $site_width}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $mouth_low || [$box yMax] > [$lane1_box yMin] || [$box xMin] >= $mouth_east
+      || [$box xMax] <= [[$lane_inst(0) getBBox] xMax]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set sites [expr {([$box xMax] - $mouth_east) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $mouth_east [$box yMin] $orientation HORIZONTAL $sites $site_width
+  }
+}
+
 # PINS
 set pin_gap 10.0
 

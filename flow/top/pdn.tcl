@@ -33,7 +33,10 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 60.0 -o
 # arms' edge straps keep 5 um or more from their neighbours.
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 60.0 -offset 34.44 \
   -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# A rail carries at most 0.113 mA to a stack from either side at the checked load (0.257
+# of 1 mA/um on 0.44 um), which three cuts of 0.103 mA carry. Longer arrays took 12 of the
+# 83 vertical tracks of a 40 um channel under each strap.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # LANES
@@ -51,14 +54,17 @@ add_pdn_connect -grid history -layers {Metal5 TopMetal1}
 
 # The grid builder cuts core straps only around a macro's obstructions, and a lane's east band
 # has none on TopMetal1. Block TopMetal1 over every lane while the grid is built and free it
-# again afterwards for the signal router.
+# again afterwards for the signal router. The blocks stop 2 um inside the lanes' sides, or
+# the VDD strap at x 1,717.28 um, 0.04 um from lane 1, is cut out of the corridor beside
+# lane 1 and its rows have no VDD feed. The lanes' own TopMetal1 lies 20 um or more in.
 set top_metal1 [$tech findLayer TopMetal1]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
 set lane_blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ixr_lane"} {
     set box [$inst getBBox]
     lappend lane_blocks [odb::dbObstruction_create $block $top_metal1 \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [expr {[$box xMin] + $inset}] [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]]
   }
 }
 
@@ -113,6 +119,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ixr_lane" && [[$inst getBBox] xMin] < $notch_x} {
     set box [$inst getBBox]
     lappend taps $edge_x [expr {([$box yMin] + [$box yMax]) / 2}]
+    set lane_west [expr {[$box xMin] + 40 * $dbu}]
   }
 }
 set hub_width [expr {[$die xMax] - $notch_x}]
@@ -120,12 +127,25 @@ foreach share {1 2} {
   lappend taps [expr {$notch_x + $share * $hub_width / 3}] [$die yMin]
 }
 
+# A west tap feeds its whole share into one strap, 33 mA at the measured peak against the
+# 32.9 mA that 10 um may carry. Those straps are drawn 20 um wide from the edge to the
+# lane, grown away from the other net's strap that lies 10 um off.
 set output [open $results/power_sources.txt w]
 foreach {x y} $taps {
   foreach net_name {VDD VSS} {
     lassign [nearest_strap $straps $net_name $x $y] name x_low y_low x_high y_high
     puts $output [format "%s TopMetal2 %.3f %.3f" $net_name \
       [expr {double($x) / $dbu}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
+    if {$x == $edge_x} {
+      set width [expr {$y_high - $y_low}]
+      if {$net_name eq "VDD"} {
+        set box [list [$die xMin] $y_low $lane_west [expr {$y_high + $width}]]
+      } else {
+        set box [list [$die xMin] [expr {$y_low - $width}] $lane_west $y_high]
+      }
+      set swire [lindex [[$block findNet $net_name] getSWires] 0]
+      odb::dbSBox_create $swire $top_metal2 {*}$box STRIPE
+    }
   }
 }
 close $output

@@ -1,8 +1,10 @@
 # ROUTING CAPACITY
 # The layer adjustments allow for pin access and rails, which only the hub's cells take.
-# The corridor, the channels and the margins carry wires alone, so Metal2 and Metal3 are
-# derated by 0.1 over the die. A region adjustment scales what the layer adjustment left,
-# so the hub's two boxes are cut further by 0.61 and 0.44, to 0.65 and 0.5 in all.
+# The corridor, the channels and the margins carry wires alone. Run T8's detailed route,
+# clean, laid 78 to 81 Metal2 wires across the corridor beside lane 2 where the global
+# router had allowed 75 of the 83 tracks, so Metal2 keeps all its tracks outside the hub and
+# Metal3 loses 0.1. A region adjustment scales what the layer adjustment left, so the hub's
+# two boxes are cut by 0.65 and by a further 0.44, to 0.65 and 0.5 in all.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,17 +14,28 @@ foreach inst [$block getInsts] {
     set lane_box($index) [$inst getBBox]
   }
 }
+
+# A region adjustment takes every 7.2 um gcell that it touches. The southeast box starts at
+# the first gcell edge east of lane 1's side, or the corridor's last column, 0.48 um of
+# which lies in the hub, loses half its Metal3.
+set gcell [expr {round(7.2 * $dbu)}]
+set hub_west [expr {([$lane_box(1) xMin] + $gcell - 1) / $gcell * $gcell}]
 set hub_boxes [list \
-  [list [$lane_box(1) xMin] [$die yMin] [$die xMax] [$lane_box(1) yMin]] \
+  [list $hub_west [$die yMin] [$die xMax] [$lane_box(1) yMin]] \
   [list [$die xMin] [$die yMin] [$lane_box(1) xMin] [$lane_box(0) yMin]]]
 
-set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.1
 foreach box $hub_boxes {
   set region [lmap value $box {expr {double($value) / $dbu}}]
-  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.61
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.65
   set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.44
 }
+
+# Metal4 keeps all its tracks. Run T8's detailed route, clean, laid 89 to 93 Metal4 wires
+# across the corridor beside lane 2, where the global router had allowed 70 of the 83
+# tracks. No cell pin lies on Metal4, and a region adjustment cannot give tracks back.
+set_global_routing_layer_adjustment Metal4 0.0
 
 # The sample wires and the buses that turn along the margin under the notch drop onto
 # TopMetal1 at lane 1's west edge. Crowded between the lane's first straps they left
