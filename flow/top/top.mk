@@ -18,7 +18,8 @@ TOP_PICTURE = QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE) \
 TOP_BACK_FLOW = flow/top/corners.tcl flow/top/report.tcl flow/top/trunks.tcl $(TOP_FLOW)
 PYTHON_EXE ?= python3
 
-.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top congestion-map
+.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top congestion-map \
+  routed-pictures
 .PHONY: do-synth-top do-floorplan-top do-pdn-top do-gpl-top do-place-top
 .PHONY: do-cts-top do-grt-top do-route-top do-gds-top
 
@@ -108,6 +109,21 @@ congestion-map: grt-top
 	  TABLE_TITLE="Global route of the top, after the repairs and the incremental route" \
 	  $(PYTHON_EXE) flow/top/congestion_map.py
 	test -s doc/images/ixr_congestion.png
+
+# The routed top and lane for the README, 900 pixels wide: cells, macros, the supply straps
+# and the signal wires each in their own colours.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+PICTURE_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P
+routed-pictures: route-top route-lane
+	mkdir -p doc/images
+	DEF_FILE=$(TOP_RESULTS)/final.def MACROS="RM_IHPSG13 ixr_lane" IMAGE_FILE=doc/images/ixr_routed.png \
+	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x32_c2_bm_bist.lef $(LANE)/ixr_lane.lef" \
+	  $(PYTHON_EXE) flow/common/routed_picture.py > $(TOP_RESULTS)/routed_picture.log 2>&1
+	DEF_FILE=$(LANE)/final.def MACROS="RM_IHPSG13" IMAGE_FILE=doc/images/ixr_lane_routed.png \
+	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x64_c2_bm_bist.lef" \
+	  $(PYTHON_EXE) flow/common/routed_picture.py > $(LANE)/routed_picture.log 2>&1
+	grep -h "^routed picture" $(TOP_RESULTS)/routed_picture.log $(LANE)/routed_picture.log
 
 do-cts-top:
 	$(TOP_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_RESULTS)/6_cts.log)

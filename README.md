@@ -9,10 +9,16 @@ arrival order. The design is built in IHP SG13G2 at 115 MHz: four hardened `ixr_
 partitions and the top `ixr` in an L-shaped outline, with 16 SRAMs, full scan and memory
 BIST through an IEEE 1149.1 TAP.
 
-![Placed top: lanes 0, 2 and 3 on the west arm, lane 1 upright and the hub with the four history SRAMs on the southeast arm, the northeast quarter blocked](doc/images/ixr_placed.png)
+![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 upright and the hub with the four history SRAMs on the southeast arm, the northeast quarter blocked; cells in tan, macros in grey, supply straps in light orange and red, signal wires in green, blue and purple](doc/images/ixr_routed.png)
 
-The picture shows the placed top of run T6 (commit d9ccca6), drawn by
-`flow/top/picture.tcl` (`make readme-picture`).
+The picture shows the routed top of run T10 (commit a3df610): the far lanes' buses run up
+the corridor and over the lanes' east bands on TopMetal1, and the hub's cells sit under
+the SRAMs' straps. The routed lane, with its three SRAMs and the engine between them:
+
+![Routed lane: measured and reconstructed SRAMs on the north edge, estimate SRAM on the south edge, cells, supply straps and signal wires](doc/images/ixr_lane_routed.png)
+
+Both are drawn from the routed DEF by `flow/common/routed_picture.py`
+(`make routed-pictures`); `make readme-picture` still draws the placed top.
 
 The sign-off command gives SIGNOFF PASS on both levels: the lane `ixr_lane` in run LB3 and
 the top `ixr` in run T7 (commit 26ed179). The project's own flat timing script has not yet
@@ -38,11 +44,11 @@ west arm and by the hub's content under lane 1.
 | Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 6119e48 LB3 |
 | Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 26ed179 T7 |
 | Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges | 26ed179 T7 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0% | lane 0.123%, top 0.80% (149.2 mW) | 6119e48 LB3; 26ed179 T7 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane: worst Metal1 rail 71% of that bar; top: 28 rail segments over, worst 153% | 6119e48 LB3; 26ed179 T7 (`make em`) |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0% | lane 0.123%, top 0.74% (149.2 mW) | 6119e48 LB3; a3df610 T10 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane: worst Metal1 rail 71% of that bar; top: worst 97% (a lane's strap at a west tap), Metal1 rails 63% | 6119e48 LB3; a3df610 T10 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 5e844fd |
 | DRC, LVS | clean | lane clean (with extra rules); top clean (main rules) | 6119e48 LB3; 26ed179 T7 |
-| Global route of the top | no overflow | 1,526 tracks; detailed route clean | ae351de T6 |
+| Global route of the top | no overflow | 0 tracks; detailed route clean | a3df610 T9, T10 |
 | Lane size (estimate) | about 17,000 cells | 18,762 logic cells at P = 12 | a44dc7f L1 |
 | Top's own size (estimate) | about 10,000 cells | 15,209 logic cells | 9aadb61 T4 |
 | Full scan | every flop, chains of about 500 | 9 chains of 486 a lane, 10 of at most 489 at the top; `make scan-sim` passes on all 46 of the routed netlists | 26ed179 |
@@ -52,14 +58,13 @@ Figures come from the runs listed in `runs/README.rst`.
 
 ## Open work
 
-- The top's global route ends with 1,526 tracks of overflow against the plan's zero. The
-  detailed route is clean, but the far lanes' buses stay in the corridor and use few of the
-  TopMetal1 tracks kept over lane 0 (runs/t5_top_routing.rst).
+- The top's grid, its corridor rows and its global-route adjustments changed in commit
+  a3df610 (runs/t8_top_overflow.rst, runs/t9_top_grid_em.rst). That layout passed eleven
+  sign-off checks in run T10, with no overflow and no EM item over the bar, but has had no
+  whole run with record yet; the figures of T7 above still stand for the rest.
 - Flat timing of both levels on their sign-off parasitics (`make flat-timing`) misses hold
   by 0.024 ns at the fast corner; setup passes (+0.654 ns slow). `make signoff` is still a stub.
-- The EM check on the top's current tables (`make em EM_LEVEL=top`) finds 28 Metal1 rail
-  segments over the bar, worst 153% beside the history SRAMs; the lane passes at 71%.
-- These and the overflow stand in `signoff/pending`.
+- These, the EM excess and the overflow stand in `signoff/pending` until that whole run.
 - Lane 1 stands upright, not mirrored as first planned; the reason is in the specification.
 - The top's DRC runs the kit's main rules; the extra rules run in the lanes' own sign-off.
 - The detector pacing (review row D1) changed the architecture after the design review and
