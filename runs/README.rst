@@ -163,6 +163,24 @@ working tree that this commit then took in.
      - 1,338
      - not run
      - overflow mapped by region and layer: corridor beside lane 2, hub east margin
+   * - T9
+     - (a3df610)
+     - top, global route trials to zero
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - three-cut rail stacks, rows beside lane 1, Metal2 and Metal4 free outside the hub
+   * - T10
+     - (a3df610)
+     - top, routed, sign-off of 11 checks
+     - +1.047
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - PARTIAL, 11 passed; ir 0.74%, EM worst 97% of the bar (make em)
 
 Records:
 
@@ -174,3 +192,4 @@ Records:
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
+- t9_top_grid_em.rst: current density on the top's grid, and the EM check's mapping

@@ -64,7 +64,8 @@ Figures come from the runs listed in `runs/README.rst`.
   whole run with record yet; the figures of T7 above still stand for the rest.
 - Flat timing of both levels on their sign-off parasitics (`make flat-timing`) misses hold
   by 0.024 ns at the fast corner; setup passes (+0.654 ns slow). `make signoff` is still a stub.
-- These, the EM excess and the overflow stand in `signoff/pending` until that whole run.
+- The flat hold miss, the top's EM excess and its overflow stand in `signoff/pending`; the
+  last two can go once that whole run passes.
 - Lane 1 stands upright, not mirrored as first planned; the reason is in the specification.
 - The top's DRC runs the kit's main rules; the extra rules run in the lanes' own sign-off.
 - The detector pacing (review row D1) changed the architecture after the design review and
