@@ -191,10 +191,11 @@ cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 20
 # legalized 300 um up, above lane 1, and its stream nets ran up the corridor past their pins
 # and back. That stretch gets rows 2 um from each lane, copied from the rows in lane 1's
 # east margin.
-set site_width 480
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set lane1_box [$lane_inst(1) getBBox]
-set corridor_low [expr {([[$lane_inst(0) getBBox] xMax] + 2000 + $site_width - 1) / $site_width * $site_width}]
-set corridor_high [expr {([$lane1_box xMin] - 2000) / $site_width * $site_width}]
+set corridor_low [expr {([[$lane_inst(0) getBBox] xMax] + 2 * $dbu + $site_width - 1) / $site_width * $site_width}]
+set corridor_high [expr {([$lane1_box xMin] - 2 * $dbu) / $site_width * $site_width}]
 set corridor_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -209,7 +210,7 @@ puts "corridor rows beside lane 1: $corridor_rows"
 
 # The corridor's mouth below lane 1 is kept free of rows over the hub's top 60 um, where the
 # far lanes' buses turn from the hub into the corridor. The hub's rows there start at lane 1.
-set mouth_low [expr {[$lane1_box yMin] - 60000}]
+set mouth_low [expr {[$lane1_box yMin] - 60 * $dbu}]
 set mouth_east [expr {([$lane1_box xMin] + $site_width - 1) / $site_width * $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -34,7 +34,8 @@ foreach box $hub_boxes {
 
 # Metal4 keeps all its tracks. Run T8's detailed route, clean, laid 89 to 93 Metal4 wires
 # across the corridor beside lane 2, where the global router had allowed 70 of the 83
-# tracks. No cell pin lies on Metal4, and a region adjustment cannot give tracks back.
+# tracks. No cell of the top has a pin on Metal4, and a region adjustment cannot give
+# tracks back.
 set_global_routing_layer_adjustment Metal4 0.0
 
 # The sample wires and the buses that turn along the margin under the notch drop onto
