@@ -1,7 +1,8 @@
 # TOP LEVEL LAYOUT
 # Each stage runs again only when the content of its inputs or scripts changes. A stage's
-# input is the stamp of the stage before it. The lane's abstract and timing views come
-# from place-lane.
+# input is the stamp of the stage before it. The lane's abstract and timing views are its
+# routed ones from lane-final, which writes them under the placed views' names, so that a
+# clean build of the top never starts from the placed lane.
 
 TOP_RESULTS = build/ixr
 TOP_RTL = rtl/ixr_pkg.sv $(filter-out rtl/ixr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -27,7 +28,7 @@ synth-top:
 	$(TOP_STAMP) $(TOP_RESULTS)/synth.stamp $(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) \
 	  -- $(MAKE) --no-print-directory do-synth-top
 
-floorplan-top: synth-top place-lane
+floorplan-top: synth-top lane-final
 	$(TOP_STAMP) $(TOP_RESULTS)/1_floorplan.stamp $(TOP_RESULTS)/synth.stamp $(TOP_LANE_VIEWS) \
 	  flow/top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-floorplan-top
