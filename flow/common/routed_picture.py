@@ -72,8 +72,8 @@ def main():
 
     layout = read(def_file, lef_files)
     top = layout.top_cell()
-    if top is None:
-        sys.exit(f"routed picture: {def_file} gives no top cell")
+    if top is None or not any(info.datatype == SIGNAL for info in layout.layer_infos()):
+        sys.exit(f"routed picture: {def_file} gives no top cell or no routing")
 
     # The reader leaves the cells empty, so their outlines come from the LEF sizes: macros in
     # grey, logic cells in a light tint, fill cells left out.
@@ -99,7 +99,7 @@ def main():
     view.max_hier()
     view.clear_layers()
 
-    def add(info, fill, frame=None, transparent=False, dither=0):
+    def add(info, fill, frame=None, dither=0):
         index = info if isinstance(info, int) else layout.find_layer(info)
         if index is None:
             return
@@ -109,28 +109,24 @@ def main():
         properties.fill_color = fill
         properties.frame_color = fill if frame is None else frame
         properties.dither_pattern = dither
-        properties.transparent = transparent
         view.insert_layer(view.end_layers(), properties)
 
     # Drawing order: die outline, the lower signal layers, cells and macros over them, the
     # supply straps in light colours, then the upper signal layers. Metal2 and Metal3 so show
     # where no cell stands, in the channels and margins, and the cells stay visible.
     add(db.LayerInfo(1000, 0), 0xffffff, frame=0x404040, dither=1)
-    names = {info.name: info for info in layout.layer_infos()}
 
-    def add_layers(colours, datatype, dither=0):
+    def add_layers(colours, datatype):
         for name, colour in colours.items():
             for info in layout.layer_infos():
                 if info.name == name and info.datatype == datatype:
-                    add(info, colour, dither=dither)
+                    add(info, colour)
 
     add_layers({name: SIGNAL_COLOURS[name] for name in ("Metal1", "Metal2", "Metal3")}, SIGNAL)
     add(cell_layer, CELL_COLOUR)
     add(macro_layer, MACRO_COLOUR, frame=0x8a8a8a)
     add_layers(SUPPLY_COLOURS, SUPPLY)
     add_layers({name: SIGNAL_COLOURS[name] for name in ("Metal4", "Metal5", "TopMetal1")}, SIGNAL)
-    if not names:
-        sys.exit("routed picture: no layer was read")
 
     box = top.dbbox()
     view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
