@@ -1,7 +1,8 @@
 # TOP LEVEL LAYOUT
 # Each stage runs again only when the content of its inputs or scripts changes. A stage's
-# input is the stamp of the stage before it. The lane's abstract and timing views come
-# from place-lane.
+# input is the stamp of the stage before it. The lane's abstract and timing views are its
+# routed ones from lane-final, which writes them under the placed views' names, so that a
+# clean build of the top never starts from the placed lane.
 
 TOP_RESULTS = build/ixr
 TOP_RTL = rtl/ixr_pkg.sv $(filter-out rtl/ixr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -18,7 +19,8 @@ TOP_PICTURE = QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE) \
 TOP_BACK_FLOW = flow/top/corners.tcl flow/top/report.tcl flow/top/trunks.tcl $(TOP_FLOW)
 PYTHON_EXE ?= python3
 
-.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top congestion-map \
+  routed-pictures
 .PHONY: do-synth-top do-floorplan-top do-pdn-top do-gpl-top do-place-top
 .PHONY: do-cts-top do-grt-top do-route-top do-gds-top
 
@@ -26,7 +28,7 @@ synth-top:
 	$(TOP_STAMP) $(TOP_RESULTS)/synth.stamp $(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) \
 	  -- $(MAKE) --no-print-directory do-synth-top
 
-floorplan-top: synth-top place-lane
+floorplan-top: synth-top lane-final
 	$(TOP_STAMP) $(TOP_RESULTS)/1_floorplan.stamp $(TOP_RESULTS)/synth.stamp $(TOP_LANE_VIEWS) \
 	  flow/top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-floorplan-top
@@ -51,7 +53,7 @@ cts-top: place-top
 
 grt-top: cts-top
 	$(TOP_STAMP) $(TOP_RESULTS)/7_grt.stamp $(TOP_RESULTS)/6_cts.stamp flow/top/grt.tcl \
-	  flow/top/routing.tcl $(TOP_BACK_FLOW) \
+	  flow/top/routing.tcl flow/top/gcells.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-grt-top
 
 route-top: grt-top
@@ -96,6 +98,33 @@ readme-picture: place-top
 	DEF_FILE=$(TOP_RESULTS)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/ixr_placed.png PICTURE_RESOLUTION=6.0 \
 	  $(TOP_PICTURE) > $(TOP_RESULTS)/readme_png.log 2>&1
 	test -s doc/images/ixr_placed.png
+
+# Overflow of the global route by region and layer, and its map, from the gcell tables
+# that the global route stage writes after its first route and at its end.
+congestion-map: grt-top
+	mkdir -p doc/images
+	GCELL_FILE=$(TOP_RESULTS)/grt_gcells.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow.rpt \
+	  TABLE_TITLE="Global route of the top, first route" IMAGE_FILE=$(CURDIR)/doc/images/ixr_congestion.png \
+	  $(PYTHON_EXE) flow/top/congestion_map.py
+	GCELL_FILE=$(TOP_RESULTS)/grt_gcells_final.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow_final.rpt \
+	  TABLE_TITLE="Global route of the top, after the repairs and the incremental route" \
+	  $(PYTHON_EXE) flow/top/congestion_map.py
+	test -s doc/images/ixr_congestion.png
+
+# The routed top and lane for the README, 900 pixels wide: cells, macros, the supply straps
+# and the signal wires each in their own colours.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+PICTURE_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P
+routed-pictures: route-top route-lane
+	mkdir -p doc/images
+	DEF_FILE=$(TOP_RESULTS)/final.def MACROS="RM_IHPSG13 ixr_lane" IMAGE_FILE=doc/images/ixr_routed.png \
+	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x32_c2_bm_bist.lef $(LANE)/ixr_lane.lef" \
+	  $(PYTHON_EXE) flow/common/routed_picture.py > $(TOP_RESULTS)/routed_picture.log 2>&1
+	DEF_FILE=$(LANE)/final.def MACROS="RM_IHPSG13" IMAGE_FILE=doc/images/ixr_lane_routed.png \
+	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x64_c2_bm_bist.lef" \
+	  $(PYTHON_EXE) flow/common/routed_picture.py > $(LANE)/routed_picture.log 2>&1
+	grep -h "^routed picture" $(TOP_RESULTS)/routed_picture.log $(LANE)/routed_picture.log
 
 do-cts-top:
 	$(TOP_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_RESULTS)/6_cts.log)
