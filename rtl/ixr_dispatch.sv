@@ -1,4 +1,4 @@
-// Sweep dispatcher: input policing, header insertion and round-robin to the lanes.
+// Sweep dispatcher: input policing, round-robin to the lanes and configuration words.
 module ixr_dispatch (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,9 +41,9 @@ module ixr_dispatch (
 
   typedef enum logic [1:0] {
     IDLE,
-    HEADER,
     SAMPLES,
-    PAD
+    PAD,
+    CONFIG
   } dispatch_state_t;
 
   // INPUT REGISTER
@@ -64,105 +64,82 @@ module ixr_dispatch (
     rx_sof_q <= rx_sof;
   end
 
-  // INPUT FIFO
-  logic fifo_ready;
-  logic head_valid;
-  logic head_sof;
-  logic [31:0] head_data;
-  logic head_pop;
-
-  ixr_link_fifo #(.WIDTH(33)) u_input_fifo (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(rx_taken_q),
-    .in_data({rx_sof_q, rx_data_q}),
-    .ready(fifo_ready),
-    .out_valid(head_valid),
-    .out_data({head_sof, head_data}),
-    .out_ready(head_pop)
-  );
-
   // SWEEP STATE
+  // A word taken at rx is sent on or dropped in the next cycle. rx_ready
+  // guarantees that the lane can take it then, so nothing here waits.
   dispatch_state_t state;
   logic [1:0] next_lane;
   logic [1:0] lane;
-  logic [1:0] header_index;
+  logic [1:0] config_index;
   logic [9:0] sample_count;
-  logic seen_sof;
+  logic after_sweep;                    // the last sweep ended at its 1,024th sample
   logic [3:0] lane_free;
   logic start;
-  logic send;
-  logic sweep_end;
+  logic pass;
   logic drop;
   logic early_sof;
-  logic input_drained;
+  logic bist_pad;
+  logic send;
+  logic sweep_end;
   logic detect_pending;
 
-  assign lane_free = ~owned & lane_idle;
-  assign input_drained = !rx_ready && !rx_taken_q && !head_valid;
+  assign lane_free = ~owned & lane_idle & down_ready;
 
-  // A sof already in the input FIFO was accepted before any BIST hold, so its
-  // sweep is part-loaded and still goes to a lane, to be padded there.
-  assign start = (state == IDLE) && head_valid && head_sof && lane_free[next_lane] && !detect_pending;
-  assign drop = (state == IDLE) && head_valid && !head_sof;
-  assign early_sof = (state == SAMPLES) && head_valid && head_sof && (sample_count != 10'd0);
+  assign start = (state == IDLE) && rx_taken_q && rx_sof_q;
+  assign drop = (state == IDLE) && rx_taken_q && !rx_sof_q;
+  assign pass = (state == SAMPLES) && rx_taken_q && !rx_sof_q;
+  assign early_sof = (state == SAMPLES) && rx_taken_q && rx_sof_q;
+  assign bist_pad = (state == SAMPLES) && bist_hold && !rx_ready && !rx_taken_q;
 
   always_comb begin
     case (state)
-      HEADER:  send = down_ready[lane];
-      SAMPLES: send = down_ready[lane] && head_valid && !early_sof;
-      PAD:     send = down_ready[lane];
-      default: send = 1'b0;
+      IDLE:    send = start;
+      SAMPLES: send = pass;
+      default: send = 1'b1;
     endcase
   end
 
-  assign sweep_end = send && (state != HEADER) && (sample_count == 10'(CELLS - 1));
-  assign head_pop = drop || (send && (state == SAMPLES));
+  assign sweep_end = send && (state != CONFIG) && (sample_count == 10'(CELLS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       next_lane <= '0;
       lane <= '0;
-      header_index <= '0;
+      config_index <= '0;
       sample_count <= '0;
-      seen_sof <= 1'b0;
+      after_sweep <= 1'b0;
     end else begin
+      if (send && (state != CONFIG)) begin
+        sample_count <= sample_count + 10'd1;
+      end
       case (state)
         IDLE: begin
           if (start) begin
-            state <= HEADER;
+            state <= SAMPLES;
             lane <= next_lane;
             next_lane <= next_lane + 2'd1;
-            header_index <= '0;
-            seen_sof <= 1'b1;
-          end
-        end
-        HEADER: begin
-          if (send) begin
-            header_index <= header_index + 2'd1;
-            if (header_index == 2'd2) begin
-              state <= SAMPLES;
-              sample_count <= '0;
-            end
+            after_sweep <= 1'b0;
           end
         end
         SAMPLES: begin
-          if (early_sof || (!head_valid && bist_hold && input_drained)) begin
+          if (early_sof || bist_pad) begin
             state <= PAD;
-          end else if (send) begin
-            sample_count <= sample_count + 10'd1;
-            if (sweep_end) begin
-              state <= IDLE;
-            end
+          end else if (sweep_end) begin
+            state <= CONFIG;
+            after_sweep <= 1'b1;
           end
         end
         PAD: begin
-          if (send) begin
-            sample_count <= sample_count + 10'd1;
-            if (sweep_end) begin
-              state <= IDLE;
-            end
+          if (sweep_end) begin
+            state <= CONFIG;
+          end
+        end
+        CONFIG: begin
+          config_index <= config_index + 2'd1;
+          if (config_index == 2'd2) begin
+            config_index <= '0;
+            state <= IDLE;
           end
         end
         default: state <= IDLE;
@@ -186,8 +163,8 @@ module ixr_dispatch (
   end
 
   // LANE OWNERSHIP
-  // A lane is owned from its first header word until the collector has
-  // forwarded its last output word.
+  // A lane is owned from its sample 0 until the collector has forwarded its
+  // last output word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owned <= '0;
@@ -202,62 +179,75 @@ module ixr_dispatch (
     end
   end
 
-  // HEADER
-  // The configuration is read once, when the sweep starts.
-  logic header_clk;
-  logic [31:0] header_h0;
-  logic [31:0] header_h1;
-  logic [31:0] header_h2;
+  // CONFIGURATION WORDS
+  // The configuration is read once, when the sweep starts, and follows the
+  // sweep's last sample.
+  logic config_clk;
+  logic [31:0] config_h0;
+  logic [31:0] config_h1;
+  logic [31:0] config_h2;
 
-  ixr_clock_gate u_header_gate (
+  ixr_clock_gate u_config_gate (
     .clk(clk),
     .enable(start),
     .scan_en(scan_en),
-    .gated_clk(header_clk)
+    .gated_clk(config_clk)
   );
 
-  always_ff @(posedge header_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_h0 <= '0;
-      header_h1 <= '0;
-      header_h2 <= '0;
+      config_h0 <= '0;
+      config_h1 <= '0;
+      config_h2 <= '0;
     end else begin
-      header_h0 <= thresholds;
-      header_h1 <= code_lo;
-      header_h2 <= code_hi;
+      config_h0 <= thresholds;
+      config_h1 <= code_lo;
+      config_h2 <= code_hi;
     end
   end
 
   // OUTPUT
   assign out_valid = send;
-  assign out_lane = lane;
-  assign out_sof = (state == HEADER) && (header_index == 2'd0);
-  assign out_last = sweep_end;
+  assign out_lane = (state == IDLE) ? next_lane : lane;
+  assign out_sof = start;
+  assign out_last = (state == CONFIG) && (config_index == 2'd2);
 
   always_comb begin
     case (state)
-      HEADER: begin
-        case (header_index)
-          2'd0:    out_data = header_h0;
-          2'd1:    out_data = header_h1;
-          default: out_data = header_h2;
+      CONFIG: begin
+        case (config_index)
+          2'd0:    out_data = config_h0;
+          2'd1:    out_data = config_h1;
+          default: out_data = config_h2;
         endcase
       end
-      SAMPLES: out_data = head_data;
-      default: out_data = '0;
+      PAD:     out_data = '0;
+      default: out_data = rx_data_q;
     endcase
   end
 
   // INPUT READY
-  logic waiting;
+  // While a sweep is open rx_ready looks at this cycle's offer, so that it
+  // falls right after the word that closes the sweep (its 1,024th sample or
+  // an early sof). Between sweeps it rises only when the next sof can go
+  // straight to its lane.
+  logic sweep_open;
+  logic final_sample;
+  logic between_ready;
 
-  assign waiting = (state == IDLE) && (!lane_free[next_lane] || detect_pending);
+  assign sweep_open = start || ((state == SAMPLES) && !early_sof && !sweep_end);
+  assign final_sample = (state == SAMPLES) && (sample_count == (rx_taken_q ? 10'(CELLS - 2) : 10'(CELLS - 1)));
+  assign between_ready = (state == IDLE) && !start && lane_free[next_lane] && !detect_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_ready <= 1'b0;
+    end else if (!config_valid || bist_hold) begin
+      rx_ready <= 1'b0;
+    end else if (sweep_open) begin
+      rx_ready <= !(rx_valid && rx_ready && (rx_sof || final_sample));
     end else begin
-      rx_ready <= fifo_ready && config_valid && !bist_hold && !waiting;
+      rx_ready <= between_ready;
     end
   end
 
@@ -268,16 +258,27 @@ module ixr_dispatch (
       event_short <= 1'b0;
       event_long <= 1'b0;
     end else begin
-      event_headless <= drop && !seen_sof;
-      event_short <= (state == SAMPLES) && (early_sof || (!head_valid && bist_hold && input_drained));
-      event_long <= drop && seen_sof;
+      event_headless <= drop && !after_sweep;
+      event_short <= early_sof || bist_pad;
+      event_long <= drop && after_sweep;
     end
   end
 
   assign loading = (state != IDLE);
 
-  // Accepted words still on their way to a lane keep the dispatcher busy, so
-  // that BIST never starts under them.
-  assign busy = (state != IDLE) || head_valid || rx_taken_q;
+  // A word can be taken in any cycle with rx_ready high, including the first
+  // cycle of a BIST hold, so BIST waits until rx_ready is low and the input
+  // register is empty.
+  assign busy = (state != IDLE) || rx_taken_q || rx_ready;
+
+  // NO WORD WAITS
+  through_check: assert property (@(posedge clk) disable iff (!rst_n) rx_taken_q |-> ((state == IDLE) || (state == SAMPLES)))
+    else $error("word taken at rx while the dispatcher could not pass it on");
+
+  link_check: assert property (@(posedge clk) disable iff (!rst_n) out_valid |-> down_ready[out_lane])
+    else $error("word sent to a lane whose ready is low");
+
+  start_check: assert property (@(posedge clk) disable iff (!rst_n) start |-> (lane_free[next_lane] && !detect_pending))
+    else $error("sweep started on a busy lane or ahead of the detector");
 
 endmodule

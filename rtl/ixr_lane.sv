@@ -95,7 +95,8 @@ module ixr_lane #(
   logic [1:0]  class_high;
   logic        measured_write;
   logic [8:0]  measured_write_word;
-  logic [63:0] measured_write_data;
+  logic [31:0] measured_write_data;
+  logic [1:0]  measured_write_mask;
   logic        measured_read;
   logic        refill_read;
   logic        estimate_read;
@@ -139,6 +140,7 @@ module ixr_lane #(
     .down_data(fifo_entry[31:0]),
     .down_sof(fifo_entry[32]),
     .down_kind(fifo_entry[33]),
+    .down_last(fifo_entry[34]),
     .down_pop(fifo_pop),
     .bist_busy(bist_busy),
     .idle(lane_idle),
@@ -160,6 +162,7 @@ module ixr_lane #(
     .measured_write(measured_write),
     .measured_write_word(measured_write_word),
     .measured_write_data(measured_write_data),
+    .measured_write_mask(measured_write_mask),
     .measured_read(measured_read),
     .refill_read(refill_read),
     .estimate_read(estimate_read),
@@ -334,7 +337,8 @@ module ixr_lane #(
   logic        measured_enable;
   logic        measured_write_reg;
   logic [8:0]  measured_address;
-  logic [63:0] measured_din;
+  logic [1:0]  measured_mask;
+  logic [31:0] measured_din;
   logic        refill_enable;
   logic        refill_write;
   logic [8:0]  refill_address;
@@ -350,6 +354,7 @@ module ixr_lane #(
       measured_enable <= 1'b0;
       measured_write_reg <= 1'b0;
       measured_address <= '0;
+      measured_mask <= '0;
       refill_enable <= 1'b0;
       refill_write <= 1'b0;
       refill_address <= '0;
@@ -361,6 +366,7 @@ module ixr_lane #(
       measured_enable <= measured_write | measured_read;
       measured_write_reg <= measured_write;
       measured_address <= measured_write ? measured_write_word : read_word;
+      measured_mask <= measured_write_mask;
       refill_enable <= refill_read | (result_write & result_write_refill);
       refill_write <= result_write & result_write_refill;
       refill_address <= refill_read ? read_word : result_word;
@@ -391,8 +397,8 @@ module ixr_lane #(
     .enable(measured_enable),
     .write(measured_write_reg),
     .address(measured_address),
-    .write_data(measured_din),
-    .write_mask({64{1'b1}}),
+    .write_data({measured_din, measured_din}),
+    .write_mask({{32{measured_mask[1]}}, {32{measured_mask[0]}}}),
     .read_data(measured_dout),
     .bist_mode(bist_mode),
     .bist_enable(bist_enable),

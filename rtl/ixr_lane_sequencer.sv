@@ -11,6 +11,7 @@ module ixr_lane_sequencer #(
   input  logic [31:0] down_data,
   input  logic        down_sof,
   input  logic        down_kind,
+  input  logic        down_last,
   output logic        down_pop,
 
   // STATUS AND BIST
@@ -39,7 +40,8 @@ module ixr_lane_sequencer #(
   // SRAM REQUESTS
   output logic        measured_write,
   output logic [8:0]  measured_write_word,
-  output logic [63:0] measured_write_data,
+  output logic [31:0] measured_write_data,
+  output logic [1:0]  measured_write_mask,
   output logic        measured_read,
   output logic        refill_read,
   output logic        estimate_read,
@@ -353,9 +355,11 @@ module ixr_lane_sequencer #(
   end
 
   // LOADER
+  // A sweep arrives as its 1,024 samples and then H0, H1 and H2. Each sample
+  // is written alone under its half of the bit mask, so that no sample waits
+  // for the other one of its word.
   logic [1:0]  header_count;
-  logic [10:0] sample_count;
-  logic [31:0] even_sample;
+  logic [10:0] sample_count;             // zero between sweeps
   logic [31:0] header0;
   logic        header_write;
   logic [63:0] header_code;
@@ -376,10 +380,12 @@ module ixr_lane_sequencer #(
     endcase
   end
 
-  assign header_write = down_pop && ((phase == PHASE_IDLE) || ((phase == PHASE_LOAD) && (header_count != 2'd3)));
-  assign measured_write = down_pop && (phase == PHASE_LOAD) && (header_count == 2'd3) && sample_count[0];
+  assign measured_write = down_pop && (((phase == PHASE_IDLE) && down_sof && !down_kind)
+                                       || ((phase == PHASE_LOAD) && !sample_count[10]));
   assign measured_write_word = sample_count[9:1];
-  assign measured_write_data = {down_data, even_sample};
+  assign measured_write_data = down_data;
+  assign measured_write_mask = {sample_count[0], !sample_count[0]};
+  assign header_write = down_pop && (phase == PHASE_LOAD) && sample_count[10];
 
   logic header_clk;
 
@@ -391,19 +397,11 @@ module ixr_lane_sequencer #(
   );
 
   always_ff @(posedge header_clk) begin
-    if (phase == PHASE_IDLE) begin
-      header0 <= down_data;
-    end else if (header_count == 2'd1) begin
-      header_code[31:0] <= down_data;
-    end else begin
-      header_code[63:32] <= down_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (down_pop && (phase == PHASE_LOAD) && !sample_count[0]) begin
-      even_sample <= down_data;
-    end
+    case (header_count)
+      2'd0:    header0 <= down_data;
+      2'd1:    header_code[31:0] <= down_data;
+      default: header_code[63:32] <= down_data;
+    endcase
   end
 
   assign header_threshold = header0[15:0];
@@ -485,18 +483,19 @@ module ixr_lane_sequencer #(
         PHASE_IDLE: begin
           if (down_pop && down_sof && !down_kind) begin
             phase <= PHASE_LOAD;
-            header_count <= 2'd1;
-            sample_count <= '0;
+            sample_count <= 11'd1;
           end
         end
         PHASE_LOAD: begin
           if (down_pop) begin
-            if (header_count != 2'd3) begin
-              header_count <= header_count + 2'd1;
-            end else begin
+            if (!sample_count[10]) begin
               sample_count <= sample_count + 11'd1;
-              if (sample_count == 11'd1023) begin
+            end else begin
+              header_count <= header_count + 2'd1;
+              if (header_count == 2'd2) begin
                 phase <= PHASE_FIRST;
+                header_count <= '0;
+                sample_count <= '0;
                 running <= 1'b1;
                 slot_cycle <= 5'd31;
                 upcoming <= '{valid: 1'b1, base: 11'd0, interval: 3'd0};
@@ -578,11 +577,21 @@ module ixr_lane_sequencer #(
   window_check: assert property (@(posedge clk) disable iff (!rst_n) (boundary && next.valid) |-> (window_left == '0))
     else $error("next window incomplete at the block boundary");
 
+  // SWEEP FRAMING
+  // A sweep is exactly 1,024 samples and three configuration words, with
+  // sof on sample 0 and last on H2.
+  open_check: assert property (@(posedge clk) disable iff (!rst_n) ((phase == PHASE_IDLE) && down_pop) |-> (down_sof && !down_kind && !down_last))
+    else $error("sweep word outside a sweep, or a sweep without sof");
+
+  load_check: assert property (@(posedge clk) disable iff (!rst_n) ((phase == PHASE_LOAD) && down_pop)
+                               |-> (!down_sof && !down_kind && (down_last == (sample_count[10] && (header_count == 2'd2)))))
+    else $error("sweep not 1,024 samples and three configuration words");
+
   // UP PUSHES
   // The first compression echoes H0 ahead of its magnitudes. Output words
   // are split into two samples on consecutive cycles.
 
-  assign first_entry = (phase == PHASE_LOAD) && down_pop && (header_count == 2'd3) && (sample_count == 11'd1023);
+  assign first_entry = header_write && (header_count == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -38,8 +38,9 @@ module ixr_mbist (
     IDLE,
     HOLD,
     RUN,
-    UNWIND,
-    DONE
+    REPORT,
+    DONE,
+    UNWIND
   } sequence_state_t;
 
   typedef enum logic [2:0] {
@@ -108,20 +109,23 @@ module ixr_mbist (
         end
         RUN: begin
           if (march_done && (&lane_done)) begin
+            state <= REPORT;
+          end
+        end
+        REPORT: begin
+          done <= 1'b1;
+          history_restart <= 1'b1;
+          event_done <= 1'b1;
+          state <= DONE;
+        end
+        DONE: begin
+          if (!request_sync) begin
             lane_start <= '0;
             state <= UNWIND;
           end
         end
         UNWIND: begin
           if (lane_done == 4'd0) begin
-            done <= 1'b1;
-            history_restart <= 1'b1;
-            event_done <= 1'b1;
-            state <= DONE;
-          end
-        end
-        DONE: begin
-          if (!request_sync) begin
             done <= 1'b0;
             state <= IDLE;
           end
@@ -131,8 +135,10 @@ module ixr_mbist (
     end
   end
 
-  assign hold = (state == HOLD) || (state == RUN) || (state == UNWIND);
-  assign running = hold;
+  // The hold lasts until the request is seen low and the lanes have dropped
+  // their done, so no sweep starts while a lane still holds its BIST result.
+  assign hold = (state != IDLE);
+  assign running = (state == HOLD) || (state == RUN) || (state == REPORT);
 
   // MARCH C- ON THE HISTORY SRAMS
   // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
