@@ -46,12 +46,12 @@ tdi             in     1      tck     TAP data in
 tdo             out    1      tck     TAP data out, changes on the falling edge
 scan_en         in     1      static  scan shift enable, opens every clock gate
 test_mode       in     1      static  each domain takes its reset from its port
-scan_in         in     40     shift   scan chain inputs
-scan_out        out    40     shift   scan chain outputs
+scan_in         in     46     shift   scan chain inputs
+scan_out        out    46     shift   scan chain outputs
 ==============  =====  =====  ======  ===========================================================
 
-scan_in[7:0] and scan_out[7:0] belong to the top's own chains. scan_in[8+8i+j] feeds chain j
-of lane i, and scan_out[8+8i+j] comes from it.
+scan_in[9:0] and scan_out[9:0] belong to the top's ten own chains. scan_in[10+9i+j] feeds
+chain j (0 to 8) of lane i, and scan_out[10+9i+j] comes from it.
 
 Sample streams
 --------------
@@ -64,23 +64,27 @@ rx
 ~~
 
 A sweep is 1,024 samples, the first of which carries rx_sof. rx carries no header, because
-the configuration words come from the registers. The words that policing drops (headless,
-past 1,024) are still taken with rx_ready high, and each case sets its sticky bit in STATUS.
-rx_ready is low:
+the configuration words come from the registers.
 
-- while the core is in reset, and after it until the core's configuration copy is valid
-  again (at most 1 us after rst_n ends while hclk runs and hresetn is high)
-- while the dispatcher waits for the next sweep's lane to become free, or for the detector to
-  begin the sweep before it
-- while it pads a short sweep with zeros, one zero sample a cycle
-- from the cycle the core sees a BIST request until it sees the request low again.
+Every word taken is passed on toward its lane in the next cycle or dropped at once, and a
+sample is written into its lane's measured SRAM at most 8 cycles after the edge at which it
+is taken. rx_ready is high only in a cycle in which a word taken can go straight through:
 
-After a short sweep the word with the early sof is the first sample of the next sweep.
+- during a sweep's load, until its 1,024th sample or an early sof is taken. rx_ready is low
+  from the next cycle on.
+- between sweeps, once the previous sweep's three configuration words have been sent to its
+  lane, the next lane in round-robin order is free, the detector has begun the sweep before
+  it, the core's configuration copy is valid and no BIST hold is on.
 
-rx_ready is registered and the dispatcher has an eight-word input FIFO, so up to eight words
-of the next sweep (its sof among them) can be taken before rx_ready falls for one of the
-waits above. They are held, not dropped. A BIST request that meets such a sweep treats it as
-part-loaded: it is sent to its lane and padded with zeros.
+rx_ready is low during a core reset and after it until the core's configuration copy is
+valid again (at most 1 us after rst_n ends while hclk runs and hresetn is high). It is low
+from the cycle after the core sees a BIST request until it sees the request low again. The
+register input of rx_ready uses rx_valid and rx_sof of the same cycle.
+
+The words that policing drops (:doc:`plan`, Sweep policing) are still taken with rx_ready
+high, and each case sets its sticky bit in STATUS. An early sof is one of them. It ends the
+sweep short, and the next sweep that reaches a lane is the one begun by the source's next
+sof.
 
 vid
 ~~~
@@ -127,7 +131,7 @@ Offset      Name             Bits    Access   Reset           Content
 0x00C       THRESHOLDS       31:16   RW       16'hFFFF        ridge_threshold
 0x00C       THRESHOLDS       15:0    RW       16'h0100        target_threshold
 0x010       COMMIT           0       W, R     0               write 1 to commit, reads 1 while pending or in flight
-0x014       STATUS           0       RO, W1C  0               headless sweep start
+0x014       STATUS           0       RO, W1C  0               headless words dropped
 0x014       STATUS           1       RO, W1C  0               short sweep (early sof or BIST padding)
 0x014       STATUS           2       RO, W1C  0               long sweep
 0x014       STATUS           3       RO, W1C  0               interval beyond the cap
@@ -152,9 +156,9 @@ Configuration and commit
 CODE_LO, CODE_HI and THRESHOLDS act only through a commit. Writing COMMIT with bit 0 set
 copies the three registers into held registers and starts a four-phase handshake to the
 core. The core copies the held set, and the dispatcher uses the core's copy for every sweep
-whose first header word it sends afterwards. COMMIT reads 1 from the write until the
-handshake has completed, which takes at most 1 us. Once COMMIT reads 0 again, every sweep
-whose sof is taken afterwards uses the committed set.
+that starts afterwards. COMMIT reads 1 from the write until the handshake has completed,
+which takes at most 1 us. Once COMMIT reads 0 again, every sweep whose sof is taken
+afterwards uses the committed set.
 
 A COMMIT write while a commit is in flight queues one more. Further COMMIT writes while one
 is queued add nothing. The queued commit copies the registers when it starts, after the one
@@ -227,13 +231,13 @@ clk            in     1      core clock
 rst_n          in     1      reset, released by the lane's own ixr_reset_sync
 scan_en        in     1      scan shift enable
 test_mode      in     1      reset from the port
-scan_in        in     8      scan chain inputs
-scan_out       out    8      scan chain outputs
-down_data      in     32     header, sample or interval word
+scan_in        in     9      scan chain inputs
+scan_out       out    9      scan chain outputs
+down_data      in     32     sample, configuration word or interval word
 down_valid     in     1      a word the lane must take
-down_sof       in     1      on H0
-down_kind      in     1      0 sweep (H0, H1, H2, 1,024 samples), 1 interval list
-down_last      in     1      on sample 1023 (kind 0) or on the final interval word (kind 1)
+down_sof       in     1      on sample 0
+down_kind      in     1      0 sweep (1,024 samples, then H0, H1, H2), 1 interval list
+down_last      in     1      on H2 (kind 0) or on the final interval word (kind 1)
 down_ready     out    1      the lane's FIFO has room (link rule)
 up_data        out    32     H0 echo, magnitude word or output sample
 up_valid       out    1      a word the hub must take
@@ -278,14 +282,16 @@ Where the order is free, either outcome shown is correct and tests must accept b
 
    * - Case
      - Outcome
-   * - Commit while the dispatcher sends a sweep's header words
-     - The dispatcher reads the core's copy once, at H0, so the sweep uses the old set or the new one entirely. Which one is free. The echoed H0 gives the detector the same set.
+   * - Commit at a sweep's start
+     - The dispatcher reads the core's copy once, in the cycle after the sweep's sof is taken, so the sweep uses the old set or the new one entirely. Which one is free. H0 to H2 after the last sample and the echoed H0 carry that set.
    * - AHB access to CODE_LO, CODE_HI or THRESHOLDS while their commit is in flight
      - A read returns the register, not the held set. A write changes the register only. The commit in flight carries the held set unchanged.
    * - Second commit while one is in flight
      - Queued one deep, and the core takes both in order. The second carries the registers as they are when it starts.
    * - BIST request during traffic
-     - rx_ready falls. Sweeps already dispatched are processed and sent on vid, then BIST runs. STATUS bit 4 is set when done rises. rx_ready returns after the request is seen low.
+     - rx_ready falls in the cycle after the core sees the request. Sweeps already started are processed and sent on vid, then BIST runs. STATUS bit 4 is set when done rises. Each lane's bist_start stays high until the core sees the request low, and done falls after the lanes' bist_done. rx_ready returns then.
+   * - sof offered in the first cycle of a BIST hold
+     - rx_ready is still high, so the sof is taken and starts a sweep. The sweep is padded with zero samples, STATUS bit 1 is set, and it is processed and sent on vid before BIST starts.
    * - BIST request during a sweep load
      - The part-loaded sweep is padded with zero samples and STATUS bit 1 is set. The padded sweep is processed and sent on vid before BIST starts.
    * - Core reset during a commit
@@ -293,7 +299,7 @@ Where the order is free, either outcome shown is correct and tests must accept b
    * - Core reset during BIST
      - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high.
    * - hresetn alone during a commit
-     - The core's copy comes from stable held registers. When hresetn ends the slave commits the reset values, so the core runs with the default configuration from the next header. A queued commit is dropped.
+     - The core's copy comes from stable held registers. When hresetn ends the slave commits the reset values, so the core runs with the default configuration from the next sweep that starts. A queued commit is dropped.
    * - trst_n alone during BIST
      - The request falls but the run completes. done rises and falls again at once, and rx_ready returns.
    * - Two lanes offer up-stream words at once
@@ -302,7 +308,7 @@ Where the order is free, either outcome shown is correct and tests must accept b
      - The event wins and its bit stays set.
    * - STATUS read in the cycle an event arrives
      - Free: the read shows the bit or not, and the next read shows it.
-   * - Early sof while the dispatcher pads a short sweep
-     - rx_ready is low during padding. The sof word waits in the input register and starts the next sweep.
+   * - sof in the cycle that would take a sweep's 1,024th sample
+     - The sof is early, so the sweep has 1,023 samples and is padded with one zero sample. The sof word is dropped and STATUS bit 1 is set.
    * - rst_n and hresetn together
      - The core waits for a valid copy. The slave commits its reset values once both are out of reset, and rx_ready rises when the core has them.

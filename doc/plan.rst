@@ -85,10 +85,12 @@ reconvolution of that single cell rebuilds x[n+k] = j\ :sup:`c_k` A exactly.
 Lane processing
 ~~~~~~~~~~~~~~~
 
-1. Load. The lane receives three header words and 1,024 samples on its down stream.
-   H0 = {ridge_threshold, target_threshold}, H1 holds chips 0 to 15 and H2 chips 16 to 31.
-   Sample 2k goes to bits 31:0 and sample 2k+1 to bits 63:32 of word k of the measured SRAM.
-   The gap registers are cleared.
+1. Load. The lane receives 1,024 samples and then three configuration words on its down
+   stream. H0 = {ridge_threshold, target_threshold}, H1 holds chips 0 to 15 and H2 chips 16
+   to 31. Sample 2k goes to bits 31:0 and sample 2k+1 to bits 63:32 of word k of the
+   measured SRAM. Each sample is written on its own, with the bit mask on its half of the
+   word, so it never waits for the other sample of its word. The gap registers are cleared
+   at sample 0, and the first compression starts once H2 has arrived.
 2. First compression. The lane compresses all 1,024 cells of the measured sweep without any
    gap. It sends the echo of H0 (kind 0, sof) and then 512 magnitude words {mag[2k+1],
    mag[2k]} (kind 0, last on the 512th) on its up stream. When P does not divide 1,024 the
@@ -146,17 +148,57 @@ The ridge threshold of a sweep comes from the echo of its own H0.
 Sweep policing
 ~~~~~~~~~~~~~~
 
-The dispatcher polices the rx stream. A sweep starts at a word with rx_sof.
+The dispatcher polices the rx stream. A sweep starts at a word with rx_sof taken between
+sweeps.
 
-- Samples before the first sof after a core reset are dropped (sticky headless).
-- A sof before the 1,024th sample ends the sweep, which is padded with zero samples up to
-  1,024 (sticky short). The word with that sof starts the next sweep.
+- A sof taken before the sweep's 1,024th sample ends the sweep short (sticky short). The
+  sweep is padded with zero samples up to 1,024, gets its configuration words and is
+  processed as usual. The word with the early sof is dropped, and so are the words the
+  source offers after it up to its next sof (sticky headless).
 - Samples past the 1,024th are dropped until the next sof (sticky long).
+- Other words without a sof between sweeps are dropped as headless: those before the first
+  sof after a core reset, and those after a sweep padded for BIST.
 
-Sweep n goes to lane n mod 4, where n counts dispatched sweeps since the core reset. The
-dispatcher waits until that lane is free (not owned and its status idle). It reads the
-committed configuration once, at the sweep's first header word, so a sweep never mixes two
-configurations. The collector forwards the lanes' output sweeps to vid in dispatch order.
+The early sof cannot start the next sweep. In back-to-back traffic its lane is still busy,
+and the pacing rule (see Lane window) waits until the detector has begun the short sweep.
+Holding the word until then would break the sample path of at most 8 cycles (see I/O
+budgets), so it is dropped.
+
+Sweep n goes to lane n mod 4, where n counts sweeps started since the core reset. The
+dispatcher reads the core's configuration copy once, when the sweep starts, so a sweep never
+mixes two configurations. The collector forwards the lanes' output sweeps to vid in dispatch
+order.
+
+Dispatcher
+~~~~~~~~~~
+
+Every word taken at rx is sent on toward its lane in the next cycle or dropped at once.
+Nothing waits inside the unit, because rx_ready is high only in a cycle in which a word
+taken could go straight through. The dispatcher has four states.
+
+=============  ===================================================================
+State          Words sent to the lane
+=============  ===================================================================
+idle           none, between sweeps. A sof taken starts a sweep and goes out as
+               sample 0 (down_sof) to the next lane in round-robin order.
+samples        each sample taken, in the cycle after it is taken
+padding        one zero sample a cycle up to sample 1,023, after an early sof or
+               at a BIST hold
+configuration  H0, H1 and H2 on three cycles, down_last on H2
+=============  ===================================================================
+
+All 1,027 words of a sweep carry down_kind = sweep. rx_ready is a register. Its input looks
+at rx_valid and rx_sof of the same cycle, so that it falls in the cycle after the word that
+closes a sweep (its 1,024th sample or an early sof). rx_ready is high in a cycle only
+
+- during a sweep's samples, until the 1,024th sample or an early sof is taken, or
+- between sweeps, once the previous sweep's H2 has been sent, the next lane is free (not
+  owned, status idle, its ready high), the detector has begun the sweep before it and the
+  core's configuration copy is valid.
+
+It is low during a BIST hold. The dispatcher counts as busy for BIST while rx_ready is high,
+so a sof taken in the first cycle of a hold starts a sweep that is padded and sent on vid
+before BIST starts.
 
 Engine and cycle budget
 -----------------------
@@ -208,7 +250,7 @@ vid, which ran to 116,339 cycles in the first workload run. In steady state, and
 =============================================  ===========  ===========  ===========
 Phase (cycles)                                 P = 12       P = 16       P = 24
 =============================================  ===========  ===========  ===========
-Load: 3 header words and 1,024 samples         1,027        1,027        1,027
+Load: 1,024 samples and 3 configuration words  1,027        1,027        1,027
 First compression: ceil(1024/P) x 32 + 24      2,776        2,072        1,400
 Detector wait at start-up: C - L               1,749        1,045        373
 Detector tail and interval list *(estimate)*   40           40           40
@@ -234,7 +276,8 @@ Units
 =================  ===================================================  ====================
 Unit               Function                                             Memories
 =================  ===================================================  ====================
-``ixr_dispatch``   rx input register, policing, lane choice, header     none
+``ixr_dispatch``   rx input register, policing, lane choice,            none
+                   configuration words
 ``ixr_detect``     history ring, median, runs, ninth-run merge          u_history0..3, 512x32
 ``ixr_collect``    vid output in dispatch order                         none
 ``ixr_regs``       AHB-Lite slave, commit, replay and snapshot (hclk)   none
@@ -332,8 +375,8 @@ hresetn alone
   copies of core values read 0 until the next snapshot. The held registers keep their
   values, so a commit that the core is copying reads stable data. When hresetn ends the
   slave commits its reset values as soon as it sees the core's acknowledge low, and the core
-  then runs with the default configuration from the next sweep header. A commit queued before
-  the reset is dropped. Core traffic and BIST continue.
+  then runs with the default configuration from the next sweep that starts. A commit queued
+  before the reset is dropped. Core traffic and BIST continue.
 
 trst_n alone
   The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST_CTRL request returns
@@ -432,15 +475,18 @@ A run goes as follows.
 
 1. The TAP writes 1 to MBIST_CTRL. The core accepts the request only when it sees it high
    after having seen it low since its own reset, so neither reset alone starts BIST.
-2. rx_ready falls. A part-loaded sweep is ended with zero padding, as for an early sof, and
-   sticky short is set. No new sweep is accepted.
+2. The hold begins. rx_ready falls in the next cycle, and no new sweep is accepted until
+   the hold ends. A sweep part-loaded at that point, or begun by a sof taken in the hold's
+   first cycle, is ended with zero padding as for an early sof, sticky short is set, and
+   the sweep is processed and sent on vid.
 3. BIST starts once every lane is idle, the detector is idle and the collector has forwarded
    every dispatched sweep.
 4. ixr_mbist raises each lane's bist_start (four-phase) and runs its own engine. Each lane
    raises bist_done when its bist_fail bits are stable.
 5. ixr_mbist sets fail[15:0] and then raises done last. MBIST_STATUS captures {done, fail}.
-6. The TAP writes 0 to MBIST_CTRL. The core drops bist_start, done falls, and rx_ready
-   returns once the core sees the request low.
+6. The TAP writes 0 to MBIST_CTRL. bist_start stays high until the core sees the request
+   low. The core then drops bist_start, waits for every lane's bist_done to fall and drops
+   done. The hold ends there, and rx_ready returns.
 
 fail[2:0] belongs to lane 0 (measured, reconstructed, estimate), [5:3] to lane 1, [8:6] to
 lane 2, [11:9] to lane 3 and [15:12] to history slots 0 to 3. The history count restarts
@@ -647,8 +693,23 @@ tdi, tms in, tdo out               tck     10 / 10 ns           tdo launched on 
                                                                 edge: 25 - 10 - 0.26 = 14.74 ns
 =================================  ======  ===================  ============================
 
-The sample path from rx_data to a lane's SRAM write is at most 8 cycles. The rx input
-register sits in the hub's west end, about 1.1 mm from the sample pins, and the 4.94 ns left
-covers that run. The video output register is placed at the hub's west end, about 1.8 mm
-from the video pins along the south strip, and the 4.14 ns left covers a buffered run of
-that length.
+The requirements allow at most 8 cycles from the rx port to a lane's measured SRAM write,
+counted from the edge at which rx_valid and rx_ready are both high. The path has five
+register stages, so every accepted sample is written 5 cycles after that edge.
+
+=====  ==========================================  =====================
+Edge   Register loaded                             Where
+=====  ==========================================  =====================
+0      rx input register                           hub, west end
+1      down port register of the hub               hub
+2      down port register of the lane              lane, port cluster
+3      entry of the lane's down FIFO               lane
+4      measured SRAM input registers               lane, at the macro
+5      write into the measured SRAM                macro
+=====  ==========================================  =====================
+
+The rx input register sits in the hub's west end, about 1.1 mm from the sample pins, and
+the 4.94 ns left covers that run. The rx_ready register also takes rx_valid and rx_sof,
+four gates deep after synthesis. The video output register is placed at the hub's west end,
+about 1.8 mm from the video pins along the south strip, and the 4.14 ns left covers a
+buffered run of that length.
