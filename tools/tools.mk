@@ -61,3 +61,9 @@ timing_session = $(call place_and_route,$(1),$(2))
 # The place-and-route tool's tree builder trades skew for setup slack unless
 # -max_skew bounds it. Leaf clusters stay at 8 sinks for the fanout limit.
 LANE_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+
+# TOP CLOCK TREE
+# Left unbounded, the tree builder spread the lanes' registers over 0.15 ns at the fast
+# corner of run T7, lane 3 the earliest at 0.18 ns ahead of the hub's. The bound is the
+# lane's own.
+TOP_CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.15
