@@ -21,12 +21,12 @@ LANE_TEST ?= sh tb/run_lane.sh 12 && sh tb/run_lane.sh 16
 # Each stage runs again only when the content of its inputs, scripts or
 # command changes, whatever the files' dates.
 STAMP = $(PYTHON) flow/common/stamp.py
-LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl \
+LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/vias.tcl flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
-  equiv-lane early early-lane early-top check-floorplan ci signoff
+  equiv-lane early early-lane early-top check-floorplan ci signoff views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
 
@@ -158,6 +158,33 @@ ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def
+
+# HAND-OFF VIEWS
+# Both levels' views are gathered under build/views from the routed results. Each
+# Liberty view comes from a session of its own, read without the driving cells.
+VIEWS = build/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+# $(call view_pairs,LEVEL,RESULTS): each view's source and name
+view_pairs = $(2)/final.gds:$(1).gds $(2)/$(1).lef:$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib:$(1)_$(corner).lib) \
+  $(2)/final.v:$(1).v $(2)/final_pg.v:$(1)_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/final_$(corner).spef:$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
+
+views: lane-final gds-top views-top
+	rm -rf $(VIEWS)
+	status=0; \
+	for level in ixr_lane ixr; do \
+	  case $$level in ixr_lane) pairs="$(call view_pairs,ixr_lane,$(LANE))";; \
+	    *) pairs="$(call view_pairs,ixr,$(TOP_RESULTS))";; esac; \
+	  mkdir -p $(VIEWS)/$$level; \
+	  for pair in $$pairs; do \
+	    source=$${pair%%:*}; view=$(VIEWS)/$$level/$${pair#*:}; \
+	    if [ -s $$source ]; then cp $$source $$view && printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
+	    else echo "views: $$view is missing or empty (from $$source)"; status=1; fi; \
+	  done; \
+	done; exit $$status
 
 signoff:
 	@echo "signoff: the routed flow of the lane and the top is not written yet"; exit 1

@@ -72,12 +72,19 @@ set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # INPUTS AND OUTPUTS
+# The flow's back end sets ::input_hold_margin to keep more hold in hand at every input
+# than sign-off asks, which leaves it unset.
+set input_min 0.0
+if {[info exists ::input_hold_margin]} {
+  set input_min [expr {-$::input_hold_margin}]
+}
+
 # Samples from the adjacent front end
 set samples_in [get_ports {rx_data[*] rx_valid rx_sof}]
 set samples_out [get_ports rx_ready]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 3.5 $samples_in
-set_input_delay {*}$outside -min 0.0 $samples_in
+set_input_delay {*}$outside -min $input_min $samples_in
 set_output_delay {*}$outside -max 3.5 $samples_out
 set_output_delay {*}$outside -min 0.0 $samples_out
 
@@ -85,7 +92,7 @@ set_output_delay {*}$outside -min 0.0 $samples_out
 set video_in [get_ports vid_ready]
 set video_out [get_ports {vid_data[*] vid_valid vid_sof}]
 set_input_delay {*}$outside -max 4.3 $video_in
-set_input_delay {*}$outside -min 0.0 $video_in
+set_input_delay {*}$outside -min $input_min $video_in
 set_output_delay {*}$outside -max 4.3 $video_out
 set_output_delay {*}$outside -min 0.0 $video_out
 
@@ -94,7 +101,7 @@ set ahb_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*]
 set ahb_out [get_ports {hrdata[*] hreadyout hresp irq}]
 set outside [at_mean_arrival hclk]
 set_input_delay {*}$outside -max 9.0 $ahb_in
-set_input_delay {*}$outside -min 0.0 $ahb_in
+set_input_delay {*}$outside -min $input_min $ahb_in
 set_output_delay {*}$outside -max 9.0 $ahb_out
 set_output_delay {*}$outside -min 0.0 $ahb_out
 
@@ -105,7 +112,7 @@ set jtag_in [get_ports {tdi tms}]
 set jtag_out [get_ports tdo]
 set outside [at_mean_arrival tck]
 set_input_delay {*}$outside -max 10.0 $jtag_in
-set_input_delay {*}$outside -min 0.0 $jtag_in
+set_input_delay {*}$outside -min $input_min $jtag_in
 set_output_delay {*}$outside -max 10.0 $jtag_out
 set_output_delay {*}$outside -min 0.0 $jtag_out
 
@@ -129,11 +136,12 @@ for {set index 0} {$index < $scan_count} {incr index} {
     set clock tck
   }
   set_input_delay {*}$scan_outside($clock) -max $scan_budget($clock) [get_ports "scan_in\[$index\]"]
-  set_input_delay {*}$scan_outside($clock) -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$scan_outside($clock) -min $input_min [get_ports "scan_in\[$index\]"]
   set_output_delay {*}$scan_outside($clock) -max $scan_budget($clock) [get_ports "scan_out\[$index\]"]
   set_output_delay {*}$scan_outside($clock) -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 set_input_delay {*}$scan_outside(clk) -max $scan_budget(clk) [get_ports scan_en]
+# scan_en is held in every sign-off mode, so it keeps the plain budget.
 set_input_delay {*}$scan_outside(clk) -min 0.0 [get_ports scan_en]
 
 # test_mode is static in every mode. Where the flow leaves it free it only

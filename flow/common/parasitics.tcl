@@ -1,5 +1,6 @@
 # WIRES
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/common/vias.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Lower layers lose more capacity to pin access and the rails.

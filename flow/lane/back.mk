@@ -26,7 +26,8 @@ gds-lane: route-lane
 	  -- $(MAKE) --no-print-directory do-gds-lane
 
 views-lane: route-lane
-	$(STAMP) $(LANE)/9_views.stamp $(LANE)/8_route.stamp flow/lane/views.tcl $(LANE_BACK_FLOW) \
+	$(STAMP) $(LANE)/9_views.stamp $(LANE)/8_route.stamp flow/lane/views.tcl flow/common/corner_spef.tcl \
+	  flow/common/mode_sdc.tcl $(LANE_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-routed-views-lane
 
 lane-final: gds-lane views-lane
@@ -55,4 +56,7 @@ do-gds-lane:
 do-routed-views-lane:
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(LANE_ENV) $(call place_and_route,flow/lane/views.tcl,$(LANE)/9_views_$$corner.log) || exit 1; \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode $(LANE_ENV) $(call place_and_route,flow/common/mode_sdc.tcl,$(LANE)/9_sdc_$$mode.log) || exit 1; \
 	done

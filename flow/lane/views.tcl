@@ -12,8 +12,15 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # TIMING VIEW
-read_spef $results/final.spef
+source $::env(FLOW_DIR)/common/corner_spef.tcl
+write_corner_spef $results/final.spef $corner $results/final_$corner.spef
+read_spef $results/final_$corner.spef
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
+
+# NETLIST WITH SUPPLIES
+if {$corner eq "slow"} {
+  write_verilog -include_pwr_gnd $results/final_pg.v
+}
 
 # ABSTRACT
 # Metal1 to Metal5 are closed over the whole block. The TopMetal1 obstruction

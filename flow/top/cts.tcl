@@ -1,6 +1,7 @@
 set results $::env(RESULTS_DIR)
 read_db $results/4_place.odb
 source $::env(FLOW_DIR)/top/corners.tcl
+source $::env(FLOW_DIR)/top/margins.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 set block [ord::get_db_block]
@@ -21,6 +22,7 @@ detailed_placement
 # the lanes' own registers. The Liberty fanout limit of 8 binds clock nets too. The
 # nets behind the clock gates get a tree only when they are listed with the root's, and
 # so do hclk and tck.
+# CTS_ARGS, when given, replaces the arguments after the nets as a whole.
 set clock_nets [list [$root_net getName]]
 foreach port {hclk tck} {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]
@@ -30,8 +32,12 @@ foreach inst [$block getInsts] {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set cts_args {-sink_clustering_size 8 -apply_ndr none}
+if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
+  set cts_args $::env(CTS_ARGS)
+}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size 8 -apply_ndr none
+clock_tree_synthesis -clk_nets $clock_nets {*}$cts_args
 
 # TRUNKS
 # Every net on the way from the root to a lane's clk pin is a trunk and gets twice the

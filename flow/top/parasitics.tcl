@@ -1,5 +1,6 @@
 # WIRES
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/common/vias.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Lower layers lose more capacity to pin access and the rails.

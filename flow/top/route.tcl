@@ -1,6 +1,7 @@
 set results $::env(RESULTS_DIR)
 read_db $results/7_grt.odb
 source $::env(FLOW_DIR)/top/corners.tcl
+source $::env(FLOW_DIR)/top/margins.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl

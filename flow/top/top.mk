@@ -7,7 +7,7 @@ TOP_RESULTS = build/ixr
 TOP_RTL = rtl/ixr_pkg.sv $(filter-out rtl/ixr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC = constraints/ixr.sdc
 TOP_STAMP = $(PYTHON) flow/common/stamp.py
-TOP_FLOW = flow/top/libraries.tcl flow/top/parasitics.tcl flow/common/libraries.tcl \
+TOP_FLOW = flow/top/libraries.tcl flow/top/parasitics.tcl flow/common/vias.tcl flow/common/libraries.tcl \
   flow/common/tracks.tcl $(TOP_SDC) $(TOOL_FILES)
 TOP_LANE_VIEWS = $(LANE)/ixr_lane.lef $(LANE)/ixr_lane_slow.lib
 TOP_ENV = FLOW_DIR=flow RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_RESULTS)/ixr.v \
@@ -15,12 +15,12 @@ TOP_ENV = FLOW_DIR=flow RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_RESULTS)/ixr.v 
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE) \
   openroad -no_init -no_splash -exit flow/top/picture.tcl
 
-TOP_BACK_FLOW = flow/top/corners.tcl flow/top/report.tcl flow/top/trunks.tcl $(TOP_FLOW)
+TOP_BACK_FLOW = flow/top/corners.tcl flow/top/margins.tcl flow/top/report.tcl flow/top/trunks.tcl $(TOP_FLOW)
 PYTHON_EXE ?= python3
 
-.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top views-top
 .PHONY: do-synth-top do-floorplan-top do-pdn-top do-gpl-top do-place-top
-.PHONY: do-cts-top do-grt-top do-route-top do-gds-top
+.PHONY: do-cts-top do-grt-top do-route-top do-gds-top do-views-top
 
 synth-top:
 	$(TOP_STAMP) $(TOP_RESULTS)/synth.stamp $(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) \
@@ -64,6 +64,13 @@ gds-top: route-top
 	  flow/top/gds.py \
 	  -- $(MAKE) --no-print-directory do-gds-top
 
+# Timing views of the routed top, one session a corner, and its SDC of each mode.
+views-top: route-top
+	$(TOP_STAMP) $(TOP_RESULTS)/9_views.stamp $(TOP_RESULTS)/8_route.stamp $(TOP_LANE_VIEWS) \
+	  $(LANE)/ixr_lane_typ.lib $(LANE)/ixr_lane_fast.lib flow/top/views.tcl flow/common/corner_spef.tcl \
+	  flow/common/mode_sdc.tcl $(TOP_BACK_FLOW) \
+	  -- $(MAKE) --no-print-directory do-views-top
+
 do-synth-top:
 	$(call synthesize,ixr,$(TOP_RESULTS),$(TOP_SDC),$(TOP_RTL))
 
@@ -98,7 +105,7 @@ readme-picture: place-top
 	test -s doc/images/ixr_placed.png
 
 do-cts-top:
-	$(TOP_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_RESULTS)/6_cts.log)
+	CTS_ARGS="$(TOP_CTS_ARGS)" $(TOP_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_RESULTS)/6_cts.log)
 	head -4 $(TOP_RESULTS)/cts_timing.rpt
 	cat $(TOP_RESULTS)/clock_trunks.rpt
 
@@ -119,3 +126,11 @@ do-gds-top:
 	  LANE_GDS=$(LANE)/final.gds $(PYTHON_EXE) flow/top/gds.py > $(TOP_RESULTS)/gds.log 2>&1 \
 	  || { tail -5 $(TOP_RESULTS)/gds.log; exit 1; }
 	tail -1 $(TOP_RESULTS)/gds.log
+
+do-views-top:
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(TOP_ENV) $(call place_and_route,flow/top/views.tcl,$(TOP_RESULTS)/9_views_$$corner.log) || exit 1; \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode $(TOP_ENV) $(call place_and_route,flow/common/mode_sdc.tcl,$(TOP_RESULTS)/9_sdc_$$mode.log) || exit 1; \
+	done
