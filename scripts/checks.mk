@@ -87,6 +87,8 @@ xcheck: $(CHECK_CELLS)
 FLAT = $(CHECKS)/flat_timing
 FLAT_SIGNOFF_LANE ?= build/signoff/ixr_lane/parasitics
 FLAT_SIGNOFF_TOP ?= build/signoff/ixr/parasitics
+# With FLAT_EXTRACTED_ONLY=1 a level without sign-off parasitics fails the check.
+FLAT_EXTRACTED_ONLY ?= 0
 FLAT_SLOW ?= slow_1p08V_125C
 FLAT_FAST ?= fast_1p32V_m40C
 FLAT_ENV = FLOW_DIR=flow LANE_VIEWS=$(LANE) SDC_FILE=constraints/ixr.sdc OUT_DIR=$(FLAT) \
@@ -99,6 +101,7 @@ flat-timing:
 	  case $$level in ixr_lane) folder=$(FLAT_SIGNOFF_LANE); netlist=$(CHECK_LANE_NETLIST);; \
 	    *) folder=$(FLAT_SIGNOFF_TOP); netlist=$(CHECK_TOP_NETLIST);; esac; \
 	  [ -s $$folder/$(FLAT_SLOW).spef ] && [ -s $$folder/$(FLAT_FAST).spef ] && continue; \
+	  [ $(FLAT_EXTRACTED_ONLY) = 1 ] && { echo "flat-timing: no sign-off parasitics in $$folder"; exit 1; }; \
 	  LEVEL=$$level DEF_FILE=$${netlist%.v}.def SPEF_FILE=$(FLAT)/estimate/$$level.spef $(FLAT_ENV) \
 	    $(call timing_session,scripts/estimate_parasitics.tcl,$(FLAT)/estimate/$$level.log); \
 	done

@@ -20,12 +20,79 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
 read_verilog $lane_netlist
 read_verilog $top_netlist
 
-# Setup is judged at the slow corner and hold at both, as the specification
-# closes them. Setup at the fast corner is reported only.
-set judge_setup [expr {$corner eq "slow"}]
+# Setup and hold are judged in both modes at both corners, as sign-off judges them.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 set failures 0
 set summary {}
+
+# CLOCK SKEW AT THE LINKS
+# The hub's link registers launch into a lane's input ports or capture from its output
+# ports, and the lane's port registers sit behind those ports. Each register counts at
+# the midpoint of its early and late clock arrival, as the port budgets do.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "flat timing: no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Registers of the hub when inside is empty, else those of that lane.
+proc register_clocks {pins inside} {
+  set clocks [dict create]
+  foreach pin $pins {
+    set instance [get_property $pin instance]
+    if {$instance eq ""} {
+      continue
+    }
+    set name [get_full_name $instance]
+    set in_lane [regexp {^u_lane\d/} $name]
+    if {($inside eq "" && $in_lane) || ($inside ne "" && ![string match "$inside/*" $name])} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $instance -filter "is_register_clock"] {
+      dict set clocks [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clocks]
+}
+
+proc arrival_range {pins} {
+  set values [lmap pin $pins { clock_arrival $pin }]
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
+}
+
+proc link_skew {lane corner} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $lane/*] {
+    if {[regexp {^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)} [get_property $pin name]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set lines {}
+  foreach {direction launch capture} [list \
+    "hub to lane" [register_clocks [get_fanin -to $inputs -startpoints_only] ""] \
+      [register_clocks [get_fanout -from $inputs -endpoints_only] $lane] \
+    "lane to hub" [register_clocks [get_fanin -to $outputs -startpoints_only] $lane] \
+      [register_clocks [get_fanout -from $outputs -endpoints_only] ""]] {
+    if {![llength $launch] || ![llength $capture]} {
+      error "flat timing: no link registers found $direction for $lane"
+    }
+    lassign [arrival_range $launch] launch_mean launch_min launch_max launch_count
+    lassign [arrival_range $capture] capture_mean capture_min capture_max capture_count
+    lappend lines [format "%-5s %-7s %-11s launch %5.3f ns (%3d) capture %5.3f ns (%3d) skew %+6.3f ns, %+6.3f to %+6.3f" \
+      $corner $lane $direction $launch_mean $launch_count $capture_mean $capture_count \
+      [expr {$capture_mean - $launch_mean}] [expr {$capture_min - $launch_max}] [expr {$capture_max - $launch_min}]]
+  }
+  return $lines
+}
 
 foreach mode {func shift} {
   if {![link_design -no_black_boxes ixr]} {
@@ -58,13 +125,22 @@ foreach mode {func shift} {
       error "flat timing: cannot read the total negative slack: $text"
     }
   }
-  set setup_state [expr {$judge_setup ? ($slack(max) < 0 ? "FAIL" : "pass") : "reported"}]
+  set setup_state [expr {$slack(max) < 0 ? "FAIL" : "pass"}]
   set hold_state [expr {$slack(min) < 0 ? "FAIL" : "pass"}]
-  if {$setup_state eq "FAIL" || $hold_state eq "FAIL"} {
+  set state [expr {$setup_state eq "pass" && $hold_state eq "pass" ? "PASS" : "FAIL"}]
+  if {$state eq "FAIL"} {
     incr failures
   }
-  lappend summary [format "%-5s %-5s setup %8.3f ns (TNS %10.3f) %-8s hold %8.3f ns (TNS %10.3f) %-4s unannotated drivers %s" \
-    $corner $mode $slack(max) $tns(max) $setup_state $slack(min) $tns(min) $hold_state $unannotated]
+  lappend summary [format "%-5s %-5s %s  setup %7.3f ns (TNS %8.3f)  hold %7.3f ns (TNS %8.3f)  unannotated drivers %s" \
+    $corner $mode $state $slack(max) $tns(max) $slack(min) $tns(min) $unannotated]
+
+  # The clock network is the same in both modes, so the skew is taken once.
+  if {$mode eq "func"} {
+    set skew {}
+    foreach lane $lanes {
+      lappend skew {*}[link_skew $lane $corner]
+    }
+  }
 }
 
 # SUMMARY
@@ -73,12 +149,14 @@ puts "flat timing: corner $corner, parasitics from $parasitics, $clocks"
 foreach line $summary {
   puts "flat timing: $line"
 }
+foreach line $skew {
+  puts "flat timing: skew $line"
+}
 set file [open $out/${corner}_summary.txt w]
 puts $file "parasitics: $parasitics\nclocks: $clocks"
 puts $file [join $summary "\n"]
+puts $file [join $skew "\n"]
 close $file
 if {$failures > 0} {
-  puts "flat timing: FAIL at corner $corner"
   exit 1
 }
-puts "flat timing: PASS at corner $corner"
