@@ -425,7 +425,7 @@ def check_scan(report, library, design):
             pin_net[owner, pin] = net_name
 
     def source(owner, pin):
-        """The port or flop behind a pin, through buffers and clock cells, with its inversions."""
+        """The port or flop behind a pin, through buffers and clock cells, and whether it inverts."""
         inverted = 0
         for _ in range(64):
             net = pin_net.get((owner, pin))
@@ -436,7 +436,7 @@ def check_scan(report, library, design):
                 return (owner, pin), inverted
             master = design.components[owner]["master"]
             if re.match(r"sg13g2_inv", master):
-                inverted += 1
+                inverted ^= 1
             pin = "CLK" if (owner, "CLK") in pin_net else "A"
         return None, inverted
 

@@ -21,6 +21,24 @@ def moved(tmp_path, old, new):
     return bad
 
 
+def clocked_through_inverters(tmp_path, count):
+    """The lane case with the clock of up_data_reg behind a chain of inverters."""
+    text = GOOD.read_text()
+    cells = "".join(f"- u_ports/clock_inverter{index} sg13g2_inv_1 + PLACED ( {1550000 + 1440 * index} 25200 ) N ;\n"
+                    for index in range(count))
+    nets = ["- clk ( PIN clk ) ( u_ports/down_data_reg CLK ) ( u_ports/clock_inverter0 A ) + USE CLOCK ;"]
+    nets += [f"- clock_stage{index} ( u_ports/clock_inverter{index - 1} Y ) ( u_ports/clock_inverter{index} A ) + USE CLOCK ;"
+             for index in range(1, count)]
+    nets.append(f"- clock_leaf ( u_ports/clock_inverter{count - 1} Y ) ( u_ports/up_data_reg CLK ) + USE CLOCK ;")
+    old_clock = "- clk ( PIN clk ) ( u_ports/down_data_reg CLK ) ( u_ports/up_data_reg CLK ) + USE CLOCK ;"
+    assert old_clock in text
+    text = text.replace("COMPONENTS 6 ;\n", f"COMPONENTS {6 + count} ;\n" + cells)
+    text = text.replace(old_clock, "\n".join(nets)).replace("NETS 8 ;", f"NETS {8 + count} ;")
+    changed = tmp_path / f"inverters{count}.def"
+    changed.write_text(text)
+    return changed
+
+
 def test_good_lane_passes():
     result = run(GOOD, "--scan")
     assert result.returncode == 0, result.stdout
@@ -62,3 +80,15 @@ def test_missing_def_fails(tmp_path):
     result = run(tmp_path / "absent.def")
     assert result.returncode == 1
     assert "FAIL  def" in result.stdout
+
+
+def test_inverter_pair_in_clock_tree_passes(tmp_path):
+    result = run(clocked_through_inverters(tmp_path, 2), "--scan")
+    assert result.returncode == 0, result.stdout
+    assert "pass  scan/domains" in result.stdout
+
+
+def test_single_clock_inverter_fails(tmp_path):
+    result = run(clocked_through_inverters(tmp_path, 1), "--scan")
+    assert result.returncode == 1
+    assert "FAIL  scan/domains: 1 chains mix clocks or edges" in result.stdout

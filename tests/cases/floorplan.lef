@@ -79,6 +79,18 @@ MACRO sg13g2_buf_1
   END X
 END sg13g2_buf_1
 
+MACRO sg13g2_inv_1
+  CLASS CORE ;
+  SIZE 1.44 BY 3.78 ;
+  SITE CoreSite ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END sg13g2_inv_1
+
 MACRO RM_IHPSG13_1P_512x64_c2_bm_bist
   CLASS BLOCK ;
   SIZE 784.48 BY 191.34 ;
