@@ -113,6 +113,7 @@ class Design:
                 "connections": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record.split("+")[0]),
                 "use": (re.search(r"\+\s+USE\s+(\w+)", record) or [None, "SIGNAL"])[1],
                 "layers": set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", record)),
+                "segments": self.segments(record),
             }
         self.special = {}
         for record in self.section(text, "SPECIALNETS"):
@@ -143,6 +144,21 @@ class Design:
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
         return (min(xs), min(ys), max(xs), max(ys))
+
+    def segments(self, record):
+        """Boxes spanned by each step of a net's routed paths, without the wire's width."""
+        boxes = []
+        for path in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+\S+", record)[1:]:
+            path = re.sub(r"\b(?:RECT|VIRTUAL)\s+\([^)]*\)(?:\s*\([^)]*\))?", " ", path)
+            last = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", path):
+                point = (last[0] if x == "*" else int(x) / self.units, last[1] if y == "*" else int(y) / self.units)
+                if last is not None:
+                    boxes.append((min(last[0], point[0]), min(last[1], point[1]), max(last[0], point[0]), max(last[1], point[1])))
+                else:
+                    boxes.append(point + point)
+                last = point
+        return boxes
 
     def path_box(self, text, width):
         xs, ys = [], []
@@ -310,12 +326,15 @@ def check_keepouts(report, library, design):
         wires = [name for name, net in design.special.items() if any(overlap(box, blocked) for _, _, box in net["shapes"])]
         pins = [name for name, pin in design.pins.items() if pin["at"] and overlap(
             (pin["at"][0], pin["at"][1], pin["at"][0], pin["at"][1]), (blocked[0] + EDGE_TOLERANCE_UM, blocked[1] + EDGE_TOLERANCE_UM, blocked[2], blocked[3]))]
+        inner = (blocked[0] + EDGE_TOLERANCE_UM, blocked[1] + EDGE_TOLERANCE_UM, blocked[2], blocked[3])
         routed = [name for name, net in design.nets.items() if net["layers"]]
+        crossing = [name for name in routed if any(overlap(box, inner) for box in design.nets[name]["segments"])]
         report.item("keepout/cells", not cells, f"{len(cells)} cells in the northeast quarter" + (f": {', '.join(cells[:5])}" if cells else ""))
         report.item("keepout/grid", not wires, f"{len(wires)} supply nets with shapes in the northeast quarter")
         report.item("keepout/pins", not pins, f"{len(pins)} pins inside the northeast quarter" + (f": {', '.join(pins[:5])}" if pins else ""))
         if routed:
-            report.item("keepout/wires", False, "signal wires are present and this script reads only supply shapes; judge them on the routed database")
+            report.item("keepout/wires", not crossing, f"{len(crossing)} of {len(routed)} routed signal nets run into the northeast quarter"
+                        + (f": {', '.join(crossing[:5])}" if crossing else ""))
         return
     band = design.die[2] - LANE_STRAP_BAND_UM
     straps = [f"{name} at x {box[0]:.1f}" for name, net in design.special.items()

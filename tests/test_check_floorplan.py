@@ -92,3 +92,25 @@ def test_single_clock_inverter_fails(tmp_path):
     result = run(clocked_through_inverters(tmp_path, 1), "--scan")
     assert result.returncode == 1
     assert "FAIL  scan/domains: 1 chains mix clocks or edges" in result.stdout
+
+
+def top_with_wire(tmp_path, points):
+    """A bare top whose one signal net runs through the given points."""
+    text = "\n".join([
+        "VERSION 5.8 ;", "DESIGN ixr ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 2000000 2000000 ) ;",
+        "COMPONENTS 0 ;", "END COMPONENTS", "PINS 0 ;", "END PINS",
+        "NETS 1 ;", f"- link ( PIN a ) + ROUTED Metal3 {points} ;", "END NETS", "END DESIGN", ""])
+    path = tmp_path / "top.def"
+    path.write_text(text)
+    return path
+
+
+def test_top_wire_outside_notch_passes(tmp_path):
+    result = run(top_with_wire(tmp_path, "( 100000 500000 ) ( 990000 * ) ( * 1900000 )"))
+    assert "pass  keepout/wires: 0 of 1 routed signal nets" in result.stdout
+
+
+def test_top_wire_into_notch_fails(tmp_path):
+    result = run(top_with_wire(tmp_path, "( 100000 1500000 ) ( 1500000 * )"))
+    assert result.returncode == 1
+    assert "FAIL  keepout/wires: 1 of 1 routed signal nets run into the northeast quarter: link" in result.stdout
