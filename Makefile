@@ -145,9 +145,11 @@ early-top:
 	signoff run signoff/ixr.toml --early $(TOP_EARLY_INPUT)
 
 LANE_CHECK_DEF ?= $(LANE)/3_gpl.def
+TOP_CHECK_DEF ?=
 
 check-floorplan: gpl-lane
 	$(PYTHON) scripts/check_floorplan.py $(LANE_CHECK_DEF) --scan --settings flow/common/parasitics.tcl
+	$(if $(TOP_CHECK_DEF),$(PYTHON) scripts/check_floorplan.py $(TOP_CHECK_DEF) --scan --settings flow/top/parasitics.tcl)
 
 # CI
 SIGNOFF_CORES ?= 12
@@ -186,5 +188,13 @@ views: lane-final gds-top views-top
 	  done; \
 	done; exit $$status
 
+# SIGN-OFF
+# Rebuilds both levels, writes the views, runs the sign-off command whole on each
+# level and the project's checks, and ends with a summary. Thread counts are fixed,
+# so that a run repeats exactly.
+SIGNOFF_THREADS = 4
+SIGNOFF_JOBS = 4
+SIGNOFF_RECORD ?= 0
 signoff:
-	@echo "signoff: the routed flow of the lane and the top is not written yet"; exit 1
+	MAKE="$(MAKE)" TOOL_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+	  bash scripts/signoff.sh

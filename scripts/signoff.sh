@@ -1,0 +1,120 @@
+#!/bin/bash
+# Every step runs even when one before it fails, so that the summary covers them all.
+
+MAKE=${MAKE:-make}
+THREADS=${TOOL_THREADS:-4}
+JOBS=${SIGNOFF_JOBS:-4}
+OUT=${SIGNOFF_OUT:-build/signoff}
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv instead of comparing them.
+RECORD=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && RECORD=(--record)
+LOGS=$OUT/logs
+mkdir -p "$LOGS"
+
+start=$(date +%s)
+rows=()
+failed=0
+open=0
+
+# $1 name, $2 verdict, $3 figure, $4 log, $5 seconds
+record() {
+  rows+=("$(printf '%-16s %-5s %-62s %s (%d s)' "$1" "$2" "$3" "$4" "$5")")
+  case $2 in
+    FAIL) failed=$((failed + 1)) ;;
+    OPEN) open=$((open + 1)) ;;
+  esac
+  echo "signoff: $1 $2 $3"
+}
+
+# $1 name, then the command; sets status and log
+step() {
+  name=$1
+  shift
+  log=$LOGS/$name.log
+  echo "signoff: $name: $*"
+  begin=$(date +%s)
+  "$@" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - begin ))
+}
+
+submake() {
+  $MAKE --no-print-directory TOOL_THREADS="$THREADS" "$@"
+}
+
+verdict() {
+  [ "$status" -eq 0 ] && echo PASS || echo FAIL
+}
+
+# BUILD
+step build-lane submake lane-final
+figure=$(head -4 build/ixr_lane/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
+record build-lane "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
+
+step build-top submake gds-top
+figure=$(head -4 build/ixr/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
+record build-top "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
+
+step views submake views
+count=$(grep -c "^ *[0-9]\+  build/views/" "$log")
+record views "$(verdict)" "$count files under build/views" "$log" "$seconds"
+
+# SIGN-OFF COMMAND
+# The top's run reads the lane's run under build/signoff, so the lane goes first.
+for level in ixr_lane ixr; do
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$JOBS" --out "$OUT/$level" "${RECORD[@]}"
+  line=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$log" | tail -1)
+  case $line in
+    "SIGNOFF PASS"*) state=PASS ;;
+    "SIGNOFF OPEN"*) state=OPEN ;;
+    *) state=FAIL ;;
+  esac
+  counts=$(echo "$line" | sed -E 's/^SIGNOFF [A-Z]+ [^:]*: //; s/; not applicable.*//')
+  slack=$(grep -o "setup_slack_ns=[^ ]* hold_slack_ns=[^ ]*" "$log" | tail -1)
+  record "signoff-$level" "$state" "${counts:-no verdict}; ${slack}" "$log" "$seconds"
+done
+
+# PROJECT CHECKS
+step flat-timing submake flat-timing FLAT_SIGNOFF_LANE="$OUT/ixr_lane/parasitics" \
+  FLAT_SIGNOFF_TOP="$OUT/ixr/parasitics" FLAT_EXTRACTED_ONLY=1
+figure=$(grep -E "^flat timing: (slow|fast) +(func|shift)" "$log" | awk '
+  { for (i = 1; i <= NF; i++) { if ($i == "setup") s = $(i + 1); if ($i == "hold") h = $(i + 1) }
+    if (setup == "" || s < setup) setup = s; if (hold == "" || h < hold) hold = h }
+  END { if (setup != "") printf "worst setup %s ns, hold %s ns", setup, hold }')
+record flat-timing "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+
+for level in lane top; do
+  run=$OUT/$([ $level = top ] && echo ixr || echo ixr_lane)
+  step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run"
+  figure=$(awk '$(NF - 1) ~ /%$/ && $NF ~ /^[0-9]+$/ { share = $(NF - 1); sub("%", "", share)
+      if (share + 0 > worst) { worst = share + 0; layer = $1 } }
+    / items over the bar$/ { over = $1 }
+    END { if (layer != "") printf "worst %s %.1f%% of the bar, %d over", layer, worst, over }' "$log")
+  record "em-$level" "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+done
+
+step scan-sim submake scan-sim
+record scan-sim "$(verdict)" "$(grep -h "^SCAN" "$log" | sed 's/^SCAN [A-Z]*: //' | paste -sd ';' -)" "$log" "$seconds"
+
+step bist-sim submake bist-sim
+record bist-sim "$(verdict)" "$(grep -h "^BIST" "$log" | sed 's/^BIST [A-Z]*: fail bits //' | paste -sd ';' -)" "$log" "$seconds"
+
+step xcheck submake xcheck
+record xcheck "$(verdict)" "$(grep -ch "^XCHECK PASS" "$log") of 2 levels known after reset" "$log" "$seconds"
+
+step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final.def TOP_CHECK_DEF=build/ixr/final.def
+figure=$(grep -h "utilization" "$log" | sed 's/^[a-zA-Z]* *utilization: //; s/ (target.*//' | paste -sd ';' -)
+record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$seconds"
+
+# SUMMARY
+wall=$(( $(date +%s) - start ))
+echo
+echo "make signoff: $(date -u +%Y-%m-%dT%H:%MZ), $(git rev-parse --short HEAD 2>/dev/null), $THREADS tool threads, signoff -j $JOBS"
+printf '%-16s %-5s %-62s %s\n' check state figure log
+printf '%s\n' "${rows[@]}"
+printf 'wall time %d min %d s\n' $((wall / 60)) $((wall % 60))
+if [ $failed -gt 0 ] || [ $open -gt 0 ]; then
+  echo "make signoff: NOT SIGNED OFF ($failed failed, $open open)"
+  exit 1
+fi
+echo "make signoff: SIGNED OFF"

@@ -90,5 +90,9 @@ OpenROAD, Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make bench` | every run of the unit's testbench in Verilator |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place-lane`, `make place-top` | the lane, then the top, through placement; stages rerun only when their inputs' content changes |
+| `make lane-final`, `make gds-top` | the lane to GDS with its routed views, then the top to GDS with the lanes merged |
+| `make views` | the hand-off views of both levels under `build/views/ixr_lane/` and `build/views/ixr/`: GDS, LEF abstract (the top's with the L outline, the notch obstructed on every layer), Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at each corner and the SDC of modes func and shift; it lists each file with its size and fails on a missing or empty one |
+| `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers |
+| `make signoff` | from a clean checkout: both levels to GDS, `make views`, the sign-off command whole on both levels (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing, EM at both levels, scan shift, BIST, the reset check and the floorplan check on the final DEFs; it ends with one line a check and the wall time, and fails unless every check passes |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
