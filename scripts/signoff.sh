@@ -86,10 +86,10 @@ record flat-timing "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 for level in lane top; do
   run=$OUT/$([ $level = top ] && echo ixr || echo ixr_lane)
   step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run"
-  figure=$(awk '$(NF - 1) ~ /%$/ && $NF ~ /^[0-9]+$/ { share = $(NF - 1); sub("%", "", share)
+  figure=$(awk 'NF >= 7 && $(NF - 1) ~ /%$/ && $NF ~ /^[0-9]+$/ { share = $(NF - 1); sub("%", "", share)
       if (share + 0 > worst) { worst = share + 0; layer = $1 } }
     / items over the bar$/ { over = $1 }
-    END { if (layer != "") printf "worst %s %.1f%% of the bar, %d over", layer, worst, over }' "$log")
+    END { if (layer != "") printf "worst %s %.1f%% of the bar, %d over", layer, worst, over }' "build/checks/em/$level.txt")
   record "em-$level" "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 done
 

@@ -36,16 +36,22 @@ while {$calls == 0 || ([router_violations $results/route_drc.rpt] > 0 && $calls 
 # ROUTED HOLD REPAIR
 # Hold into the dispatcher's sample registers fell by about 0.1 ns once routed, which the
 # global routes do not show, and a history SRAM's output pin drove 73 fF against its limit
-# of 64. Capacitance and hold are repaired once more on the extracted wires, and the nets
-# that the repair touched are routed again. Extraction refuses a layout with shorts,
-# so this waits for a clean route.
+# of 64. Capacitance and hold are repaired once more on the extracted wires, each corner
+# with its own scaling, and the nets that the repair touched are routed again. The hold
+# buffers that take over the long sample wires are held to the limits by a second pass.
+# Extraction refuses a layout with shorts, so this waits for a clean route.
+source $::env(FLOW_DIR)/common/corner_spef.tcl
 if {[router_violations $results/route_drc.rpt] == 0} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results/route_hold.spef
-  read_spef $results/route_hold.spef
+  foreach corner {slow fast} {
+    write_corner_spef $results/route_hold.spef $corner $results/route_hold_$corner.spef
+    read_spef -corner $corner $results/route_hold_$corner.spef
+  }
   global_route -start_incremental
   repair_design -cap_margin 10
   repair_timing -hold -hold_margin 0.1
+  repair_design -cap_margin 10
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
@@ -85,7 +91,10 @@ check_antennas -verbose
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+foreach corner {slow fast} {
+  write_corner_spef $results/final.spef $corner $results/final_$corner.spef
+  read_spef -corner $corner $results/final_$corner.spef
+}
 set timing_report $results/route_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
 source $::env(FLOW_DIR)/top/trunks.tcl

@@ -56,7 +56,7 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(TOP_STAMP) $(TOP_RESULTS)/8_route.stamp $(TOP_RESULTS)/7_grt.stamp flow/top/route.tcl \
-	  $(TOP_BACK_FLOW) \
+	  flow/common/corner_spef.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-route-top
 
 gds-top: route-top
