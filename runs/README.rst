@@ -154,6 +154,51 @@ working tree that this commit then took in.
      - 1,526
      - 0
      - SIGNOFF PASS, 30 checks; ir 0.80%, 149.2 mW, 90,257 cells at all levels
+   * - T10
+     - (24e8d31)
+     - top, global route, input hold margin on scan_en too
+     - -0.91 (flow's free mode)
+     - -0.91
+     - -0.16 (with the margin)
+     - 
+     - not run
+     - stopped: scan_en padded into the lanes
+   * - LB10
+     - 9a65a6a
+     - lane, routed, make signoff with record
+     - +1.065
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, 53.4%, 31.36 mW
+   * - T11
+     - 9a65a6a
+     - top, routed, make signoff with record
+     - +0.439
+     - 0
+     - +0.119
+     - 886
+     - 0
+     - FAIL: electrical (5 pins up to 320 fF of 300), goals; flat timing passes
+   * - LB11
+     - df8a1bd
+     - lane, routed, make signoff with record
+     - +1.065
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, 53.4%, 31.36 mW
+   * - T12
+     - df8a1bd
+     - top, routed, make signoff with record
+     - +0.439
+     - 0
+     - +0.150
+     - 886
+     - 0
+     - FAIL: goals (no figure for the sample latency); ir 0.79%, 149.4 mW; flat +0.309 setup, +0.088 hold
 
 Records:
 
@@ -164,3 +209,4 @@ Records:
 - b1_lane_window.rst: detector pacing at start-up
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
+- t10_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs

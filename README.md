@@ -14,10 +14,12 @@ BIST through an IEEE 1149.1 TAP.
 The picture shows the placed top of run T6 (commit d9ccca6), drawn by
 `flow/top/picture.tcl` (`make readme-picture`).
 
-The sign-off command gives SIGNOFF PASS on both levels: the lane `ixr_lane` in run LB3 and
-the top `ixr` in run T7 (commit 26ed179). The project's own flat timing script has not yet
-run on the routed parasitics, and `make signoff` does not yet rebuild both levels from a
-clean checkout in one go, so the design is not yet declared signed off. RTL freeze: the RTL is frozen at commit
+`make signoff` (commit df8a1bd, runs LB11 and T12) rebuilds both levels, writes the
+hand-off views and runs the sign-off command and the project's checks. The lane gives
+SIGNOFF PASS, and flat timing of both levels passes setup and hold in both modes at both
+corners. The top fails one check, goals, because the testbench does not yet measure the
+locked sample latency, and the top's EM check still finds rail segments over the bar, so
+the design is not yet declared signed off. RTL freeze: the RTL is frozen at commit
 a3ee9e5; later RTL changes name their reason in the commit message. At freeze the lane's
 outline is 1,650.24 x 1,058.40 um (synthesized area times 1.3 at 53%, placed at 53.3%) and
 the die's bounding box 3,440.48 x 3,421.04 um, set by three lanes and two channels on the
@@ -27,22 +29,22 @@ west arm and by the hub's content under lane 1.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +1.031 ns, top +0.673 ns (sign-off, extracted) | 6119e48 LB3; 26ed179 T7 |
-| Hold at the fast corner, 50 ps | 0 ns | lane +0.094 ns, top +0.134 ns | 6119e48 LB3; 26ed179 T7 |
-| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 26ed179 T7 |
+| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +1.065 ns, top +0.439 ns (sign-off, extracted); flat +0.309 ns | df8a1bd LB11, T12 |
+| Hold at the fast corner, 50 ps | 0 ns | lane +0.103 ns, top +0.150 ns; flat +0.088 ns | df8a1bd LB11, T12 |
+| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | df8a1bd T12 |
 | Lane window | at most 115,000 cycles | 110,259 | 3a75b85 B2 |
 | Sweep interval, back to back | at most 28,750 cycles | 26,852 | 3a75b85 B2 |
 | Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 3a75b85 B2 |
-| Partition utilization | 53% | 53.3% | 6119e48 LB3 |
+| Partition utilization | 53% | 53.4% | df8a1bd LB11 |
 | Channels between partitions | at most 40 um | 40 um | c75a06d |
 | Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 6119e48 LB3 |
 | Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 26ed179 T7 |
 | Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges | 26ed179 T7 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0% | lane 0.123%, top 0.80% (149.2 mW) | 6119e48 LB3; 26ed179 T7 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane: worst Metal1 rail 71% of that bar; top: 28 rail segments over, worst 153% | 6119e48 LB3; 26ed179 T7 (`make em`) |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0% | lane 0.124%, top 0.79% (149.4 mW) | df8a1bd LB11, T12 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane: worst Metal1 rail 75.5% of that bar; top: 10 rail segments over, worst 123% | df8a1bd LB11, T12 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 5e844fd |
-| DRC, LVS | clean | lane clean (with extra rules); top clean (main rules) | 6119e48 LB3; 26ed179 T7 |
-| Global route of the top | no overflow | 1,526 tracks; detailed route clean | ae351de T6 |
+| DRC, LVS | clean | lane clean (with extra rules); top clean (main rules) | df8a1bd LB11, T12 |
+| Global route of the top | no overflow | 886 tracks (total congestion of the last global route); detailed route clean | df8a1bd T12 |
 | Lane size (estimate) | about 17,000 cells | 18,762 logic cells at P = 12 | a44dc7f L1 |
 | Top's own size (estimate) | about 10,000 cells | 15,209 logic cells | 9aadb61 T4 |
 | Full scan | every flop, chains of about 500 | 9 chains of 486 a lane, 10 of at most 489 at the top; `make scan-sim` passes on all 46 of the routed netlists | 26ed179 |
@@ -52,14 +54,15 @@ Figures come from the runs listed in `runs/README.rst`.
 
 ## Open work
 
-- The top's global route ends with 1,526 tracks of overflow against the plan's zero. The
+- The top's global route ends with 886 tracks of overflow against the plan's zero. The
   detailed route is clean, but the far lanes' buses stay in the corridor and use few of the
   TopMetal1 tracks kept over lane 0 (runs/t5_top_routing.rst).
-- Flat timing of both levels on their sign-off parasitics (`make flat-timing`) misses hold
-  by 0.024 ns at the fast corner; setup passes (+0.654 ns slow). `make signoff` is still a stub.
-- The EM check on the top's current tables (`make em EM_LEVEL=top`) finds 28 Metal1 rail
-  segments over the bar, worst 153% beside the history SRAMs; the lane passes at 71%.
-- These and the overflow stand in `signoff/pending`.
+- The top's sign-off run fails goals: the locked goal on the sample latency has no figure,
+  because the testbench does not measure it yet.
+- The EM check on the top's current tables (`make em EM_LEVEL=top`) finds 10 Metal1 rail
+  segments over the bar, worst 123% beside the history SRAMs; the lane passes at 75.5%.
+- The overflow and the EM excess stand in `signoff/pending`, with the flat hold miss of
+  run T7, which run T12 no longer shows (runs/t10_flat_timing.rst).
 - Lane 1 stands upright, not mirrored as first planned; the reason is in the specification.
 - The top's DRC runs the kit's main rules; the extra rules run in the lanes' own sign-off.
 - The detector pacing (review row D1) changed the architecture after the design review and
