@@ -107,14 +107,18 @@ figure=$(grep -h "utilization" "$log" | sed 's/^[a-zA-Z]* *utilization: //; s/ (
 record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$seconds"
 
 # SUMMARY
+# The summary is printed and kept beside the logs.
 wall=$(( $(date +%s) - start ))
-echo
-echo "make signoff: $(date -u +%Y-%m-%dT%H:%MZ), $(git rev-parse --short HEAD 2>/dev/null), $THREADS tool threads, signoff -j $JOBS"
-printf '%-16s %-5s %-62s %s\n' check state figure log
-printf '%s\n' "${rows[@]}"
-printf 'wall time %d min %d s\n' $((wall / 60)) $((wall % 60))
 if [ $failed -gt 0 ] || [ $open -gt 0 ]; then
-  echo "make signoff: NOT SIGNED OFF ($failed failed, $open open)"
-  exit 1
+  verdict="NOT SIGNED OFF ($failed failed, $open open)"
+else
+  verdict="SIGNED OFF"
 fi
-echo "make signoff: SIGNED OFF"
+{
+  echo "make signoff: $(date -u +%Y-%m-%dT%H:%MZ), $(git rev-parse --short HEAD 2>/dev/null), $THREADS tool threads, signoff -j $JOBS"
+  printf '%-16s %-5s %-62s %s\n' check state figure log
+  printf '%s\n' "${rows[@]}"
+  printf 'wall time %d min %d s\n' $((wall / 60)) $((wall % 60))
+  echo "make signoff: $verdict"
+} | tee "$LOGS/summary.txt"
+[ "$verdict" = "SIGNED OFF" ]
