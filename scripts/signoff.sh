@@ -85,6 +85,7 @@ record flat-timing "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
 for level in lane top; do
   run=$OUT/$([ $level = top ] && echo ixr || echo ixr_lane)
+  rm -f "build/checks/em/$level.txt"
   step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run"
   figure=$(awk 'NF >= 7 && $(NF - 1) ~ /%$/ && $NF ~ /^[0-9]+$/ { share = $(NF - 1); sub("%", "", share)
       if (share + 0 > worst) { worst = share + 0; layer = $1 } }
