@@ -108,17 +108,17 @@ The bound tree keeps the four lanes within 0.04 ns of each other at the fast cor
 0.09 ns at the slow one, where lane 3 stood 0.31 ns apart from lane 0 before. All four lanes
 now come early to the hub's link registers, by 0.07 to 0.11 ns at the fast corner.
 
-=================================  ================  ================
-Figure                             T7, LB3           T12, LB11
-=================================  ================  ================
-Flat setup, slow (ns)              +0.654            +0.309
-Flat hold, fast (ns)               -0.024            +0.088
-Top sign-off setup / hold (ns)     +0.673 / +0.134   +0.439 / +0.150
-Lane sign-off setup / hold (ns)    +1.031 / +0.094   +1.065 / +0.103
-Top hold buffers, route stage      827               735
-Top power, IR drop                 149.2 mW, 0.80%   149.4 mW, 0.79%
-Top global route, total congestion 1,338             886
-=================================  ================  ================
+====================================  ================  ================
+Figure                                T7, LB3           T12, LB11
+====================================  ================  ================
+Flat setup, slow (ns)                 +0.654            +0.309
+Flat hold, fast (ns)                  -0.024            +0.088
+Top sign-off setup / hold (ns)        +0.673 / +0.134   +0.439 / +0.150
+Lane sign-off setup / hold (ns)       +1.031 / +0.094   +1.065 / +0.103
+Top hold buffers, route stage         827               735
+Top power, IR drop                    149.2 mW, 0.80%   149.4 mW, 0.79%
+Top global route, total congestion    1,338             886
+====================================  ================  ================
 
 The T7 figure of congestion is read by the same line of the global router's log in the
 copied T7 build; the runs table gives 1,526 for T6 and T7.
