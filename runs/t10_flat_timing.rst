@@ -29,7 +29,8 @@ which all had more than +0.08 ns.
 Cause
 -----
 
-The 0.165 ns between the flat slack and the view's came from two places:
+Of the 0.165 ns between the flat slack and the view's, all but 0.003 ns of the top's wire
+came from two places:
 
 - 0.134 ns from the port budget's reference. The SDC counts the input's ``-min`` delay from
   the register nearest the mean clock arrival. Flat, that mean takes in the lanes' 17,508
