@@ -181,6 +181,51 @@ working tree that this commit then took in.
      - 0
      - 0
      - PARTIAL, 11 passed; ir 0.74%, EM worst 97% of the bar (make em)
+   * - T11
+     - (24e8d31)
+     - top, global route, input hold margin on scan_en too
+     - -0.91 (flow's free mode)
+     - -0.91
+     - -0.16 (with the margin)
+     - 
+     - not run
+     - stopped: scan_en padded into the lanes
+   * - LB10
+     - 9a65a6a
+     - lane, routed, make signoff with record
+     - +1.065
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, 53.4%, 31.36 mW
+   * - T12
+     - 9a65a6a
+     - top, routed, make signoff with record
+     - +0.439
+     - 0
+     - +0.119
+     - 886
+     - 0
+     - FAIL: electrical (5 pins up to 320 fF of 300), goals; flat timing passes
+   * - LB11
+     - df8a1bd
+     - lane, routed, make signoff with record
+     - +1.065
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, 53.4%, 31.36 mW
+   * - T13
+     - df8a1bd
+     - top, routed, make signoff with record
+     - +0.439
+     - 0
+     - +0.150
+     - 886
+     - 0
+     - FAIL: goals (no figure for the sample latency); ir 0.79%, 149.4 mW; flat +0.309 setup, +0.088 hold
 
 Records:
 
@@ -193,3 +238,4 @@ Records:
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
 - t9_top_grid_em.rst: current density on the top's grid, and the EM check's mapping
+- t11_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs
