@@ -26,7 +26,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
-  equiv-lane early early-lane early-top check-floorplan ci signoff views
+  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
 
@@ -191,10 +191,21 @@ views: lane-final gds-top views-top
 # SIGN-OFF
 # Rebuilds both levels, writes the views, runs the sign-off command whole on each
 # level and the project's checks, and ends with a summary. Thread counts are fixed,
-# so that a run repeats exactly.
+# so that a run repeats exactly: the layout at 4, the sign-off command's checks at 12.
+# SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars.
 SIGNOFF_THREADS = 4
-SIGNOFF_JOBS = 4
+SIGNOFF_JOBS = 12
 SIGNOFF_RECORD ?= 0
+SIGNOFF_RELEASE ?= 0
 signoff:
 	MAKE="$(MAKE)" TOOL_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
-	  bash scripts/signoff.sh
+	  SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh
+
+# The top's DRC with the kit's extra rules, which the routine and release runs leave out
+# for time, on the GDS that make gds-top wrote. The configuration is the committed one
+# with the extra rules turned on.
+drc-extra:
+	mkdir -p build/signoff/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr.toml > build/signoff/config/ixr_extra.toml
+	grep -qx "extra_rules = true" build/signoff/config/ixr_extra.toml
+	signoff run build/signoff/config/ixr_extra.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/ixr_extra

@@ -6,8 +6,10 @@ THREADS=${TOOL_THREADS:-4}
 JOBS=${SIGNOFF_JOBS:-4}
 OUT=${SIGNOFF_OUT:-build/signoff}
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv instead of comparing them.
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
 RECORD=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && RECORD=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && RECORD+=(--release)
 LOGS=$OUT/logs
 mkdir -p "$LOGS"
 
@@ -116,7 +118,7 @@ else
   verdict="SIGNED OFF"
 fi
 {
-  echo "make signoff: $(date -u +%Y-%m-%dT%H:%MZ), $(git rev-parse --short HEAD 2>/dev/null), $THREADS tool threads, signoff -j $JOBS"
+  echo "make signoff: $(date -u +%Y-%m-%dT%H:%MZ), $(git rev-parse --short HEAD 2>/dev/null), $THREADS tool threads, signoff -j $JOBS ${RECORD[*]}"
   printf '%-16s %-5s %-62s %s\n' check state figure log
   printf '%s\n' "${rows[@]}"
   printf 'wall time %d min %d s\n' $((wall / 60)) $((wall % 60))
