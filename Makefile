@@ -51,8 +51,8 @@ FOUR_STATE = build/tb/four_state
 bench-4state:
 	mkdir -p $(FOUR_STATE)
 	{ echo +define+FUNCTIONAL; \
-	  for memory in core_behavioral_bm_bist 512x64_c2_bm_bist 512x32_c2_bm_bist; do \
-	    echo $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$$memory.v; done; \
+	  echo $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  echo tb/ixr_sram_models.sv; \
 	  echo tb/cells/sg13g2_slgcp_1.v; \
 	  $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
 	} > $(FOUR_STATE)/files.f

@@ -36,12 +36,16 @@ load_ff = 10
 
 # MACROS
 
+# The SRAMs simulate as the kit's core with the testbench's hooks: the
+# measured SRAMs report their writes, and a BIST run can plant stuck cells.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/ixr_sram_models.sv"]
 
 # The history SRAMs of the top, in the bench that tests the lane where it stands.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/ixr_sram_models.sv"]
 
 # CROSSINGS
 

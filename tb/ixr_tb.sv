@@ -310,6 +310,179 @@ module ixr_tb;
   string first_mismatch = "";
   int alternative_sweeps = 0;
 
+  // SAMPLE PATH LATENCY
+  // Every accepted sample is followed to the write of its pair into its lane's
+  // measured SRAM, from the edge that takes it at rx to the edge of that write.
+  // A lane's writes must come in word order and carry exactly the samples taken,
+  // so a word that policing drops must never reach a lane. Zero words after the
+  // last sample taken are padding.
+  localparam int SAMPLE_LATENCY_MAX = 8;
+
+  class followed_sweep;
+    int number;
+    int lane;
+    int count = 0;
+    int written = 0;
+    bit closed = 1'b0;
+    int latency_max = -1;
+    int latency_index = -1;
+    logic [31:0] data[CELLS];
+    realtime taken_ns[CELLS];
+  endclass
+
+  followed_sweep lane_sweeps[LANES][$];
+  followed_sweep following = null;
+  int sweeps_dispatched = 0;
+  int samples_followed = 0;
+  int latency_max = -1;
+  string latency_max_where = "none";
+  int latency_over = 0;
+  int latency_counts[int];
+
+  function automatic void follow_start();
+    following = new();
+    following.number = sweeps_accepted - 1;
+    following.lane = sweeps_dispatched % LANES;
+    sweeps_dispatched++;
+    lane_sweeps[following.lane].push_back(following);
+  endfunction
+
+  // Called at the falling edge before the rising edge that takes the word.
+  function automatic void follow_sample(logic [31:0] data);
+    if (following == null || following.count >= CELLS) begin
+      return;
+    end
+    following.data[following.count] = data;
+    following.taken_ns[following.count] = $realtime + clk_period_ns / 2.0;
+    following.count++;
+  endfunction
+
+  function automatic void follow_end();
+    if (following != null) begin
+      following.closed = 1'b1;
+    end
+    following = null;
+  endfunction
+
+  function automatic void note_latency(int cycles, followed_sweep sweep, int index);
+    samples_followed++;
+    if (latency_counts.exists(cycles)) begin
+      latency_counts[cycles]++;
+    end else begin
+      latency_counts[cycles] = 1;
+    end
+    if (cycles > sweep.latency_max) begin
+      sweep.latency_max = cycles;
+      sweep.latency_index = index;
+    end
+    if (cycles > latency_max) begin
+      latency_max = cycles;
+      latency_max_where = $sformatf("sweep %0d sample %0d lane %0d at %0.1f ns",
+                                    sweep.number, index, sweep.lane, sweep.taken_ns[index]);
+    end
+    if (cycles > SAMPLE_LATENCY_MAX) begin
+      latency_over++;
+      if (latency_over == 1) begin
+        fail($sformatf("sample path took %0d cycles, over %0d: sweep %0d sample %0d lane %0d",
+                       cycles, SAMPLE_LATENCY_MAX, sweep.number, index, sweep.lane));
+      end
+    end
+  endfunction
+
+  function automatic void check_measured_writes();
+    while (ixr_tb_sram_pkg::measured_writes.size() > 0) begin
+      ixr_tb_sram_pkg::measured_write_t seen;
+      followed_sweep sweep;
+      seen = ixr_tb_sram_pkg::measured_writes.pop_front();
+      if (lane_sweeps[seen.lane].size() == 0) begin
+        fail($sformatf("lane %0d measured word %0d written as %016h with no sweep taken for it",
+                       seen.lane, seen.address, seen.data));
+        continue;
+      end
+      sweep = lane_sweeps[seen.lane][0];
+      checks++;
+      if (seen.address != sweep.written) begin
+        fail($sformatf("lane %0d sweep %0d: measured word %0d written, word %0d expected",
+                       seen.lane, sweep.number, seen.address, sweep.written));
+      end
+      for (int half = 0; half < 2; half++) begin
+        int index;
+        logic [31:0] value;
+        index = 2 * sweep.written + half;
+        value = seen.data[32 * half +: 32];
+        if (index < sweep.count) begin
+          if (value !== sweep.data[index]) begin
+            fail($sformatf("lane %0d sweep %0d sample %0d written as %08h, taken as %08h",
+                           seen.lane, sweep.number, index, value, sweep.data[index]));
+          end
+          note_latency($rtoi((seen.edge_ns - sweep.taken_ns[index]) / clk_period_ns + 0.5), sweep, index);
+        end else if (value !== 32'h0 || !(sweep.closed || bist_pending)) begin
+          fail($sformatf("lane %0d sweep %0d sample %0d written as %08h before it was taken",
+                         seen.lane, sweep.number, index, value));
+        end else if (following == sweep) begin
+          follow_end();
+        end
+      end
+      sweep.written++;
+      if (sweep.written == WORDS) begin
+        $display("sweep %0d lane %0d: %0d samples taken, path at most %0d cycles (sample %0d)",
+                 sweep.number, sweep.lane, sweep.count, sweep.latency_max, sweep.latency_index);
+        void'(lane_sweeps[seen.lane].pop_front());
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_measured_writes();
+  end
+
+  // A core reset cuts every sweep that has not reached its lane in full.
+  function automatic void follow_reset();
+    check_measured_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sweeps[lane].delete();
+    end
+    following = null;
+    sweeps_dispatched = 0;
+  endfunction
+
+  function automatic void report_latency();
+    int unwritten;
+    check_measured_writes();
+    unwritten = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_sweeps[lane][i]) begin
+        if (2 * lane_sweeps[lane][i].written < lane_sweeps[lane][i].count) begin
+          unwritten += lane_sweeps[lane][i].count - 2 * lane_sweeps[lane][i].written;
+        end
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("%0d samples taken at rx never reached a measured SRAM", unwritten));
+    end
+    $display("sample latency: %0d samples followed, at most %0d cycles (%s), %0d over %0d",
+             samples_followed, latency_max, latency_max_where, latency_over, SAMPLE_LATENCY_MAX);
+    begin
+      string line;
+      int shown;
+      line = "";
+      shown = 0;
+      foreach (latency_counts[cycles]) begin
+        if (shown < 12) begin
+          line = {line, $sformatf(" %0d:%0d", cycles, latency_counts[cycles])};
+        end
+        shown++;
+      end
+      $display("sample latency in cycles, samples:%s%s", line, (shown > 12) ? " ..." : "");
+    end
+    if (latency_over > 1) begin
+      fail($sformatf("%0d samples over %0d cycles", latency_over, SAMPLE_LATENCY_MAX));
+    end
+    if (samples_followed > 0) begin
+      $display("FIGURE sample_latency_cycles %0d", latency_max);
+    end
+  endfunction
+
   function automatic logic [31:0] sweep_word(int source, int index);
     if (source < 0) begin
       return open_sweep[index];
@@ -330,6 +503,7 @@ module ixr_tb;
     end
     open_sweep.delete();
     sweep_open = 1'b0;
+    follow_end();
   endfunction
 
   function automatic void rx_accept(rx_item_t item);
@@ -342,8 +516,11 @@ module ixr_tb;
       open_idle = 0;
       sweeps_accepted++;
       sweep_start_cycles.push_back(clk_cycles);
+      follow_start();
+      follow_sample(item.data);
     end else if (sweep_open) begin
       open_sweep.push_back(item.data);
+      follow_sample(item.data);
     end
     if (sweep_open && open_sweep.size() == CELLS) begin
       sweep_load_cycles.push_back(clk_cycles - (CELLS - 1));
@@ -459,6 +636,7 @@ module ixr_tb;
 
   // A core reset ends every sweep in flight.
   function automatic void flush_core();
+    follow_reset();
     rx_queue.delete();
     open_sweep.delete();
     sweep_open = 1'b0;
@@ -1663,6 +1841,7 @@ module ixr_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
+    report_latency();
     if (errors == 0 && checks == 0) begin
       fail("no check was made");
     end
