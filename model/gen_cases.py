@@ -139,6 +139,9 @@ class Scene:
             config_lines += [config.code_lo, config.code_hi, config.thresholds]
         write_hex(prefix + "_config.hex", config_lines, 8, "CODE_LO, CODE_HI, THRESHOLDS per sweep")
 
+        sof_lines = [record & 0xFFFFFFFF for record in unit.sof_records]
+        write_hex(prefix + "_sofs.hex", sof_lines, 8, "record of each sof in rx order, FFFFFFFF where policing drops it")
+
         vid_lines = []
         for number, record in enumerate(unit.records):
             vid_lines.append("sweep {}".format(number))
@@ -163,11 +166,14 @@ class Scene:
     def report(self, unit):
         print("scene {}: {} rx words, {} sweeps, status {:#x}, cap count {}".format(
             self.name, len(self.rx), len(unit.records), unit.status, unit.cap_count))
+        dropped = [number for number, record in enumerate(unit.sof_records) if record < 0]
+        if dropped:
+            print("  sofs dropped by policing: {}".format(dropped))
         for record in unit.records:
             lane = record.lane
             line = "  sweep {:2d}: {} intervals {} blocks {} beyond {} iterations {}".format(
                 record.number, len(lane.intervals), lane.intervals, lane.blocks, len(lane.beyond), lane.iterations)
-            clean = self.clean[record.number]
+            clean = self.clean[unit.sof_records.index(record.number)]
             if clean is not None and lane.admitted:
                 mask = model.interval_mask(lane.admitted)
                 reference = quantize(clean)[:, mask]
@@ -300,17 +306,21 @@ def policing(rng):
     idle = [0] * 7 + [1, 0, 3]
     scene.add_headless(rng, 100)
     for number, length, note in ((0, 1024, "after 100 headless words"), (1, 700, "short, 700 samples"),
-                                 (2, 1061, "long, 37 extra samples"), (3, 1024, "one ridge"),
-                                 (4, 1, "short, one sample"), (5, 1024, "")):
+                                 (2, 1024, "its sof ends sweep 1, dropped with the words after it"),
+                                 (3, 1061, "long, 37 extra samples"), (4, 1024, "one ridge"),
+                                 (5, 1, "short, one sample"), (6, 1, "a lone sof that ends sweep 5, dropped"),
+                                 (7, 1024, "straight after the dropped sof")):
         x = clean_sweep(rng, targets)
-        if number == 3:
+        if number == 4:
             x = x + chirp(rng, 500, 40, 12000)
         scene.add_sweep(quantize(x), length=length, idle=idle, note=note)
     return scene
 
 
 def check_policing(unit):
-    assert [record.events for record in unit.records] == [1, 2, 4, 0, 2, 0]
+    headless, short, long = unit.STATUS_HEADLESS, unit.STATUS_SHORT, unit.STATUS_LONG
+    assert unit.sof_records == [0, 1, -1, 2, 3, 4, -1, 5], unit.sof_records
+    assert [record.events for record in unit.records] == [headless, short, headless | long, 0, short, 0]
     assert unit.records[3].lane.iterations == model.iterations_for(model.DEFAULT_ACCUMULATORS)
 
 
@@ -363,10 +373,10 @@ def write_lane_cases(out, name, accumulators, cases):
     case_lines = []
     for number, (title, config, samples, intervals) in enumerate(cases):
         lane = model.lane_process(samples, config, intervals, accumulators)
-        down = [stream_word(config.header()[0], sof=1)]
-        down += [stream_word(word) for word in config.header()[1:]]
         words = model.pack_samples(samples)
-        down += [stream_word(word, last=int(index == model.CELLS - 1)) for index, word in enumerate(words)]
+        down = [stream_word(word, sof=int(index == 0)) for index, word in enumerate(words)]
+        header = config.header()
+        down += [stream_word(word, last=int(index == len(header) - 1)) for index, word in enumerate(header)]
         list_words = model.interval_words(intervals)
         down += [stream_word(word, kind=1, last=int(index == len(list_words) - 1))
                  for index, word in enumerate(list_words)]

@@ -353,6 +353,7 @@ class Unit:
         self.config = Config()
         self.records = []
         self.vid = []
+        self.sof_records = []
         self.core_reset()
 
     def core_reset(self):
@@ -368,9 +369,17 @@ class Unit:
     # DISPATCHER
 
     def push(self, data, sof):
+        """One word taken at rx. sof_records gets the record number of each sof, or -1."""
+        # An early sof ends the sweep short and is dropped itself, because the next
+        # sweep cannot start while the short one is padded and detected. Words up to
+        # the next sof are then headless.
+        if sof and self.loading is not None:
+            self._pad()
+            self.seen_sof = False
+            self.sof_records.append(-1)
+            return
         if sof:
-            if self.loading is not None:
-                self._pad()
+            self.sof_records.append(self.sweep_number)
             self.seen_sof = True
             self.loading = []
             self.loading_config = self.config

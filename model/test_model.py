@@ -199,12 +199,44 @@ def test_policing():
     words += sweep_words(1024)
     words += sweep_words(10, 0x00020002)
     words += sweep_words(1030, 0x00030003)
+    words += sweep_words(1030, 0x00040004)
     unit.run(words)
-    assert unit.status == unit.STATUS_HEADLESS | unit.STATUS_SHORT | unit.STATUS_LONG
-    assert [record.events for record in unit.records] == [1, 2, 4]
     assert len(unit.vid) == 3 * 1024 and unit.sweeps_out == 3
     assert unit.vid[1024:1034] == [0x00020002] * 10 and unit.vid[1034:2048] == [0] * 1014
-    assert unit.vid[2048:] == [0x00030003] * 1024
+    assert unit.vid[2048:] == [0x00040004] * 1024
+    assert unit.status == unit.STATUS_HEADLESS | unit.STATUS_SHORT | unit.STATUS_LONG
+    assert [record.events for record in unit.records] == [1, 2, 1 | 4]
+    assert unit.sof_records == [0, 1, -1, 2]
+
+
+def test_early_sof_is_dropped():
+    # The sof that ends a short sweep starts nothing, and the words after it are
+    # headless up to the next sof.
+    unit = model.Unit()
+    unit.run(sweep_words(300, 0x00010001) + sweep_words(1024, 0x00020002) + sweep_words(1024, 0x00030003))
+    assert unit.sweeps_out == 2
+    assert unit.vid[:300] == [0x00010001] * 300 and unit.vid[300:1024] == [0] * 724
+    assert unit.vid[1024:] == [0x00030003] * 1024
+    assert unit.status == unit.STATUS_SHORT | unit.STATUS_HEADLESS
+    assert [record.events for record in unit.records] == [unit.STATUS_SHORT, unit.STATUS_HEADLESS]
+    assert unit.sof_records == [0, -1, 1]
+
+
+def test_sof_after_early_sof():
+    # A sof straight after the dropped one starts the next sweep, with no headless word.
+    unit = model.Unit()
+    unit.run(sweep_words(5, 0x00010001) + [(0x00070007, 1)] + sweep_words(1024, 0x00020002))
+    assert unit.sweeps_out == 2 and unit.vid[1024:] == [0x00020002] * 1024
+    assert unit.status == unit.STATUS_SHORT
+    assert unit.sof_records == [0, -1, 1]
+
+
+def test_configuration_of_dropped_sof():
+    # A configuration committed for a dropped sof reaches no sweep.
+    unit = model.Unit()
+    configs = [model.Config(CODE, 100, 200), model.Config(0, 300, 400), model.Config(0, 500, 600)]
+    unit.run(sweep_words(20) + sweep_words(1024) + sweep_words(1024), configs)
+    assert [record.config.header()[0] for record in unit.records] == [0x00C80064, 0x025801F4]
 
 
 def test_part_loaded_sweep_waits():
