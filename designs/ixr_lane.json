@@ -58,7 +58,9 @@
       "+test=ridges",
       "+test=commit_header",
       "+test=bist_traffic",
-      "+test=ahb_tap"
+      "+test=ahb_tap",
+      "+test=slow_source",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/plan.rst",

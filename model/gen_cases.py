@@ -183,8 +183,8 @@ class Scene:
             print(line)
 
 
-def workload(rng):
-    scene = Scene("workload")
+def workload(rng, name="workload", ridged=9):
+    scene = Scene(name)
     targets = scene_targets(rng, 12, 2000, 5000)
     for _ in range(3):
         x = clean_sweep(rng, targets)
@@ -192,14 +192,14 @@ def workload(rng):
 
     # ridges of 30 to 66 samples, widened to about the reconvolution cap a sweep
     cap = model.cap_blocks_for(model.DEFAULT_ACCUMULATORS)
-    for number in range(9):
+    for number in range(ridged):
         x = clean_sweep(rng, targets)
         while True:
             lengths = [int(v) for v in rng.integers(30, 67, 4)]
             blocks = sum(-(-(length + 62) // model.DEFAULT_ACCUMULATORS) for length in lengths)
             if cap - 3 <= blocks <= cap:
                 break
-        if number == 8:
+        if number == ridged - 1:
             lengths.append(40)
         starts = place_bursts(rng, lengths, 40)
         interference = sum(chirp(rng, start, length, rng.uniform(8000, 16000))
@@ -207,6 +207,11 @@ def workload(rng):
         scene.add_sweep(quantize(x + interference), clean=x,
                         note="ridges at " + " ".join("{}+{}".format(s, l) for s, l in zip(starts, lengths)))
     return scene
+
+
+def slow(rng):
+    """The workload's kind of traffic over four rounds of the lanes, for the slow source."""
+    return workload(rng, "slow", 13)
 
 
 def check_workload(unit):
@@ -410,7 +415,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     for build, check, seed in ((workload, check_workload, 1), (ridges, check_ridges, 2),
-                               (policing, check_policing, 3)):
+                               (policing, check_policing, 3), (slow, check_workload, 6)):
         scene = build(np.random.default_rng(seed))
         unit = scene.run()
         scene.report(unit)

@@ -19,6 +19,8 @@ RUNS = [
     "+test=commit_header",
     "+test=bist_traffic",
     "+test=ahb_tap",
+    "+test=slow_source",
+    "+test=bist_faults",
 ]
 BENCH_TOP = "ixr_tb"
 BENCH_FILE = "tb/ixr_tb.sv"

@@ -117,7 +117,11 @@ module ixr_lane_tb #(
   logic ready_copy = 1'b0;
   int send_gap_percent = 0;
 
+  longint cycle = 0;
+  longint header_sent = -1;   // cycle of the last H2 sent
+
   always @(posedge clk) begin
+    cycle <= cycle + 1;
     ready_copy <= down_ready;
     if (!rst_n) begin
       down_valid <= 1'b0;
@@ -127,6 +131,9 @@ module ixr_lane_tb #(
       down_sof <= send_queue[0][32];
       down_last <= send_queue[0][33];
       down_kind <= send_queue[0][34];
+      if (send_queue[0][34:33] == 2'b01) begin
+        header_sent = cycle;
+      end
       void'(send_queue.pop_front());
     end else begin
       down_valid <= 1'b0;
@@ -217,16 +224,32 @@ module ixr_lane_tb #(
       return;
     end
 
+    // The sweep is 1,024 samples, sof on the first, then H0, H1 and H2, last on H2.
+    checks++;
+    for (int i = 0; i < 3 + CELLS; i++) begin
+      logic [2:0] flags;
+      flags = down_words[down_index + i][34:32];
+      if (flags !== {1'b0, i == 2 + CELLS, i == 0}) begin
+        fail($sformatf("case %0d down word %0d: kind, last and sof %03b", number, i, flags));
+      end
+    end
+
     while (status[0] !== 1'b1) begin
       @(posedge clk);
     end
     received.delete();
     iteration_pulses = 0;
     beyond_pulses = 0;
+    header_sent = -1;
 
-    // sweep, then magnitudes
+    // sweep, then magnitudes, which start only once H2 has arrived
     for (int i = 0; i < 3 + CELLS; i++) begin
       send_queue.push_back(down_words[down_index + i]);
+    end
+    wait_received(1, 20000, $sformatf("case %0d H0 echo", number));
+    checks++;
+    if (header_sent < 0 || send_queue.size() > 0) begin
+      fail($sformatf("case %0d: H0 echo before H2 was sent", number));
     end
     wait_received(1 + WORDS, 20000, $sformatf("case %0d magnitudes", number));
 

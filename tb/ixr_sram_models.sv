@@ -15,6 +15,9 @@ package ixr_tb_sram_pkg;
 
   measured_write_t measured_writes[$];
 
+  // first edge with any SRAM in BIST mode since the bench last cleared it
+  realtime bist_mode_ns = -1.0;
+
   // A fault matches an instance whose path holds u_laneN (or no lane, for -1)
   // and the memory's name.
   typedef struct {
@@ -72,8 +75,11 @@ module ixr_tb_sram_hooks #(
     measured = (WIDTH == 64) && (lane >= 0) && (lane < 4) && (ixr_tb_sram_pkg::find(path, "measured") >= 0);
   end
 
-  // MEASURED WRITES
+  // MEASURED WRITES AND BIST MODE
   always @(posedge clk) begin
+    if (bist_mode === 1'b1 && ixr_tb_sram_pkg::bist_mode_ns < 0.0) begin
+      ixr_tb_sram_pkg::bist_mode_ns = $realtime;
+    end
     if (measured && bist_mode !== 1'b1 && enable === 1'b1 && write === 1'b1) begin
       ixr_tb_sram_pkg::measured_write_t seen;
       seen.lane = lane;

@@ -128,10 +128,12 @@ module ixr_tb;
   real clk_period_ns = 8.695;
   real watchdog_ns = 2.0e6;
 
+  int error_limit = 20;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.1f ns in %s: %s", $realtime, test_name, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
@@ -213,10 +215,12 @@ module ixr_tb;
   logic [31:0] case_config [256];          // CODE_LO, CODE_HI, THRESHOLDS per sweep
   logic [31:0] case_status [4];            // STATUS, SWEEPS, CAP_COUNT, ITERATIONS_LAST
   logic [31:0] case_record [16 * 256];     // per sweep: header, list, iterations, beyond, events, blocks
+  logic [31:0] case_sof_sweep [256];       // sweep of each sof, all ones where policing drops it
   int case_rx_count = 0;
   int case_vid_count = 0;
-  int case_sweep_count = 0;
-  int case_sof [$];                        // rx index of each sweep start
+  int case_sweep_count = 0;                // sofs, each with its configuration
+  int case_output_count = 0;               // sweeps that reach vid
+  int case_sof [$];                        // rx index of each sof
 
   task automatic require_file(string path);
     int handle;
@@ -242,16 +246,21 @@ module ixr_tb;
     for (int i = 0; i < 16 * 256; i++) begin
       case_record[i] = 32'h0;
     end
+    for (int i = 0; i < 256; i++) begin
+      case_sof_sweep[i] = 32'hFFFF_FFFF;
+    end
     require_file({prefix, "_rx.hex"});
     require_file({prefix, "_vid.hex"});
     require_file({prefix, "_config.hex"});
     require_file({prefix, "_status.hex"});
     require_file({prefix, "_sweeps.hex"});
+    require_file({prefix, "_sofs.hex"});
     $readmemh({prefix, "_rx.hex"}, case_rx);
     $readmemh({prefix, "_vid.hex"}, case_vid);
     $readmemh({prefix, "_config.hex"}, case_config);
     $readmemh({prefix, "_status.hex"}, case_status);
     $readmemh({prefix, "_sweeps.hex"}, case_record);
+    $readmemh({prefix, "_sofs.hex"}, case_sof_sweep);
     case_rx_count = 0;
     while (case_rx_count < CASE_WORDS && case_rx[case_rx_count] != CASE_END) begin
       if (case_rx[case_rx_count][32]) begin
@@ -264,12 +273,19 @@ module ixr_tb;
       case_vid_count++;
     end
     case_sweep_count = case_sof.size();
-    if (case_rx_count == 0 || case_vid_count != CELLS * case_sweep_count || case_config[3 * case_sweep_count - 1] == 32'hFFFF_FFFF) begin
-      fail($sformatf("case %s: %0d rx words, %0d sweeps, %0d vid words", name, case_rx_count, case_sweep_count, case_vid_count));
+    case_output_count = 0;
+    for (int i = 0; i < case_sweep_count; i++) begin
+      if (case_sof_sweep[i] != 32'hFFFF_FFFF) begin
+        case_output_count++;
+      end
+    end
+    if (case_rx_count == 0 || case_vid_count != CELLS * case_output_count || case_config[3 * case_sweep_count - 1] == 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: %0d rx words, %0d sofs, %0d sweeps, %0d vid words",
+                     name, case_rx_count, case_sweep_count, case_output_count, case_vid_count));
       $display("BENCH FAIL");
       $fatal(1, "case data missing");
     end
-    $display("case %s: %0d rx words, %0d sweeps", name, case_rx_count, case_sweep_count);
+    $display("case %s: %0d rx words, %0d sofs, %0d sweeps", name, case_rx_count, case_sweep_count, case_output_count);
   endtask
 
   // RX DRIVER AND SWEEP POLICING
@@ -295,6 +311,7 @@ module ixr_tb;
   int sweeps_accepted = 0;
   longint sweep_start_cycles[$];
   longint sweep_load_cycles[$];  // last sample taken, less the load
+  longint sweep_last_cycles[$];  // edge that takes the last sample
   int open_idle = 0;             // idle cycles of the source inside the open sweep
   int sweep_idle_cycles[$];
   bit bist_pending = 1'b0;
@@ -302,6 +319,8 @@ module ixr_tb;
   logic [31:0] expected_words[$];
   logic [31:0] expected_other[$];
   longint vid_end_cycles[$];
+  longint vid_start_cycles[$];
+  realtime last_vid_ns = 0.0;
   int vid_index = 0;
   int vid_sweeps = 0;
   int vid_sweeps_total = 0;
@@ -506,9 +525,16 @@ module ixr_tb;
     follow_end();
   endfunction
 
+  // A sof before the 1,024th sample ends the open sweep short and is dropped. The
+  // words after it are headless up to the next sof.
   function automatic void rx_accept(rx_item_t item);
-    if (item.sof) begin
+    words_taken++;
+    if (item.sof && sweep_open) begin
       close_sweep();
+      early_sof_taken = 1'b1;
+      return;
+    end
+    if (item.sof) begin
       sweep_open = 1'b1;
       open_source = item.source;
       open_alternative = item.alternative;
@@ -524,14 +550,42 @@ module ixr_tb;
     end
     if (sweep_open && open_sweep.size() == CELLS) begin
       sweep_load_cycles.push_back(clk_cycles - (CELLS - 1));
+      sweep_last_cycles.push_back(clk_cycles);
       sweep_idle_cycles.push_back(open_idle);
       close_sweep();
+      last_sample_taken = 1'b1;
     end
+  endfunction
+
+  // RX_READY AFTER A SWEEP ENDS
+  // rx_ready is high only while a word taken can go straight on, so it falls in
+  // the cycle after a sweep's 1,024th sample or an early sof is taken. The flags
+  // are set at the falling edge before the rising edge that takes the word.
+  bit last_sample_taken = 1'b0;
+  bit early_sof_taken = 1'b0;
+  int words_taken = 0;
+
+  function automatic void check_ready_after_end();
+    if (rst_n && last_sample_taken) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high in the cycle after a sweep's 1,024th sample");
+      end
+    end
+    if (rst_n && early_sof_taken) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high in the cycle after an early sof");
+      end
+    end
+    last_sample_taken = 1'b0;
+    early_sof_taken = 1'b0;
   endfunction
 
   // Inputs change on the falling edge. rx_ready seen now is the value at the next
   // rising edge, so a word offered with it high is accepted there.
   always @(negedge clk) begin
+    check_ready_after_end();
     if (!rst_n) begin
       rx_valid = 1'b0;
       rx_sof = 1'b0;
@@ -604,6 +658,9 @@ module ixr_tb;
       return;
     end
     checks++;
+    if (vid_index == 0) begin
+      vid_start_cycles.push_back(clk_cycles);
+    end
     if (sof !== (vid_index == 0)) begin
       fail($sformatf("vid sweep %0d word %0d: vid_sof %0b", vid_sweeps, vid_index, sof));
     end
@@ -631,12 +688,16 @@ module ixr_tb;
       vid_sweeps++;
       vid_sweeps_total++;
       vid_end_cycles.push_back(clk_cycles);
+      last_vid_ns = $realtime;
     end
   endfunction
 
   // A core reset ends every sweep in flight.
   function automatic void flush_core();
     follow_reset();
+    hold_expected = 1'b0;
+    last_sample_taken = 1'b0;
+    early_sof_taken = 1'b0;
     rx_queue.delete();
     open_sweep.delete();
     sweep_open = 1'b0;
@@ -676,6 +737,12 @@ module ixr_tb;
     end
   endfunction
 
+  // A single sof word. After a short sweep it is the early sof that ends it, and
+  // it is dropped, so that the next sweep starts at its own sof.
+  function automatic void queue_lone_sof();
+    queue_sweep(1, 1'b1, 1'b1);
+  endfunction
+
   // One sweep of the case, with the headless words before it. Its output is the
   // model's (expect_model) or its own samples.
   function automatic void queue_case_sweep(int sweep, bit expect_model, int alternative = -2);
@@ -687,7 +754,7 @@ module ixr_tb;
     for (int i = first; i <= last; i++) begin
       item.data = case_rx[i][31:0];
       item.sof = case_rx[i][32];
-      item.source = expect_model ? CELLS * sweep : -1;
+      item.source = (expect_model && case_sof_sweep[sweep] != 32'hFFFF_FFFF) ? CELLS * int'(case_sof_sweep[sweep]) : -1;
       item.alternative = alternative;
       item.gap = int'(case_rx[i][47:40]);
       rx_queue.push_back(item);
@@ -903,6 +970,7 @@ module ixr_tb;
       tap_step(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
     end
+    -> dr_exit;
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
@@ -937,10 +1005,49 @@ module ixr_tb;
     expect_equal("BYPASS delay", {16'h0, data_out[16:1]}, {16'h0, pattern[15:0]});
   endtask
 
+  // BIST HOLD
+  // From a few cycles after the request is written high until the update that
+  // writes it low, rx_ready stays low, DONE included. A core reset or trst_n ends
+  // the check.
+  localparam int HOLD_SYNC_CYCLES = 4;
+  bit hold_expected = 1'b0;
+  realtime hold_from_ns = 0.0;
+  event dr_exit;   // Exit1-DR, one tck before Update-DR
+
+  always @(negedge clk) begin
+    if (hold_expected && rst_n && $realtime >= hold_from_ns) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high while the BIST request is high");
+        hold_expected = 1'b0;
+      end
+    end
+  end
+
   task automatic bist_request(bit level);
     logic [63:0] unused;
     tap_instruction(IR_MBIST_CTRL);
+    if (!level) begin
+      hold_expected = 1'b0;
+    end
     tap_shift_dr(1, {63'h0, level}, unused);
+    if (level) begin
+      hold_expected = 1'b1;
+      hold_from_ns = $realtime + HOLD_SYNC_CYCLES * clk_period_ns;
+    end
+  endtask
+
+  // Once the core sees the request low, an idle unit takes words again.
+  task automatic expect_ready_return();
+    int waited = 0;
+    while (rx_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 64) begin
+        fail("rx_ready stays low after the BIST request fell");
+        return;
+      end
+    end
   endtask
 
   task automatic bist_status(output logic [16:0] status);
@@ -950,14 +1057,14 @@ module ixr_tb;
     status = data_out[16:0];
   endtask
 
-  task automatic bist_wait_done(bit level, real limit_ns);
+  task automatic bist_wait_done(bit level, real limit_ns, logic [15:0] expected_fail = 16'h0);
     logic [16:0] status;
     real start = $realtime;
     forever begin
       bist_status(status);
       if (status[16] == level) begin
         if (level) begin
-          expect_equal("MBIST fail bits", {16'h0, status[15:0]}, 32'h0);
+          expect_equal("MBIST fail bits", {16'h0, status[15:0]}, {16'h0, expected_fail});
         end
         return;
       end
@@ -968,14 +1075,24 @@ module ixr_tb;
     end
   endtask
 
-  // One whole BIST run with the four-phase request.
-  task automatic bist_run();
+  // done stays high, and the hold with it, until the request falls.
+  task automatic bist_check_done_holds();
+    logic [16:0] status;
+    wait_cycles(300);
+    bist_status(status);
+    expect_equal("MBIST done while the request is high", {31'h0, status[16]}, 32'h1);
+  endtask
+
+  // One whole BIST run with the four-phase request, on an idle unit.
+  task automatic bist_run(logic [15:0] expected_fail = 16'h0);
     bist_pending = 1'b1;
     bist_request(1'b1);
-    bist_wait_done(1'b1, 2.0e6);
+    bist_wait_done(1'b1, 2.0e6, expected_fail);
+    bist_check_done_holds();
     bist_request(1'b0);
     bist_wait_done(1'b0, 20000.0);
     bist_pending = 1'b0;
+    expect_ready_return();
   endtask
 
   // RESETS
@@ -1009,6 +1126,7 @@ module ixr_tb;
     @(posedge tck);
     #(TCK_PERIOD_NS / 4.0);
     trst_n = 1'b0;
+    hold_expected = 1'b0;
     repeat (cycles) begin
       @(posedge tck);
     end
@@ -1300,7 +1418,7 @@ module ixr_tb;
     polling = 1'b0;
     repeat (8) @(negedge hclk);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
 
     ahb_read(REG_PARAMS, params);
     ahb_read(REG_WINDOW_MAX, window_max);
@@ -1313,7 +1431,7 @@ module ixr_tb;
     // Idle cycles of the source inside a sweep move its last sample later.
     port_window = 0;
     port_window_idle = 0;
-    for (int i = 0; i < case_sweep_count && i < vid_end_cycles.size() && i < sweep_load_cycles.size(); i++) begin
+    for (int i = 0; i < case_output_count && i < vid_end_cycles.size() && i < sweep_load_cycles.size(); i++) begin
       if (vid_end_cycles[i] - sweep_load_cycles[i] > port_window) begin
         port_window = vid_end_cycles[i] - sweep_load_cycles[i];
       end
@@ -1338,7 +1456,7 @@ module ixr_tb;
     // An iteration takes ceil(1024/P) compression blocks and its reconvolution blocks,
     // 32 cycles each, plus at most 128 cycles of overhead.
     blocks_max = 0;
-    for (int i = 0; i < case_sweep_count; i++) begin
+    for (int i = 0; i < case_output_count; i++) begin
       if (case_record[16 * i + 12] != 0 && case_record[16 * i + 15] > blocks_max) begin
         blocks_max = case_record[16 * i + 15];
       end
@@ -1363,10 +1481,189 @@ module ixr_tb;
     $display("FIGURE iteration_cycles %0d", iteration_max);
     $display("FIGURE window_cycles %0d", port_window);
     $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    report_workload_timing();
     $display("FIGURE lane_peak_start_ns %0.0f", lane_peak_start);
     $display("FIGURE lane_peak_end_ns %0.0f", lane_peak_end);
     $display("FIGURE hub_peak_start_ns %0.0f", hub_peak_start);
     $display("FIGURE hub_peak_end_ns %0.0f", hub_peak_end);
+  endtask
+
+  // Sweeps 0 to 2 of the workload are clean and offered back to back, so their
+  // windows differ only by the wait for the detector. Sweeps of the third round
+  // find the detector idle.
+  task automatic report_workload_timing();
+    longint window[$];
+    longint steady;
+    longint wait_cycles_max;
+    longint holdoff_max;
+    longint latency_idle;
+    longint latency_back_to_back;
+
+    foreach (vid_end_cycles[i]) begin
+      if (i < sweep_start_cycles.size()) begin
+        window.push_back(vid_end_cycles[i] - sweep_start_cycles[i]);
+      end
+    end
+    if (window.size() < 3 * LANES || vid_start_cycles.size() < 3 || sweep_last_cycles.size() < 3) begin
+      fail("workload too short for its timing figures");
+      return;
+    end
+    steady = 0;
+    for (int i = 2 * LANES; i < window.size(); i++) begin
+      if (window[i] > steady) begin
+        steady = window[i];
+      end
+    end
+    wait_cycles_max = 0;
+    holdoff_max = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (window[i] - window[0] > wait_cycles_max) begin
+        wait_cycles_max = window[i] - window[0];
+      end
+    end
+    for (int i = 1; i < LANES; i++) begin
+      longint holdoff;
+      holdoff = sweep_start_cycles[i] - sweep_last_cycles[i - 1] - 1;
+      $display("rx held off %0d cycles before sweep %0d", holdoff, i);
+      if (holdoff > holdoff_max) begin
+        holdoff_max = holdoff;
+      end
+    end
+    latency_idle = vid_start_cycles[0] - sweep_start_cycles[0];
+    latency_back_to_back = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (vid_start_cycles[i] - sweep_start_cycles[i] > latency_back_to_back) begin
+        latency_back_to_back = vid_start_cycles[i] - sweep_start_cycles[i];
+      end
+    end
+    foreach (window[i]) begin
+      $display("sweep %0d: window at the ports %0d cycles, first vid word %0d cycles after its sof",
+               i, window[i], vid_start_cycles[i] - sweep_start_cycles[i]);
+    end
+    $display("FIGURE window_steady_cycles %0d", steady);
+    $display("FIGURE startup_wait_cycles %0d", wait_cycles_max);
+    $display("FIGURE startup_holdoff_cycles %0d", holdoff_max);
+    $display("FIGURE clean_latency_cycles %0d", latency_back_to_back);
+    $display("FIGURE clean_latency_idle_cycles %0d", latency_idle);
+  endtask
+
+  // SLOW SOURCE
+  // Each sweep's 1,024 samples are offered evenly over offer_cycles, with rx_valid
+  // low between them, and the next sweep follows at the same spacing, so the lanes
+  // stay busy. The window budget sets the longest offering time. In steady state
+  // at full rate a lane's window is the 1,027 cycles of its load plus a remainder R
+  // (first compression, detector tail, iterations and output). A slow load of T
+  // cycles replaces the 1,024 cycles of samples, so T may be at most
+  // 115,000 - 3 - R.
+  localparam int WINDOW_BUDGET = 115000;
+  localparam int SWEEP_BUDGET = 28750;
+  localparam int SLOW_OFFER_DEFAULT = 8900;
+
+  task automatic run_slow_source();
+    int offer_cycles;
+    int rounds;
+    longint interval;
+    longint remainder;
+    longint port_window;
+    logic [31:0] window_max;
+    int last;
+
+    offer_cycles = SLOW_OFFER_DEFAULT;
+    void'($value$plusargs("offer_cycles=%d", offer_cycles));
+    if (offer_cycles < CELLS) begin
+      fail($sformatf("offer_cycles %0d is below one word a cycle", offer_cycles));
+      return;
+    end
+    watchdog_ns = 8.0e6;
+    load_case("slow");
+    reset_all();
+    commit_case_config(0);
+    rx_gap_percent = 0;
+    for (int sweep = 0; sweep < case_sweep_count; sweep++) begin
+      int first;
+      first = rx_queue.size();
+      queue_case_sweep(sweep, 1'b1);
+      // Word i is offered at i * T / 1,024 cycles into its sweep, and the next sof at T.
+      for (int i = (sweep == 0) ? 1 : 0; i < CELLS; i++) begin
+        longint step;
+        step = longint'((i == 0) ? CELLS : i);
+        rx_queue[first + i].gap = int'((step * offer_cycles) / CELLS - ((step - 1) * offer_cycles) / CELLS - 1);
+      end
+    end
+    wait_vid_idle(7.0e6);
+    check_case_status();
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
+    ahb_read(REG_WINDOW_MAX, window_max);
+
+    last = sweep_start_cycles.size() - 1;
+    rounds = 2;
+    interval = (sweep_start_cycles[last] - sweep_start_cycles[last - rounds * LANES]) / (rounds * LANES);
+    port_window = 0;
+    foreach (vid_end_cycles[i]) begin
+      if (i < sweep_start_cycles.size() && vid_end_cycles[i] - sweep_start_cycles[i] > port_window) begin
+        port_window = vid_end_cycles[i] - sweep_start_cycles[i];
+      end
+    end
+    remainder = longint'(window_max) - offer_cycles - 3;
+    $display("slow source: %0d samples over %0d cycles, %0d sweeps", CELLS, offer_cycles, case_sweep_count);
+    $display("window: WINDOW_MAX %0d cycles, %0d at the ports; load %0d + 3 cycles, remainder R = %0d",
+             window_max, port_window, offer_cycles, remainder);
+    $display("longest offering time for a window of %0d: %0d - 3 - %0d = %0d cycles",
+             WINDOW_BUDGET, WINDOW_BUDGET, remainder, WINDOW_BUDGET - 3 - remainder);
+    $display("sweep interval over the last %0d sweeps: %0d cycles, budget %0d", rounds * LANES, interval, SWEEP_BUDGET);
+    if (interval > SWEEP_BUDGET) begin
+      $display("a source at 4 kHz would fall %0d cycles further behind every %0d sweeps",
+               LANES * (interval - SWEEP_BUDGET), LANES);
+    end else begin
+      $display("a source at 4 kHz finds a free lane for every sweep");
+    end
+    $display("FIGURE slow_offer_cycles %0d", offer_cycles);
+    $display("FIGURE slow_window_cycles %0d", window_max);
+    $display("FIGURE slow_sweep_cycles %0d", interval);
+    checks++;
+    if (window_max > WINDOW_BUDGET || interval > SWEEP_BUDGET) begin
+      fail($sformatf("slow source over budget: window %0d, sweep interval %0d", window_max, interval));
+    end
+  endtask
+
+  // MEMORY FAULTS
+  // Stuck cells planted in the SRAM models set exactly their fail bits. Fail bit
+  // 3L + k belongs to lane L (measured, reconstructed, estimate) and 12 + s to
+  // history slot s. Four patterns tell every bit from every other, and all ones
+  // shows each one set.
+  function automatic void plant_faults(logic [15:0] pattern);
+    string names[3];
+    names = '{"u_measured", "u_reconstructed", "u_estimate"};
+    ixr_tb_sram_pkg::faults.delete();
+    for (int i = 0; i < 16; i++) begin
+      if (pattern[i]) begin
+        ixr_tb_sram_pkg::fault_t fault;
+        fault.lane = (i < 12) ? i / 3 : -1;
+        fault.memory = (i < 12) ? names[i % 3] : $sformatf("u_history%0d", i - 12);
+        ixr_tb_sram_pkg::faults.push_back(fault);
+      end
+    end
+    ixr_tb_sram_pkg::fault_generation++;
+  endfunction
+
+  task automatic run_bist_faults();
+    logic [15:0] patterns[5];
+    patterns = '{16'hFFFF, 16'hAAAA, 16'hCCCC, 16'hF0F0, 16'hFF00};
+    watchdog_ns = 2.0e6;
+    reset_all();
+    bist_run();
+    foreach (patterns[i]) begin
+      plant_faults(patterns[i]);
+      bist_run(patterns[i]);
+      ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 20000.0, "BIST done status");
+      clear_status();
+    end
+    plant_faults(16'h0);
+    bist_run();
+
+    // The unit still passes sweeps after the runs.
+    quiet_sweeps(2);
+    wait_vid_idle(1.0e6);
   endtask
 
   // RIDGES AND POLICING
@@ -1377,7 +1674,7 @@ module ixr_tb;
     play_case(0, case_sweep_count - 1, 1'b1);
     wait_vid_idle(4.0e6);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
   endtask
 
   task automatic run_policing();
@@ -1388,7 +1685,7 @@ module ixr_tb;
     play_case(0, case_sweep_count - 1, 1'b1);
     wait_vid_idle(2.0e6);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
 
     // each sticky bit alone, and its irq
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
@@ -1401,19 +1698,31 @@ module ixr_tb;
       expect_equal($sformatf("irq after W1C of bit %0d", bit_index), {31'h0, irq}, 32'h0);
     end
 
-    // long sweep straight after a short one, then headless words after a core reset
+    // A short sweep. The sof that ends it is dropped with the words after it, which
+    // are headless, and the next sof starts a long sweep.
     commit_default_config();
     clear_status();
     queue_sweep(3, 1'b1, 1'b0);
     queue_sweep(CELLS + 9, 1'b1, 1'b0);
+    queue_sweep(CELLS + 9, 1'b1, 1'b0);
     queue_sweep(CELLS, 1'b1, 1'b0);
     wait_vid_idle(2.0e6);
-    ahb_wait(REG_STATUS, 32'h1F, 32'h6, 20000.0, "short and long status");
+    ahb_wait(REG_STATUS, 32'h1F, 32'h7, 20000.0, "short, headless and long status");
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 3), 20000.0, "SWEEPS after the short sweep");
+
+    // a short sweep ended by a lone sof, with the next sweep straight after it
+    clear_status();
+    queue_sweep(200, 1'b1, 1'b0);
+    queue_lone_sof();
+    queue_sweep(CELLS, 1'b1, 1'b0);
+    wait_vid_idle(2.0e6);
+    ahb_wait(REG_STATUS, 32'h1F, 32'h2, 20000.0, "short status alone");
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 5), 20000.0, "SWEEPS after the lone sof");
     reset_core(6);
     queue_sweep(17, 1'b0, 1'b0);
     queue_sweep(CELLS, 1'b1, 1'b0);
     wait_vid_idle(2.0e6);
-    ahb_wait(REG_STATUS, 32'h1F, 32'h7, 20000.0, "headless status");
+    ahb_wait(REG_STATUS, 32'h1F, 32'h3, 20000.0, "headless status");
     ahb_wait(REG_SWEEPS, 32'hFFFF, 32'h1, 20000.0, "SWEEPS after core reset");
   endtask
 
@@ -1432,9 +1741,10 @@ module ixr_tb;
     for (int i = 0; i < 4; i++) begin
       queue_sweep(CELLS, 1'b1, 1'b0);
     end
+    // Sweep 5's sof ends the short sweep 4 and is dropped with its words.
     wait_vid_idle(3.0e6);
-    expect_equal("vid sweeps", vid_sweeps, 14);
-    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'd14, 20000.0, "SWEEPS");
+    expect_equal("vid sweeps", vid_sweeps, 13);
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'd13, 20000.0, "SWEEPS");
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC
@@ -1578,6 +1888,7 @@ module ixr_tb;
       end
       default: begin
         trst_n = 1'b0;
+        hold_expected = 1'b0;
         #(TRST_MIN_TCK * TCK_PERIOD_NS);
         trst_n = 1'b1;
       end
@@ -1651,6 +1962,7 @@ module ixr_tb;
       ahb_check(REG_THRESHOLDS, THRESHOLDS_RESET);
       // The ridged sweeps move, so the median of three never holds a ridge.
       queue_sweep(10, 1'b1, 1'b0);
+      queue_lone_sof();
       queue_case_sweep(4 + offset % 8, 1'b0);
       wait_rx_idle(1.0e6);
       ahb_wait(REG_STATUS, 32'h1 << STATUS_SHORT, 32'h1 << STATUS_SHORT, 20000.0, "short status after hresetn");
@@ -1667,6 +1979,7 @@ module ixr_tb;
       reset_at(0, offset * clk_period_ns);
       ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit after rst_n");
       queue_sweep(10, 1'b1, 1'b0);
+      queue_lone_sof();
       quiet_sweeps(2);
       queue_case_sweep(4, 1'b0);
       wait_vid_idle(1.0e6);
@@ -1758,15 +2071,19 @@ module ixr_tb;
       // The source stops with the request, so that nothing but the cut sweep and
       // the sweeps after BIST reach the history.
       bist_pending = 1'b1;
+      ixr_tb_sram_pkg::bist_mode_ns = -1.0;
       bist_request(1'b1);
       rx_queue.delete();
       bist_wait_done(1'b1, 2.0e6);
+      check_sweeps_left_before_bist();
       ahb_read(REG_ACTIVITY, value);
       expect_equal("history count after BIST", {31'h0, value[9]}, 32'h0);
       ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 20000.0, "BIST done status");
+      bist_check_done_holds();
       bist_request(1'b0);
       bist_wait_done(1'b0, 20000.0);
       bist_pending = 1'b0;
+      expect_ready_return();
       clear_status();
 
       // The history has restarted, so even ridged sweeps pass unchanged three times.
@@ -1796,12 +2113,16 @@ module ixr_tb;
       end
     end
     bist_pending = 1'b1;
+    ixr_tb_sram_pkg::bist_mode_ns = -1.0;
     bist_request(1'b1);
     bist_wait_done(1'b1, 3.0e6);
     expect_equal("vid words left at BIST done", expected_words.size(), 0);
+    check_sweeps_left_before_bist();
+    bist_check_done_holds();
     bist_request(1'b0);
     bist_wait_done(1'b0, 20000.0);
     bist_pending = 1'b0;
+    expect_ready_return();
     quiet_sweeps(2);
     wait_vid_idle(1.0e6);
 
@@ -1809,6 +2130,101 @@ module ixr_tb;
       fail("ACTIVITY never showed BIST running");
     end
     stop_polling();
+
+    bist_hold_start_scan();
+    bist_under_trst();
+  endtask
+
+  // Every sweep taken before the hold has left on vid before any SRAM enters BIST.
+  task automatic check_sweeps_left_before_bist();
+    checks++;
+    if (sweep_open) begin
+      fail("a sweep taken before the hold is not padded and sent on vid by BIST done");
+    end else if (expected_words.size() > 0) begin
+      fail($sformatf("%0d vid words still expected at BIST done", expected_words.size()));
+    end else if (ixr_tb_sram_pkg::bist_mode_ns < 0.0 || last_vid_ns > ixr_tb_sram_pkg::bist_mode_ns) begin
+      fail($sformatf("last vid word at %0.1f ns, BIST mode from %0.1f ns", last_vid_ns, ixr_tb_sram_pkg::bist_mode_ns));
+    end
+  endtask
+
+  // START OF THE HOLD
+  // A sweep is offered in each clk cycle around the start of the hold. A sof taken
+  // in the hold's first cycle (rx_ready still high) is the only word taken; its
+  // sweep is padded and leaves on vid before BIST starts. A sof offered later is
+  // not taken until the request is low.
+  task automatic bist_hold_start_scan();
+    int taken;
+    int first;
+    int in_first_cycle = 0;
+    int held_off = 0;
+    int ahead = 0;
+
+    for (int offset = 10; offset <= 22; offset++) begin
+      wait_vid_idle(1.0e6);
+      first = words_taken;
+      bist_pending = 1'b1;
+      ixr_tb_sram_pkg::bist_mode_ns = -1.0;
+      fork
+        bist_request(1'b1);
+        begin
+          @(dr_exit);
+          repeat (offset) @(negedge clk);
+          queue_sweep(CELLS, 1'b1, 1'b1);
+        end
+      join
+      wait_cycles(2 * HOLD_SYNC_CYCLES);
+      taken = words_taken - first;
+      if (taken > 0) begin
+        rx_queue.delete();
+      end
+      bist_wait_done(1'b1, 2.0e6);
+      if (taken > 0) begin
+        check_sweeps_left_before_bist();
+      end else begin
+        expect_equal("words taken during the hold", words_taken - first, 0);
+      end
+      bist_request(1'b0);
+      bist_wait_done(1'b0, 20000.0);
+      bist_pending = 1'b0;
+      if (taken > 0) begin
+        expect_ready_return();
+      end
+      wait_vid_idle(1.0e6);
+      if (taken == 0) begin
+        held_off++;
+      end else if (taken == 1) begin
+        in_first_cycle++;
+      end else begin
+        ahead++;
+      end
+      $display("hold start, sof %0d cycles after Exit1-DR: %0d words taken before the hold", offset, taken);
+    end
+    $display("hold start: %0d sofs before the hold, %0d in its first cycle, %0d held off",
+             ahead, in_first_cycle, held_off);
+    checks++;
+    if (ahead == 0 || in_first_cycle == 0 || held_off == 0) begin
+      fail("the offers did not cover the start of the hold");
+    end
+  endtask
+
+  // trst_n alone during a run: the request falls, the run completes and sets
+  // STATUS bit 4, done falls again, and rx_ready returns.
+  task automatic bist_under_trst();
+    logic [16:0] status;
+    wait_vid_idle(1.0e6);
+    clear_status();
+    bist_pending = 1'b1;
+    bist_request(1'b1);
+    wait_cycles(600);
+    reset_tap(3);
+    tap_move(1'b0);
+    ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 200000.0, "BIST done after trst_n");
+    expect_ready_return();
+    bist_status(status);
+    expect_equal("MBIST_STATUS after trst_n", {15'h0, status}, 32'h0);
+    bist_pending = 1'b0;
+    quiet_sweeps(2);
+    wait_vid_idle(1.0e6);
   endtask
 
   // POWER-ON RESET
@@ -1824,6 +2240,7 @@ module ixr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     $display("run %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
@@ -1838,6 +2255,8 @@ module ixr_tb;
       "reset_min": run_reset_min();
       "commit_header": run_commit_header();
       "bist_traffic": run_bist_traffic();
+      "bist_faults": run_bist_faults();
+      "slow_source": run_slow_source();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
