@@ -15,6 +15,9 @@ package ixr_tb_sram_pkg;
 
   measured_write_t measured_writes[$];
 
+  // functional writes of the lanes' reconstructed SRAMs, data holding the bit mask
+  measured_write_t refill_writes[$];
+
   // first edge with any SRAM in BIST mode since the bench last cleared it
   realtime bist_mode_ns = -1.0;
 
@@ -59,12 +62,14 @@ module ixr_tb_sram_hooks #(
   input logic             write,
   input logic             bist_mode,
   input logic [8:0]       address,
-  input logic [WIDTH-1:0] data
+  input logic [WIDTH-1:0] data,
+  input logic [WIDTH-1:0] mask
 );
 
   string path;
   int lane;
   bit measured;
+  bit reconstructed;
   bit stuck = 1'b0;
   int generation = 0;
 
@@ -73,6 +78,7 @@ module ixr_tb_sram_hooks #(
     path = $sformatf("%m");
     lane = ixr_tb_sram_pkg::lane_of(path);
     measured = (WIDTH == 64) && (lane >= 0) && (lane < 4) && (ixr_tb_sram_pkg::find(path, "measured") >= 0);
+    reconstructed = (WIDTH == 64) && (lane >= 0) && (lane < 4) && (ixr_tb_sram_pkg::find(path, "reconstructed") >= 0);
   end
 
   // MEASURED WRITES AND BIST MODE
@@ -87,6 +93,14 @@ module ixr_tb_sram_hooks #(
       seen.data = 64'(data);
       seen.edge_ns = $realtime;
       ixr_tb_sram_pkg::measured_writes.push_back(seen);
+    end
+    if (reconstructed && bist_mode !== 1'b1 && enable === 1'b1 && write === 1'b1) begin
+      ixr_tb_sram_pkg::measured_write_t seen;
+      seen.lane = lane;
+      seen.address = int'(address);
+      seen.data = 64'(mask);
+      seen.edge_ns = $realtime;
+      ixr_tb_sram_pkg::refill_writes.push_back(seen);
     end
   end
 
@@ -166,7 +180,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .write(A_WEN),
     .bist_mode(A_BIST_EN),
     .address(A_ADDR),
-    .data(A_DIN)
+    .data(A_DIN),
+    .mask(A_BM)
   );
 
 endmodule
@@ -222,7 +237,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     .write(A_WEN),
     .bist_mode(A_BIST_EN),
     .address(A_ADDR),
-    .data(A_DIN)
+    .data(A_DIN),
+    .mask(A_BM)
   );
 
 endmodule

@@ -340,6 +340,7 @@ module ixr_tb;
   class followed_sweep;
     int number;
     int lane;
+    int source;      // first word of the model's output, -1 for the bench's own sweeps
     int count = 0;
     int written = 0;
     bit closed = 1'b0;
@@ -350,6 +351,7 @@ module ixr_tb;
   endclass
 
   followed_sweep lane_sweeps[LANES][$];
+  followed_sweep lane_loaded[LANES];
   followed_sweep following = null;
   int sweeps_dispatched = 0;
   int samples_followed = 0;
@@ -361,6 +363,7 @@ module ixr_tb;
   function automatic void follow_start();
     following = new();
     following.number = sweeps_accepted - 1;
+    following.source = open_source;
     following.lane = sweeps_dispatched % LANES;
     sweeps_dispatched++;
     lane_sweeps[following.lane].push_back(following);
@@ -446,6 +449,7 @@ module ixr_tb;
       if (sweep.written == WORDS) begin
         $display("sweep %0d lane %0d: %0d samples taken, path at most %0d cycles (sample %0d)",
                  sweep.number, sweep.lane, sweep.count, sweep.latency_max, sweep.latency_index);
+        lane_loaded[seen.lane] = sweep;
         void'(lane_sweeps[seen.lane].pop_front());
       end
     end
@@ -455,11 +459,79 @@ module ixr_tb;
     check_measured_writes();
   end
 
+  // REFILL WRITES
+  // Only samples inside the admitted widened intervals of a lane's sweep are
+  // written to its reconstructed SRAM. The intervals are known for the model's
+  // sweeps, from the list in the case record, widened and capped as the lane does.
+  function automatic bit admitted_sample(int record, int sample);
+    int total;
+    int count;
+    count = int'(case_record[16 * record + 3]);
+    total = 0;
+    for (int i = 0; i < count && i < MAX_INTERVALS; i++) begin
+      logic [31:0] word;
+      int first;
+      int last;
+      int blocks;
+      word = case_record[16 * record + 4 + i];
+      if (!word[31]) begin
+        break;
+      end
+      first = int'(word[9:0]);
+      last = int'(word[25:16]) + CODE_LENGTH - 1;
+      if (last > CELLS - 1) begin
+        last = CELLS - 1;
+      end
+      blocks = (last - first + ACCUMULATORS) / ACCUMULATORS;
+      if (total + blocks > CAP_BLOCKS) begin
+        break;
+      end
+      total += blocks;
+      if (sample >= first && sample <= last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int refill_writes_checked = 0;
+
+  function automatic void check_refill_writes();
+    while (ixr_tb_sram_pkg::refill_writes.size() > 0) begin
+      ixr_tb_sram_pkg::measured_write_t seen;
+      followed_sweep sweep;
+      seen = ixr_tb_sram_pkg::refill_writes.pop_front();
+      sweep = lane_loaded[seen.lane];
+      if (sweep == null || sweep.source < 0) begin
+        continue;
+      end
+      refill_writes_checked++;
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] mask;
+        int sample;
+        mask = seen.data[32 * half +: 32];
+        sample = 2 * seen.address + half;
+        if (mask !== 32'h0 && mask !== 32'hFFFF_FFFF) begin
+          fail($sformatf("lane %0d reconstructed word %0d written with mask %08h", seen.lane, seen.address, mask));
+        end else if (mask === 32'hFFFF_FFFF && !admitted_sample(sweep.source / CELLS, sample)) begin
+          fail($sformatf("lane %0d sweep %0d: reconstructed sample %0d written outside the admitted intervals",
+                         seen.lane, sweep.number, sample));
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_refill_writes();
+  end
+
   // A core reset cuts every sweep that has not reached its lane in full.
   function automatic void follow_reset();
     check_measured_writes();
+    check_refill_writes();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_sweeps[lane].delete();
+      lane_loaded[lane] = null;
     end
     following = null;
     sweeps_dispatched = 0;
@@ -478,6 +550,10 @@ module ixr_tb;
     end
     if (unwritten > 0) begin
       fail($sformatf("%0d samples taken at rx never reached a measured SRAM", unwritten));
+    end
+    check_refill_writes();
+    if (refill_writes_checked > 0) begin
+      $display("refill writes checked against the admitted intervals: %0d", refill_writes_checked);
     end
     $display("sample latency: %0d samples followed, at most %0d cycles (%s), %0d over %0d",
              samples_followed, latency_max, latency_max_where, latency_over, SAMPLE_LATENCY_MAX);
@@ -849,6 +925,9 @@ module ixr_tb;
       error = 1'b1;
     end
     read_data = hrdata;
+    if (!write && !error && resets_done && $isunknown(hrdata)) begin
+      fail($sformatf("hrdata unknown in the data phase of a read at %03h", address));
+    end
     ahb_busy = 1'b0;
   endtask
 
@@ -1172,8 +1251,12 @@ module ixr_tb;
           lane_peak_closed = 1'b1;
         end
       end
+      // The hub's window is a sweep load while the detector runs with a full
+      // history, so that it reads three slots of real magnitudes for every word.
+      // At start-up the slots read back zeros, and the hub switches about half
+      // as much (tb/run_activity.sh).
       if (!hub_peak_closed) begin
-        if (activity[8] && activity[10]) begin
+        if (activity[8] && activity[9] && activity[10]) begin
           if (hub_peak_start < 0.0) begin
             hub_peak_start = $realtime;
           end
