@@ -10,13 +10,13 @@ package ixr_tb_sram_pkg;
     int lane;
     int address;
     logic [63:0] data;
+    logic [63:0] mask;
     realtime edge_ns;
-  } measured_write_t;
+  } lane_write_t;
 
-  measured_write_t measured_writes[$];
-
-  // functional writes of the lanes' reconstructed SRAMs, data holding the bit mask
-  measured_write_t refill_writes[$];
+  // functional writes of the lanes' measured and reconstructed SRAMs
+  lane_write_t measured_writes[$];
+  lane_write_t refill_writes[$];
 
   // first edge with any SRAM in BIST mode since the bench last cleared it
   realtime bist_mode_ns = -1.0;
@@ -86,21 +86,18 @@ module ixr_tb_sram_hooks #(
     if (bist_mode === 1'b1 && ixr_tb_sram_pkg::bist_mode_ns < 0.0) begin
       ixr_tb_sram_pkg::bist_mode_ns = $realtime;
     end
-    if (measured && bist_mode !== 1'b1 && enable === 1'b1 && write === 1'b1) begin
-      ixr_tb_sram_pkg::measured_write_t seen;
+    if ((measured || reconstructed) && bist_mode !== 1'b1 && enable === 1'b1 && write === 1'b1) begin
+      ixr_tb_sram_pkg::lane_write_t seen;
       seen.lane = lane;
       seen.address = int'(address);
       seen.data = 64'(data);
+      seen.mask = 64'(mask);
       seen.edge_ns = $realtime;
-      ixr_tb_sram_pkg::measured_writes.push_back(seen);
-    end
-    if (reconstructed && bist_mode !== 1'b1 && enable === 1'b1 && write === 1'b1) begin
-      ixr_tb_sram_pkg::measured_write_t seen;
-      seen.lane = lane;
-      seen.address = int'(address);
-      seen.data = 64'(mask);
-      seen.edge_ns = $realtime;
-      ixr_tb_sram_pkg::refill_writes.push_back(seen);
+      if (measured) begin
+        ixr_tb_sram_pkg::measured_writes.push_back(seen);
+      end else begin
+        ixr_tb_sram_pkg::refill_writes.push_back(seen);
+      end
     end
   end
 

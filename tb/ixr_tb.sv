@@ -330,11 +330,12 @@ module ixr_tb;
   int alternative_sweeps = 0;
 
   // SAMPLE PATH LATENCY
-  // Every accepted sample is followed to the write of its pair into its lane's
-  // measured SRAM, from the edge that takes it at rx to the edge of that write.
-  // A lane's writes must come in word order and carry exactly the samples taken,
-  // so a word that policing drops must never reach a lane. Zero words after the
-  // last sample taken are padding.
+  // Every accepted sample is followed to the write that stores it in its lane's
+  // measured SRAM, from the edge that takes it at rx to the edge of that write. A
+  // write stores the samples that its bit mask selects, one or both of a word.
+  // A lane's samples must be stored in order and be exactly the samples taken,
+  // so a word that policing drops never reaches a lane. Zero samples after the
+  // last one taken are padding.
   localparam int SAMPLE_LATENCY_MAX = 8;
 
   class followed_sweep;
@@ -342,7 +343,7 @@ module ixr_tb;
     int lane;
     int source;      // first word of the model's output, -1 for the bench's own sweeps
     int count = 0;
-    int written = 0;
+    int written = 0;     // samples stored
     bit closed = 1'b0;
     int latency_max = -1;
     int latency_index = -1;
@@ -413,7 +414,7 @@ module ixr_tb;
 
   function automatic void check_measured_writes();
     while (ixr_tb_sram_pkg::measured_writes.size() > 0) begin
-      ixr_tb_sram_pkg::measured_write_t seen;
+      ixr_tb_sram_pkg::lane_write_t seen;
       followed_sweep sweep;
       seen = ixr_tb_sram_pkg::measured_writes.pop_front();
       if (lane_sweeps[seen.lane].size() == 0) begin
@@ -423,15 +424,23 @@ module ixr_tb;
       end
       sweep = lane_sweeps[seen.lane][0];
       checks++;
-      if (seen.address != sweep.written) begin
-        fail($sformatf("lane %0d sweep %0d: measured word %0d written, word %0d expected",
-                       seen.lane, sweep.number, seen.address, sweep.written));
-      end
       for (int half = 0; half < 2; half++) begin
         int index;
         logic [31:0] value;
-        index = 2 * sweep.written + half;
+        logic [31:0] mask;
+        mask = seen.mask[32 * half +: 32];
+        if (mask === 32'h0) begin
+          continue;
+        end
+        index = 2 * seen.address + half;
         value = seen.data[32 * half +: 32];
+        if (mask !== 32'hFFFF_FFFF) begin
+          fail($sformatf("lane %0d measured word %0d written with mask %016h", seen.lane, seen.address, seen.mask));
+        end
+        if (index != sweep.written) begin
+          fail($sformatf("lane %0d sweep %0d: measured sample %0d written, sample %0d expected",
+                         seen.lane, sweep.number, index, sweep.written));
+        end
         if (index < sweep.count) begin
           if (value !== sweep.data[index]) begin
             fail($sformatf("lane %0d sweep %0d sample %0d written as %08h, taken as %08h",
@@ -444,9 +453,9 @@ module ixr_tb;
         end else if (following == sweep) begin
           follow_end();
         end
+        sweep.written = index + 1;
       end
-      sweep.written++;
-      if (sweep.written == WORDS) begin
+      if (sweep.written >= CELLS) begin
         $display("sweep %0d lane %0d: %0d samples taken, path at most %0d cycles (sample %0d)",
                  sweep.number, sweep.lane, sweep.count, sweep.latency_max, sweep.latency_index);
         lane_loaded[seen.lane] = sweep;
@@ -498,7 +507,7 @@ module ixr_tb;
 
   function automatic void check_refill_writes();
     while (ixr_tb_sram_pkg::refill_writes.size() > 0) begin
-      ixr_tb_sram_pkg::measured_write_t seen;
+      ixr_tb_sram_pkg::lane_write_t seen;
       followed_sweep sweep;
       seen = ixr_tb_sram_pkg::refill_writes.pop_front();
       sweep = lane_loaded[seen.lane];
@@ -509,7 +518,7 @@ module ixr_tb;
       for (int half = 0; half < 2; half++) begin
         logic [31:0] mask;
         int sample;
-        mask = seen.data[32 * half +: 32];
+        mask = seen.mask[32 * half +: 32];
         sample = 2 * seen.address + half;
         if (mask !== 32'h0 && mask !== 32'hFFFF_FFFF) begin
           fail($sformatf("lane %0d reconstructed word %0d written with mask %08h", seen.lane, seen.address, mask));
@@ -543,8 +552,8 @@ module ixr_tb;
     unwritten = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (lane_sweeps[lane][i]) begin
-        if (2 * lane_sweeps[lane][i].written < lane_sweeps[lane][i].count) begin
-          unwritten += lane_sweeps[lane][i].count - 2 * lane_sweeps[lane][i].written;
+        if (lane_sweeps[lane][i].written < lane_sweeps[lane][i].count) begin
+          unwritten += lane_sweeps[lane][i].count - lane_sweeps[lane][i].written;
         end
       end
     end
@@ -1633,14 +1642,17 @@ module ixr_tb;
   // SLOW SOURCE
   // Each sweep's 1,024 samples are offered evenly over offer_cycles, with rx_valid
   // low between them, and the next sweep follows at the same spacing, so the lanes
-  // stay busy. The window budget sets the longest offering time. In steady state
-  // at full rate a lane's window is the 1,027 cycles of its load plus a remainder R
-  // (first compression, detector tail, iterations and output). A slow load of T
-  // cycles replaces the 1,024 cycles of samples, so T may be at most
-  // 115,000 - 3 - R.
+  // stay busy. The window budget sets the longest offering time. A lane's window
+  // is its load of T + 3 cycles plus a remainder R (first compression, detector,
+  // iterations and output), which does not depend on T when the detector has
+  // finished the sweep before. At full rate T is 1,024 and a window with no wait
+  // for the detector and 43 reconvolution blocks measures 107,377, so R = 106,350
+  // and T may be at most 115,000 - 3 - 106,350 = 8,647 cycles. The window of the
+  // workload's start-up (110,261) holds the wait for the detector, which a slow
+  // load never sees.
   localparam int WINDOW_BUDGET = 115000;
   localparam int SWEEP_BUDGET = 28750;
-  localparam int SLOW_OFFER_DEFAULT = 8900;
+  localparam int SLOW_OFFER_DEFAULT = 8640;
 
   task automatic run_slow_source();
     int offer_cycles;
@@ -1648,6 +1660,7 @@ module ixr_tb;
     longint interval;
     longint remainder;
     longint port_window;
+    longint lane_cycles;
     logic [31:0] window_max;
     int last;
 
@@ -1688,21 +1701,33 @@ module ixr_tb;
       end
     end
     remainder = longint'(window_max) - offer_cycles - 3;
+    lane_cycles = 0;
+    for (int i = LANES; i <= last; i++) begin
+      if (sweep_start_cycles[i] - sweep_start_cycles[i - LANES] > lane_cycles) begin
+        lane_cycles = sweep_start_cycles[i] - sweep_start_cycles[i - LANES];
+      end
+    end
     $display("slow source: %0d samples over %0d cycles, %0d sweeps", CELLS, offer_cycles, case_sweep_count);
     $display("window: WINDOW_MAX %0d cycles, %0d at the ports; load %0d + 3 cycles, remainder R = %0d",
              window_max, port_window, offer_cycles, remainder);
     $display("longest offering time for a window of %0d: %0d - 3 - %0d = %0d cycles",
              WINDOW_BUDGET, WINDOW_BUDGET, remainder, WINDOW_BUDGET - 3 - remainder);
     $display("sweep interval over the last %0d sweeps: %0d cycles, budget %0d", rounds * LANES, interval, SWEEP_BUDGET);
+    $display("longest time between two sweeps of one lane: %0d cycles, four sweep periods %0d",
+             lane_cycles, LANES * SWEEP_BUDGET);
     if (interval > SWEEP_BUDGET) begin
-      $display("a source at 4 kHz would fall %0d cycles further behind every %0d sweeps",
+      $display("a source at 4 kHz falls %0d cycles further behind every %0d sweeps",
                LANES * (interval - SWEEP_BUDGET), LANES);
+    end else if (window_max > WINDOW_BUDGET) begin
+      $display("a source at 4 kHz keeps up on this mixture, but falls %0d cycles further behind every %0d sweeps while every sweep reaches the cap",
+               longint'(window_max) - WINDOW_BUDGET, LANES);
     end else begin
       $display("a source at 4 kHz finds a free lane for every sweep");
     end
     $display("FIGURE slow_offer_cycles %0d", offer_cycles);
     $display("FIGURE slow_window_cycles %0d", window_max);
     $display("FIGURE slow_sweep_cycles %0d", interval);
+    $display("FIGURE slow_lane_cycles %0d", lane_cycles);
     checks++;
     if (window_max > WINDOW_BUDGET || interval > SWEEP_BUDGET) begin
       fail($sformatf("slow source over budget: window %0d, sweep interval %0d", window_max, interval));
