@@ -128,10 +128,12 @@ module ixr_tb;
   real clk_period_ns = 8.695;
   real watchdog_ns = 2.0e6;
 
+  int error_limit = 20;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.1f ns in %s: %s", $realtime, test_name, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
@@ -213,10 +215,12 @@ module ixr_tb;
   logic [31:0] case_config [256];          // CODE_LO, CODE_HI, THRESHOLDS per sweep
   logic [31:0] case_status [4];            // STATUS, SWEEPS, CAP_COUNT, ITERATIONS_LAST
   logic [31:0] case_record [16 * 256];     // per sweep: header, list, iterations, beyond, events, blocks
+  logic [31:0] case_sof_sweep [256];       // sweep of each sof, all ones where policing drops it
   int case_rx_count = 0;
   int case_vid_count = 0;
-  int case_sweep_count = 0;
-  int case_sof [$];                        // rx index of each sweep start
+  int case_sweep_count = 0;                // sofs, each with its configuration
+  int case_output_count = 0;               // sweeps that reach vid
+  int case_sof [$];                        // rx index of each sof
 
   task automatic require_file(string path);
     int handle;
@@ -242,16 +246,21 @@ module ixr_tb;
     for (int i = 0; i < 16 * 256; i++) begin
       case_record[i] = 32'h0;
     end
+    for (int i = 0; i < 256; i++) begin
+      case_sof_sweep[i] = 32'hFFFF_FFFF;
+    end
     require_file({prefix, "_rx.hex"});
     require_file({prefix, "_vid.hex"});
     require_file({prefix, "_config.hex"});
     require_file({prefix, "_status.hex"});
     require_file({prefix, "_sweeps.hex"});
+    require_file({prefix, "_sofs.hex"});
     $readmemh({prefix, "_rx.hex"}, case_rx);
     $readmemh({prefix, "_vid.hex"}, case_vid);
     $readmemh({prefix, "_config.hex"}, case_config);
     $readmemh({prefix, "_status.hex"}, case_status);
     $readmemh({prefix, "_sweeps.hex"}, case_record);
+    $readmemh({prefix, "_sofs.hex"}, case_sof_sweep);
     case_rx_count = 0;
     while (case_rx_count < CASE_WORDS && case_rx[case_rx_count] != CASE_END) begin
       if (case_rx[case_rx_count][32]) begin
@@ -264,12 +273,19 @@ module ixr_tb;
       case_vid_count++;
     end
     case_sweep_count = case_sof.size();
-    if (case_rx_count == 0 || case_vid_count != CELLS * case_sweep_count || case_config[3 * case_sweep_count - 1] == 32'hFFFF_FFFF) begin
-      fail($sformatf("case %s: %0d rx words, %0d sweeps, %0d vid words", name, case_rx_count, case_sweep_count, case_vid_count));
+    case_output_count = 0;
+    for (int i = 0; i < case_sweep_count; i++) begin
+      if (case_sof_sweep[i] != 32'hFFFF_FFFF) begin
+        case_output_count++;
+      end
+    end
+    if (case_rx_count == 0 || case_vid_count != CELLS * case_output_count || case_config[3 * case_sweep_count - 1] == 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: %0d rx words, %0d sofs, %0d sweeps, %0d vid words",
+                     name, case_rx_count, case_sweep_count, case_output_count, case_vid_count));
       $display("BENCH FAIL");
       $fatal(1, "case data missing");
     end
-    $display("case %s: %0d rx words, %0d sweeps", name, case_rx_count, case_sweep_count);
+    $display("case %s: %0d rx words, %0d sofs, %0d sweeps", name, case_rx_count, case_sweep_count, case_output_count);
   endtask
 
   // RX DRIVER AND SWEEP POLICING
@@ -295,6 +311,7 @@ module ixr_tb;
   int sweeps_accepted = 0;
   longint sweep_start_cycles[$];
   longint sweep_load_cycles[$];  // last sample taken, less the load
+  longint sweep_last_cycles[$];  // edge that takes the last sample
   int open_idle = 0;             // idle cycles of the source inside the open sweep
   int sweep_idle_cycles[$];
   bit bist_pending = 1'b0;
@@ -302,6 +319,8 @@ module ixr_tb;
   logic [31:0] expected_words[$];
   logic [31:0] expected_other[$];
   longint vid_end_cycles[$];
+  longint vid_start_cycles[$];
+  realtime last_vid_ns = 0.0;
   int vid_index = 0;
   int vid_sweeps = 0;
   int vid_sweeps_total = 0;
@@ -309,6 +328,264 @@ module ixr_tb;
   bit match_other = 1'b1;
   string first_mismatch = "";
   int alternative_sweeps = 0;
+
+  // SAMPLE PATH LATENCY
+  // Every accepted sample is followed to the write that stores it in its lane's
+  // measured SRAM, from the edge that takes it at rx to the edge of that write. A
+  // write stores the samples that its bit mask selects, one or both of a word.
+  // A lane's samples must be stored in order and be exactly the samples taken,
+  // so a word that policing drops never reaches a lane. Zero samples after the
+  // last one taken are padding.
+  localparam int SAMPLE_LATENCY_MAX = 8;
+
+  class followed_sweep;
+    int number;
+    int lane;
+    int source;      // first word of the model's output, -1 for the bench's own sweeps
+    int count = 0;
+    int written = 0;     // samples stored
+    bit closed = 1'b0;
+    int latency_max = -1;
+    int latency_index = -1;
+    logic [31:0] data[CELLS];
+    realtime taken_ns[CELLS];
+  endclass
+
+  followed_sweep lane_sweeps[LANES][$];
+  followed_sweep lane_loaded[LANES];
+  followed_sweep following = null;
+  int sweeps_dispatched = 0;
+  int samples_followed = 0;
+  int latency_max = -1;
+  string latency_max_where = "none";
+  int latency_over = 0;
+  int latency_counts[int];
+
+  function automatic void follow_start();
+    following = new();
+    following.number = sweeps_accepted - 1;
+    following.source = open_source;
+    following.lane = sweeps_dispatched % LANES;
+    sweeps_dispatched++;
+    lane_sweeps[following.lane].push_back(following);
+  endfunction
+
+  // Called at the falling edge before the rising edge that takes the word.
+  function automatic void follow_sample(logic [31:0] data);
+    if (following == null || following.count >= CELLS) begin
+      return;
+    end
+    following.data[following.count] = data;
+    following.taken_ns[following.count] = $realtime + clk_period_ns / 2.0;
+    following.count++;
+  endfunction
+
+  function automatic void follow_end();
+    if (following != null) begin
+      following.closed = 1'b1;
+    end
+    following = null;
+  endfunction
+
+  function automatic void note_latency(int cycles, followed_sweep sweep, int index);
+    samples_followed++;
+    if (latency_counts.exists(cycles)) begin
+      latency_counts[cycles]++;
+    end else begin
+      latency_counts[cycles] = 1;
+    end
+    if (cycles > sweep.latency_max) begin
+      sweep.latency_max = cycles;
+      sweep.latency_index = index;
+    end
+    if (cycles > latency_max) begin
+      latency_max = cycles;
+      latency_max_where = $sformatf("sweep %0d sample %0d lane %0d at %0.1f ns",
+                                    sweep.number, index, sweep.lane, sweep.taken_ns[index]);
+    end
+    if (cycles > SAMPLE_LATENCY_MAX) begin
+      latency_over++;
+      if (latency_over == 1) begin
+        fail($sformatf("sample path took %0d cycles, over %0d: sweep %0d sample %0d lane %0d",
+                       cycles, SAMPLE_LATENCY_MAX, sweep.number, index, sweep.lane));
+      end
+    end
+  endfunction
+
+  function automatic void check_measured_writes();
+    while (ixr_tb_sram_pkg::measured_writes.size() > 0) begin
+      ixr_tb_sram_pkg::lane_write_t seen;
+      followed_sweep sweep;
+      seen = ixr_tb_sram_pkg::measured_writes.pop_front();
+      if (lane_sweeps[seen.lane].size() == 0) begin
+        fail($sformatf("lane %0d measured word %0d written as %016h with no sweep taken for it",
+                       seen.lane, seen.address, seen.data));
+        continue;
+      end
+      sweep = lane_sweeps[seen.lane][0];
+      checks++;
+      for (int half = 0; half < 2; half++) begin
+        int index;
+        logic [31:0] value;
+        logic [31:0] mask;
+        mask = seen.mask[32 * half +: 32];
+        if (mask === 32'h0) begin
+          continue;
+        end
+        index = 2 * seen.address + half;
+        value = seen.data[32 * half +: 32];
+        if (mask !== 32'hFFFF_FFFF) begin
+          fail($sformatf("lane %0d measured word %0d written with mask %016h", seen.lane, seen.address, seen.mask));
+        end
+        if (index != sweep.written) begin
+          fail($sformatf("lane %0d sweep %0d: measured sample %0d written, sample %0d expected",
+                         seen.lane, sweep.number, index, sweep.written));
+        end
+        if (index < sweep.count) begin
+          if (value !== sweep.data[index]) begin
+            fail($sformatf("lane %0d sweep %0d sample %0d written as %08h, taken as %08h",
+                           seen.lane, sweep.number, index, value, sweep.data[index]));
+          end
+          note_latency($rtoi((seen.edge_ns - sweep.taken_ns[index]) / clk_period_ns + 0.5), sweep, index);
+        end else if (value !== 32'h0 || !(sweep.closed || bist_pending)) begin
+          fail($sformatf("lane %0d sweep %0d sample %0d written as %08h before it was taken",
+                         seen.lane, sweep.number, index, value));
+        end else if (following == sweep) begin
+          follow_end();
+        end
+        sweep.written = index + 1;
+      end
+      if (sweep.written >= CELLS) begin
+        $display("sweep %0d lane %0d: %0d samples taken, path at most %0d cycles (sample %0d)",
+                 sweep.number, sweep.lane, sweep.count, sweep.latency_max, sweep.latency_index);
+        lane_loaded[seen.lane] = sweep;
+        void'(lane_sweeps[seen.lane].pop_front());
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_measured_writes();
+  end
+
+  // REFILL WRITES
+  // Only samples inside the admitted widened intervals of a lane's sweep are
+  // written to its reconstructed SRAM. The intervals are known for the model's
+  // sweeps, from the list in the case record, widened and capped as the lane does.
+  function automatic bit admitted_sample(int record, int sample);
+    int total;
+    int count;
+    count = int'(case_record[16 * record + 3]);
+    total = 0;
+    for (int i = 0; i < count && i < MAX_INTERVALS; i++) begin
+      logic [31:0] word;
+      int first;
+      int last;
+      int blocks;
+      word = case_record[16 * record + 4 + i];
+      if (!word[31]) begin
+        break;
+      end
+      first = int'(word[9:0]);
+      last = int'(word[25:16]) + CODE_LENGTH - 1;
+      if (last > CELLS - 1) begin
+        last = CELLS - 1;
+      end
+      blocks = (last - first + ACCUMULATORS) / ACCUMULATORS;
+      if (total + blocks > CAP_BLOCKS) begin
+        break;
+      end
+      total += blocks;
+      if (sample >= first && sample <= last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int refill_writes_checked = 0;
+
+  function automatic void check_refill_writes();
+    while (ixr_tb_sram_pkg::refill_writes.size() > 0) begin
+      ixr_tb_sram_pkg::lane_write_t seen;
+      followed_sweep sweep;
+      seen = ixr_tb_sram_pkg::refill_writes.pop_front();
+      sweep = lane_loaded[seen.lane];
+      if (sweep == null || sweep.source < 0) begin
+        continue;
+      end
+      refill_writes_checked++;
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] mask;
+        int sample;
+        mask = seen.mask[32 * half +: 32];
+        sample = 2 * seen.address + half;
+        if (mask !== 32'h0 && mask !== 32'hFFFF_FFFF) begin
+          fail($sformatf("lane %0d reconstructed word %0d written with mask %08h", seen.lane, seen.address, mask));
+        end else if (mask === 32'hFFFF_FFFF && !admitted_sample(sweep.source / CELLS, sample)) begin
+          fail($sformatf("lane %0d sweep %0d: reconstructed sample %0d written outside the admitted intervals",
+                         seen.lane, sweep.number, sample));
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_refill_writes();
+  end
+
+  // A core reset cuts every sweep that has not reached its lane in full.
+  function automatic void follow_reset();
+    check_measured_writes();
+    check_refill_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sweeps[lane].delete();
+      lane_loaded[lane] = null;
+    end
+    following = null;
+    sweeps_dispatched = 0;
+  endfunction
+
+  function automatic void report_latency();
+    int unwritten;
+    check_measured_writes();
+    unwritten = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_sweeps[lane][i]) begin
+        if (lane_sweeps[lane][i].written < lane_sweeps[lane][i].count) begin
+          unwritten += lane_sweeps[lane][i].count - lane_sweeps[lane][i].written;
+        end
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("%0d samples taken at rx never reached a measured SRAM", unwritten));
+    end
+    check_refill_writes();
+    if (refill_writes_checked > 0) begin
+      $display("refill writes checked against the admitted intervals: %0d", refill_writes_checked);
+    end
+    $display("sample latency: %0d samples followed, at most %0d cycles (%s), %0d over %0d",
+             samples_followed, latency_max, latency_max_where, latency_over, SAMPLE_LATENCY_MAX);
+    begin
+      string line;
+      int shown;
+      line = "";
+      shown = 0;
+      foreach (latency_counts[cycles]) begin
+        if (shown < 12) begin
+          line = {line, $sformatf(" %0d:%0d", cycles, latency_counts[cycles])};
+        end
+        shown++;
+      end
+      $display("sample latency in cycles, samples:%s%s", line, (shown > 12) ? " ..." : "");
+    end
+    if (latency_over > 1) begin
+      fail($sformatf("%0d samples over %0d cycles", latency_over, SAMPLE_LATENCY_MAX));
+    end
+    if (samples_followed > 0) begin
+      $display("FIGURE sample_latency_cycles %0d", latency_max);
+    end
+  endfunction
 
   function automatic logic [31:0] sweep_word(int source, int index);
     if (source < 0) begin
@@ -330,11 +607,19 @@ module ixr_tb;
     end
     open_sweep.delete();
     sweep_open = 1'b0;
+    follow_end();
   endfunction
 
+  // A sof before the 1,024th sample ends the open sweep short and is dropped. The
+  // words after it are headless up to the next sof.
   function automatic void rx_accept(rx_item_t item);
-    if (item.sof) begin
+    words_taken++;
+    if (item.sof && sweep_open) begin
       close_sweep();
+      early_sof_taken = 1'b1;
+      return;
+    end
+    if (item.sof) begin
       sweep_open = 1'b1;
       open_source = item.source;
       open_alternative = item.alternative;
@@ -342,19 +627,50 @@ module ixr_tb;
       open_idle = 0;
       sweeps_accepted++;
       sweep_start_cycles.push_back(clk_cycles);
+      follow_start();
+      follow_sample(item.data);
     end else if (sweep_open) begin
       open_sweep.push_back(item.data);
+      follow_sample(item.data);
     end
     if (sweep_open && open_sweep.size() == CELLS) begin
       sweep_load_cycles.push_back(clk_cycles - (CELLS - 1));
+      sweep_last_cycles.push_back(clk_cycles);
       sweep_idle_cycles.push_back(open_idle);
       close_sweep();
+      last_sample_taken = 1'b1;
     end
+  endfunction
+
+  // RX_READY AFTER A SWEEP ENDS
+  // rx_ready is high only while a word taken can go straight on, so it falls in
+  // the cycle after a sweep's 1,024th sample or an early sof is taken. The flags
+  // are set at the falling edge before the rising edge that takes the word.
+  bit last_sample_taken = 1'b0;
+  bit early_sof_taken = 1'b0;
+  int words_taken = 0;
+
+  function automatic void check_ready_after_end();
+    if (rst_n && last_sample_taken) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high in the cycle after a sweep's 1,024th sample");
+      end
+    end
+    if (rst_n && early_sof_taken) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high in the cycle after an early sof");
+      end
+    end
+    last_sample_taken = 1'b0;
+    early_sof_taken = 1'b0;
   endfunction
 
   // Inputs change on the falling edge. rx_ready seen now is the value at the next
   // rising edge, so a word offered with it high is accepted there.
   always @(negedge clk) begin
+    check_ready_after_end();
     if (!rst_n) begin
       rx_valid = 1'b0;
       rx_sof = 1'b0;
@@ -427,6 +743,9 @@ module ixr_tb;
       return;
     end
     checks++;
+    if (vid_index == 0) begin
+      vid_start_cycles.push_back(clk_cycles);
+    end
     if (sof !== (vid_index == 0)) begin
       fail($sformatf("vid sweep %0d word %0d: vid_sof %0b", vid_sweeps, vid_index, sof));
     end
@@ -454,11 +773,16 @@ module ixr_tb;
       vid_sweeps++;
       vid_sweeps_total++;
       vid_end_cycles.push_back(clk_cycles);
+      last_vid_ns = $realtime;
     end
   endfunction
 
   // A core reset ends every sweep in flight.
   function automatic void flush_core();
+    follow_reset();
+    hold_expected = 1'b0;
+    last_sample_taken = 1'b0;
+    early_sof_taken = 1'b0;
     rx_queue.delete();
     open_sweep.delete();
     sweep_open = 1'b0;
@@ -498,6 +822,12 @@ module ixr_tb;
     end
   endfunction
 
+  // A single sof word. After a short sweep it is the early sof that ends it, and
+  // it is dropped, so that the next sweep starts at its own sof.
+  function automatic void queue_lone_sof();
+    queue_sweep(1, 1'b1, 1'b1);
+  endfunction
+
   // One sweep of the case, with the headless words before it. Its output is the
   // model's (expect_model) or its own samples.
   function automatic void queue_case_sweep(int sweep, bit expect_model, int alternative = -2);
@@ -509,7 +839,7 @@ module ixr_tb;
     for (int i = first; i <= last; i++) begin
       item.data = case_rx[i][31:0];
       item.sof = case_rx[i][32];
-      item.source = expect_model ? CELLS * sweep : -1;
+      item.source = (expect_model && case_sof_sweep[sweep] != 32'hFFFF_FFFF) ? CELLS * int'(case_sof_sweep[sweep]) : -1;
       item.alternative = alternative;
       item.gap = int'(case_rx[i][47:40]);
       rx_queue.push_back(item);
@@ -604,6 +934,9 @@ module ixr_tb;
       error = 1'b1;
     end
     read_data = hrdata;
+    if (!write && !error && resets_done && $isunknown(hrdata)) begin
+      fail($sformatf("hrdata unknown in the data phase of a read at %03h", address));
+    end
     ahb_busy = 1'b0;
   endtask
 
@@ -725,6 +1058,7 @@ module ixr_tb;
       tap_step(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
     end
+    -> dr_exit;
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
@@ -759,10 +1093,49 @@ module ixr_tb;
     expect_equal("BYPASS delay", {16'h0, data_out[16:1]}, {16'h0, pattern[15:0]});
   endtask
 
+  // BIST HOLD
+  // From a few cycles after the request is written high until the update that
+  // writes it low, rx_ready stays low, DONE included. A core reset or trst_n ends
+  // the check.
+  localparam int HOLD_SYNC_CYCLES = 4;
+  bit hold_expected = 1'b0;
+  realtime hold_from_ns = 0.0;
+  event dr_exit;   // Exit1-DR, one tck before Update-DR
+
+  always @(negedge clk) begin
+    if (hold_expected && rst_n && $realtime >= hold_from_ns) begin
+      checks++;
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready high while the BIST request is high");
+        hold_expected = 1'b0;
+      end
+    end
+  end
+
   task automatic bist_request(bit level);
     logic [63:0] unused;
     tap_instruction(IR_MBIST_CTRL);
+    if (!level) begin
+      hold_expected = 1'b0;
+    end
     tap_shift_dr(1, {63'h0, level}, unused);
+    if (level) begin
+      hold_expected = 1'b1;
+      hold_from_ns = $realtime + HOLD_SYNC_CYCLES * clk_period_ns;
+    end
+  endtask
+
+  // Once the core sees the request low, an idle unit takes words again.
+  task automatic expect_ready_return();
+    int waited = 0;
+    while (rx_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 64) begin
+        fail("rx_ready stays low after the BIST request fell");
+        return;
+      end
+    end
   endtask
 
   task automatic bist_status(output logic [16:0] status);
@@ -772,14 +1145,14 @@ module ixr_tb;
     status = data_out[16:0];
   endtask
 
-  task automatic bist_wait_done(bit level, real limit_ns);
+  task automatic bist_wait_done(bit level, real limit_ns, logic [15:0] expected_fail = 16'h0);
     logic [16:0] status;
     real start = $realtime;
     forever begin
       bist_status(status);
       if (status[16] == level) begin
         if (level) begin
-          expect_equal("MBIST fail bits", {16'h0, status[15:0]}, 32'h0);
+          expect_equal("MBIST fail bits", {16'h0, status[15:0]}, {16'h0, expected_fail});
         end
         return;
       end
@@ -790,14 +1163,24 @@ module ixr_tb;
     end
   endtask
 
-  // One whole BIST run with the four-phase request.
-  task automatic bist_run();
+  // done stays high, and the hold with it, until the request falls.
+  task automatic bist_check_done_holds();
+    logic [16:0] status;
+    wait_cycles(300);
+    bist_status(status);
+    expect_equal("MBIST done while the request is high", {31'h0, status[16]}, 32'h1);
+  endtask
+
+  // One whole BIST run with the four-phase request, on an idle unit.
+  task automatic bist_run(logic [15:0] expected_fail = 16'h0);
     bist_pending = 1'b1;
     bist_request(1'b1);
-    bist_wait_done(1'b1, 2.0e6);
+    bist_wait_done(1'b1, 2.0e6, expected_fail);
+    bist_check_done_holds();
     bist_request(1'b0);
     bist_wait_done(1'b0, 20000.0);
     bist_pending = 1'b0;
+    expect_ready_return();
   endtask
 
   // RESETS
@@ -831,6 +1214,7 @@ module ixr_tb;
     @(posedge tck);
     #(TCK_PERIOD_NS / 4.0);
     trst_n = 1'b0;
+    hold_expected = 1'b0;
     repeat (cycles) begin
       @(posedge tck);
     end
@@ -876,8 +1260,12 @@ module ixr_tb;
           lane_peak_closed = 1'b1;
         end
       end
+      // The hub's window is a sweep load while the detector runs with a full
+      // history, so that it reads three slots of real magnitudes for every word.
+      // At start-up the slots read back zeros, and the hub switches about half
+      // as much (tb/run_activity.sh).
       if (!hub_peak_closed) begin
-        if (activity[8] && activity[10]) begin
+        if (activity[8] && activity[9] && activity[10]) begin
           if (hub_peak_start < 0.0) begin
             hub_peak_start = $realtime;
           end
@@ -1122,7 +1510,7 @@ module ixr_tb;
     polling = 1'b0;
     repeat (8) @(negedge hclk);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
 
     ahb_read(REG_PARAMS, params);
     ahb_read(REG_WINDOW_MAX, window_max);
@@ -1135,7 +1523,7 @@ module ixr_tb;
     // Idle cycles of the source inside a sweep move its last sample later.
     port_window = 0;
     port_window_idle = 0;
-    for (int i = 0; i < case_sweep_count && i < vid_end_cycles.size() && i < sweep_load_cycles.size(); i++) begin
+    for (int i = 0; i < case_output_count && i < vid_end_cycles.size() && i < sweep_load_cycles.size(); i++) begin
       if (vid_end_cycles[i] - sweep_load_cycles[i] > port_window) begin
         port_window = vid_end_cycles[i] - sweep_load_cycles[i];
       end
@@ -1160,7 +1548,7 @@ module ixr_tb;
     // An iteration takes ceil(1024/P) compression blocks and its reconvolution blocks,
     // 32 cycles each, plus at most 128 cycles of overhead.
     blocks_max = 0;
-    for (int i = 0; i < case_sweep_count; i++) begin
+    for (int i = 0; i < case_output_count; i++) begin
       if (case_record[16 * i + 12] != 0 && case_record[16 * i + 15] > blocks_max) begin
         blocks_max = case_record[16 * i + 15];
       end
@@ -1185,10 +1573,205 @@ module ixr_tb;
     $display("FIGURE iteration_cycles %0d", iteration_max);
     $display("FIGURE window_cycles %0d", port_window);
     $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    report_workload_timing();
     $display("FIGURE lane_peak_start_ns %0.0f", lane_peak_start);
     $display("FIGURE lane_peak_end_ns %0.0f", lane_peak_end);
     $display("FIGURE hub_peak_start_ns %0.0f", hub_peak_start);
     $display("FIGURE hub_peak_end_ns %0.0f", hub_peak_end);
+  endtask
+
+  // Sweeps 0 to 2 of the workload are clean and offered back to back, so their
+  // windows differ only by the wait for the detector. Sweeps of the third round
+  // find the detector idle.
+  task automatic report_workload_timing();
+    longint window[$];
+    longint steady;
+    longint wait_cycles_max;
+    longint holdoff_max;
+    longint latency_idle;
+    longint latency_back_to_back;
+
+    foreach (vid_end_cycles[i]) begin
+      if (i < sweep_start_cycles.size()) begin
+        window.push_back(vid_end_cycles[i] - sweep_start_cycles[i]);
+      end
+    end
+    if (window.size() < 3 * LANES || vid_start_cycles.size() < 3 || sweep_last_cycles.size() < 3) begin
+      fail("workload too short for its timing figures");
+      return;
+    end
+    steady = 0;
+    for (int i = 2 * LANES; i < window.size(); i++) begin
+      if (window[i] > steady) begin
+        steady = window[i];
+      end
+    end
+    wait_cycles_max = 0;
+    holdoff_max = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (window[i] - window[0] > wait_cycles_max) begin
+        wait_cycles_max = window[i] - window[0];
+      end
+    end
+    for (int i = 1; i < LANES; i++) begin
+      longint holdoff;
+      holdoff = sweep_start_cycles[i] - sweep_last_cycles[i - 1] - 1;
+      $display("rx held off %0d cycles before sweep %0d", holdoff, i);
+      if (holdoff > holdoff_max) begin
+        holdoff_max = holdoff;
+      end
+    end
+    latency_idle = vid_start_cycles[0] - sweep_start_cycles[0];
+    latency_back_to_back = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (vid_start_cycles[i] - sweep_start_cycles[i] > latency_back_to_back) begin
+        latency_back_to_back = vid_start_cycles[i] - sweep_start_cycles[i];
+      end
+    end
+    foreach (window[i]) begin
+      $display("sweep %0d: window at the ports %0d cycles, first vid word %0d cycles after its sof",
+               i, window[i], vid_start_cycles[i] - sweep_start_cycles[i]);
+    end
+    $display("FIGURE window_steady_cycles %0d", steady);
+    $display("FIGURE startup_wait_cycles %0d", wait_cycles_max);
+    $display("FIGURE startup_holdoff_cycles %0d", holdoff_max);
+    $display("FIGURE clean_latency_cycles %0d", latency_back_to_back);
+    $display("FIGURE clean_latency_idle_cycles %0d", latency_idle);
+  endtask
+
+  // SLOW SOURCE
+  // Each sweep's 1,024 samples are offered evenly over offer_cycles, with rx_valid
+  // low between them, and the next sweep follows at the same spacing, so the lanes
+  // stay busy. The window budget sets the longest offering time. A lane's window
+  // is its load of T + 3 cycles plus a remainder R (first compression, detector,
+  // iterations and output), which does not depend on T when the detector has
+  // finished the sweep before. At full rate T is 1,024 and a window with no wait
+  // for the detector and 43 reconvolution blocks measures 107,377, so R = 106,350
+  // and T may be at most 115,000 - 3 - 106,350 = 8,647 cycles. The window of the
+  // workload's start-up (110,261) holds the wait for the detector, which a slow
+  // load never sees.
+  localparam int WINDOW_BUDGET = 115000;
+  localparam int SWEEP_BUDGET = 28750;
+  localparam int SLOW_OFFER_DEFAULT = 8640;
+
+  task automatic run_slow_source();
+    int offer_cycles;
+    int rounds;
+    longint interval;
+    longint remainder;
+    longint port_window;
+    longint lane_cycles;
+    logic [31:0] window_max;
+    int last;
+
+    offer_cycles = SLOW_OFFER_DEFAULT;
+    void'($value$plusargs("offer_cycles=%d", offer_cycles));
+    if (offer_cycles < CELLS) begin
+      fail($sformatf("offer_cycles %0d is below one word a cycle", offer_cycles));
+      return;
+    end
+    watchdog_ns = 8.0e6;
+    load_case("slow");
+    reset_all();
+    commit_case_config(0);
+    rx_gap_percent = 0;
+    for (int sweep = 0; sweep < case_sweep_count; sweep++) begin
+      int first;
+      first = rx_queue.size();
+      queue_case_sweep(sweep, 1'b1);
+      // Word i is offered at i * T / 1,024 cycles into its sweep, and the next sof at T.
+      for (int i = (sweep == 0) ? 1 : 0; i < CELLS; i++) begin
+        longint step;
+        step = longint'((i == 0) ? CELLS : i);
+        rx_queue[first + i].gap = int'((step * offer_cycles) / CELLS - ((step - 1) * offer_cycles) / CELLS - 1);
+      end
+    end
+    wait_vid_idle(7.0e6);
+    check_case_status();
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
+    ahb_read(REG_WINDOW_MAX, window_max);
+
+    last = sweep_start_cycles.size() - 1;
+    rounds = 2;
+    interval = (sweep_start_cycles[last] - sweep_start_cycles[last - rounds * LANES]) / (rounds * LANES);
+    port_window = 0;
+    foreach (vid_end_cycles[i]) begin
+      if (i < sweep_start_cycles.size() && vid_end_cycles[i] - sweep_start_cycles[i] > port_window) begin
+        port_window = vid_end_cycles[i] - sweep_start_cycles[i];
+      end
+    end
+    remainder = longint'(window_max) - offer_cycles - 3;
+    lane_cycles = 0;
+    for (int i = LANES; i <= last; i++) begin
+      if (sweep_start_cycles[i] - sweep_start_cycles[i - LANES] > lane_cycles) begin
+        lane_cycles = sweep_start_cycles[i] - sweep_start_cycles[i - LANES];
+      end
+    end
+    $display("slow source: %0d samples over %0d cycles, %0d sweeps", CELLS, offer_cycles, case_sweep_count);
+    $display("window: WINDOW_MAX %0d cycles, %0d at the ports; load %0d + 3 cycles, remainder R = %0d",
+             window_max, port_window, offer_cycles, remainder);
+    $display("longest offering time for a window of %0d: %0d - 3 - %0d = %0d cycles",
+             WINDOW_BUDGET, WINDOW_BUDGET, remainder, WINDOW_BUDGET - 3 - remainder);
+    $display("sweep interval over the last %0d sweeps: %0d cycles, budget %0d", rounds * LANES, interval, SWEEP_BUDGET);
+    $display("longest time between two sweeps of one lane: %0d cycles, four sweep periods %0d",
+             lane_cycles, LANES * SWEEP_BUDGET);
+    if (interval > SWEEP_BUDGET) begin
+      $display("a source at 4 kHz falls %0d cycles further behind every %0d sweeps",
+               LANES * (interval - SWEEP_BUDGET), LANES);
+    end else if (window_max > WINDOW_BUDGET) begin
+      $display("a source at 4 kHz keeps up on this mixture, but falls %0d cycles further behind every %0d sweeps while every sweep reaches the cap",
+               longint'(window_max) - WINDOW_BUDGET, LANES);
+    end else begin
+      $display("a source at 4 kHz finds a free lane for every sweep");
+    end
+    $display("FIGURE slow_offer_cycles %0d", offer_cycles);
+    $display("FIGURE slow_window_cycles %0d", window_max);
+    $display("FIGURE slow_sweep_cycles %0d", interval);
+    $display("FIGURE slow_lane_cycles %0d", lane_cycles);
+    checks++;
+    if (window_max > WINDOW_BUDGET || interval > SWEEP_BUDGET) begin
+      fail($sformatf("slow source over budget: window %0d, sweep interval %0d", window_max, interval));
+    end
+  endtask
+
+  // MEMORY FAULTS
+  // Stuck cells planted in the SRAM models set exactly their fail bits. Fail bit
+  // 3L + k belongs to lane L (measured, reconstructed, estimate) and 12 + s to
+  // history slot s. Four patterns tell every bit from every other, and all ones
+  // shows each one set.
+  function automatic void plant_faults(logic [15:0] pattern);
+    string names[3];
+    names = '{"u_measured", "u_reconstructed", "u_estimate"};
+    ixr_tb_sram_pkg::faults.delete();
+    for (int i = 0; i < 16; i++) begin
+      if (pattern[i]) begin
+        ixr_tb_sram_pkg::fault_t fault;
+        fault.lane = (i < 12) ? i / 3 : -1;
+        fault.memory = (i < 12) ? names[i % 3] : $sformatf("u_history%0d", i - 12);
+        ixr_tb_sram_pkg::faults.push_back(fault);
+      end
+    end
+    ixr_tb_sram_pkg::fault_generation++;
+  endfunction
+
+  task automatic run_bist_faults();
+    logic [15:0] patterns[5];
+    patterns = '{16'hFFFF, 16'hAAAA, 16'hCCCC, 16'hF0F0, 16'hFF00};
+    watchdog_ns = 2.0e6;
+    reset_all();
+    bist_run();
+    foreach (patterns[i]) begin
+      plant_faults(patterns[i]);
+      bist_run(patterns[i]);
+      ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 20000.0, "BIST done status");
+      clear_status();
+    end
+    plant_faults(16'h0);
+    bist_run();
+
+    // The unit still passes sweeps after the runs.
+    quiet_sweeps(2);
+    wait_vid_idle(1.0e6);
   endtask
 
   // RIDGES AND POLICING
@@ -1199,7 +1782,7 @@ module ixr_tb;
     play_case(0, case_sweep_count - 1, 1'b1);
     wait_vid_idle(4.0e6);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
   endtask
 
   task automatic run_policing();
@@ -1210,7 +1793,7 @@ module ixr_tb;
     play_case(0, case_sweep_count - 1, 1'b1);
     wait_vid_idle(2.0e6);
     check_case_status();
-    expect_equal("vid sweeps", vid_sweeps, case_sweep_count);
+    expect_equal("vid sweeps", vid_sweeps, case_output_count);
 
     // each sticky bit alone, and its irq
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
@@ -1223,19 +1806,31 @@ module ixr_tb;
       expect_equal($sformatf("irq after W1C of bit %0d", bit_index), {31'h0, irq}, 32'h0);
     end
 
-    // long sweep straight after a short one, then headless words after a core reset
+    // A short sweep. The sof that ends it is dropped with the words after it, which
+    // are headless, and the next sof starts a long sweep.
     commit_default_config();
     clear_status();
     queue_sweep(3, 1'b1, 1'b0);
     queue_sweep(CELLS + 9, 1'b1, 1'b0);
+    queue_sweep(CELLS + 9, 1'b1, 1'b0);
     queue_sweep(CELLS, 1'b1, 1'b0);
     wait_vid_idle(2.0e6);
-    ahb_wait(REG_STATUS, 32'h1F, 32'h6, 20000.0, "short and long status");
+    ahb_wait(REG_STATUS, 32'h1F, 32'h7, 20000.0, "short, headless and long status");
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 3), 20000.0, "SWEEPS after the short sweep");
+
+    // a short sweep ended by a lone sof, with the next sweep straight after it
+    clear_status();
+    queue_sweep(200, 1'b1, 1'b0);
+    queue_lone_sof();
+    queue_sweep(CELLS, 1'b1, 1'b0);
+    wait_vid_idle(2.0e6);
+    ahb_wait(REG_STATUS, 32'h1F, 32'h2, 20000.0, "short status alone");
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 5), 20000.0, "SWEEPS after the lone sof");
     reset_core(6);
     queue_sweep(17, 1'b0, 1'b0);
     queue_sweep(CELLS, 1'b1, 1'b0);
     wait_vid_idle(2.0e6);
-    ahb_wait(REG_STATUS, 32'h1F, 32'h7, 20000.0, "headless status");
+    ahb_wait(REG_STATUS, 32'h1F, 32'h3, 20000.0, "headless status");
     ahb_wait(REG_SWEEPS, 32'hFFFF, 32'h1, 20000.0, "SWEEPS after core reset");
   endtask
 
@@ -1254,9 +1849,10 @@ module ixr_tb;
     for (int i = 0; i < 4; i++) begin
       queue_sweep(CELLS, 1'b1, 1'b0);
     end
+    // Sweep 5's sof ends the short sweep 4 and is dropped with its words.
     wait_vid_idle(3.0e6);
-    expect_equal("vid sweeps", vid_sweeps, 14);
-    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'd14, 20000.0, "SWEEPS");
+    expect_equal("vid sweeps", vid_sweeps, 13);
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'd13, 20000.0, "SWEEPS");
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC
@@ -1400,6 +1996,7 @@ module ixr_tb;
       end
       default: begin
         trst_n = 1'b0;
+        hold_expected = 1'b0;
         #(TRST_MIN_TCK * TCK_PERIOD_NS);
         trst_n = 1'b1;
       end
@@ -1473,6 +2070,7 @@ module ixr_tb;
       ahb_check(REG_THRESHOLDS, THRESHOLDS_RESET);
       // The ridged sweeps move, so the median of three never holds a ridge.
       queue_sweep(10, 1'b1, 1'b0);
+      queue_lone_sof();
       queue_case_sweep(4 + offset % 8, 1'b0);
       wait_rx_idle(1.0e6);
       ahb_wait(REG_STATUS, 32'h1 << STATUS_SHORT, 32'h1 << STATUS_SHORT, 20000.0, "short status after hresetn");
@@ -1489,6 +2087,7 @@ module ixr_tb;
       reset_at(0, offset * clk_period_ns);
       ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit after rst_n");
       queue_sweep(10, 1'b1, 1'b0);
+      queue_lone_sof();
       quiet_sweeps(2);
       queue_case_sweep(4, 1'b0);
       wait_vid_idle(1.0e6);
@@ -1580,15 +2179,19 @@ module ixr_tb;
       // The source stops with the request, so that nothing but the cut sweep and
       // the sweeps after BIST reach the history.
       bist_pending = 1'b1;
+      ixr_tb_sram_pkg::bist_mode_ns = -1.0;
       bist_request(1'b1);
       rx_queue.delete();
       bist_wait_done(1'b1, 2.0e6);
+      check_sweeps_left_before_bist();
       ahb_read(REG_ACTIVITY, value);
       expect_equal("history count after BIST", {31'h0, value[9]}, 32'h0);
       ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 20000.0, "BIST done status");
+      bist_check_done_holds();
       bist_request(1'b0);
       bist_wait_done(1'b0, 20000.0);
       bist_pending = 1'b0;
+      expect_ready_return();
       clear_status();
 
       // The history has restarted, so even ridged sweeps pass unchanged three times.
@@ -1618,12 +2221,16 @@ module ixr_tb;
       end
     end
     bist_pending = 1'b1;
+    ixr_tb_sram_pkg::bist_mode_ns = -1.0;
     bist_request(1'b1);
     bist_wait_done(1'b1, 3.0e6);
     expect_equal("vid words left at BIST done", expected_words.size(), 0);
+    check_sweeps_left_before_bist();
+    bist_check_done_holds();
     bist_request(1'b0);
     bist_wait_done(1'b0, 20000.0);
     bist_pending = 1'b0;
+    expect_ready_return();
     quiet_sweeps(2);
     wait_vid_idle(1.0e6);
 
@@ -1631,6 +2238,101 @@ module ixr_tb;
       fail("ACTIVITY never showed BIST running");
     end
     stop_polling();
+
+    bist_hold_start_scan();
+    bist_under_trst();
+  endtask
+
+  // Every sweep taken before the hold has left on vid before any SRAM enters BIST.
+  task automatic check_sweeps_left_before_bist();
+    checks++;
+    if (sweep_open) begin
+      fail("a sweep taken before the hold is not padded and sent on vid by BIST done");
+    end else if (expected_words.size() > 0) begin
+      fail($sformatf("%0d vid words still expected at BIST done", expected_words.size()));
+    end else if (ixr_tb_sram_pkg::bist_mode_ns < 0.0 || last_vid_ns > ixr_tb_sram_pkg::bist_mode_ns) begin
+      fail($sformatf("last vid word at %0.1f ns, BIST mode from %0.1f ns", last_vid_ns, ixr_tb_sram_pkg::bist_mode_ns));
+    end
+  endtask
+
+  // START OF THE HOLD
+  // A sweep is offered in each clk cycle around the start of the hold. A sof taken
+  // in the hold's first cycle (rx_ready still high) is the only word taken; its
+  // sweep is padded and leaves on vid before BIST starts. A sof offered later is
+  // not taken until the request is low.
+  task automatic bist_hold_start_scan();
+    int taken;
+    int first;
+    int in_first_cycle = 0;
+    int held_off = 0;
+    int ahead = 0;
+
+    for (int offset = 10; offset <= 22; offset++) begin
+      wait_vid_idle(1.0e6);
+      first = words_taken;
+      bist_pending = 1'b1;
+      ixr_tb_sram_pkg::bist_mode_ns = -1.0;
+      fork
+        bist_request(1'b1);
+        begin
+          @(dr_exit);
+          repeat (offset) @(negedge clk);
+          queue_sweep(CELLS, 1'b1, 1'b1);
+        end
+      join
+      wait_cycles(2 * HOLD_SYNC_CYCLES);
+      taken = words_taken - first;
+      if (taken > 0) begin
+        rx_queue.delete();
+      end
+      bist_wait_done(1'b1, 2.0e6);
+      if (taken > 0) begin
+        check_sweeps_left_before_bist();
+      end else begin
+        expect_equal("words taken during the hold", words_taken - first, 0);
+      end
+      bist_request(1'b0);
+      bist_wait_done(1'b0, 20000.0);
+      bist_pending = 1'b0;
+      if (taken > 0) begin
+        expect_ready_return();
+      end
+      wait_vid_idle(1.0e6);
+      if (taken == 0) begin
+        held_off++;
+      end else if (taken == 1) begin
+        in_first_cycle++;
+      end else begin
+        ahead++;
+      end
+      $display("hold start, sof %0d cycles after Exit1-DR: %0d words taken before the hold", offset, taken);
+    end
+    $display("hold start: %0d sofs before the hold, %0d in its first cycle, %0d held off",
+             ahead, in_first_cycle, held_off);
+    checks++;
+    if (ahead == 0 || in_first_cycle == 0 || held_off == 0) begin
+      fail("the offers did not cover the start of the hold");
+    end
+  endtask
+
+  // trst_n alone during a run: the request falls, the run completes and sets
+  // STATUS bit 4, done falls again, and rx_ready returns.
+  task automatic bist_under_trst();
+    logic [16:0] status;
+    wait_vid_idle(1.0e6);
+    clear_status();
+    bist_pending = 1'b1;
+    bist_request(1'b1);
+    wait_cycles(600);
+    reset_tap(3);
+    tap_move(1'b0);
+    ahb_wait(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_DONE, 200000.0, "BIST done after trst_n");
+    expect_ready_return();
+    bist_status(status);
+    expect_equal("MBIST_STATUS after trst_n", {15'h0, status}, 32'h0);
+    bist_pending = 1'b0;
+    quiet_sweeps(2);
+    wait_vid_idle(1.0e6);
   endtask
 
   // POWER-ON RESET
@@ -1646,6 +2348,7 @@ module ixr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     $display("run %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
@@ -1660,9 +2363,12 @@ module ixr_tb;
       "reset_min": run_reset_min();
       "commit_header": run_commit_header();
       "bist_traffic": run_bist_traffic();
+      "bist_faults": run_bist_faults();
+      "slow_source": run_slow_source();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
+    report_latency();
     if (errors == 0 && checks == 0) begin
       fail("no check was made");
     end
