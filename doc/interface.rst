@@ -86,6 +86,11 @@ high, and each case sets its sticky bit in STATUS. An early sof is one of them. 
 sweep short, and the next sweep that reaches a lane is the one begun by the source's next
 sof.
 
+The source may spread a sweep's 1,024 samples over at most 8,640 cycles (75 us at 115 MHz),
+with rx_valid low between them. The lane window and the sweep interval hold at that pace
+(:doc:`plan`, Lane window), and a slower source makes every window longer than four
+sweep periods at 4 kHz.
+
 vid
 ~~~
 
@@ -95,8 +100,10 @@ vid_data, vid_sof and vid_valid hold until a cycle with vid_ready high. vid_read
 low for any time. No word is lost, and once every lane holds a sweep rx_ready stays low.
 vid_valid is low during a core reset, and a sweep cut by a core reset is not completed.
 
-A sweep without intervals leaves its first word about 4,200 cycles after its sof is taken
-*(estimate)*. A sweep with intervals takes up to its lane's window of 115,000 cycles.
+A sweep without intervals leaves its first word 5,194 cycles after its sof is taken when
+the detector is idle, and up to 8,170 cycles after it when sweeps come back to back, since
+each waits for the detector to finish the sweep before it (workload run B3). A sweep with
+intervals takes up to its lane's window of 115,000 cycles.
 
 AHB-Lite slave
 --------------

@@ -239,33 +239,49 @@ A lane's window runs from its first down word to its last up word. At the 4 kHz 
 PRF four sweep periods are 4 x 28,750 = 115,000 cycles at 115 MHz.
 
 The worst window occurs at start-up, when sweeps are offered back to back to four free
-lanes. The detector serves the lanes one at a time and needs one first compression (C cycles)
-for each, while a load takes only L = 1,027 cycles. The dispatcher therefore starts a sweep
-only once the detector has begun the sweep before it. A lane then waits at most C - L cycles
-for the detector, however many sweeps are queued at rx. Without that rule the fourth lane
-would wait 3 x (C - L), and the next sweep's lane would wait again for that sweep's output on
-vid, which ran to 116,339 cycles in the first workload run. In steady state, and at the real
-4 kHz rate where sweeps arrive 28,750 cycles apart, there is no wait at all.
+lanes. The detector serves the lanes one at a time and is busy for one first compression
+(C cycles) and its own tail after it for each sweep, while a load takes only L = 1,027
+cycles. The dispatcher therefore starts a sweep only once the detector has begun the sweep
+before it. A lane then waits at most C + tail - L cycles for the detector, however many
+sweeps are queued at rx. Without that rule the fourth lane would wait three times as long,
+and the next sweep's lane would wait again for that sweep's output on vid, which ran to
+116,339 cycles in the first workload run. In steady state, and at the real 4 kHz rate where
+sweeps arrive 28,750 cycles apart, there is no wait at all.
+
+The detector's tail was first estimated at 40 cycles. The workload run (run B3 in the runs
+table) measured a start-up wait of 2,976 cycles, so the tail is 2,976 + 1,027 - 2,776 =
+1,227 cycles at P = 12. The table takes that figure at every P, which is an estimate at
+P = 16 and 24.
 
 =============================================  ===========  ===========  ===========
 Phase (cycles)                                 P = 12       P = 16       P = 24
 =============================================  ===========  ===========  ===========
 Load: 1,024 samples and 3 configuration words  1,027        1,027        1,027
+Detector wait at start-up: C + tail - L        2,976        2,272        1,600
 First compression: ceil(1024/P) x 32 + 24      2,776        2,072        1,400
-Detector wait at start-up: C - L               1,749        1,045        373
-Detector tail and interval list *(estimate)*   40           40           40
+Detector tail and interval list                1,227        1,227        1,227
 Iterations: 2P x iteration bound               24 x 4,256   32 x 3,200   48 x 2,208
                                                = 102,144    = 102,400    = 105,984
 Output                                         1,024        1,024        1,024
-Total                                          108,760      107,608      109,848
-Margin to 115,000                              6,240        7,392        5,152
+Total                                          111,174      110,022      112,262
+Margin to 115,000                              3,826        4,978        2,738
 =============================================  ===========  ===========  ===========
 
-The 24 cycles of drain after the first compression are an estimate. In steady state the
-window at P = 12 is 108,760 - 1,749 = 107,011 cycles, so the mean interval between accepted
-sweeps with back-to-back input is about 107,011 / 4 = 26,753 cycles *(estimate)*, within the
-28,750 of 4 kHz. The margin absorbs back-pressure on vid. The measured SRAM is read until the
-output ends, so the lane's next load starts after it.
+The workload run measured a window of 110,261 cycles at P = 12, within the table's 111,174,
+because its iterations took at most 4,214 cycles against the bound of 4,256. The measured
+margin is 115,000 - 110,261 = 4,739 cycles. In steady state the window at P = 12 is about
+111,174 - 2,976 = 108,198 cycles by the table, and the run measured 104,341 to 109,468 after start-up, so
+the mean interval between accepted sweeps with back-to-back input is about a quarter of it.
+The run measured 26,085 cycles, within the 28,750 of 4 kHz. The margin absorbs back-pressure
+on vid. The measured SRAM is read until the output ends, so the lane's next load starts
+after it.
+
+A front end need not offer a sweep at full rate. A lane's window is its load, T + 3 cycles
+when the 1,024 samples are offered over T cycles, plus a remainder that does not depend on T
+once the detector has finished the sweep before. The slow-source run measured that
+remainder as 106,350 cycles at P = 12, so T may be at most 115,000 - 3 - 106,350 = 8,647
+cycles. The interface gives 8,640 cycles (75 us), and the slow-source run at that pace
+measured a window of 114,993 cycles and a sweep interval of 28,176 cycles.
 
 The workload run checks three goals: window_cycles at most 115,000, sweep_cycles at most
 28,750 and iterations at least 2P. iteration_cycles is reported.

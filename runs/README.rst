@@ -100,6 +100,24 @@ working tree that this commit then took in.
      - 
      - 
      - 
+   * - B3a
+     - (bb4bd9b)
+     - unit, every testbench run with the sample latency check, on the frozen RTL
+     - sample latency up to 97,205 cycles (workload), 3,126 (resets)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - B3
+     - 1ed5dfb
+     - unit, every testbench run on the changed sample path (make bench)
+     - sample latency 5 cycles in every run; window 110,261, interval 26,085, start-up wait 2,976; slow source at 8,640 cycles: window 114,993, interval 28,176
+     - 
+     - 
+     - 
+     - 
+     - 11 runs passed
    * - LB1
      - (b20b3cd)
      - lane, routed, whole sign-off
@@ -234,6 +252,7 @@ Records:
 - t1_scan_port_budgets.rst: scan ports under the crossing bounds, and the rst_n bound
 - t2_channel_rails.rst: no rows in the channels between west-arm lanes
 - b1_lane_window.rst: detector pacing at start-up
+- b3_sample_path.rst: the sample path before and after the change
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
