@@ -49,7 +49,8 @@ Sample latency, workload                97,205          5
 Sample latency, worst of every run      97,205          5
 Lane window, workload                   110,259 (B2)    110,261
 Sweep interval, back to back            26,852 (B2)     26,085
-Start-up hold-off of rx                 0 (FIFO)        3,119
+Start-up wait for the detector          in the FIFO     at the source
+                                        (3,126)         (3,119)
 ======================================  ==============  ==============
 
 The hold-off moved the start-up wait from the input FIFO to the source, which now holds
