@@ -1826,11 +1826,21 @@ module ixr_tb;
     wait_vid_idle(2.0e6);
     ahb_wait(REG_STATUS, 32'h1F, 32'h2, 20000.0, "short status alone");
     ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 5), 20000.0, "SWEEPS after the lone sof");
+
+    // a sof in the cycle that would take the 1,024th sample is early
+    clear_status();
+    queue_sweep(CELLS - 1, 1'b1, 1'b0);
+    queue_sweep(CELLS, 1'b1, 1'b0);
+    queue_sweep(CELLS, 1'b1, 1'b0);
+    wait_vid_idle(2.0e6);
+    ahb_wait(REG_STATUS, 32'h1F, 32'h3, 20000.0, "short status at 1,023 samples");
+    ahb_wait(REG_SWEEPS, 32'hFFFF, 32'(case_output_count + 7), 20000.0, "SWEEPS after 1,023 samples");
+    clear_status();
     reset_core(6);
     queue_sweep(17, 1'b0, 1'b0);
     queue_sweep(CELLS, 1'b1, 1'b0);
     wait_vid_idle(2.0e6);
-    ahb_wait(REG_STATUS, 32'h1F, 32'h3, 20000.0, "headless status");
+    ahb_wait(REG_STATUS, 32'h1F, 32'h1, 20000.0, "headless status");
     ahb_wait(REG_SWEEPS, 32'hFFFF, 32'h1, 20000.0, "SWEEPS after core reset");
   endtask
 
