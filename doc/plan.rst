@@ -682,7 +682,11 @@ Power and current
   composed. Each lane's own run takes its power from a window in which that lane iterates
   (lane_peak_start_ns to lane_peak_end_ns of the workload). At the top every lane counts with
   that power, and the hub's cells take a window in which a sweep loads and the detector runs
-  (hub_peak_start_ns to hub_peak_end_ns).
+  (hub_peak_start_ns to hub_peak_end_ns). We take the first such window after the history
+  is full, 115.8 to 124.5 us into the workload, where sweep 4 loads while sweep 3 is
+  detected. Counted in windows of the same 8.7 us over the whole workload, the hub's
+  toggles there are 98% of the highest window's, while the first window at start-up has
+  only 43%, because the history SRAMs still read back zeros (tb/run_activity.sh).
 - Static IR drop is at most 2% per rail at 1.25 times peak power, which is 1.6% at the
   measured peak because drop scales with current. The drops of the two levels add along the
   path from a tap to a lane's cells, so we share the 1.6% as 0.6% inside a lane (7.2 mV at
