@@ -87,10 +87,15 @@ set_output_delay {*}$outside -min 0.0 $control_out
 # TEST
 # Scan ports take a quarter of the period: 10 ns at the 40 ns shift clock.
 set scan_budget [expr {0.25 * $clk_period}]
-set scan_in [get_ports {scan_in[*] scan_en}]
+set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_in
 set_input_delay {*}$outside -min 0.0 $scan_in
+
+# scan_en crosses the top from its port to every lane, so the top takes three quarters of
+# the period and the lane builds its scan_en tree in the rest.
+set_input_delay {*}$outside -max [expr {0.75 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_output_delay {*}$outside -max $scan_budget $scan_out
 set_output_delay {*}$outside -min 0.0 $scan_out
 
