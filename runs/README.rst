@@ -226,6 +226,15 @@ working tree that this commit then took in.
      - 886
      - 0
      - FAIL: goals (no figure for the sample latency); ir 0.79%, 149.4 mW; flat +0.309 setup, +0.088 hold
+   * - T14
+     - (f798163)
+     - top, placement and global route
+     - -0.11
+     - -0.11
+     - not run
+     - 2,277 placed, 1,785 global route
+     - not run
+     - open: the lanes' scan_en setup sends the placement repair into buffering, which fills the corridor beside lane 0
 
 Records:
 
@@ -239,3 +248,4 @@ Records:
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
 - t9_top_grid_em.rst: current density on the top's grid, and the EM check's mapping
 - t11_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs
+- t14_top_overflow_scan_en.rst: the top's overflow after the merge, traced to the setup repair of the placed top
