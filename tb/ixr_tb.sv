@@ -412,11 +412,22 @@ module ixr_tb;
     end
   endfunction
 
+  // Until the first core reset the netlist's registers hold whatever the
+  // simulator gave them, and a write from that state follows no sweep.
+  bit core_reset_done = 1'b0;
+
+  always @(posedge rst_n) begin
+    core_reset_done <= 1'b1;
+  end
+
   function automatic void check_measured_writes();
     while (ixr_tb_sram_pkg::measured_writes.size() > 0) begin
       ixr_tb_sram_pkg::lane_write_t seen;
       followed_sweep sweep;
       seen = ixr_tb_sram_pkg::measured_writes.pop_front();
+      if (!core_reset_done) begin
+        continue;
+      end
       if (lane_sweeps[seen.lane].size() == 0) begin
         fail($sformatf("lane %0d measured word %0d written as %016h with no sweep taken for it",
                        seen.lane, seen.address, seen.data));
