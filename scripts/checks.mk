@@ -10,7 +10,7 @@ CHECK_SRAM_MODELS = $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 51
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
 CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
 
-.PHONY: checks scan-sim bist-sim xcheck flat-timing em em-tables em-cases check-cells
+.PHONY: checks scan-sim bist-sim xcheck flat-timing em em-tables em-cases check-cells peak-report
 
 checks: scan-sim bist-sim xcheck flat-timing em-cases
 
@@ -147,3 +147,16 @@ em-cases:
 	grep -q "2 items over the bar" $(CHECKS)/em/cases_bad.txt
 	grep -q "2 segments cannot be mapped" $(CHECKS)/em/cases_bad.txt
 	@echo "em-cases: the good table passes, the bad one fails with 2 items over the bar and 2 unmapped segments"
+
+# PEAK-LOAD REPORT
+# Drop and EM of both levels at peak load, from their sign-off runs and the
+# EM reports above. The drop maps need KLayout's Python.
+PEAK_LANE_RUN ?= build/signoff/ixr_lane
+PEAK_TOP_RUN ?= build/signoff/ixr
+PEAK_LANE_EM ?= $(CHECKS)/em/lane.txt
+PEAK_TOP_EM ?= $(CHECKS)/em/top.txt
+PEAK_IMAGES ?= doc/images
+
+peak-report:
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/peak_report.py --lane-run $(PEAK_LANE_RUN) --top-run $(PEAK_TOP_RUN) \
+	  --lane-em $(PEAK_LANE_EM) --top-em $(PEAK_TOP_EM) --images $(PEAK_IMAGES) --report $(CHECKS)/peak_report.txt

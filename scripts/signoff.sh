@@ -96,6 +96,11 @@ for level in lane top; do
   record "em-$level" "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 done
 
+rm -f build/checks/peak_report.txt
+step peak-report submake peak-report PEAK_LANE_RUN="$OUT/ixr_lane" PEAK_TOP_RUN="$OUT/ixr"
+figure=$(sed -n 's/^peak report: [A-Z]*, //p' "$log")
+record peak-report "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+
 step scan-sim submake scan-sim
 record scan-sim "$(verdict)" "$(grep -h "^SCAN" "$log" | sed 's/^SCAN [A-Z]*: //' | paste -sd ';' -)" "$log" "$seconds"
 
