@@ -1,99 +1,251 @@
 Integration notes
 =================
 
-Nordend-IXR is delivered as one hard block, ``ixr``, that holds four instances of the
-hardened lane ``ixr_lane``. These notes give chip integration what it needs to place,
-connect, time and test the block. The figures are those of the routed layouts (runs LB3 and T6 in the runs table) and will move
-until the top is signed off.
+Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instances of the
+hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
+integration what it needs to place, connect, power, time and test the block.
 
-Outline and pins
-----------------
+Figures come from the routed layouts of runs T13 (top) and LB11 (lane) in the runs table,
+and each table names its run. They are kept in tables so that they can be replaced from the
+release run of ``make signoff``. The peak-load figures are printed by ``make peak-report``.
 
-The block's bounding box is 3,440.48 x 3,421.04 um. The northeast quarter (x above
-1,720.24 um, y above half the height) belongs to the receiver front end and holds no cell,
-wire or grid shape of the block on any layer. Pins lie on the block's edges by interface:
+Outline
+-------
 
-================  ======  ================================================================
-Edge              Pins    Ports
-================  ======  ================================================================
-Notch, upright    11      rx_data[7:0], rx_valid, rx_sof, rx_ready
-Notch, level      24      rx_data[31:8]
-West              35      vid_data[31:0], vid_valid, vid_sof, vid_ready
-South             198     AHB-Lite, irq, clk, rst_n, hclk, tck, trst_n, tms, tdi, tdo,
-                          scan_en, test_mode, scan_in[45:0], scan_out[45:0]
-================  ======  ================================================================
+=====================  ========================================  ============
+Item                   Size or place (um)                        Source
+=====================  ========================================  ============
+Block (bounding box)   3,440.48 x 3,421.04                       T13 layout
+Notch                  x above 1,720.24 and y above 1,710.52     T13 layout
+Lane outline           1,650.24 x 1,058.40                       LB11 layout
+u_lane0                lower left (30.24, 136.08), R0            T13 layout
+u_lane1                lower left (1,720.32, 622.44), R0         T13 layout
+u_lane2                lower left (30.24, 1,234.38), R0          T13 layout
+u_lane3                lower left (30.24, 2,332.68), R0          T13 layout
+=====================  ========================================  ============
 
-The rx pins sit near the notch's inner corner, so the front end's bus stays short. Signal
-pins are on the block's routing layers up to TopMetal1.
+Coordinates are in um from the southwest corner. The notch is the northeast quarter, which
+belongs to the receiver front end. The block holds no cell, wire or grid shape there on any
+layer, from Cont to TopMetal2, and its LEF states this as obstructions.
 
-Supply
-------
+Pins
+----
 
-TopMetal2 carries only VDD and VSS, as horizontal straps over the whole L. The chip's rings
-meet them at ten taps on TopMetal2:
+Signal pins lie on the block's edges by interface. The positions are the pin centres in the
+T13 layout.
 
-.. list-table::
-   :header-rows: 1
+==============  =====  =======  ===========================================  ==========================
+Edge            Pins   Layer    Ports                                        Position (um)
+==============  =====  =======  ===========================================  ==========================
+Notch, upright  11     Metal3   rx_data[7:0], rx_ready, rx_sof, rx_valid     x 1,719.5, y 1,800 to 1,834
+Notch, level    24     Metal2   rx_data[31:8]                                y 1,709.8, x 1,730 to 1,775
+West            35     Metal3   vid_data[31:0], vid_ready, vid_sof,          x 0.4, y 39 to 96
+                                vid_valid
+South           94     Metal2   scan_en, scan_in[45:0], scan_out[45:0],      y 0.4, x 1,320 to 1,677
+                                test_mode
+South           7      Metal2   clk, rst_n, tck, tdi, tdo, tms, trst_n       y 0.4, x 1,740 to 1,787
+South           97     Metal2   AHB-Lite, hclk, irq                          y 0.4, x 1,814 to 2,183
+==============  =====  =======  ===========================================  ==========================
 
-   * - Net
-     - West edge (x, y in um)
-     - South edge (x, y in um)
-   * - VDD
-     - (1, 662), (1, 1,742), (1, 2,882)
-     - (2,293.65, 62), (2,867.07, 62)
-   * - VSS
-     - (1, 642), (1, 1,782), (1, 2,862)
-     - (2,293.65, 42), (2,867.07, 42)
-
-The block's static drop budget is 1.0% at the top and 0.6% inside a lane, at 1.25 times
-the composed peak power. Drop in the chip's rings and bumps comes on top and is the chip's.
-
-Clocks and resets
------------------
-
-===========  ===========  ==========================================================
-Port         Period       Note
-===========  ===========  ==========================================================
-clk          8.695 ns     core clock, 40 ns in scan shift
-hclk         20 ns        AHB-Lite, asynchronous to clk, 40 ns in scan shift
-tck          50 ns        TAP, asynchronous to clk and hclk, 40 ns in scan shift
-===========  ===========  ==========================================================
-
-rst_n is asserted asynchronously and released through synchronizers inside the block.
-hresetn must be released synchronously to hclk, as AMBA requires, and is timed as an AHB
-input. trst_n resets the TAP directly. The minimum assertion lengths are in the
-specification (Clocks, resets and modes).
+The rx pins sit at the notch's inner corner, so the front end's bus stays short. The clock
+and reset pins sit by the clock root at the hub's west end.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. Inputs are driven by
-cells no stronger than sg13g2_buf_4 and outputs see 10 fF.
+Budgets count from the mean clock arrival at the block's port registers, in mode func.
+Every input is driven by sg13g2_buf_4 and every output sees 10 fF, for budgets and
+electrical checks alike. These are the assumptions of the block's constraints and its
+sign-off, and the chip must meet them or time the ports again.
 
-==================  ===========  ==============  ============================
-Interface           Clock        Input delay     Output delay
-==================  ===========  ==============  ============================
-rx_*                clk          3.5 ns          3.5 ns
-vid_*               clk          4.3 ns          4.3 ns
-AHB-Lite and irq    hclk         9.0 ns          9.0 ns
-tdi, tms, tdo       tck          10 ns           10 ns, tdo on the falling edge
-scan ports          own chain's  period / 4      period / 4
-==================  ===========  ==============  ============================
+====================================  ======  ============  ============  ====================
+Ports                                 Clock   Input delay   Output delay  Note
+====================================  ======  ============  ============  ====================
+rx_data, rx_valid, rx_sof, rx_ready   clk     3.5 ns        3.5 ns
+vid_data, vid_valid, vid_sof,         clk     4.3 ns        4.3 ns
+vid_ready
+AHB-Lite inputs, hresetn              hclk    9 ns          9 ns          hrdata, hreadyout,
+                                                                          hresp and irq out
+tdi, tms, tdo                         tck     10 ns         10 ns         tdo launched on the
+                                                                          falling edge
+scan_in, scan_out, scan_en            chain   period / 4    period / 4    10 ns at the 40 ns
+                                                                          shift clock
+====================================  ======  ============  ============  ====================
 
-Test
-----
+Input hold is met with an input delay of 0 ns at every port.
 
-In test_mode every domain takes its reset from its port, and scan_en opens every clock gate.
-scan_in[6:0] and scan_out[6:0] are chains of clk, scan_in[7] of hclk, scan_in[8] of the
-rising and scan_in[9] of the falling edge of tck. scan_in[10 + 9i + j] is chain j of lane i.
-No chain is longer than 489 flops. Memory BIST of all 16 SRAMs runs through the TAP
-(instruction MBIST_CTRL starts it, MBIST_STATUS reads done and the fail bits). The TAP's
-IDCODE is 32'h1D0E_0001, whose manufacturer field is left at zero for the chip to set.
+Clocks
+------
+
+======  ===========  ===========  ===================================================
+Clock   func period  shift        Source and relation
+======  ===========  ===========  ===================================================
+clk     8.695 ns     40 ns        core and lanes, from the chip's core clock
+hclk    20 ns        40 ns        AHB-Lite, asynchronous to clk
+tck     50 ns        40 ns        TAP, asynchronous to clk and hclk
+======  ===========  ===========  ===================================================
+
+The three clocks are asynchronous to each other, and every crossing inside the block is
+synchronized. Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 5% OCV and an uncertainty of 0.26 ns (setup) and 0.05 ns (hold).
+
+The clock root buffer stands at the hub's west end beside the clk pin. Its trunks to the
+lanes are drawn at twice minimum width and spacing for RMS heating at 125 C, and the clock
+tree balances each trunk with the lane's own insertion delay. The chip delivers clk to its
+pin and sees the block's clock latency in the Liberty views.
+
+Resets
+------
+
+Each reset is asserted asynchronously.
+
+=========  ===========================  ==========================================================
+Reset      Minimum length               Alone, it does the following
+=========  ===========================  ==========================================================
+rst_n      4 clk cycles (34.8 ns)       Clears the core and all four lanes through their own
+                                        synchronizers. rx_ready and vid_valid are low during the
+                                        reset, and rx_ready stays low until the core has fetched
+                                        its configuration again. AHB registers and the TAP keep
+                                        their state.
+hresetn    2 hclk cycles (40 ns)        Resets the AHB slave, irq and STATUS. It must be released
+                                        synchronously to hclk. The core then runs with the reset
+                                        configuration from the next sweep. Traffic continues.
+trst_n     2 tck cycles (100 ns)        Puts the TAP in Test-Logic-Reset and drops the BIST
+                                        request. A BIST run in progress finishes. The core and the
+                                        slave are unaffected.
+=========  ===========================  ==========================================================
+
+:doc:`interface` (sections Sample streams and Requests that meet) gives when rx_ready is
+high and what each reset does to transfers in flight. In test_mode every domain takes its
+reset straight from its port.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. There is no boundary-scan
+register.
+
+=========  =============  ======  ====================================================
+IR code    Instruction    DR      Use
+=========  =============  ======  ====================================================
+4'b0001    IDCODE         32      32'h1D0E_0001, selected after Test-Logic-Reset
+4'b0100    MBIST_CTRL     1       BIST request, a level: 1 starts a run, 0 ends it
+4'b0101    MBIST_STATUS   17      {done, fail[15:0]}, fail[0] shifted out first
+4'b1111    BYPASS         1       also every other code
+=========  =============  ======  ====================================================
+
+IDCODE carries version 1, part number 16'hD0E0 and manufacturer 0 in bits 11:1, which the
+chip sets. A BIST run tests all 16 SRAMs in about 45 us and holds rx_ready low meanwhile.
+Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8:6] lane 2,
+[11:9] lane 3 and [15:12] history SRAMs 0 to 3.
+
+Every flop is on a scan chain. The chains below were traced from the final netlists of runs
+T13 and LB11.
+
+=====================  ==============  ======================  ===================
+Scan ports             Domain          Chains                  Longest (flops)
+=====================  ==============  ======================  ===================
+scan_in/out[6:0]       clk             7, top's own            489
+scan_in/out[7]         hclk            1                       341
+scan_in/out[8]         tck, rising     1                       95
+scan_in/out[9]         tck, falling    1                       1
+scan_in/out[10+9i+j]   clk             chain j of lane i       486
+=====================  ==============  ======================  ===================
+
+========  =======  =========  ==========================================================
+Mode      scan_en  test_mode  Use
+========  =======  =========  ==========================================================
+func      0        0          normal operation, both held low by the chip
+shift     1        1          every clock at 25 MHz, every clock gate open, resets held high
+========  =======  =========  ==========================================================
+
+Power
+-----
+
+TopMetal2 carries only VDD and VSS, as horizontal straps 10 um wide on a 60 um pitch over
+the whole L. The chip's rings meet them at ten taps on TopMetal2, three pairs on the west
+edge and two pairs on the south edge. The currents below are those of the top's static IR
+run at the composed peak load, taken from its current tables as the current that leaves
+each 10 um tap.
+
+=====  =====================  ===============  =======================
+Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
+=====  =====================  ===============  =======================
+VDD    west (1, 662)          29.2 mA          36.4 mA
+VDD    west (1, 1,742)        32.0 mA          40.0 mA
+VDD    west (1, 2,882)        27.0 mA          33.7 mA
+VDD    south (2,293.65, 62)   19.4 mA          24.2 mA
+VDD    south (2,867.07, 62)   17.0 mA          21.3 mA
+VSS    west (1, 642)          30.9 mA          38.6 mA
+VSS    west (1, 1,782)        32.9 mA          41.1 mA
+VSS    west (1, 2,862)        27.8 mA          34.8 mA
+VSS    south (2,293.65, 42)   18.0 mA          22.5 mA
+VSS    south (2,867.07, 42)   15.2 mA          19.0 mA
+=====  =====================  ===============  =======================
+
+Run T13. The VSS currents add up to 124.8 mA against 124.5 mA drawn, because a little
+current circulates between the crossings of the south taps.
+
+Peak load is composed: every lane counts with the power of its own run in a window in which
+it iterates, and the hub's cells with a window in which a sweep loads while the detector
+runs. The drops are static, with ideal supplies at the taps.
+
+==========================================  =================  =================  =======
+Figure                                      VDD                VSS                Run
+==========================================  =================  =================  =======
+Power of one lane                           31.36 mW                              LB11
+Power of the block, lanes included          149.42 mW                             T13
+Hub's window in the workload                9.94 to 18.74 us                      T13
+Drop inside a lane (limit 0.6%)             1.49 mV (0.12%)    1.43 mV (0.12%)    LB11
+Drop at the top (limit 1.0%)                9.53 mV (0.79%)    7.47 mV (0.62%)    T13
+Worst summed drop, tap to a lane's cells    11.02 mV (0.92%),  8.90 mV (0.74%),   T13 and
+(bar 1.6%, 19.2 mV)                         lane 1             lane 1             LB11
+Drop left to the chip before the taps       8.18 mV            10.30 mV           T13 and
+                                                                                  LB11
+==========================================  =================  =================  =======
+
+The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
+measured peak because the drop scales with current. The last row is what remains of that
+1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
+taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
+
+The TopMetal2 strap at the west tap at (1, 1,782) carries 100.0% of the EM bar (0.257 of the
+LEF's DC limit at 1.25 times peak) in run T13, so the chip's connection to each west tap
+must cover the full width of its strap.
+
+.. figure:: images/ixr_drop.png
+   :width: 100%
+
+   Static drop of the top at peak load, VDD and VSS, run T13 (drawn by ``make peak-report``).
+
+What the chip adds
+------------------
+
+- VDD and VSS rings on TopMetal2 that meet the ten taps, sized for the currents above.
+- Metal fill on every layer over the block, and the PDK's density rules checked on the
+  chip. The block's GDS contains filler cells but no metal fill.
+- The seal ring, which belongs to the chip's outline.
+- The front end in the notch. Its wires may meet the rx pins only from the notch.
+- The IDCODE manufacturer field, if the chip's TAP chain needs it.
 
 Hand-off views
 --------------
 
-The Makefile builds each level's netlist, DEF and the lane's abstract LEF and Liberty views
-at the slow, typical and fast corners, each written in a session of its own. GDS, SPEF and
-the block's own views follow with the routed layout. Until ``signoff`` passes at both levels
-these views are trial views.
+``make views`` copies the views of both levels into ``build/views/ixr`` and
+``build/views/ixr_lane``, and fails if any is missing or empty. The chip needs the top's set.
+The lane's set is needed only to read the top's netlist and parasitics hierarchically.
+
+====================================  ================================================
+File                                  Content
+====================================  ================================================
+ixr.gds                               layout, lanes included
+ixr.lef                               abstract with pins, supply straps and obstructions
+ixr.v, ixr_pg.v                       netlist, without and with supply pins
+ixr_slow.lib, ixr_typ.lib,            timing views at 1.08 V 125 C, 1.20 V 25 C and
+ixr_fast.lib                          1.32 V -40 C
+ixr_slow.spef, ixr_typ.spef,          extracted parasitics of the top level
+ixr_fast.spef
+ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
+====================================  ================================================
+
+Until ``signoff`` passes at both levels these views are trial views.
