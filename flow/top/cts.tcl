@@ -74,11 +74,15 @@ read_sdc $::env(SDC_FILE)
 
 # TIMING REPAIR
 # Hold into the SRAMs' pins at the fast corner leaves little once routed, so hold is
-# padded to 0.1 ns.
+# padded to 0.1 ns, with delay cells alone. With small buffers among them the global route
+# stage added another 439 hold cells, against 290 without (run T15).
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
+set buffers [get_lib_cells {*/sg13g2_buf_*}]
+set_dont_use $buffers
 repair_timing -hold -hold_margin 0.1
+unset_dont_use $buffers
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,8 @@
 # clean, laid 78 to 81 Metal2 wires across the corridor beside lane 2 where the global
 # router had allowed 75 of the 83 tracks, so Metal2 keeps all its tracks outside the hub and
 # Metal3 loses 0.1. A region adjustment scales what the layer adjustment left, so the hub's
-# two boxes are cut by 0.65 and by a further 0.44, to 0.65 and 0.5 in all.
+# southeast box is cut by 0.65 and by a further 0.44, to 0.65 and 0.5 in all, and the strip
+# under lane 0 keeps 0.56 of its Metal3.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,10 +27,13 @@ set hub_boxes [list \
 
 set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.1
-foreach box $hub_boxes {
+# Run T10's detailed route, clean, laid up to 181 Metal3 wires across the 136 um strip under
+# lane 0, where the global router had allowed half of its 323 tracks.
+set hub_metal3 [list 0.44 0.38]
+foreach box $hub_boxes adjustment $hub_metal3 {
   set region [lmap value $box {expr {double($value) / $dbu}}]
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.65
-  set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.44
+  set_global_routing_region_adjustment $region -layer Metal3 -adjustment $adjustment
 }
 
 # Metal4 keeps all its tracks. Run T8's detailed route, clean, laid 89 to 93 Metal4 wires
@@ -37,6 +41,12 @@ foreach box $hub_boxes {
 # tracks. No cell of the top has a pin on Metal4, and a region adjustment cannot give
 # tracks back.
 set_global_routing_layer_adjustment Metal4 0.0
+
+# Metal5 keeps all its tracks too. No cell of the top has a pin on it, and the SRAM straps
+# and the rail stacks already count as obstructions. At 0.15 the strip under lane 0 ran out
+# of Metal5 where the links climb to TopMetal1, and the links to lanes 2 and 3 were pushed
+# over lane 1 instead (run T15).
+set_global_routing_layer_adjustment Metal5 0.0
 
 # The sample wires and the buses that turn along the margin under the notch drop onto
 # TopMetal1 at lane 1's west edge. Crowded between the lane's first straps they left
