@@ -253,6 +253,24 @@ working tree that this commit then took in.
      - 2,277 placed, 1,785 global route
      - not run
      - open: the lanes' scan_en setup sends the placement repair into buffering, which fills the corridor beside lane 0
+   * - T15
+     - (202163d)
+     - top, global route and detailed route
+     - +0.998 (flow, routed)
+     - 0
+     - +0.140 (flow, routed)
+     - 0 (1,414 before)
+     - 0
+     - Metal5 free, the strip under lane 0 at 0.56 of Metal3, delay cells for the tree's hold repair
+   * - T15b
+     - (202163d)
+     - top, routed, sign-off of 7 checks
+     - +1.032
+     - 0
+     - +0.147
+     - 0
+     - not finished
+     - FAIL: slack (the lane view's minimum period 8.789 ns), lvs ERROR (no sign-off of this lane GDS); routing, antenna, electrical passed; drc and ir not finished
 
 Records:
 
@@ -268,3 +286,4 @@ Records:
 - t9_top_grid_em.rst: current density on the top's grid, and the EM check's mapping
 - t11_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs
 - t14_top_overflow_scan_en.rst: the top's overflow after the merge, traced to the setup repair of the placed top
+- t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
