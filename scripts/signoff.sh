@@ -89,7 +89,8 @@ for level in lane top; do
   run=$OUT/$([ $level = top ] && echo ixr || echo ixr_lane)
   rm -f "build/checks/em/$level.txt"
   step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run"
-  figure=$(awk 'NF >= 7 && $(NF - 1) ~ /%$/ && $NF ~ /^[0-9]+$/ { share = $(NF - 1); sub("%", "", share)
+  # Table rows: layer, items, bar, worst, unit, share of the bar, items over, worst item.
+  figure=$(awk 'NF >= 7 && $6 ~ /%$/ && $7 ~ /^[0-9]+$/ { share = $6; sub("%", "", share)
       if (share + 0 > worst) { worst = share + 0; layer = $1 } }
     / items over the bar$/ { over = $1 }
     END { if (layer != "") printf "worst %s %.1f%% of the bar, %d over", layer, worst, over }' "build/checks/em/$level.txt")
