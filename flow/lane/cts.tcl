@@ -35,7 +35,7 @@ read_sdc $::env(SDC_FILE)
 # routed, so hold is padded to 0.1 ns.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,7 @@ global_route -congestion_report_file $results/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
