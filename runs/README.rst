@@ -271,6 +271,24 @@ working tree that this commit then took in.
      - 0
      - not finished
      - FAIL: slack (the lane view's minimum period 8.789 ns), lvs ERROR (no sign-off of this lane GDS); routing, antenna, electrical passed; drc and ir not finished
+   * - T16
+     - (319e080)
+     - lane repaired to 0.4 ns of setup, then the top to GDS
+     - lane +0.391, top +0.777 (flow, routed)
+     - 0
+     - lane +0.088, top +0.138 (flow, routed)
+     - 337 (router's total)
+     - 0
+     - lane view's minimum period 8.318 ns; the top's overflow back on TopMetal1 over lane 1
+   * - T16b
+     - (working tree of 319e080)
+     - top, global route without the TopMetal1 cut at lane 1's west edge
+     - n/a
+     - n/a
+     - n/a
+     - 155 (router's total)
+     - not run
+     - not kept: overflow stays, and the cut guards against shorts seen there before
 
 Records:
 
