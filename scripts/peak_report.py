@@ -6,6 +6,7 @@ import math
 import pathlib
 import re
 import sys
+import tomllib
 
 RAILS = ("VDD", "VSS")
 SUM_BAR_PCT = 1.6
@@ -215,6 +216,35 @@ def nice_step(raw):
 
 # MAIN
 
+def tap_currents(folder, config):
+    """Current into the grid at each supply tap, from the top's current tables."""
+    sources = tomllib.loads(pathlib.Path(config).read_text())["power"]["sources"]
+    taps = []
+    for rail in RAILS:
+        path = pathlib.Path(folder) / "ir" / f"{rail}.current.csv"
+        if not path.is_file():
+            raise ReportError(f"{path} is missing")
+        segments = []
+        with open(path) as table:
+            for row in list(csv.reader(table))[1:]:
+                segments.append((row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]),
+                                 abs(float(row[6]))))
+        for layer, x, y in sources[rail]:
+            # The tap is a point on the strap; the grid's nearest node on that layer takes its current.
+            nodes = [(math.hypot(nx - x, ny - y), nx, ny) for segment in segments
+                     for nl, nx, ny in (segment[0:3], segment[3:6]) if nl == layer]
+            if not nodes:
+                raise ReportError(f"{path} has no {layer} node for the tap at ({x}, {y})")
+            distance, nx, ny = min(nodes)
+            if distance > 10.0:
+                raise ReportError(f"the tap at ({x}, {y}) is {distance:.1f} um from the grid's nearest node")
+            current = sum(segment[6] for segment in segments
+                          if any(nl == layer and abs(px - nx) < 1e-3 and abs(py - ny) < 1e-3
+                                 for nl, px, py in (segment[0:3], segment[3:6])))
+            taps.append((rail, x, y, current * 1e3))
+    return taps
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR drop and EM at peak load from the sign-off runs of both levels.")
     parser.add_argument("--lane-run", required=True)
@@ -222,6 +252,7 @@ def main():
     parser.add_argument("--lane-em", required=True, help="EM report of the lane")
     parser.add_argument("--top-em", required=True, help="EM report of the top")
     parser.add_argument("--images", help="folder for ixr_drop.png and ixr_lane_drop.png")
+    parser.add_argument("--top-config", default="signoff/ixr.toml", help="the top's sign-off configuration, for its taps")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -279,6 +310,10 @@ def main():
                     failures.append(f"{level} {layer} at {share:.1f}% of the EM bar")
             if verdict != "EM check: PASS":
                 failures.append(f"{path}: {verdict}")
+        lines += ["", "TAP CURRENTS OF THE TOP (mA)", f"{'Rail':<4} {'Tap (x, y in um)':<22} {'At peak':>8} {'x 1.25':>8}"]
+        for rail, x, y, current in tap_currents(arguments.top_run, arguments.top_config):
+            lines.append(f"{rail:<4} ({x:g}, {y:g}){'':<{max(0, 19 - len(f'{x:g}, {y:g}'))}} {current:>8.1f} {1.25 * current:>8.1f}")
+
         summary = (f"worst summed drop {worst_sum[4]:.2f} mV ({worst_sum[4] / bar:.0%} of {SUM_BAR_PCT}%) "
                    f"{worst_sum[0]} {worst_sum[1]}, worst EM {worst_em[2]:.1f}% {worst_em[0]} {worst_em[1]}")
 

@@ -48,6 +48,12 @@ def make_runs(tmp_path, top_vdd_drop=6.0):
     top["VDD"][1] = ("u_lane1", 350, 150, top_vdd_drop)
     run_folder(tmp_path / "ixr_lane", "ixr_lane", 100, 0.6, lane)
     run_folder(tmp_path / "ixr", "ixr", 500, 1, top, LANES, ["each ixr_lane counts with the 31.36 mW of its own run"])
+    (tmp_path / "ixr.toml").write_text('[power]\nsources.VDD = [["TopMetal2", 1.0, 60.0]]\n'
+                                       'sources.VSS = [["TopMetal2", 1.0, 40.0]]\n')
+    for rail, y in (("VDD", 60.0), ("VSS", 40.0)):
+        (tmp_path / "ixr" / "ir" / f"{rail}.current.csv").write_text(
+            "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\n"
+            f"TopMetal2,5.0,{y},TopMetal2,65.0,{y},0.0125\nTopMetal1,65.0,{y},TopMetal1,65.0,{y + 60},0.0100\n")
     for level in ("lane", "top"):
         (tmp_path / f"{level}.txt").write_text(EM_TABLE)
 
@@ -55,7 +61,7 @@ def make_runs(tmp_path, top_vdd_drop=6.0):
 def report(tmp_path):
     command = [sys.executable, str(ROOT / "scripts" / "peak_report.py"), "--lane-run", str(tmp_path / "ixr_lane"),
                "--top-run", str(tmp_path / "ixr"), "--lane-em", str(tmp_path / "lane.txt"),
-               "--top-em", str(tmp_path / "top.txt")]
+               "--top-em", str(tmp_path / "top.txt"), "--top-config", str(tmp_path / "ixr.toml")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -65,6 +71,16 @@ def test_good_runs_pass(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "u_lane1  VDD   6.00 mV  1.50 mV  7.50 mV" in result.stdout
     assert "peak report: PASS, worst summed drop 7.50 mV" in result.stdout
+    assert "VDD  (1, 60)" in result.stdout and "12.5     15.6" in result.stdout
+
+
+def test_tap_away_from_the_grid_fails(tmp_path):
+    make_runs(tmp_path)
+    (tmp_path / "ixr.toml").write_text('[power]\nsources.VDD = [["TopMetal2", 300.0, 60.0]]\n'
+                                       'sources.VSS = [["TopMetal2", 1.0, 40.0]]\n')
+    result = report(tmp_path)
+    assert result.returncode == 1
+    assert "from the grid's nearest node" in result.stdout
 
 
 def test_node_over_the_bar_fails(tmp_path):
