@@ -172,40 +172,40 @@ faults outside its scope, entered here as O1 and O2.
      - serious
      - The configuration words follow the sweep's last sample, the input FIFO is gone, and rx_ready (a register) is high only when a word taken can go straight through. An early sof is dropped and the words up to the next sof are headless. Each sample is written alone under its half of the bit mask.
      - the testbench's latency check on every accepted sample in every run; FIGURE sample_latency_cycles against the goal of at most 8
-     - passed: 5 cycles in every run (run B3); before the change 97,205 cycles in the workload (run B3a)
+     - passed: 5 cycles in every run (runs B3 and R1T); before the change 97,205 cycles in the workload (run B3a)
    * - P2
      - The window and interval budgets assume a sweep offered at full rate. A source that spreads a sweep over about 10,000 cycles makes every window longer than 115,000 cycles, and the backlog grows.
      - serious
      - The interface gives the longest offering time, 8,640 cycles, derived in the specification (Lane window) from the measured remainder of the window.
      - slow_source
-     - passed: window 114,993, interval 28,176 at 8,640 cycles (run B3)
+     - passed: window 114,993, interval 28,176 at 8,640 cycles (runs B3 and R1T)
    * - P3
      - A sof offered in the first cycle of a BIST hold, while the registered rx_ready is still high, starts a sweep under the BIST run.
      - minor
      - The dispatcher counts as busy while rx_ready is high, so a sof taken in the hold's first cycle is padded and sent on vid before BIST starts.
      - bist_traffic, with a sof offered in each cycle around the hold's start
-     - passed (run B3)
+     - passed (runs B3 and R1T)
    * - P4
      - The window table leaves the detector's tail out of the start-up wait, and run B2 measured 110,259 against the table's 108,760, so the table was not a bound.
      - minor
      - The table counts the wait as C + tail - L, with the tail taken from the measured start-up wait (1,227 cycles), and gives the margin from the measured window.
      - workload
-     - passed: table 111,174, measured 110,261, margin 4,739 (run B3)
+     - passed: table 111,174, measured 110,261, margin 4,739 (runs B3 and R1T)
    * - P5
      - The interface gives about 4,200 cycles of latency for a sweep without intervals, which holds only with an idle detector.
      - minor
      - The interface gives both figures, idle and back to back.
      - workload
-     - passed: 5,194 idle, 8,170 back to back (run B3)
+     - passed: 5,194 idle, 8,170 back to back (runs B3 and R1T)
    * - O1
      - The BIST hold ends in DONE while MBIST_CTRL is still 1, so rx_ready returns and the lanes' start falls before done rises, unlike the BIST steps of the specification and the interface.
      - minor
      - The hold lasts until the core sees the request low, and the lanes' start falls only then, before done falls.
      - bist_traffic, resets (trst_n alone during BIST)
-     - passed (run B3)
+     - passed (runs B3 and R1T)
    * - O2
      - The interface gave 40 scan ports and 8 chains a lane, against 46 ports and 9 chains in the specification and the RTL.
      - minor
      - The interface now gives 46 ports and 9 chains a lane.
      - make scan-sim on the routed netlists
-     - passed: 46 chains
+     - passed: 46 chains (run R1)

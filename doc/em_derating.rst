@@ -187,3 +187,13 @@ Where the figures are used
   and on a table it cannot read.
 - The clock trunks are drawn at twice minimum width and spacing for RMS heating. They carry AC
   current and are outside this DC check.
+
+Figures of the release build
+----------------------------
+
+The release build (runs R1L and R1T, ``make signoff`` at commit 319e080) keeps the factor
+of 0.367 and the bar of 0.257. Its EM check passes at both levels. The worst item of the
+lane is a Metal1 rail at 77.5% of the bar, and that of the top the TopMetal1 link beside the
+west tap at (1, 1,742) at 96.9%. Every layer and via with its worst place, the peak windows,
+the drops of both levels and their sum are in the runs record "R1: the release build",
+printed by ``make peak-report``.

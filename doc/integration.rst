@@ -5,9 +5,9 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts of runs T13 (top) and LB11 (lane) in the runs table,
-and each table names its run. They are kept in tables so that they can be replaced from the
-release run of ``make signoff``. The peak-load figures are printed by ``make peak-report``.
+Figures come from the routed layouts of the release build, runs R1T (top) and R1L (lane) in
+the runs table (``make signoff`` at commit 319e080), and each table names its run. The
+peak-load figures are printed by ``make peak-report``.
 
 Outline
 -------
@@ -15,13 +15,13 @@ Outline
 =====================  ========================================  ============
 Item                   Size or place (um)                        Source
 =====================  ========================================  ============
-Block (bounding box)   3,440.48 x 3,421.04                       T13 layout
-Notch                  x above 1,720.24 and y above 1,710.52     T13 layout
-Lane outline           1,650.24 x 1,058.40                       LB11 layout
-u_lane0                lower left (30.24, 136.08), R0            T13 layout
-u_lane1                lower left (1,720.32, 622.44), R0         T13 layout
-u_lane2                lower left (30.24, 1,234.38), R0          T13 layout
-u_lane3                lower left (30.24, 2,332.68), R0          T13 layout
+Block (bounding box)   3,440.48 x 3,421.04                       R1T layout
+Notch                  x above 1,720.24 and y above 1,710.52     R1T layout
+Lane outline           1,650.24 x 1,058.40                       R1L layout
+u_lane0                lower left (30.24, 136.08), R0            R1T layout
+u_lane1                lower left (1,720.32, 622.44), R0         R1T layout
+u_lane2                lower left (30.24, 1,234.38), R0          R1T layout
+u_lane3                lower left (30.24, 2,332.68), R0          R1T layout
 =====================  ========================================  ============
 
 Coordinates are in um from the southwest corner. The notch is the northeast quarter, which
@@ -32,7 +32,7 @@ Pins
 ----
 
 Signal pins lie on the block's edges by interface. The positions are the pin centres in the
-T13 layout.
+R1T layout.
 
 ==============  =====  =======  ===========================================  ==========================
 Edge            Pins   Layer    Ports                                        Position (um)
@@ -140,16 +140,16 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of runs
-T13 and LB11.
+R1T and R1L.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
 =====================  ==============  ======================  ===================
-scan_in/out[6:0]       clk             7, top's own            489
+scan_in/out[6:0]       clk             7, top's own            450
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
-scan_in/out[10+9i+j]   clk             chain j of lane i       486
+scan_in/out[10+9i+j]   clk             chain j of lane i       480
 =====================  ==============  ======================  ===================
 
 ========  =======  =========  ==========================================================
@@ -171,20 +171,21 @@ each 10 um tap.
 =====  =====================  ===============  =======================
 Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
 =====  =====================  ===============  =======================
-VDD    west (1, 662)          29.2 mA          36.4 mA
-VDD    west (1, 1,742)        32.0 mA          40.0 mA
+VDD    west (1, 662)          30.7 mA          38.4 mA
+VDD    west (1, 1,742)        32.5 mA          40.6 mA
 VDD    west (1, 2,882)        27.0 mA          33.7 mA
-VDD    south (2,293.65, 62)   19.4 mA          24.2 mA
-VDD    south (2,867.07, 62)   17.0 mA          21.3 mA
-VSS    west (1, 642)          30.9 mA          38.6 mA
-VSS    west (1, 1,782)        32.9 mA          41.1 mA
-VSS    west (1, 2,862)        27.8 mA          34.8 mA
-VSS    south (2,293.65, 42)   18.0 mA          22.5 mA
-VSS    south (2,867.07, 42)   15.2 mA          19.0 mA
+VDD    south (2,293.65, 62)   18.5 mA          23.1 mA
+VDD    south (2,867.07, 62)   15.6 mA          19.5 mA
+VSS    west (1, 642)          32.3 mA          40.4 mA
+VSS    west (1, 1,782)        33.7 mA          42.1 mA
+VSS    west (1, 2,862)        27.9 mA          34.9 mA
+VSS    south (2,293.65, 42)   16.7 mA          20.9 mA
+VSS    south (2,867.07, 42)   13.6 mA          17.0 mA
 =====  =====================  ===============  =======================
 
-Run T13. The VSS currents add up to 124.8 mA against 124.5 mA drawn, because a little
-current circulates between the crossings of the south taps.
+Run R1T, from ``make peak-report`` (commit c568954) on that run's current tables: the
+current in the grid's TopMetal2 node nearest each tap. Each rail's taps add up to
+124.2 mA, the 149.04 mW drawn at 1.20 V.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -193,15 +194,15 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =================  =================  =======
 Figure                                      VDD                VSS                Run
 ==========================================  =================  =================  =======
-Power of one lane                           31.36 mW                              LB11
-Power of the block, lanes included          149.42 mW                             T13
-Hub's window in the workload                9.94 to 18.74 us                      T13
-Drop inside a lane (limit 0.6%)             1.49 mV (0.12%)    1.43 mV (0.12%)    LB11
-Drop at the top (limit 1.0%)                9.53 mV (0.79%)    7.47 mV (0.62%)    T13
-Worst summed drop, tap to a lane's cells    11.02 mV (0.92%),  8.90 mV (0.74%),   T13 and
-(bar 1.6%, 19.2 mV)                         lane 1             lane 1             LB11
-Drop left to the chip before the taps       8.18 mV            10.30 mV           T13 and
-                                                                                  LB11
+Power of one lane                           31.51 mW                              R1L
+Power of the block, lanes included          149.04 mW                             R1T
+Hub's window in the workload                115.84 to 124.54 us                   R1T
+Drop inside a lane (limit 0.6%)             1.46 mV (0.12%)    1.55 mV (0.13%)    R1L
+Drop at the top (limit 1.0%)                9.40 mV (0.78%)    7.84 mV (0.65%)    R1T
+Worst summed drop, tap to a lane's cells    9.61 mV (0.80%),   8.48 mV (0.71%),   R1T and
+(bar 1.6%, 19.2 mV)                         lane 1             lane 1             R1L
+Drop left to the chip before the taps       9.59 mV            10.72 mV           R1T and
+                                                                                  R1L
 ==========================================  =================  =================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -209,14 +210,14 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-The TopMetal2 strap at the west tap at (1, 1,782) carries 100.0% of the EM bar (0.257 of the
-LEF's DC limit at 1.25 times peak) in run T13, so the chip's connection to each west tap
-must cover the full width of its strap.
+The TopMetal1 link beside the west tap at (1, 1,742) carries 96.9% of the EM bar (0.257 of
+the LEF's DC limit at 1.25 times peak) in run R1T, and the widest TopMetal2 strap 56.3%,
+so the chip's connection to each west tap must cover the full width of its strap.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run T13 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R1T (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------
@@ -248,4 +249,4 @@ ixr_fast.spef
 ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
-Until ``signoff`` passes at both levels these views are trial views.
+The views of the release build (commit 319e080) passed ``signoff`` at both levels.

@@ -693,6 +693,10 @@ Power and current
   1.20 V) and 1.0% at the top (12.0 mV). The top's thick TopMetal2 (0.0145 ohm/sq) carries the
   current of all four lanes over up to 3.4 mm, while a lane's grid spreads a quarter of it
   over Metal5 (0.103 ohm/sq) and TopMetal1, with no TopMetal1 straps in its band.
+- At the release build (runs R1L and R1T) the lane's peak is 31.51 mW and the top's 149.04
+  mW. The top drops 9.40 mV on VDD and 7.84 mV on VSS, a lane 1.46 mV and 1.55 mV, and the
+  worst sum from a tap to a lane's cells is 9.61 mV (lane 1, VDD), half of the 1.6%. The
+  runs table's release record gives every figure with its place.
 - Current density on every grid wire and via stays under 0.257 of the LEF's
   DCCURRENTDENSITY at 1.25 times peak power. :doc:`em_derating` derives the factor and lists
   the limit of each layer.

@@ -289,6 +289,42 @@ working tree that this commit then took in.
      - 155 (router's total)
      - not run
      - not kept: overflow stays, and the cut guards against shorts seen there before
+   * - R1L
+     - 319e080
+     - lane, make signoff with record, from a fresh clone
+     - +0.738
+     - 0
+     - +0.071
+     - 0
+     - 0 (extra rules)
+     - SIGNOFF PASS, 29 checks; 53.8%, 31.51 mW, IR 0.13%, EM 77.5% of the bar
+   * - R1T
+     - 319e080
+     - top, make signoff with record, from a fresh clone
+     - +0.784
+     - 0
+     - +0.146
+     - 337
+     - 0 (main rules)
+     - SIGNOFF PASS, 30 checks; 149.04 mW, IR 0.78%, EM 96.9%, flat +0.467 / +0.058, sample latency 5
+   * - R1D
+     - 319e080
+     - top, DRC with the kit's extra rules (make drc-extra)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules (830 s at 3 cores)
+     - 
+   * - R2
+     - fa380c8
+     - both levels, make signoff SIGNOFF_RELEASE=1 from a fresh clone
+     - lane +0.738, top +0.784
+     - 
+     - lane +0.071, top +0.146
+     - 337
+     - 
+     - SIGNOFF PASS at the release bars, lane 30 and top 31 checks, record matched; make signoff SIGNED OFF, 25 min after a 10-minute rebuild
 
 Records:
 
@@ -298,6 +334,7 @@ Records:
 - t2_channel_rails.rst: no rows in the channels between west-arm lanes
 - b1_lane_window.rst: detector pacing at start-up
 - b3_sample_path.rst: the sample path before and after the change
+- r1_release.rst: the release build, its verdicts, peak-load report and netlist simulations
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix

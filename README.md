@@ -9,67 +9,82 @@ arrival order. The design is built in IHP SG13G2 at 115 MHz: four hardened `ixr_
 partitions and the top `ixr` in an L-shaped outline, with 16 SRAMs, full scan and memory
 BIST through an IEEE 1149.1 TAP.
 
-![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 upright and the hub with the four history SRAMs on the southeast arm, the northeast quarter blocked; cells in tan, macros in grey, supply straps in light orange and red, signal wires in green, blue and purple](doc/images/ixr_routed.png)
+![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The picture shows the routed top of run T10 (commit a3df610): the far lanes' buses run up
-the corridor and over the lanes' east bands on TopMetal1, and the hub's cells sit under
-the SRAMs' straps. The routed lane, with its three SRAMs and the engine between them:
+The routed top of the release build (commit 319e080, drawn from the routed DEF by
+`make routed-pictures`). The routed lane is `doc/images/ixr_lane_routed.png`, the top's
+congestion map `doc/images/ixr_congestion.png` and the drop maps `doc/images/ixr_drop.png`
+and `doc/images/ixr_lane_drop.png`.
 
-![Routed lane: measured and reconstructed SRAMs on the north edge, estimate SRAM on the south edge, cells, supply straps and signal wires](doc/images/ixr_lane_routed.png)
+## Release 1.0
 
-Both are drawn from the routed DEF by `flow/common/routed_picture.py`
-(`make routed-pictures`); `make readme-picture` still draws the placed top.
+Release 1.0 is commit fa380c8. From a fresh clone of it, `make signoff
+SIGNOFF_RELEASE=1` (run R2) rebuilt every level to GDS and gave SIGNOFF PASS at both levels (lane 30 checks, top 31, every figure matching the record), and the
+project's own checks passed: flat timing of both levels, EM at both levels, the peak-load
+report, scan shift through all 46 chains, BIST through the TAP with planted faults, the
+four-state reset check and the floorplan check. An earlier fresh clone, of commit 319e080
+with the same layout, ran `make signoff SIGNOFF_RECORD=1` (runs R1L and R1T), which wrote
+the figures below into `runs/signoff.csv`, and the top's GDS of that build passed the kit's
+extra DRC rules once (`make drc-extra`, run R1D).
 
-The sign-off command gives SIGNOFF PASS on both levels: the lane `ixr_lane` in run LB3 and
-the top `ixr` in run T7 (commit 26ed179). The project's own flat timing script has not yet
-run on the routed parasitics, and `make signoff` does not yet rebuild both levels from a
-clean checkout in one go, so the design is not yet declared signed off. RTL freeze: the RTL is frozen at commit
-a3ee9e5; later RTL changes name their reason in the commit message. At freeze the lane's
-outline is 1,650.24 x 1,058.40 um (synthesized area times 1.3 at 53%, placed at 53.3%) and
-the die's bounding box 3,440.48 x 3,421.04 um, set by three lanes and two channels on the
-west arm and by the hub's content under lane 1.
+Both levels give SIGNOFF PASS at the release bars, so each level is signed off by the
+sign-off command. One check of the plan stays open, and it is not one that the sign-off
+command makes: the top's global route ends with 337 tracks of overflow against the plan's
+zero, although the detailed route is clean (see Open work). Until it closes, the design as
+a whole is not declared signed off.
+
+RTL freeze was declared at commit a3ee9e5. One change came after it, the sample path
+(review finding P1 in `doc/design_review.rst`), with its reason in the commit message. The
+lane's outline is frozen at 1,650.24 x 1,058.40 um and the die's bounding box at
+3,440.48 x 3,421.04 um.
 
 ## Targets and measured results
 
+Figures of the sign-off runs are those of `make signoff` at commit 319e080 (runs R1L and R1T
+in `runs/README.rst`, recorded in `runs/signoff.csv`); testbench figures are the sign-off
+command's bench in the same runs.
+
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +1.031 ns, top +0.673 ns (sign-off, extracted) | 6119e48 LB3; 26ed179 T7 |
-| Hold at the fast corner, 50 ps | 0 ns | lane +0.094 ns, top +0.134 ns | 6119e48 LB3; 26ed179 T7 |
-| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 26ed179 T7 |
-| Lane window | at most 115,000 cycles | 110,259 | 3a75b85 B2 |
-| Sweep interval, back to back | at most 28,750 cycles | 26,852 | 3a75b85 B2 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 3a75b85 B2 |
-| Partition utilization | 53% | 53.3% | 6119e48 LB3 |
-| Channels between partitions | at most 40 um | 40 um | c75a06d |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 6119e48 LB3 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 26ed179 T7 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges | 26ed179 T7 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0% | lane 0.123%, top 0.74% (149.2 mW) | 6119e48 LB3; a3df610 T10 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane: worst Metal1 rail 71% of that bar; top: worst 97% (a lane's strap at a west tap), Metal1 rails 63% | 6119e48 LB3; a3df610 T10 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 5e844fd |
-| DRC, LVS | clean | lane clean (with extra rules); top clean (main rules) | 6119e48 LB3; 26ed179 T7 |
-| Global route of the top | no overflow | 0 tracks; detailed route clean | a3df610 T9, T10 |
-| Lane size (estimate) | about 17,000 cells | 18,762 logic cells at P = 12 | a44dc7f L1 |
-| Top's own size (estimate) | about 10,000 cells | 15,209 logic cells | 9aadb61 T4 |
-| Full scan | every flop, chains of about 500 | 9 chains of 486 a lane, 10 of at most 489 at the top; `make scan-sim` passes on all 46 of the routed netlists | 26ed179 |
-| BIST on the final netlists | pass, and fail on a fault | `make bist-sim` on the routed netlists passes on good memories and flags planted faults (0100, 2000); `make xcheck` finds no unknown control output after reset | 26ed179 |
-
-Figures come from the runs listed in `runs/README.rst`.
+| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +0.738 ns, top +0.784 ns (sign-off, extracted); both levels flat +0.467 ns | 319e080 R1L, R1T |
+| Hold at the fast corner, 50 ps | 0 ns | lane +0.071 ns, top +0.146 ns; both levels flat +0.058 ns | 319e080 R1L, R1T |
+| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 319e080 R1T |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 319e080 R1T |
+| Lane window | at most 115,000 cycles | 110,261 | 319e080 R1T |
+| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 319e080 R1T |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 319e080 R1T |
+| Slowest offering of a sweep (interface) | 8,640 cycles | window 114,993, interval 28,176 at that pace | 319e080 R1T |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 319e080 R1L |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 319e080 R1T |
+| Partition utilization | 53% | 53.8% (floorplan check) | 319e080 R1L |
+| Channels between partitions | at most 40 um | 40 um | 319e080 R1T |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 319e080 R1L |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 319e080 R1T |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 13.6 to 33.7 mA each at peak | 319e080 R1T |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.13%, top 0.78% (149.04 mW), worst sum 0.80% (lane 1, VDD) | 319e080 R1L, R1T |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane 77.5% of that bar (Metal1), top 96.9% (TopMetal1 at a west tap) | 319e080 R1L, R1T (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 319e080 R1T |
+| DRC, LVS | clean | lane clean with the extra rules; top clean with the main rules and, once, with the extra rules | 319e080 R1L, R1T, R1D |
+| Global route of the top | no overflow | 337 tracks (router's total); detailed route clean | 319e080 T16 (open) |
+| Lane size (estimate) | about 17,000 cells | 18,574 logic cells at P = 12 | 319e080 R1L |
+| Top's own size (estimate) | about 10,000 cells | 14,316 logic cells; 88,612 with the four lanes | 319e080 R1T |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | 319e080 R1 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 319e080 R1 |
+| Testbench quality | coverage and mutants | lines 99.5%, branches 96.8%, mutants 28 of 30 (top); 99.7%, 99.0%, 29 of 30 (lane) | 319e080 R1T, R1L |
 
 ## Open work
 
-- The top's grid, its corridor rows and its global-route adjustments changed in commit
-  a3df610 (runs/t8_top_overflow.rst, runs/t9_top_grid_em.rst). That layout passed eleven
-  sign-off checks in run T10, with no overflow and no EM item over the bar, but has had no
-  whole run with record yet; the figures of T7 above still stand for the rest.
-- Flat timing of both levels on their sign-off parasitics (`make flat-timing`) misses hold
-  by 0.024 ns at the fast corner; setup passes (+0.654 ns slow). `make signoff` is still a stub.
-- The flat hold miss, the top's EM excess and its overflow stand in `signoff/pending`; the
-  last two can go once that whole run passes.
+- The top's global route ends with 337 tracks of overflow (the router's total, run T16)
+  against the plan's zero, on TopMetal1 over lane 1's west part and in the corridor beside
+  lane 0, where the links of lanes 2 and 3 climb to TopMetal1. The detailed route is clean.
+  Runs T9 and T15 reached zero on layouts that differed a little (the frozen RTL, and a lane
+  whose timing view missed its minimum period), and the figure moves by hundreds of tracks
+  with small placement changes. It stands in `signoff/pending` (runs/t15_top_overflow_metal5.rst).
+- The far lanes' link registers reach the hub 0.13 to 0.26 ns early at the slow corner and
+  rely on the hold repair, not on the clock tree (flat timing's skew report).
+- The sample-path change after RTL freeze and the detector pacing were reviewed by reading
+  (rows P1 to P5 of the review table); no second review followed the fixes.
 - Lane 1 stands upright, not mirrored as first planned; the reason is in the specification.
-- The top's DRC runs the kit's main rules; the extra rules run in the lanes' own sign-off.
-- The detector pacing (review row D1) changed the architecture after the design review and
-  has had no second review.
 
 ## Layout of the repository
 
@@ -101,5 +116,9 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make views` | the hand-off views of both levels under `build/views/ixr_lane/` and `build/views/ixr/`: GDS, LEF abstract (the top's with the L outline, the notch obstructed on every layer), Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at each corner and the SDC of modes func and shift; it lists each file with its size and fails on a missing or empty one |
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers |
 | `make signoff` | from a clean checkout: both levels to GDS, `make views`, the sign-off command whole on both levels (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing, EM at both levels, scan shift, BIST, the reset check and the floorplan check on the final DEFs; it ends with one line a check and the wall time, and fails unless every check passes |
+| `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
+| `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
+| `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
+| `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer with its map, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
