@@ -149,5 +149,5 @@ Unchecked
 - Flat timing runs in the place-and-route tool's timer. It reads the detector path above
   0.13 ns worse than the top's own run does on the same parasitics, which was not
   explained here; no second timer was run on the flat design.
-- The lock check was not applicable in these runs, because the work tree has no
-  ``../shared/lock`` beside it.
+- The lock check was not applicable in these runs, because that work tree had no copy of
+  the locked limits beside it.
