@@ -172,6 +172,47 @@ is queued add nothing. The queued commit copies the registers when it starts, af
 in flight has completed, so it carries the latest values. Writing COMMIT with bit 0 clear
 has no effect.
 
+History restart
+~~~~~~~~~~~~~~~
+
+The detector flags a cell against the median of the three sweeps before it, so it needs a
+history of sweeps compressed with the code that the front end sent. The history count
+(ACTIVITY bit 9 while it is 3) decides when detection is on.
+
+- Release 1.0 and later: the history count restarts at a core reset and at the end of a BIST
+  run. The three sweeps that follow get the empty interval list and pass unchanged.
+- From release 1.1: the history count also restarts at the first sweep whose code
+  ({CODE_HI, CODE_LO} as the sweep uses it) is not all zeros when the sweep dispatched
+  before it used the all-zero reset code. That sweep and the next two get the empty
+  interval list, and detection resumes with the fourth sweep from it.
+- A commit that changes one real code into another, a commit that changes only THRESHOLDS
+  and a commit that repeats the same values restart nothing. Each sweep is compressed with
+  the code that it was sent with, so a target shows at the same cell and with the same
+  height (32 A for amplitude A) under any code, and only the range sidelobes differ.
+  Restarting at every code change would switch excision off for three sweeps at each change,
+  and for good with a code that changes before every sweep.
+- In release 1.0 the sweeps under the reset configuration write their magnitudes into the
+  history. After the first commit of a real code, a target of the real code compresses to
+  about zero in that history and to 32 A in the sweep, so it is flagged and excised in the
+  first two sweeps under the new code. Release 1.1 removes this case.
+
+Which sweeps used the reset values follows from the sweep rule above (the set that the core
+holds in the cycle after the sweep's sof is taken, :ref:`requests-that-meet`):
+
+- After power-up or rst_n the core's copy is invalid, rx_ready stays low until the slave has
+  re-sent its held set, and the core reset restarts the history in any case.
+- After hresetn alone the slave commits its reset values once it sees the core's acknowledge
+  low. Every sof taken after that commit completes and before software's next commit
+  completes starts a sweep under the reset code. When software restores the configuration at
+  once, that window lasts up to about 2 us (two commits of at most 1 us each): a sof taken in
+  it starts a sweep under the reset code, and the first sweep after it with the restored
+  code restarts the history. With no sof in the window nothing restarts. Software cannot
+  choose the outcome.
+- Software can tell afterwards: ACTIVITY bit 9 falls at a restart and stays low until the
+  third sweep from it has been detected, hundreds of microseconds at the sweep rates of the
+  plan, so a poll of ACTIVITY every few microseconds after the commit sees it. COMMIT reading
+  0 again tells that every later sof uses the restored set.
+
 Core values
 ~~~~~~~~~~~
 
@@ -277,6 +318,8 @@ register, the one in the sender's output register, and the two the sender launch
 its copy of ready falls. Five free entries therefore never overflow, and while the receiver
 drains a word a cycle ready stays high and the link runs at full rate.
 
+.. _requests-that-meet:
+
 Requests that meet
 ------------------
 
@@ -291,6 +334,10 @@ Where the order is free, either outcome shown is correct and tests must accept b
      - Outcome
    * - Commit at a sweep's start
      - The dispatcher reads the core's copy once, in the cycle after the sweep's sof is taken, so the sweep uses the old set or the new one entirely. Which one is free. H0 to H2 after the last sample and the echoed H0 carry that set.
+   * - Commit of a real code at a sweep's start, after sweeps under the reset code (from release 1.1)
+     - The sweep uses the reset code or the new one, as in the row above. With the new code it is the first sweep under a real code and restarts the history; with the reset code the next sweep does. Either is correct, and tests must accept both.
+   * - hresetn alone in mid-traffic, configuration restored by software at once (from release 1.1)
+     - The slave commits its reset values and then software's set. A sof taken between the completion of the two commits starts a sweep under the reset code, and the next sweep with the restored code restarts the history; without such a sof nothing restarts (History restart). Both outcomes are correct, and tests must accept both; ACTIVITY bit 9 tells which one happened.
    * - AHB access to CODE_LO, CODE_HI or THRESHOLDS while their commit is in flight
      - A read returns the register, not the held set. A write changes the register only. The commit in flight carries the held set unchanged.
    * - Second commit while one is in flight

@@ -134,6 +134,9 @@ The ridge threshold of a sweep comes from the echo of its own H0.
 - hist_count counts sweeps written since the core reset or the end of a BIST run and
   saturates at 3. Detection is on only at hist_count = 3, so the first three sweeps after
   either event get the empty list.
+- From release 1.1 hist_count also restarts at the first sweep with a code that is not all
+  zeros after a sweep under the all-zero reset code (History restart below); changes between
+  real codes and threshold-only commits restart nothing.
 - Cell n is flagged when mag[n] > median3(h1, h2, h3) + ridge_threshold, with the sum in
   17 bits. A threshold of 16'hFFFF never flags.
 - Runs of flagged cells in cell order form intervals [start, end].
@@ -144,6 +147,50 @@ The ridge threshold of a sweep comes from the echo of its own H0.
   excises only the cells between two close ridges and keeps a clean target far from both.
 - After cell 1023 the detector sends the list on that lane's down stream, and then the
   slot and hist_count advance.
+
+History restart (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the reset configuration (code all zeros, ridge threshold 16'hFFFF) the unit passes
+sweeps through, but in release 1.0 the detector still writes their magnitudes, compressed
+with a code that the front end did not send, into the history. After the first commit of a
+real code the next two sweeps meet that history: a target compresses to about zero there and
+to 32 A in the sweep, so it is flagged, widened to exactly its 32 raw samples, excised and
+not refilled. This happens after power-up and after hresetn alone whenever a sweep started
+under the reset values.
+
+A change between two real codes needs no restart. Each sweep is compressed with the code it
+was sent with, so a target shows at the same cell and height under either code and only the
+range sidelobes differ. A restart at every code change would cost three sweeps of excision at
+each change, and with a code changed before every sweep (A, B, A, B) the count would never
+reach 3.
+
+From release 1.1:
+
+- The history count restarts at the first sweep whose code is not all zeros when the sweep
+  dispatched before it used the all-zero code. That sweep and the next two get the empty
+  list, and detection resumes with the fourth.
+- A commit between two real codes, a threshold-only commit and a recommit of the same code
+  restart nothing.
+- The mark belongs to the sweep. The dispatcher decides it in the cycle in which it starts a
+  sweep and loads its configuration words, from the same code words that the load takes
+  (code_real: any bit of the 64 set; code_real_last: the same for the sweep started before).
+  It holds the mark one deep: by the pacing rule a sweep starts only once the detector has
+  begun the sweep before it, so at most one dispatched sweep is ahead of the detector. The
+  detector takes the mark in a cycle in which it waits for a header (busy low). That cycle
+  comes after the sweep before has advanced hist_count in its last list word, and before the
+  marked sweep's header is taken, so the restart lands between the two.
+- The mark joins the end-of-BIST restart on the detector's restart input. The lanes are
+  unchanged and nothing new travels on the links.
+- The two new registers are reset by rst_n and are scan flops at the end of one of the
+  top's clk chains. No port changes.
+- Which sweeps used the reset values, and so whether hresetn alone in mid-traffic leads to a
+  restart, follows from when each sof is taken against the completion of the slave's commit
+  of its reset values and of software's next commit (:doc:`interface`, History restart).
+
+Release 1.0 (the RTL and layout of that release) restarts only at a core reset and at the
+end of a BIST run. Release 1.1 brings the change into the routed database of 1.0 as a
+functional ECO (Implementation, ECO of release 1.1).
 
 Sweep policing
 ~~~~~~~~~~~~~~
