@@ -3,6 +3,7 @@ LANE = build/ixr_lane
 
 include tools/tools.mk
 include flow/top/top.mk
+include flow/top/eco.mk
 -include flow/lane/back.mk
 -include scripts/checks.mk
 
@@ -153,16 +154,18 @@ check-floorplan: gpl-lane
 
 # CI
 SIGNOFF_CORES ?= 12
-# Model, bench and lock at both levels, the lane through global placement
-# with its checks, the equivalence of that netlist, the early sign-off of
-# both levels and the floorplan check.
-ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top
+# Model, bench and lock at both levels and on the ECO's patched copy, the lane through
+# global placement with its checks, the equivalence of that netlist, the early sign-off
+# of both levels and the floorplan check.
+ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top eco-copy
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/ixr_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def
 
 # HAND-OFF VIEWS
-# Both levels' views are gathered under build/views from the routed results. Each
+# Both levels' views are gathered under build/views from the routed results, the top's
+# from the ECO of release 1.1. Each
 # Liberty view comes from a session of its own, read without the driving cells.
 VIEWS = build/views
 VIEW_CORNERS = slow typ fast
@@ -174,12 +177,12 @@ view_pairs = $(2)/final.gds:$(1).gds $(2)/$(1).lef:$(1).lef \
   $(foreach corner,$(VIEW_CORNERS),$(2)/final_$(corner).spef:$(1)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
 
-views: lane-final gds-top views-top
+views: lane-final gds-eco views-eco
 	rm -rf $(VIEWS)
 	status=0; \
 	for level in ixr_lane ixr; do \
 	  case $$level in ixr_lane) pairs="$(call view_pairs,ixr_lane,$(LANE))";; \
-	    *) pairs="$(call view_pairs,ixr,$(TOP_RESULTS))";; esac; \
+	    *) pairs="$(call view_pairs,ixr,$(ECO_RESULTS))";; esac; \
 	  mkdir -p $(VIEWS)/$$level; \
 	  for pair in $$pairs; do \
 	    source=$${pair%%:*}; view=$(VIEWS)/$$level/$${pair#*:}; \
@@ -204,8 +207,11 @@ signoff:
 # The top's DRC with the kit's extra rules, which the routine and release runs leave out
 # for time, on the GDS that make gds-top wrote. The configuration is the committed one
 # with the extra rules turned on.
+DRC_EXTRA_CONFIG ?= signoff/ixr.toml
 drc-extra:
 	mkdir -p build/signoff/config
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr.toml > build/signoff/config/ixr_extra.toml
-	grep -qx "extra_rules = true" build/signoff/config/ixr_extra.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr_top.toml > build/signoff/config/ixr_top_extra.toml
+	grep -qx "extra_rules = true" build/signoff/config/ixr_top_extra.toml
+	sed 's|"signoff/ixr_top.toml"|"build/signoff/config/ixr_top_extra.toml"|' $(DRC_EXTRA_CONFIG) > build/signoff/config/ixr_extra.toml
+	grep -q "ixr_top_extra.toml" build/signoff/config/ixr_extra.toml
 	signoff run build/signoff/config/ixr_extra.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/ixr_extra

@@ -252,7 +252,7 @@ def main():
     parser.add_argument("--lane-em", required=True, help="EM report of the lane")
     parser.add_argument("--top-em", required=True, help="EM report of the top")
     parser.add_argument("--images", help="folder for ixr_drop.png and ixr_lane_drop.png")
-    parser.add_argument("--top-config", default="signoff/ixr.toml", help="the top's sign-off configuration, for its taps")
+    parser.add_argument("--top-config", default="signoff/ixr_top.toml", help="the top's shared sign-off settings, for its taps")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 

@@ -57,13 +57,21 @@ step build-top submake gds-top
 figure=$(head -4 build/ixr/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
 record build-top "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
 
+step build-eco submake gds-eco views-eco
+figure=$(head -4 build/ixr_eco/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
+record build-eco "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
+
 step views submake views
 count=$(grep -c "^ *[0-9]\+  build/views/" "$log")
 record views "$(verdict)" "$count files under build/views" "$log" "$seconds"
 
 # SIGN-OFF COMMAND
-# The top's run reads the lane's run under build/signoff, so the lane goes first.
-for level in ixr_lane ixr; do
+# The top's run reads the lane's run under build/signoff, so the lane goes first. The top
+# of this release is the release 1.0 top with the ECO, and the project's checks below
+# judge that one.
+TOP=build/ixr_eco
+TOP_RUN=$OUT/ixr_eco
+for level in ixr_lane ixr_eco; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$JOBS" --out "$OUT/$level" "${RECORD[@]}"
   line=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$log" | tail -1)
   case $line in
@@ -78,7 +86,7 @@ done
 
 # PROJECT CHECKS
 step flat-timing submake flat-timing FLAT_SIGNOFF_LANE="$OUT/ixr_lane/parasitics" \
-  FLAT_SIGNOFF_TOP="$OUT/ixr/parasitics" FLAT_EXTRACTED_ONLY=1
+  FLAT_SIGNOFF_TOP="$TOP_RUN/parasitics" CHECK_TOP_NETLIST="$TOP/final.v" FLAT_EXTRACTED_ONLY=1
 figure=$(grep -E "^flat timing: (slow|fast) +(func|shift)" "$log" | awk '
   { for (i = 1; i <= NF; i++) { if ($i == "setup") s = $(i + 1); if ($i == "hold") h = $(i + 1) }
     if (setup == "" || s < setup) setup = s; if (hold == "" || h < hold) hold = h }
@@ -86,9 +94,10 @@ figure=$(grep -E "^flat timing: (slow|fast) +(func|shift)" "$log" | awk '
 record flat-timing "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
 for level in lane top; do
-  run=$OUT/$([ $level = top ] && echo ixr || echo ixr_lane)
+  run=$([ $level = top ] && echo "$TOP_RUN" || echo "$OUT/ixr_lane")
+  def=$([ $level = top ] && echo "$TOP/final.def" || echo build/ixr_lane/final.def)
   rm -f "build/checks/em/$level.txt"
-  step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run"
+  step "em-$level" submake em EM_LEVEL=$level EM_RUN="$run" EM_DEF="$def"
   # Table rows: layer, items, bar, worst, unit, share of the bar, items over, worst item.
   figure=$(awk 'NF >= 7 && $6 ~ /%$/ && $7 ~ /^[0-9]+$/ { share = $6; sub("%", "", share)
       if (share + 0 > worst) { worst = share + 0; layer = $1 } }
@@ -98,20 +107,20 @@ for level in lane top; do
 done
 
 rm -f build/checks/peak_report.txt
-step peak-report submake peak-report PEAK_LANE_RUN="$OUT/ixr_lane" PEAK_TOP_RUN="$OUT/ixr"
+step peak-report submake peak-report PEAK_LANE_RUN="$OUT/ixr_lane" PEAK_TOP_RUN="$TOP_RUN"
 figure=$(sed -n 's/^peak report: [A-Z]*, //p' "$log")
 record peak-report "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
-step scan-sim submake scan-sim
+step scan-sim submake scan-sim CHECK_TOP_NETLIST="$TOP/final.v"
 record scan-sim "$(verdict)" "$(grep -h "^SCAN" "$log" | sed 's/^SCAN [A-Z]*: //' | paste -sd ';' -)" "$log" "$seconds"
 
-step bist-sim submake bist-sim
+step bist-sim submake bist-sim CHECK_TOP_NETLIST="$TOP/final.v"
 record bist-sim "$(verdict)" "$(grep -h "^BIST" "$log" | sed 's/^BIST [A-Z]*: fail bits //' | paste -sd ';' -)" "$log" "$seconds"
 
-step xcheck submake xcheck
+step xcheck submake xcheck CHECK_TOP_NETLIST="$TOP/final.v"
 record xcheck "$(verdict)" "$(grep -ch "^XCHECK PASS" "$log") of 2 levels known after reset" "$log" "$seconds"
 
-step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final.def TOP_CHECK_DEF=build/ixr/final.def
+step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final.def TOP_CHECK_DEF="$TOP/final.def"
 figure=$(grep -h "utilization" "$log" | sed 's/^[a-zA-Z]* *utilization: //; s/ (target.*//' | paste -sd ';' -)
 record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$seconds"
 

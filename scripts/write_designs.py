@@ -128,12 +128,26 @@ def designs():
     return {"designs/ixr.json": top, "designs/ixr_lane.json": lane_design}
 
 
+def prefixed(content, prefix):
+    """The same design with its files named from a project root above this copy."""
+    content = json.loads(json.dumps(content))
+    content["files"] = [f"{prefix}/{name}" for name in content["files"]]
+    content["model"] = f"{prefix}/{content['model']}"
+    bench = content["bench"]
+    bench["files"] = [f"{prefix}/{name}" for name in bench["files"]]
+    bench["data"] = [f"{prefix}/{name}" for name in bench["data"]]
+    return content
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="write nothing, and fail where a committed file differs")
+    parser.add_argument("--prefix", help="for a copy of the project: its folder as seen from the project's root")
     arguments = parser.parse_args()
     stale = []
     for name, content in designs().items():
+        if arguments.prefix:
+            content = prefixed(content, arguments.prefix.rstrip("/"))
         text = json.dumps(content, indent=2) + "\n"
         path = ROOT / name
         if arguments.check:
