@@ -190,7 +190,7 @@ From release 1.1:
 
 Release 1.0 (the RTL and layout of that release) restarts only at a core reset and at the
 end of a BIST run. Release 1.1 brings the change into the routed database of 1.0 as a
-functional ECO (Implementation, ECO of release 1.1).
+functional ECO (ECO of release 1.1, at the end of this plan).
 
 Sweep policing
 ~~~~~~~~~~~~~~
@@ -795,3 +795,54 @@ the 4.94 ns left covers that run. The rx_ready register also takes rx_valid and 
 four gates deep after synthesis. The video output register is placed at the hub's west end,
 about 1.8 mm from the video pins along the south strip, and the 4.14 ns left covers a
 buffered run of that length.
+
+ECO of release 1.1
+------------------
+
+Release 1.0's RTL, constraints and layout scripts stay as released, so make rebuilds the
+1.0 top exactly (the build lines of run R1). The history restart of release 1.1 is a patch
+in eco/ (RTL, model and testbench) that make applies to a copy under build/eco/src. The
+copy is synthesized on its own, and its netlist is the reference of the changed top's
+equivalence check. The ECO stage (flow/top/eco.tcl) then changes the routed 1.0 top.
+
+- Cells. The registers that the patched netlist has and the 1.0 netlist lacks
+  (u_dispatch.code_real_last and u_dispatch.restart_mark) are copied with the gates of their
+  input cones, back to the nets that carry the same name in both netlists: the 64 code
+  register outputs, the dispatcher's state and input flags, and the detector's state.
+  flow/top/eco_cones.py reads both netlists and lists these cells.
+- Join. A nor2 of the detector's state registers gives its idle flag, and an a21o ORs the
+  mark (restart_mark and idle) into the end-of-BIST restart register's output. Every
+  functional load of that register moves behind the a21o, so no cell of the detector
+  changes.
+- Clock. Every leaf of the clk tree drives eight registers, the Liberty fanout limit. The
+  two registers get a leaf buffer of their own on the net above the leaf of the dispatcher's
+  state register, at the same depth of the tree.
+- Reset and scan enable. The registers share the nearest net of the core reset and scan
+  enable trees with room for both.
+- Scan. The registers go at the end of the clk chain whose output buffer lies nearest the
+  dispatcher, between its last register and that buffer, which makes the chain two flops
+  longer.
+- Placement. Each cell starts at the mean of the cells on its nets, fill is removed within
+  10 um of it, and the new cells are legalized with every 1.0 cell locked. Fill is placed
+  again in the gaps.
+- Routing. Nets with a new pin lose their wires and get new guides from an incremental
+  global route. The detailed route names every other net to give way last, because the
+  router otherwise moves routed neighbours out of the way of the new pins. Antennas are
+  checked and repaired, and the GDS merge and the views follow as for the 1.0 top.
+
+The changed top has its own sign-off configuration (signoff/ixr_eco.toml) with the locked
+limits, a [frozen] table against the 1.0 database and goals that were set from this plan
+before its first sign-off run:
+
+===============  =====  ==============================================================
+Goal             Bound  Reason
+===============  =====  ==============================================================
+cells_added      50     34 cone gates, 2 registers, 2 join gates, 1 clock leaf, and room
+                        for buffers or antenna diodes on the changed nets
+nets_rerouted    130    64 code nets, 11 other 1.0 nets that gain a pin, about 40 new
+                        nets, and a few neighbours that the router may move
+cells_removed    0      no 1.0 logic cell is replaced
+cells_resized    0      no 1.0 logic cell changes size
+cells_moved      0      every 1.0 cell keeps its place
+===============  =====  ==============================================================
+

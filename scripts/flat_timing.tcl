@@ -110,6 +110,7 @@ foreach mode {func shift} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat timing: cannot read the parasitic annotation report:\n$annotation"
   }
+  report_parasitic_annotation -report_unannotated > $out/${corner}_${mode}_unannotated.txt
 
   # SLACK
   set report $out/${corner}_$mode.rpt

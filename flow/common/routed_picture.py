@@ -23,6 +23,7 @@ SUPPLY_COLOURS = {  # supply straps above the rails
 }
 CELL_COLOUR = 0xe3c58f
 MACRO_COLOUR = 0xb0b0b0
+HIGHLIGHT_COLOUR = 0xd00000
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 
 
@@ -128,7 +129,21 @@ def main():
     add_layers(SUPPLY_COLOURS, SUPPLY)
     add_layers({name: SIGNAL_COLOURS[name] for name in ("Metal4", "Metal5", "TopMetal1")}, SIGNAL)
 
+    # Cells to point out (an ECO's new cells), from lines of NAME MASTER X0 Y0 X1 Y1 in um,
+    # drawn last in a strong colour.
+    highlight_file = os.environ.get("HIGHLIGHT_FILE")
+    if highlight_file:
+        highlight_layer = layout.layer(db.LayerInfo(1003, 0, "HIGHLIGHT"))
+        for line in open(highlight_file):
+            fields = line.split()
+            if len(fields) == 6:
+                top.shapes(highlight_layer).insert(db.DBox(*map(float, fields[2:])).enlarged(1.0, 1.0))
+        add(highlight_layer, HIGHLIGHT_COLOUR)
+
     box = top.dbbox()
+    window = os.environ.get("WINDOW")
+    if window:
+        box = db.DBox(*map(float, window.split()))
     view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
     height = int(width * box.height() / box.width())
     view.save_image(image_file, width, height)

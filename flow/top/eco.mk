@@ -11,7 +11,7 @@ ECO_COPIED = rtl tb model tests scripts designs
 ECO_ENV = FLOW_DIR=flow BASE_RESULTS=$(TOP_RESULTS) RESULTS_DIR=$(ECO_RESULTS) SDC_FILE=$(TOP_SDC) \
   LANE_VIEWS=$(LANE) LEVEL=ixr
 
-.PHONY: eco-copy synth-eco route-eco gds-eco views-eco do-eco-copy do-synth-eco do-route-eco
+.PHONY: eco-copy synth-eco route-eco gds-eco views-eco eco-picture do-eco-copy do-synth-eco do-route-eco
 
 eco-copy:
 	$(TOP_STAMP) build/eco/copy.stamp $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | sort) \
@@ -53,3 +53,16 @@ do-route-eco:
 	$(ECO_ENV) $(call place_and_route,flow/top/eco.tcl,$(ECO_RESULTS)/8_route.log)
 	cat $(ECO_RESULTS)/eco.rpt
 	head -4 $(ECO_RESULTS)/route_timing.rpt
+
+# The changed area of the top for the records: the new cells in red over the routed
+# layout, in the window that holds them all.
+eco-picture: route-eco
+	mkdir -p doc/images
+	window=$$(awk '{ if (NR == 1 || $$3 < x0) x0 = $$3; if (NR == 1 || $$4 < y0) y0 = $$4; \
+	  if ($$5 > x1) x1 = $$5; if ($$6 > y1) y1 = $$6 } END { print x0 - 40, y0 - 40, x1 + 40, y1 + 40 }' \
+	  $(ECO_RESULTS)/eco_cells.txt); \
+	DEF_FILE=$(ECO_RESULTS)/final.def MACROS="RM_IHPSG13 ixr_lane" IMAGE_FILE=doc/images/ixr_eco.png \
+	  IMAGE_WIDTH=1400 WINDOW="$$window" HIGHLIGHT_FILE=$(ECO_RESULTS)/eco_cells.txt \
+	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x32_c2_bm_bist.lef $(LANE)/ixr_lane.lef" \
+	  $(PYTHON_EXE) flow/common/routed_picture.py > $(ECO_RESULTS)/eco_picture.log 2>&1
+	grep -h "^routed picture" $(ECO_RESULTS)/eco_picture.log

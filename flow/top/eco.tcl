@@ -312,6 +312,15 @@ foreach inst $new_cells {
     [expr {double(abs($x - $goal_x) + abs($y - $goal_y)) / $dbu}]]
 }
 
+set outline [open $results/eco_cells.txt w]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  puts $outline [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $outline
+
 # ROUTING
 # Every net with a new pin loses its wires and is routed again from new guides.
 foreach inst $new_cells {
