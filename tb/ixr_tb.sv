@@ -1601,6 +1601,7 @@ module ixr_tb;
     longint holdoff_max;
     longint latency_idle;
     longint latency_back_to_back;
+    longint release_cycles;
 
     foreach (vid_end_cycles[i]) begin
       if (i < sweep_start_cycles.size()) begin
@@ -1643,6 +1644,16 @@ module ixr_tb;
       $display("sweep %0d: window at the ports %0d cycles, first vid word %0d cycles after its sof",
                i, window[i], vid_start_cycles[i] - sweep_start_cycles[i]);
     end
+
+    // Lane turnaround: once the source waits for the lane, the sof four sweeps on
+    // follows the lane's last vid word as closely as the release allows.
+    release_cycles = -1;
+    for (int i = LANES; i < sweep_start_cycles.size() && i - LANES < vid_end_cycles.size(); i++) begin
+      if (release_cycles < 0 || sweep_start_cycles[i] - vid_end_cycles[i - LANES] < release_cycles) begin
+        release_cycles = sweep_start_cycles[i] - vid_end_cycles[i - LANES];
+      end
+    end
+    $display("FIGURE lane_release_cycles %0d", release_cycles);
     $display("FIGURE window_steady_cycles %0d", steady);
     $display("FIGURE startup_wait_cycles %0d", wait_cycles_max);
     $display("FIGURE startup_holdoff_cycles %0d", holdoff_max);
@@ -1653,17 +1664,19 @@ module ixr_tb;
   // SLOW SOURCE
   // Each sweep's 1,024 samples are offered evenly over offer_cycles, with rx_valid
   // low between them, and the next sweep follows at the same spacing, so the lanes
-  // stay busy. The window budget sets the longest offering time. A lane's window
-  // is its load of T + 3 cycles plus a remainder R (first compression, detector,
-  // iterations and output), which does not depend on T when the detector has
-  // finished the sweep before. At full rate T is 1,024 and a window with no wait
-  // for the detector and 43 reconvolution blocks measures 107,377, so R = 106,350
-  // and T may be at most 115,000 - 3 - 106,350 = 8,647 cycles. The window of the
-  // workload's start-up (110,261) holds the wait for the detector, which a slow
-  // load never sees.
+  // stay busy. A lane's window is its load of T + 3 cycles plus a remainder R
+  // (first compression, detector tail, iterations and output) that does not depend
+  // on T once the detector has finished the sweep before. The default T is the
+  // longest offering time, set from the bound on R and not from a measured R.
   localparam int WINDOW_BUDGET = 115000;
   localparam int SWEEP_BUDGET = 28750;
-  localparam int SLOW_OFFER_DEFAULT = 8640;
+  localparam int SLOW_OFFER_DEFAULT = 7705;
+  localparam int DETECTOR_TAIL = 1227;
+
+  // First compression, detector tail, every iteration at its bound, and the output
+  localparam int COMPRESSION_BLOCKS = (CELLS + ACCUMULATORS - 1) / ACCUMULATORS;
+  localparam int REMAINDER_BOUND = COMPRESSION_BLOCKS * 32 + 24 + DETECTOR_TAIL
+                                   + ITERATIONS * ((COMPRESSION_BLOCKS + CAP_BLOCKS) * 32 + 128) + CELLS;
 
   task automatic run_slow_source();
     int offer_cycles;
@@ -1719,10 +1732,10 @@ module ixr_tb;
       end
     end
     $display("slow source: %0d samples over %0d cycles, %0d sweeps", CELLS, offer_cycles, case_sweep_count);
-    $display("window: WINDOW_MAX %0d cycles, %0d at the ports; load %0d + 3 cycles, remainder R = %0d",
-             window_max, port_window, offer_cycles, remainder);
-    $display("longest offering time for a window of %0d: %0d - 3 - %0d = %0d cycles",
-             WINDOW_BUDGET, WINDOW_BUDGET, remainder, WINDOW_BUDGET - 3 - remainder);
+    $display("window: WINDOW_MAX %0d cycles, %0d at the ports; load %0d + 3 cycles, remainder R = %0d, bound %0d",
+             window_max, port_window, offer_cycles, remainder, REMAINDER_BOUND);
+    $display("window bound at this pace: %0d + 3 + %0d = %0d cycles",
+             offer_cycles, REMAINDER_BOUND, offer_cycles + 3 + REMAINDER_BOUND);
     $display("sweep interval over the last %0d sweeps: %0d cycles, budget %0d", rounds * LANES, interval, SWEEP_BUDGET);
     $display("longest time between two sweeps of one lane: %0d cycles, four sweep periods %0d",
              lane_cycles, LANES * SWEEP_BUDGET);
@@ -1742,6 +1755,10 @@ module ixr_tb;
     checks++;
     if (window_max > WINDOW_BUDGET || interval > SWEEP_BUDGET) begin
       fail($sformatf("slow source over budget: window %0d, sweep interval %0d", window_max, interval));
+    end
+    checks++;
+    if (remainder > REMAINDER_BOUND) begin
+      fail($sformatf("window remainder %0d over its bound %0d", remainder, REMAINDER_BOUND));
     end
   endtask
 
@@ -1794,6 +1811,53 @@ module ixr_tb;
     wait_vid_idle(4.0e6);
     check_case_status();
     expect_equal("vid sweeps", vid_sweeps, case_output_count);
+    check_clean_latency();
+  endtask
+
+  // FIRST WORD OF A CLEAN SWEEP
+  // Sweeps leave in order, so a sweep without intervals leaves its first word by
+  // the back-to-back figure after its sof or in the cycle after the previous
+  // sweep's last word, whichever is later. Needs every sof to start a sweep and
+  // vid_ready held high.
+  localparam int CLEAN_LATENCY_MAX = 8170;
+
+  task automatic check_clean_latency();
+    int queued = 0;
+    longint queued_latency = 0;
+    longint latest;
+    longint after_previous;
+
+    for (int sweep = 0; sweep < case_output_count && sweep < vid_start_cycles.size()
+                        && sweep < sweep_start_cycles.size(); sweep++) begin
+      if (case_record[16 * sweep + 12] != 0) begin
+        continue;
+      end
+      latest = sweep_start_cycles[sweep] + CLEAN_LATENCY_MAX;
+      after_previous = (sweep > 0) ? vid_end_cycles[sweep - 1] + 1 : 0;
+      if (after_previous > latest) begin
+        latest = after_previous;
+        queued++;
+        if (vid_start_cycles[sweep] - sweep_start_cycles[sweep] > queued_latency) begin
+          queued_latency = vid_start_cycles[sweep] - sweep_start_cycles[sweep];
+        end
+        $display("clean sweep %0d behind sweep %0d (%0d iterations): first vid word %0d cycles after its sof, %0d after the last word before it",
+                 sweep, sweep - 1, case_record[16 * (sweep - 1) + 12],
+                 vid_start_cycles[sweep] - sweep_start_cycles[sweep],
+                 vid_start_cycles[sweep] - vid_end_cycles[sweep - 1]);
+      end
+      checks++;
+      if (vid_start_cycles[sweep] > latest) begin
+        fail($sformatf("clean sweep %0d: first vid word %0d cycles after its sof, latest %0d",
+                       sweep, vid_start_cycles[sweep] - sweep_start_cycles[sweep],
+                       latest - sweep_start_cycles[sweep]));
+      end
+    end
+    checks++;
+    if (queued == 0) begin
+      fail("no clean sweep queued behind the sweep before it");
+    end
+    $display("FIGURE clean_queued_sweeps %0d", queued);
+    $display("FIGURE clean_queued_latency_cycles %0d", queued_latency);
   endtask
 
   task automatic run_policing();
