@@ -86,10 +86,9 @@ high, and each case sets its sticky bit in STATUS. An early sof is one of them. 
 sweep short, and the next sweep that reaches a lane is the one begun by the source's next
 sof.
 
-The source may spread a sweep's 1,024 samples over at most 8,640 cycles (75 us at 115 MHz),
-with rx_valid low between them. The lane window and the sweep interval hold at that pace
-(:doc:`plan`, Lane window), and a slower source makes every window longer than four
-sweep periods at 4 kHz.
+The source may spread a sweep's 1,024 samples over a longer time, with rx_valid low between
+them, up to the longest offering time that :doc:`plan` (Slow source) derives from the lane
+window. A slower source makes the lanes' windows longer than four sweep periods at 4 kHz.
 
 vid
 ~~~

@@ -323,15 +323,45 @@ The run measured 26,085 cycles, within the 28,750 of 4 kHz. The margin absorbs b
 on vid. The measured SRAM is read until the output ends, so the lane's next load starts
 after it.
 
-A front end need not offer a sweep at full rate. A lane's window is its load, T + 3 cycles
-when the 1,024 samples are offered over T cycles, plus a remainder that does not depend on T
-once the detector has finished the sweep before. The slow-source run measured that
-remainder as 106,350 cycles at P = 12, so T may be at most 115,000 - 3 - 106,350 = 8,647
-cycles. The interface gives 8,640 cycles (75 us), and the slow-source run at that pace
-measured a window of 114,993 cycles and a sweep interval of 28,176 cycles.
-
 The workload run checks three goals: window_cycles at most 115,000, sweep_cycles at most
 28,750 and iterations at least 2P. iteration_cycles is reported.
+
+Slow source
+~~~~~~~~~~~
+
+A front end need not offer a sweep at full rate. When it spreads the 1,024 samples over T
+cycles, a lane's window is its load of T + 3 cycles (the samples and the three configuration
+words, as in the table's first row) plus a remainder. Once T exceeds C + tail = 4,003 cycles
+the detector has finished the sweep before, so the remainder does not depend on T, and by
+the table it is at most
+
+  2,776 + 1,227 + 24 x 4,256 + 1,024 = 107,171 cycles at P = 12
+
+for the first compression, the detector's tail and list, the iterations at their bound and
+the output. A run's window stays below this bound whenever its iterations are shorter than
+their bound, so the longest offering time is taken from the bound and not from a measured
+window.
+
+A lane takes a sweep every four sweep periods at 4 kHz, so its window and what lies between
+two of its windows must fit in 115,000 cycles. We keep 121 cycles for the latter:
+
+- The release, 4 cycles. The collector frees the lane when it passes the last up word on
+  to vid, and the next sof can be taken once the ownership has cleared and rx_ready has
+  risen. In run B4 the window at the ports is WINDOW_MAX + 3 (slow_source and workload),
+  and the workload takes the sof four sweeps on in the cycle after the lane's last vid word.
+- Back-pressure on vid, 117 cycles (about 1 us). Every cycle with vid_ready low while a
+  sweep leaves makes its window a cycle longer. The figure rounds the limit to 67.0 us.
+
+T may therefore be at most 115,000 - 3 - 107,171 - 4 - 117 = 7,705 cycles, which is
+67.0 us at 8.695 ns. This is the longest offering time of the interface. A slower source,
+or a video processor that holds vid_ready low for longer while a sweep leaves, can make a
+lane's turn longer than four sweep periods, and a 4 kHz source then falls behind by the
+excess every four sweeps.
+
+The slow_source run of the testbench offers every sweep over 7,705 cycles and fails a
+remainder over the bound. In run B4 it measured a window of 114,059 cycles (remainder
+106,351, below the bound because its iterations stay under 4,256 cycles), a sweep interval
+of 27,942 cycles and at most 112,528 cycles between two sweeps of one lane.
 
 Units
 -----

@@ -53,7 +53,7 @@ command's bench in the same runs.
 | Lane window | at most 115,000 cycles | 110,261 | 319e080 R1T |
 | Sweep interval, back to back | at most 28,750 cycles | 26,085 | 319e080 R1T |
 | Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 319e080 R1T |
-| Slowest offering of a sweep (interface) | 8,640 cycles | window 114,993, interval 28,176 at that pace | 319e080 R1T |
+| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 114,059, interval 27,942 at that pace | 027f687 B4 |
 | Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 319e080 R1L |
 | Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 319e080 R1T |
 | Partition utilization | 53% | 53.8% (floorplan check) | 319e080 R1L |
