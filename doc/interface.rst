@@ -99,10 +99,19 @@ vid_data, vid_sof and vid_valid hold until a cycle with vid_ready high. vid_read
 low for any time. No word is lost, and once every lane holds a sweep rx_ready stays low.
 vid_valid is low during a core reset, and a sweep cut by a core reset is not completed.
 
-A sweep without intervals leaves its first word 5,194 cycles after its sof is taken when
-the detector is idle, and up to 8,170 cycles after it when sweeps come back to back, since
-each waits for the detector to finish the sweep before it (workload run B3). A sweep with
-intervals takes up to its lane's window of 115,000 cycles.
+Because sweeps leave in order, a sweep's first word never leaves before the cycle after the
+previous sweep's last vid word. A sweep without intervals leaves its first word at the later
+of two points:
+
+- 5,194 cycles after its sof is taken when the detector is idle, and up to 8,170 cycles
+  after it when sweeps come back to back, since each waits for the detector to finish the
+  sweep before it (workload, runs B3 and B4)
+- the cycle after the previous sweep's last vid word
+
+Behind a sweep with intervals the second point decides. In the ridges run (run B4) five clean
+sweeps behind refilled ones, and two behind those, each left in the cycle after the sweep
+before it, up to 105,456 cycles after its sof. A sweep with intervals takes up to its lane's
+window of 115,000 cycles. These figures hold while vid_ready stays high.
 
 AHB-Lite slave
 --------------
