@@ -77,9 +77,20 @@ is taken. rx_ready is high only in a cycle in which a word taken can go straight
   it, the core's configuration copy is valid and no BIST hold is on.
 
 rx_ready is low during a core reset and after it until the core's configuration copy is
-valid again (at most 1 us after rst_n ends while hclk runs and hresetn is high). It is low
-from the cycle after the core sees a BIST request until it sees the request low again. The
-register input of rx_ready uses rx_valid and rx_sof of the same cycle.
+valid again (at most 1 us after rst_n ends while hclk runs and hresetn is high). The register
+input of rx_ready uses rx_valid and rx_sof of the same cycle.
+
+rx_ready is also low during a BIST hold. The hold begins when the core sees the MBIST_CTRL
+request rise, and rx_ready falls in the cycle after. The hold ends when BIST done falls, and
+rx_ready can rise in the next cycle:
+
+- Normally done falls once the core has seen the request low and every lane has dropped its
+  own done.
+- When trst_n clears the request during the hold, the run still starts and completes, and
+  done rises and falls again at once. The hold lasts until then.
+- A core reset ends the hold. With MBIST_CTRL still 1 after the reset the core holds
+  nothing, since it waits to see the request low, so rx_ready returns as after any core
+  reset. The next hold begins when the request has been written 0 and then 1.
 
 The words that policing drops (:doc:`plan`, Sweep policing) are still taken with rx_ready
 high, and each case sets its sticky bit in STATUS. An early sof is one of them. It ends the
@@ -359,11 +370,11 @@ Where the order is free, either outcome shown is correct and tests must accept b
    * - Core reset during a commit
      - The core ends up with the held set, either through the handshake in flight or through the replay. COMMIT reads 1 until the handshake has completed.
    * - Core reset during BIST
-     - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high.
+     - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high, so with MBIST_CTRL still 1 there is no hold and rx_ready returns once the core's copy is valid.
    * - hresetn alone during a commit
      - The core's copy comes from stable held registers. When hresetn ends the slave commits the reset values, so the core runs with the default configuration from the next sweep that starts. A queued commit is dropped.
    * - trst_n alone during BIST
-     - The request falls but the run completes. done rises and falls again at once, and rx_ready returns.
+     - The request falls but the run completes. done rises and falls again at once, and rx_ready returns in the cycle after done falls.
    * - Two lanes offer up-stream words at once
      - Each lane has its own FIFO in the hub. The collector forwards output sweeps in sweep order, and the detector takes magnitude streams in dispatch order. A lane whose turn has not come is held by its ready and loses nothing.
    * - STATUS write (W1C) in the cycle an event arrives

@@ -459,7 +459,8 @@ rst_n alone
   the next snapshot. The core's configuration copy is invalid after the reset, so the core
   asks for a replay and rx_ready stays low until the slave has re-sent the held set. A
   commit in flight completes with the held set. A BIST run in progress stops, done falls and
-  the core ignores the request until it has seen it low. SRAM contents are undefined after
+  the core ignores the request until it has seen it low, so no BIST hold keeps rx_ready low
+  even while MBIST_CTRL still reads 1. SRAM contents are undefined after
   the reset, and no SRAM word is read before it is written again. The AHB registers, STATUS
   and the TAP are unchanged.
 
@@ -474,7 +475,8 @@ hresetn alone
 trst_n alone
   The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST_CTRL request returns
   to 0. A BIST run is never aborted by the request falling. It finishes, done rises and falls
-  again at once, and rx_ready returns. The core, the slave and the traffic are unaffected.
+  again at once, and the BIST hold keeps rx_ready low until done has fallen. The core, the
+  slave and the traffic are otherwise unaffected.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -579,7 +581,14 @@ A run goes as follows.
 5. ixr_mbist sets fail[15:0] and then raises done last. MBIST_STATUS captures {done, fail}.
 6. The TAP writes 0 to MBIST_CTRL. bist_start stays high until the core sees the request
    low. The core then drops bist_start, waits for every lane's bist_done to fall and drops
-   done. The hold ends there, and rx_ready returns.
+   done. The hold ends there, and rx_ready can rise in the next cycle.
+
+The hold always ends with the fall of done, not with the request. When trst_n clears the
+request during the hold, the run still starts once the unit is quiet and completes, and
+done rises and falls again at once. A core reset ends the hold and the run together. The
+core then waits to see the request low, so with MBIST_CTRL still 1 there is no hold, and
+rx_ready returns as after any core reset once the configuration copy is valid. A new hold
+begins only after the request has been written 0 and then 1.
 
 fail[2:0] belongs to lane 0 (measured, reconstructed, estimate), [5:3] to lane 1, [8:6] to
 lane 2, [11:9] to lane 3 and [15:12] to history slots 0 to 3. The history count restarts
