@@ -137,8 +137,12 @@ and hmastlock are ignored, so each beat of a burst is a single access.
   two-cycle ERROR response (hreadyout low and hresp high, then hreadyout high and hresp
   high) and has no effect.
 - A write to a read-only register is ignored with OKAY.
-- A read returns the register's value at the end of its address phase, except that a read
-  directly after a write to the same register returns the written value.
+- A read returns the register's value at the end of its address phase, which takes in a
+  write whose data phase falls in that cycle. A read directly after a write to CODE_LO,
+  CODE_HI, THRESHOLDS or IRQ_ENABLE therefore returns the written value (bits 4:0 of
+  IRQ_ENABLE). Directly after a write, STATUS reads with the written ones cleared (and any
+  event of that cycle set), and COMMIT reads 1 after a write of 1. A write changes nothing
+  that a read of ID, PARAMS or a core value returns.
 - Bits not listed in the register table read as 0 and ignore writes.
 - During hresetn hreadyout is high, hresp is OKAY, hrdata is 0 and no transfer is taken. A
   transfer in the first cycle after hresetn ends is served normally.
