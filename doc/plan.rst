@@ -729,24 +729,30 @@ and Metal4 0.48 um, Metal3 and Metal5 0.42 um, TopMetal1 3.28 um).
 =====================================  ==============  ======  ============================  =====
 Route                                  Layers          Tracks  Planned wires                 Use
 =====================================  ==============  ======  ============================  =====
-Corridor beside lane 0                 Metal2, Metal4  166     lane 2 (102), lane 1's east   79%
-                                                               group (29, lowest 300 um)
+Corridor beside lane 0                 Metal2, Metal4  166     lane 2 (102)                  61%
 Corridor                               TopMetal1       12      trunks to lanes 2 and 3,      33%
                                                                2 tracks each
 Band over lane 0 (400 um)              TopMetal1       121     lane 3 (102)                  84%
 Corridor from lane 2's ports up        Metal2, Metal4  166     lane 3 (102)                  61%
-Band over lane 1 (west side, MY)       TopMetal1       121     all sample wires (35)         29%
+Over lane 1's west 200 um (R0)         TopMetal1       45      all sample wires (35)         78%
 Channel under lane 2 or lane 3         Metal3, Metal5  190     one lane's streams (74)       39%
 South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0's streams    14%
                                                                (74)
 =====================================  ==============  ======  ============================  =====
 
-The sample wires from both inner edges turn the inner corner and run over lane 1's band,
-which keeps them out of the corridor. The table checks capacity and is not a route. The
-global route of the top must finish with zero overflow. Each link is one cycle between
-registered ports. The longest run, from the hub to lane 3's pins, is about 2.2 mm on
-TopMetal1, or about 0.25 pF at 0.11 fF/um (area and edge capacitance from the LEF, coupling
-aside) *(estimate)*. Its wire resistance is about 30 ohm, so the delay is set by the driver.
+Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the
+corridor. Its strap-free band lies along its east side, about 1.25 mm from the inner corner,
+and no planned wire uses it. The sample wires from both inner edges turn the inner corner and
+run down over lane 1's west part on TopMetal1, which keeps them out of the corridor. There
+the lane's TopMetal1 straps stand in three pairs and take 15 of the 60 tracks. The top's
+routing settings keep half of the rest free, because wires packed between the straps left
+shorts (run T5), so the router sees about 22 tracks for the 35 wires, and the release's
+global route ends with its overflow on TopMetal1 over lane 1 (run T16).
+
+The table checks capacity and is not a route. The global route of the top must finish with
+zero overflow. Each link is one cycle between registered ports. The longest run, from the
+hub to lane 3's pins, is about 2.2 mm on TopMetal1, or about 0.25 pF at 0.11 fF/um (area and
+edge capacitance from the LEF, coupling aside) *(estimate)*. Its wire resistance is about 30 ohm, so the delay is set by the driver.
 No repeater can stand over a lane, so the hub's drivers are sized for the whole run.
 
 Power and current
