@@ -209,3 +209,59 @@ faults outside its scope, entered here as O1 and O2.
      - The interface now gives 46 ports and 9 chains a lane.
      - make scan-sim on the routed netlists
      - passed: 46 chains (run R1)
+
+Review of the sample path as released (1.0)
+-------------------------------------------
+
+The sample path of release 1.0 was reviewed by reading the specification, the interface and
+the testbench against the release's RTL. That round gave V1 to V6. V1 needs an RTL change
+and is taken up by the history restart of release 1.1. V2 to V6 are fixed in the documents
+and the testbench with the RTL of release 1.0 unchanged, and run B4 (every testbench run on
+that RTL) shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - Sweeps under the reset configuration write their magnitudes, compressed with a code that the front end did not send, into the history. After the first commit of a real code the next two sweeps meet that history, so a target is flagged, widened to its 32 raw samples, excised and not refilled.
+     - serious
+     - Release 1.1 history restart (rows E1 to E6)
+     - release 1.1 runs
+     - open until the release 1.1 runs
+   * - V2
+     - The interface's longest offering time of 8,640 cycles rests on a remainder measured in one run (106,350 cycles), 7 cycles inside the budget. By the window table the remainder can reach 2,776 + 1,227 + 24 x 4,256 + 1,024 = 107,171 cycles, so at 8,640 cycles a window can reach 115,814 and a 4 kHz source falls behind every four sweeps. The 75 us given with it is 8,625 cycles.
+     - serious
+     - The specification derives the limit from the bound, 115,000 - 3 - 107,171 less 4 cycles for the lane's release and 117 for vid back-pressure, which gives 7,705 cycles (67.0 us). The interface refers to it. slow_source offers at that pace and fails a remainder over the bound.
+     - slow_source
+     - passed: window 114,059, remainder 106,351, interval 27,942 at 7,705 cycles (run B4, slow_source); the remainder check failed with its bound cut by 1,000
+   * - V3
+     - The interface gives 5,194 and 8,170 cycles to the first vid word of a sweep without intervals, but sweeps leave in order, so a clean sweep behind a refilled one leaves about 79,450 cycles after its sof.
+     - serious
+     - The interface gives the first word at the later of that figure and the cycle after the previous sweep's last vid word.
+     - ridges, on every clean sweep
+     - passed: seven clean sweeps queued, each leaving in the cycle after the sweep before, up to 105,456 cycles after its sof (run B4, ridges); the check failed on all seven when it asked for the same cycle
+   * - V4
+     - The interface holds rx_ready low until the core sees the BIST request low. That disagrees with the plan when trst_n clears the request during a run, where the hold lasts until done falls, and after a core reset with MBIST_CTRL still 1, where there is no hold.
+     - minor
+     - Both documents end the hold when done falls and give both cases, as ixr_mbist does: the hold is its sequence outside IDLE, and a core reset returns it to IDLE unarmed while the request stays high.
+     - bist_traffic (trst_n during a run); the core reset with the request high is read from the RTL
+     - passed (run B4, bist_traffic): the run completes, STATUS bit 4 is set and rx_ready returns; no run checks rx_ready after a core reset with the request high
+   * - V5
+     - Read literally, the interface's rule that a read directly after a write to the same register returns the written value makes ID, PARAMS and STATUS return it.
+     - minor
+     - The rule covers CODE_LO, CODE_HI, THRESHOLDS and IRQ_ENABLE. STATUS reads with the written ones cleared, COMMIT reads 1 after a 1, and ID, PARAMS and the core values ignore the write, since the slave reads next-state values.
+     - read from ixr_regs
+     - not run: the testbench leaves an idle cycle between transfers, so no read meets a write's data phase
+   * - V6
+     - The plan's lane-link table puts the sample wires on a strap-free band on lane 1's west side (MY) and 29 of lane 1's wires in the corridor beside lane 0, but lane 1 stands R0, with its band on its east side and its ports above the hub.
+     - minor
+     - The table counts the sample wires over lane 1's west 200 um, between its straps (45 tracks, 78%, of which the router keeps half free), and the corridor beside lane 0 carries lane 2 alone (61%).
+     - the top's floorplan script (every lane R0) and routing settings (TopMetal1 at 0.5 over lane 1's west 200 um)
+     - corrected by reading; the release's global route ends with 337 tracks over, on TopMetal1 over lane 1 (runs T16 and R2)

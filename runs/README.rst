@@ -121,7 +121,7 @@ working tree that this commit then took in.
    * - B4
      - 027f687
      - unit, every testbench run on the RTL of release 1.0 (sh tb/run_bench.sh)
-     - slow source at 7,705 cycles: window 114,059 (remainder 106,351, bound 107,171), interval 27,942; ridges: 7 clean sweeps queued, each in the cycle after the sweep before, up to 105,456 cycles after the sof; workload unchanged (window 110,261, clean latency 5,194 and 8,170), lane release 1 cycle after the last vid word
+     - slow source at 7,705 cycles: window 114,059 (remainder 106,351, bound 107,171), interval 27,942; ridges: 7 clean sweeps queued, each in the cycle after the sweep before, up to 105,456 cycles after the sof; workload unchanged (window 110,261, clean latency 5,194 and 8,170), and its sof four sweeps on taken 1 cycle after the lane's last vid word
      - 
      - 
      - 
