@@ -77,19 +77,29 @@ is taken. rx_ready is high only in a cycle in which a word taken can go straight
   it, the core's configuration copy is valid and no BIST hold is on.
 
 rx_ready is low during a core reset and after it until the core's configuration copy is
-valid again (at most 1 us after rst_n ends while hclk runs and hresetn is high). It is low
-from the cycle after the core sees a BIST request until it sees the request low again. The
-register input of rx_ready uses rx_valid and rx_sof of the same cycle.
+valid again (at most 1 us after rst_n ends while hclk runs and hresetn is high). The register
+input of rx_ready uses rx_valid and rx_sof of the same cycle.
+
+rx_ready is also low during a BIST hold. The hold begins when the core sees the MBIST_CTRL
+request rise, and rx_ready falls in the cycle after. The hold ends when BIST done falls, and
+rx_ready can rise in the next cycle:
+
+- Normally done falls once the core has seen the request low and every lane has dropped its
+  own done.
+- When trst_n clears the request during the hold, the run still starts and completes, and
+  done rises and falls again at once. The hold lasts until then.
+- A core reset ends the hold. With MBIST_CTRL still 1 after the reset the core holds
+  nothing, since it waits to see the request low, so rx_ready returns as after any core
+  reset. The next hold begins when the request has been written 0 and then 1.
 
 The words that policing drops (:doc:`plan`, Sweep policing) are still taken with rx_ready
 high, and each case sets its sticky bit in STATUS. An early sof is one of them. It ends the
 sweep short, and the next sweep that reaches a lane is the one begun by the source's next
 sof.
 
-The source may spread a sweep's 1,024 samples over at most 8,640 cycles (75 us at 115 MHz),
-with rx_valid low between them. The lane window and the sweep interval hold at that pace
-(:doc:`plan`, Lane window), and a slower source makes every window longer than four
-sweep periods at 4 kHz.
+The source may spread a sweep's 1,024 samples over a longer time, with rx_valid low between
+them, up to the longest offering time that :doc:`plan` (Slow source) derives from the lane
+window. A slower source makes the lanes' windows longer than four sweep periods at 4 kHz.
 
 vid
 ~~~
@@ -100,10 +110,19 @@ vid_data, vid_sof and vid_valid hold until a cycle with vid_ready high. vid_read
 low for any time. No word is lost, and once every lane holds a sweep rx_ready stays low.
 vid_valid is low during a core reset, and a sweep cut by a core reset is not completed.
 
-A sweep without intervals leaves its first word 5,194 cycles after its sof is taken when
-the detector is idle, and up to 8,170 cycles after it when sweeps come back to back, since
-each waits for the detector to finish the sweep before it (workload run B3). A sweep with
-intervals takes up to its lane's window of 115,000 cycles.
+Because sweeps leave in order, a sweep's first word never leaves before the cycle after the
+previous sweep's last vid word. A sweep without intervals leaves its first word at the later
+of two points:
+
+- 5,194 cycles after its sof is taken when the detector is idle, and up to 8,170 cycles
+  after it when sweeps come back to back, since each waits for the detector to finish the
+  sweep before it (workload, runs B3 and B4)
+- the cycle after the previous sweep's last vid word
+
+Behind a sweep with intervals the second point decides. In the ridges run (run B4) five clean
+sweeps behind refilled ones, and two behind those, each left in the cycle after the sweep
+before it, up to 105,456 cycles after its sof. A sweep with intervals takes up to its lane's
+window of 115,000 cycles. These figures hold while vid_ready stays high.
 
 AHB-Lite slave
 --------------
@@ -118,8 +137,12 @@ and hmastlock are ignored, so each beat of a burst is a single access.
   two-cycle ERROR response (hreadyout low and hresp high, then hreadyout high and hresp
   high) and has no effect.
 - A write to a read-only register is ignored with OKAY.
-- A read returns the register's value at the end of its address phase, except that a read
-  directly after a write to the same register returns the written value.
+- A read returns the register's value at the end of its address phase, which takes in a
+  write whose data phase falls in that cycle. A read directly after a write to CODE_LO,
+  CODE_HI, THRESHOLDS or IRQ_ENABLE therefore returns the written value (bits 4:0 of
+  IRQ_ENABLE). Directly after a write, STATUS reads with the written ones cleared (and any
+  event of that cycle set), and COMMIT reads 1 after a write of 1. A write changes nothing
+  that a read of ID, PARAMS or a core value returns.
 - Bits not listed in the register table read as 0 and ignore writes.
 - During hresetn hreadyout is high, hresp is OKAY, hrdata is 0 and no transfer is taken. A
   transfer in the first cycle after hresetn ends is served normally.
@@ -351,11 +374,11 @@ Where the order is free, either outcome shown is correct and tests must accept b
    * - Core reset during a commit
      - The core ends up with the held set, either through the handshake in flight or through the replay. COMMIT reads 1 until the handshake has completed.
    * - Core reset during BIST
-     - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high.
+     - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high, so with MBIST_CTRL still 1 there is no hold and rx_ready returns once the core's copy is valid.
    * - hresetn alone during a commit
      - The core's copy comes from stable held registers. When hresetn ends the slave commits the reset values, so the core runs with the default configuration from the next sweep that starts. A queued commit is dropped.
    * - trst_n alone during BIST
-     - The request falls but the run completes. done rises and falls again at once, and rx_ready returns.
+     - The request falls but the run completes. done rises and falls again at once, and rx_ready returns in the cycle after done falls.
    * - Two lanes offer up-stream words at once
      - Each lane has its own FIFO in the hub. The collector forwards output sweeps in sweep order, and the detector takes magnitude streams in dispatch order. A lane whose turn has not come is held by its ready and loses nothing.
    * - STATUS write (W1C) in the cycle an event arrives

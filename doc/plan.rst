@@ -323,15 +323,45 @@ The run measured 26,085 cycles, within the 28,750 of 4 kHz. The margin absorbs b
 on vid. The measured SRAM is read until the output ends, so the lane's next load starts
 after it.
 
-A front end need not offer a sweep at full rate. A lane's window is its load, T + 3 cycles
-when the 1,024 samples are offered over T cycles, plus a remainder that does not depend on T
-once the detector has finished the sweep before. The slow-source run measured that
-remainder as 106,350 cycles at P = 12, so T may be at most 115,000 - 3 - 106,350 = 8,647
-cycles. The interface gives 8,640 cycles (75 us), and the slow-source run at that pace
-measured a window of 114,993 cycles and a sweep interval of 28,176 cycles.
-
 The workload run checks three goals: window_cycles at most 115,000, sweep_cycles at most
 28,750 and iterations at least 2P. iteration_cycles is reported.
+
+Slow source
+~~~~~~~~~~~
+
+A front end need not offer a sweep at full rate. When it spreads the 1,024 samples over T
+cycles, a lane's window is its load of T + 3 cycles (the samples and the three configuration
+words, as in the table's first row) plus a remainder. Once T exceeds C + tail = 4,003 cycles
+the detector has finished the sweep before, so the remainder does not depend on T, and by
+the table it is at most
+
+  2,776 + 1,227 + 24 x 4,256 + 1,024 = 107,171 cycles at P = 12
+
+for the first compression, the detector's tail and list, the iterations at their bound and
+the output. A run's window stays below this bound whenever its iterations are shorter than
+their bound, so the longest offering time is taken from the bound and not from a measured
+window.
+
+A lane takes a sweep every four sweep periods at 4 kHz, so its window and what lies between
+two of its windows must fit in 115,000 cycles. We keep 121 cycles for the latter:
+
+- The release, 4 cycles. The collector frees the lane when it passes the last up word on
+  to vid, and the next sof can be taken once the ownership has cleared and rx_ready has
+  risen. In run B4 the window at the ports is WINDOW_MAX + 3 (slow_source and workload),
+  and the workload takes the sof four sweeps on in the cycle after the lane's last vid word.
+- Back-pressure on vid, 117 cycles (about 1 us). Every cycle with vid_ready low while a
+  sweep leaves makes its window a cycle longer. The figure rounds the limit to 67.0 us.
+
+T may therefore be at most 115,000 - 3 - 107,171 - 4 - 117 = 7,705 cycles, which is
+67.0 us at 8.695 ns. This is the longest offering time of the interface. A slower source,
+or a video processor that holds vid_ready low for longer while a sweep leaves, can make a
+lane's turn longer than four sweep periods, and a 4 kHz source then falls behind by the
+excess every four sweeps.
+
+The slow_source run of the testbench offers every sweep over 7,705 cycles and fails a
+remainder over the bound. In run B4 it measured a window of 114,059 cycles (remainder
+106,351, below the bound because its iterations stay under 4,256 cycles), a sweep interval
+of 27,942 cycles and at most 112,528 cycles between two sweeps of one lane.
 
 Units
 -----
@@ -429,7 +459,8 @@ rst_n alone
   the next snapshot. The core's configuration copy is invalid after the reset, so the core
   asks for a replay and rx_ready stays low until the slave has re-sent the held set. A
   commit in flight completes with the held set. A BIST run in progress stops, done falls and
-  the core ignores the request until it has seen it low. SRAM contents are undefined after
+  the core ignores the request until it has seen it low, so no BIST hold keeps rx_ready low
+  even while MBIST_CTRL still reads 1. SRAM contents are undefined after
   the reset, and no SRAM word is read before it is written again. The AHB registers, STATUS
   and the TAP are unchanged.
 
@@ -444,7 +475,8 @@ hresetn alone
 trst_n alone
   The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST_CTRL request returns
   to 0. A BIST run is never aborted by the request falling. It finishes, done rises and falls
-  again at once, and rx_ready returns. The core, the slave and the traffic are unaffected.
+  again at once, and the BIST hold keeps rx_ready low until done has fallen. The core, the
+  slave and the traffic are otherwise unaffected.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -549,7 +581,14 @@ A run goes as follows.
 5. ixr_mbist sets fail[15:0] and then raises done last. MBIST_STATUS captures {done, fail}.
 6. The TAP writes 0 to MBIST_CTRL. bist_start stays high until the core sees the request
    low. The core then drops bist_start, waits for every lane's bist_done to fall and drops
-   done. The hold ends there, and rx_ready returns.
+   done. The hold ends there, and rx_ready can rise in the next cycle.
+
+The hold always ends with the fall of done, not with the request. When trst_n clears the
+request during the hold, the run still starts once the unit is quiet and completes, and
+done rises and falls again at once. A core reset ends the hold and the run together. The
+core then waits to see the request low, so with MBIST_CTRL still 1 there is no hold, and
+rx_ready returns as after any core reset once the configuration copy is valid. A new hold
+begins only after the request has been written 0 and then 1.
 
 fail[2:0] belongs to lane 0 (measured, reconstructed, estimate), [5:3] to lane 1, [8:6] to
 lane 2, [11:9] to lane 3 and [15:12] to history slots 0 to 3. The history count restarts
@@ -690,24 +729,30 @@ and Metal4 0.48 um, Metal3 and Metal5 0.42 um, TopMetal1 3.28 um).
 =====================================  ==============  ======  ============================  =====
 Route                                  Layers          Tracks  Planned wires                 Use
 =====================================  ==============  ======  ============================  =====
-Corridor beside lane 0                 Metal2, Metal4  166     lane 2 (102), lane 1's east   79%
-                                                               group (29, lowest 300 um)
+Corridor beside lane 0                 Metal2, Metal4  166     lane 2 (102)                  61%
 Corridor                               TopMetal1       12      trunks to lanes 2 and 3,      33%
                                                                2 tracks each
 Band over lane 0 (400 um)              TopMetal1       121     lane 3 (102)                  84%
 Corridor from lane 2's ports up        Metal2, Metal4  166     lane 3 (102)                  61%
-Band over lane 1 (west side, MY)       TopMetal1       121     all sample wires (35)         29%
+Over lane 1's west 200 um (R0)         TopMetal1       45      all sample wires (35)         78%
 Channel under lane 2 or lane 3         Metal3, Metal5  190     one lane's streams (74)       39%
 South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0's streams    14%
                                                                (74)
 =====================================  ==============  ======  ============================  =====
 
-The sample wires from both inner edges turn the inner corner and run over lane 1's band,
-which keeps them out of the corridor. The table checks capacity and is not a route. The
-global route of the top must finish with zero overflow. Each link is one cycle between
-registered ports. The longest run, from the hub to lane 3's pins, is about 2.2 mm on
-TopMetal1, or about 0.25 pF at 0.11 fF/um (area and edge capacitance from the LEF, coupling
-aside) *(estimate)*. Its wire resistance is about 30 ohm, so the delay is set by the driver.
+Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the
+corridor. Its strap-free band lies along its east side, about 1.25 mm from the inner corner,
+and no planned wire uses it. The sample wires from both inner edges turn the inner corner and
+run down over lane 1's west part on TopMetal1, which keeps them out of the corridor. There
+the lane's TopMetal1 straps stand in three pairs and take 15 of the 60 tracks. The top's
+routing settings keep half of the rest free, because wires packed between the straps left
+shorts (run T5), so the router sees about 22 tracks for the 35 wires, and the release's
+global route ends with its overflow on TopMetal1 over lane 1 (run T16).
+
+The table checks capacity and is not a route. The global route of the top must finish with
+zero overflow. Each link is one cycle between registered ports. The longest run, from the
+hub to lane 3's pins, is about 2.2 mm on TopMetal1, or about 0.25 pF at 0.11 fF/um (area and
+edge capacitance from the LEF, coupling aside) *(estimate)*. Its wire resistance is about 30 ohm, so the delay is set by the driver.
 No repeater can stand over a lane, so the hub's drivers are sized for the whole run.
 
 Power and current
