@@ -213,7 +213,12 @@ history of sweeps compressed with the code that the front end sent. The history 
   the code that it was sent with, so a target shows at the same cell and with the same
   height (32 A for amplitude A) under any code, and only the range sidelobes differ.
   Restarting at every code change would switch excision off for three sweeps at each change,
-  and for good with a code that changes before every sweep.
+  and for good with a code that changes before every sweep. Note that the sidelobes beside a
+  strong target do change with the code: until two sweeps under the new code are in the
+  history, cells beside such a target can exceed the median by more than a low ridge
+  threshold and be excised. The model shows this at a ridge threshold of 200 with the
+  testbench's targets and not at 800, so the ridge threshold must stay above the sidelobe
+  level of the strongest target across a code change.
 - In release 1.0 the sweeps under the reset configuration write their magnitudes into the
   history. After the first commit of a real code, a target of the real code compresses to
   about zero in that history and to 32 A in the sweep, so it is flagged and excised in the
@@ -224,13 +229,18 @@ holds in the cycle after the sweep's sof is taken, :ref:`requests-that-meet`):
 
 - After power-up or rst_n the core's copy is invalid, rx_ready stays low until the slave has
   re-sent its held set, and the core reset restarts the history in any case.
-- After hresetn alone the slave commits its reset values once it sees the core's acknowledge
-  low. Every sof taken after that commit completes and before software's next commit
-  completes starts a sweep under the reset code. When software restores the configuration at
-  once, that window lasts up to about 2 us (two commits of at most 1 us each): a sof taken in
-  it starts a sweep under the reset code, and the first sweep after it with the restored
-  code restarts the history. With no sof in the window nothing restarts. Software cannot
-  choose the outcome.
+- After hresetn alone the slave commits its own registers once it sees the core's
+  acknowledge low, in the fourth hclk cycle after hresetn ends. The commit copies CODE_LO,
+  CODE_HI and THRESHOLDS as they stand in that cycle: the reset values, or the values that
+  software wrote in the first three cycles (release 1.0 and later). A COMMIT write in those
+  cycles is taken by the same commit. Every sof taken after that commit completes and
+  before software's next commit completes starts a sweep with that set.
+- When software restores the configuration at once, that window lasts up to about 2 us
+  (two commits of at most 1 us each). A sof taken in it starts a sweep under the reset code
+  if software's writes came after the slave's copy, and the first sweep after it with the
+  restored code restarts the history. If software had written a real code before the copy,
+  the sweep takes that code with whatever else the copy held, and nothing restarts. With no
+  sof in the window nothing restarts either. Software cannot choose the outcome.
 - Software can tell afterwards: ACTIVITY bit 9 falls at a restart and stays low until the
   third sweep from it has been detected, hundreds of microseconds at the sweep rates of the
   plan, so a poll of ACTIVITY every few microseconds after the commit sees it. COMMIT reading
@@ -360,7 +370,7 @@ Where the order is free, either outcome shown is correct and tests must accept b
    * - Commit of a real code at a sweep's start, after sweeps under the reset code (from release 1.1)
      - The sweep uses the reset code or the new one, as in the row above. With the new code it is the first sweep under a real code and restarts the history; with the reset code the next sweep does. Either is correct, and tests must accept both.
    * - hresetn alone in mid-traffic, configuration restored by software at once (from release 1.1)
-     - The slave commits its reset values and then software's set. A sof taken between the completion of the two commits starts a sweep under the reset code, and the next sweep with the restored code restarts the history; without such a sof nothing restarts (History restart). Both outcomes are correct, and tests must accept both; ACTIVITY bit 9 tells which one happened.
+     - The slave commits its registers as they stand in the fourth hclk cycle after hresetn (reset values, or software's writes of the first three cycles), and then software's set. A sof taken between the completion of the two commits starts a sweep with the first set: under the reset code the next sweep with the restored code restarts the history, and under a written real code nothing restarts. Without such a sof nothing restarts (History restart). All three outcomes are correct, and tests must accept each; ACTIVITY bit 9 tells whether the history restarted.
    * - AHB access to CODE_LO, CODE_HI or THRESHOLDS while their commit is in flight
      - A read returns the register, not the held set. A write changes the register only. The commit in flight carries the held set unchanged.
    * - Second commit while one is in flight
@@ -376,7 +386,7 @@ Where the order is free, either outcome shown is correct and tests must accept b
    * - Core reset during BIST
      - The run stops and done falls while fail holds. The SRAM contents are undefined. No new run starts until the request has been seen low and then high, so with MBIST_CTRL still 1 there is no hold and rx_ready returns once the core's copy is valid.
    * - hresetn alone during a commit
-     - The core's copy comes from stable held registers. When hresetn ends the slave commits the reset values, so the core runs with the default configuration from the next sweep that starts. A queued commit is dropped.
+     - The core's copy comes from stable held registers. When hresetn ends the slave commits its registers as they stand in the fourth hclk cycle after it, the reset values unless software has written them since, and the core uses that set from the next sweep that starts. A queued commit is dropped.
    * - trst_n alone during BIST
      - The request falls but the run completes. done rises and falls again at once, and rx_ready returns in the cycle after done falls.
    * - Two lanes offer up-stream words at once

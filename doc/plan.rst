@@ -468,8 +468,10 @@ hresetn alone
   The slave's registers return to their reset values, irq falls and STATUS is cleared. The
   copies of core values read 0 until the next snapshot. The held registers keep their
   values, so a commit that the core is copying reads stable data. When hresetn ends the
-  slave commits its reset values as soon as it sees the core's acknowledge low, and the core
-  then runs with the default configuration from the next sweep that starts. A commit queued
+  slave commits its registers as soon as it sees the core's acknowledge low, in the fourth
+  hclk cycle, and the core runs with that set from the next sweep that starts. The set is
+  the reset configuration unless software has written a register in the first three
+  cycles, whose value the commit then carries. A commit queued
   before the reset is dropped. Core traffic and BIST continue.
 
 trst_n alone
