@@ -233,9 +233,24 @@ module ixr_tb;
     $fclose(handle);
   endtask
 
+  // Case files are read from the tests folder beside the bench's own folder, so that a
+  // patched copy of the project reads its own cases.
+  function automatic string case_folder();
+    string file;
+    int cut;
+    file = `__FILE__;
+    cut = -1;
+    for (int i = 0; i < file.len(); i++) begin
+      if (file[i] == "/") begin
+        cut = i;
+      end
+    end
+    return (cut < 0) ? "../tests/cases/" : {file.substr(0, cut), "../tests/cases/"};
+  endfunction
+
   task automatic load_case(string name);
     string prefix;
-    prefix = {"tests/cases/", name};
+    prefix = {case_folder(), name};
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_rx[i] = CASE_END;
       case_vid[i] = CASE_END;
