@@ -1,7 +1,8 @@
 # ECO OF RELEASE 1.1
 # The patches in eco/ change a copy of the project under build/eco/src, whose RTL is
 # synthesized and brought into the routed top of release 1.0 by flow/top/eco.tcl. The
-# changed top has its own results folder, GDS and views.
+# copy's test cases come from its own model. The changed top has its own results folder,
+# GDS and views.
 
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE = build/eco/src
@@ -41,6 +42,7 @@ do-eco-copy:
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py --out tests/cases > gen_cases.log
 	$(PYTHON) $(ECO_SOURCE)/scripts/write_designs.py --prefix $(ECO_SOURCE)
 
 do-synth-eco:
