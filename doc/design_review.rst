@@ -233,8 +233,8 @@ that RTL) shows the result.
      - Sweeps under the reset configuration write their magnitudes, compressed with a code that the front end did not send, into the history. After the first commit of a real code the next two sweeps meet that history, so a target is flagged, widened to its 32 raw samples, excised and not refilled.
      - serious
      - Release 1.1 history restart (rows E1 to E6)
-     - release 1.1 runs
-     - open until the release 1.1 runs
+     - history_restart, and the ECO's sign-off run
+     - failed on 1.0 (run B5a), passed on 1.1 (run B5); the ECO's sign-off passed but for its record (run X3)
    * - V2
      - The interface's longest offering time of 8,640 cycles rests on a remainder measured in one run (106,350 cycles), 7 cycles inside the budget. By the window table the remainder can reach 2,776 + 1,227 + 24 x 4,256 + 1,024 = 107,171 cycles, so at 8,640 cycles a window can reach 115,814 and a 4 kHz source falls behind every four sweeps. The 75 us given with it is 8,625 cycles.
      - serious
@@ -265,3 +265,73 @@ that RTL) shows the result.
      - The table counts the sample wires over lane 1's west 200 um, between its straps (45 tracks, 78%, of which the router keeps half free), and the corridor beside lane 0 carries lane 2 alone (61%).
      - the top's floorplan script (every lane R0) and routing settings (TopMetal1 at 0.5 over lane 1's west 200 um)
      - corrected by reading; the release's global route ends with 337 tracks over, on TopMetal1 over lane 1 (runs T16 and R2)
+
+Review of the history restart plan (release 1.1)
+------------------------------------------------
+
+The plan for V1 was reviewed once by reading, in its first form (a restart at every code
+change, with the logic beside the detector), against the requirements and the released
+specification. That round gave E1 to E6, and the plan was rewritten before the work. The
+testbench run history_restart, written from the interface by someone other than the RTL
+patch's author, and the ECO's own sign-off run cover them. F1 and F2 were found by that
+testbench run and by the model while it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A restart at every code change leaves excision off for good when the code changes before every sweep (A, B, A, B), and on in only k - 3 of k sweeps when it changes every k. A change between real codes needs no restart, because a target compresses to 32 A under any code that it was sent with.
+     - serious
+     - The history restarts only at the first sweep with a code that is not all zeros after a sweep under the all-zero reset code.
+     - history_restart: a change between two real codes keeps the ridges excised and the targets whole; the first real code after the reset code restarts
+     - failed on 1.0 as it should (run B5a: targets excised in the first sweep under the real code); passed on 1.1 (run B5)
+   * - E2
+     - "After hresetn alone the history restarts, and again at software's next commit" does not follow from a rule per sweep: with software recommitting at once no sweep may use the reset values, and a sof inside the window gives a restart. A test written from that sentence fails either way.
+     - serious
+     - The interface states the rule in terms of sweeps, says which sweeps use which set after hresetn alone, and how software can tell (ACTIVITY bit 9). Tests accept every allowed outcome.
+     - history_restart: hresetn alone in mid-traffic with the configuration restored at once
+     - passed (run B5): one trial under the reset code with a restart, one under the slave's copied set with none; the outcome with no sof in the window was not seen
+   * - E3
+     - A [frozen] placement "except the new cells and flops" fails a correct ECO, because bringing in a changed register's fan-in cone replaces 1.0 cells and free space exists only where fill is removed.
+     - serious
+     - The mark joins the existing restart net through new gates (a nor2 for the detector's idle flag and an a21o), so no 1.0 logic cell is replaced. Fill is not compared (physical-only), and the new cells are listed by name.
+     - the ECO configuration's frozen check and goals
+     - passed: cells_removed, cells_resized and cells_moved 0, cells_added 39 (run X3)
+   * - E4
+     - A compare beside the detector would need the 128 operand bits from the dispatcher: 129 long new nets in a top whose corridor is full.
+     - serious
+     - The compare (any bit of the 64 code bits, and the same for the previous sweep) and the one-deep mark store sit beside the dispatcher's configuration registers, and one net (the mark through the join) reaches the detector's restart loads.
+     - ECO route and the sign-off electrical and slack checks
+     - passed: 125 nets rerouted against a goal of 130, no new overflow after the incremental route, electrical and slack passed (run X3)
+   * - E5
+     - A code-changing commit at a sweep's start can mark that sweep or the next.
+     - minor
+     - The interface's table of requests that meet has the row, and tests accept both.
+     - history_restart: commits meeting the first sof after the reset code at several offsets
+     - passed (run B5): the reset code at offsets -3 and 0, the real code at 4, 8, 12 and after COMMIT read 0
+   * - E6
+     - The appended flops lengthen one of the top's clk chains.
+     - minor
+     - The chain lengths in the integration notes and the scan check follow the changed netlist.
+     - make scan-sim on the changed top's netlist
+     - passed: 46 chains shift, the top's chain 4 at 452 flops (run X3's build)
+   * - F1
+     - After hresetn alone the slave's own commit copies its registers in the fourth hclk cycle after the reset, so a restore that writes CODE_LO in the first cycle sends a set that is neither the reset values nor the restored set. The sweep passes and nothing restarts, which the interface did not allow.
+     - minor
+     - Release 1.0 behaviour of the slave, now stated in the interface and the plan, with a third outcome in the table of requests that meet. The testbench accepts it.
+     - history_restart, hresetn trials
+     - passed (run B5): sweep 12 ran under the copied set and passed; forbidding that outcome made the run fail
+   * - F2
+     - After a change between real codes the sidelobes beside a strong target differ from the history's, and at the ridge threshold of 200 that the other scenes use the model flags cells beside every target for two sweeps.
+     - minor
+     - Stated in the interface: the ridge threshold must stay above the sidelobe level of the strongest target across a code change. The restart scene uses 800.
+     - model, restart scene
+     - shown by the model; no RTL change, the rule of E1 stands
+

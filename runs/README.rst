@@ -127,6 +127,24 @@ working tree that this commit then took in.
      - 
      - 
      - 11 runs passed
+   * - B5a
+     - 0483127
+     - unit, every testbench run with history_restart, on the RTL of release 1.0
+     - targets excised in the first two sweeps under a real code, no restart in ACTIVITY
+     - 
+     - 
+     - 
+     - 
+     - 11 runs passed, history_restart failed
+   * - B5
+     - 0483127
+     - unit, the same on the RTL of release 1.1
+     - hresetn trials: sweep 12 under the own commit's copy (restored CODE_LO, reset thresholds), sweep 18 under the reset code and a restart; ACTIVITY and vid fit one outcome
+     - 
+     - 
+     - 
+     - 
+     - 12 runs passed
    * - LB1
      - (b20b3cd)
      - lane, routed, whole sign-off
@@ -343,6 +361,7 @@ Records:
 - t2_channel_rails.rst: no rows in the channels between west-arm lanes
 - b1_lane_window.rst: detector pacing at start-up
 - b3_sample_path.rst: the sample path before and after the change
+- b5_history_restart.rst: the history restart run on releases 1.0 and 1.1, and the outcomes of hresetn alone
 - r1_release.rst: the release build, its verdicts, peak-load report and netlist simulations
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
