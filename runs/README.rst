@@ -128,7 +128,7 @@ working tree that this commit then took in.
      - 
      - 11 runs passed
    * - B5a
-     - 0483127
+     - (f2aab22)
      - unit, every testbench run with history_restart, on the RTL of release 1.0
      - targets excised in the first two sweeps under a real code, no restart in ACTIVITY
      - 
@@ -137,7 +137,7 @@ working tree that this commit then took in.
      - 
      - 11 runs passed, history_restart failed
    * - B5
-     - 0483127
+     - (f2aab22)
      - unit, the same on the RTL of release 1.1
      - hresetn trials: sweep 12 under the own commit's copy (restored CODE_LO, reset thresholds), sweep 18 under the reset code and a restart; ACTIVITY and vid fit one outcome
      - 
