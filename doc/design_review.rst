@@ -291,7 +291,7 @@ testbench run and by the model while it was written.
      - serious
      - The history restarts only at the first sweep with a code that is not all zeros after a sweep under the all-zero reset code.
      - history_restart: a change between two real codes keeps the ridges excised and the targets whole; the first real code after the reset code restarts
-     - failed on 1.0 as it should (run B5a: targets excised in the first sweep under the real code); passed on 1.1 (run B5)
+     - failed on 1.0 as it should (run B5a: targets excised in the first sweep under the real code); passed on 1.1 (run B5) and on the changed top's final netlist from four start states (gatesim of run R3)
    * - E2
      - "After hresetn alone the history restarts, and again at software's next commit" does not follow from a rule per sweep: with software recommitting at once no sweep may use the reset values, and a sof inside the window gives a restart. A test written from that sentence fails either way.
      - serious

@@ -352,6 +352,51 @@ working tree that this commit then took in.
      - 337
      - 
      - SIGNOFF PASS at the release bars, lane 30 and top 31 checks, record matched; make signoff SIGNED OFF, 25 min after a 10-minute rebuild
+   * - X1
+     - before 66e55e4
+     - top, ECO of release 1.1 on the routed 1.0 top, cells at the mean of their nets
+     - +0.777 (flow)
+     - 0
+     - +0.138 (flow)
+     - 
+     - 0 (router)
+     - 39 cells added, 0 changed; 22 untouched nets moved, nets_rerouted 138 over the goal of 130
+   * - X2
+     - before 66e55e4
+     - top, ECO with the dispatcher side gathered in the emptiest window nearby
+     - +0.780 (flow)
+     - 0
+     - +0.138 (flow)
+     - 
+     - 0 (router)
+     - 30 untouched nets moved (144 rerouted by the DEF comparison); not kept
+   * - X3
+     - (8c250eb)
+     - top, ECO with untouched nets giving way last, whole sign-off of the changed top
+     - +0.781
+     - 0
+     - +0.146
+     - 
+     - 0
+     - every check passed but record (no row yet); 11 nets moved, 125 rerouted, 39 cells added; 149.07 mW
+   * - R3a
+     - 1744a4c
+     - lane and changed top, make signoff SIGNOFF_RECORD=1 from a fresh clone, patch without its test
+     - lane +0.738, top +0.781
+     - 
+     - lane +0.071, top +0.146
+     - 337 (1.0)
+     - 
+     - SIGNED OFF in 41 min; rehearsal, its record not kept
+   * - R3
+     - 8f60a5b
+     - lane and changed top, make signoff SIGNOFF_RECORD=1 from a fresh clone
+     - lane +0.738, top +0.781
+     - 
+     - lane +0.071, top +0.146
+     - 337 (1.0)
+     - 0 (main rules)
+     - SIGNOFF PASS, lane 29 and top 31 checks, record written; make signoff SIGNED OFF in 54 min
 
 Records:
 
@@ -363,6 +408,8 @@ Records:
 - b3_sample_path.rst: the sample path before and after the change
 - b5_history_restart.rst: the history restart run on releases 1.0 and 1.1, and the outcomes of hresetn alone
 - r1_release.rst: the release build, its verdicts, peak-load report and netlist simulations
+- x1_eco.rst: the ECO of release 1.1 on the routed top, its placement, rerouted nets, paths and sign-off
+- r3_release11.rst: the record and release runs of release 1.1
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
