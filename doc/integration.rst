@@ -5,9 +5,11 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts of the release build, runs R1T (top) and R1L (lane) in
-the runs table (``make signoff`` at commit 319e080), and each table names its run. The
-peak-load figures are printed by ``make peak-report``.
+Figures come from the routed layouts of the release builds, in the runs table. Release 1.1
+changed only the top, by an ECO on its routed database: 39 cells beside the dispatcher, no
+pin, port, outline or other cell moved. Its run R3 (``make signoff`` at commit 8f60a5b) gave
+the figures of release 1.0's runs R1T (top) and R1L (lane) except where a table names R3.
+The peak-load figures are printed by ``make peak-report``.
 
 Outline
 -------
@@ -139,13 +141,13 @@ chip sets. A BIST run tests all 16 SRAMs in about 45 us and holds rx_ready low m
 Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8:6] lane 2,
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
-Every flop is on a scan chain. The chains below were traced from the final netlists of runs
-R1T and R1L.
+Every flop is on a scan chain. The chains below were traced from the final netlists of run
+R3, where the ECO's two registers end the top's chain of scan_out[4].
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
 =====================  ==============  ======================  ===================
-scan_in/out[6:0]       clk             7, top's own            450
+scan_in/out[6:0]       clk             7, top's own            452
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
@@ -185,7 +187,7 @@ VSS    south (2,867.07, 42)   13.6 mA          17.0 mA
 
 Run R1T, from ``make peak-report`` (commit c568954) on that run's current tables: the
 current in the grid's TopMetal2 node nearest each tap. Each rail's taps add up to
-124.2 mA, the 149.04 mW drawn at 1.20 V.
+124.2 mA, the 149.07 mW drawn at 1.20 V in run R3.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -195,7 +197,7 @@ runs. The drops are static, with ideal supplies at the taps.
 Figure                                      VDD                VSS                Run
 ==========================================  =================  =================  =======
 Power of one lane                           31.51 mW                              R1L
-Power of the block, lanes included          149.04 mW                             R1T
+Power of the block, lanes included          149.07 mW                             R3
 Hub's window in the workload                115.84 to 124.54 us                   R1T
 Drop inside a lane (limit 0.6%)             1.46 mV (0.12%)    1.55 mV (0.13%)    R1L
 Drop at the top (limit 1.0%)                9.40 mV (0.78%)    7.84 mV (0.65%)    R1T

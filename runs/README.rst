@@ -397,6 +397,15 @@ working tree that this commit then took in.
      - 337 (1.0)
      - 0 (main rules)
      - SIGNOFF PASS, lane 29 and top 31 checks, record written; make signoff SIGNED OFF in 54 min
+   * - R4
+     - c6a5abc
+     - lane and changed top, make signoff SIGNOFF_RELEASE=1 from a fresh clone
+     - lane +0.738, top +0.781
+     - 
+     - lane +0.071, top +0.146
+     - 337 (1.0)
+     - 0 (main rules)
+     - SIGNOFF PASS at the release bars, lane 30 and top 32 checks, record matched (38 of 38); make signoff SIGNED OFF in 44 min
 
 Records:
 

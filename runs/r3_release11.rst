@@ -60,6 +60,30 @@ Coverage of the changed top's bench is 99.6% of lines and 96.9% of branches, wit
 mutants and 16 of 20 control mutants caught; the lane's is 99.7%, 99.0%, 29 of 30 and 16 of
 20. Power of the changed top at its peak window is 149.07 mW, against 149.04 mW for 1.0.
 
+Run R4
+------
+
+Summary of ``make signoff SIGNOFF_RELEASE=1`` at commit c6a5abc (44 minutes)::
+
+    signoff-ixr_lane PASS  30 passed; setup_slack_ns=0.73757 hold_slack_ns=0.07102
+    signoff-ixr_eco  PASS  32 passed; setup_slack_ns=0.78131 hold_slack_ns=0.14602
+    flat-timing      PASS  worst setup 0.467 ns, hold 0.058 ns
+    em-lane          PASS  worst Metal1 77.5% of the bar, 0 over
+    em-top           PASS  worst TopMetal1 96.9% of the bar, 0 over
+    peak-report      PASS  worst summed drop 9.61 mV (50% of 1.6%) u_lane1 VDD, worst EM 96.9% ixr TopMetal1
+    scan-sim         PASS  9 chains, 1024 shift cycles;46 chains, 1024 shift cycles
+    bist-sim         PASS  0000 as expected;0100 as expected;2000 as expected
+    xcheck           PASS  2 of 2 levels known after reset
+    check-floorplan  PASS  53.8% of 1.724 mm2;40.1% of the top's own core, 1.775 mm2 (no target)
+    make signoff: SIGNED OFF
+
+The changed top's run at the release bars::
+
+    PASS  record       38 of 38 items passed
+    SIGNOFF PASS ixr_eco: 32 passed; not applicable: rebuilt, faults
+
+The build lines (layout stages, views) were those of R3 to the last figure.
+
 Not run
 -------
 
