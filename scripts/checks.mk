@@ -136,13 +136,14 @@ em:
 	$(PYTHON) scripts/em_check.py $(EM_RUN)/ir/*.current.csv --def $(EM_DEF) $(EM_LEFS) \
 	  --report $(CHECKS)/em/$(EM_LEVEL).txt
 
-# The hand-made tables: one within the bar, and one with items over it and
+# The hand-made tables on a hand-made grid that tests/layouts.py writes: one within the bar, and one with items over it and
 # segments that cannot be mapped, which must fail.
 em-cases:
 	mkdir -p $(CHECKS)/em
-	$(PYTHON) scripts/em_check.py tests/cases/em_good.current.csv --net VDD --def tests/cases/em_grid.def \
+	$(PYTHON) tests/layouts.py em_grid $(CHECKS)/em/em_grid.def
+	$(PYTHON) scripts/em_check.py tests/cases/em_good.current.csv --net VDD --def $(CHECKS)/em/em_grid.def \
 	  --tech-lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef > $(CHECKS)/em/cases_good.txt
-	! $(PYTHON) scripts/em_check.py tests/cases/em_bad.current.csv --net VDD --def tests/cases/em_grid.def \
+	! $(PYTHON) scripts/em_check.py tests/cases/em_bad.current.csv --net VDD --def $(CHECKS)/em/em_grid.def \
 	  --tech-lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef > $(CHECKS)/em/cases_bad.txt
 	grep -q "2 items over the bar" $(CHECKS)/em/cases_bad.txt
 	grep -q "2 segments cannot be mapped" $(CHECKS)/em/cases_bad.txt

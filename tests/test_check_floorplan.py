@@ -2,9 +2,18 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layouts import FLOORPLAN_LANE, write  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-GOOD = CASES / "floorplan_lane.def"
+
+
+@pytest.fixture
+def good(tmp_path):
+    return write("floorplan_lane", tmp_path / "floorplan_lane.def")
 
 
 def run(def_file, *options):
@@ -14,7 +23,7 @@ def run(def_file, *options):
 
 
 def moved(tmp_path, old, new):
-    text = GOOD.read_text()
+    text = FLOORPLAN_LANE
     assert old in text
     bad = tmp_path / "bad.def"
     bad.write_text(text.replace(old, new))
@@ -23,7 +32,7 @@ def moved(tmp_path, old, new):
 
 def clocked_through_inverters(tmp_path, count):
     """The lane case with the clock of up_data_reg behind a chain of inverters."""
-    text = GOOD.read_text()
+    text = FLOORPLAN_LANE
     cells = "".join(f"- u_ports/clock_inverter{index} sg13g2_inv_1 + PLACED ( {1550000 + 1440 * index} 25200 ) N ;\n"
                     for index in range(count))
     nets = ["- clk ( PIN clk ) ( u_ports/down_data_reg CLK ) ( u_ports/clock_inverter0 A ) + USE CLOCK ;"]
@@ -39,8 +48,8 @@ def clocked_through_inverters(tmp_path, count):
     return changed
 
 
-def test_good_lane_passes():
-    result = run(GOOD, "--scan")
+def test_good_lane_passes(good):
+    result = run(good, "--scan")
     assert result.returncode == 0, result.stdout
     assert "floorplan targets met" in result.stdout
 
@@ -69,8 +78,8 @@ def test_unstitched_chain_fails(tmp_path):
     assert "FAIL  scan/coverage" in result.stdout
 
 
-def test_missing_settings_fails():
-    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(GOOD), "--lef", str(CASES / "floorplan.lef")]
+def test_missing_settings_fails(good):
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(good), "--lef", str(CASES / "floorplan.lef")]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1
     assert "FAIL  layers/settings" in result.stdout

@@ -1,4 +1,30 @@
-VERSION 5.8 ;
+#!/usr/bin/env python3
+"""Write the small hand-made layouts that the checks' tests read, at test time."""
+import argparse
+import sys
+from pathlib import Path
+
+# A two-strap grid, Metal5 across and TopMetal1 up, with one via stack where they cross.
+EM_GRID = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN em_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+VIAS 1 ;
+    - via5_6_4000_2200_2_4_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 470 530 420  + ROWCOL 2 4  ;
+END VIAS
+SPECIALNETS 1 ;
+    - VDD ( PIN VDD ) + USE POWER
+      + ROUTED Metal5 2200 + SHAPE STRIPE ( 0 50000 ) ( 100000 50000 )
+      NEW TopMetal1 4000 + SHAPE STRIPE ( 50000 0 ) ( 50000 100000 )
+      NEW Metal5 0 + SHAPE STRIPE ( 50000 50000 ) via5_6_4000_2200_2_4_840_840 ;
+END SPECIALNETS
+END DESIGN
+"""
+
+# A lane-shaped block with its pins, a few cells and the nets between them.
+FLOORPLAN_LANE = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ixr_lane ;
@@ -60,3 +86,24 @@ NETS 8 ;
 END NETS
 
 END DESIGN
+"""
+
+LAYOUTS = {"em_grid": EM_GRID, "floorplan_lane": FLOORPLAN_LANE}
+
+
+def write(name, path):
+    Path(path).write_text(LAYOUTS[name])
+    return Path(path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("name", choices=sorted(LAYOUTS))
+    parser.add_argument("out", help="the DEF file to write")
+    arguments = parser.parse_args()
+    write(arguments.name, arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
