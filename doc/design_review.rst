@@ -309,7 +309,7 @@ testbench run and by the model while it was written.
      - serious
      - The compare (any bit of the 64 code bits, and the same for the previous sweep) and the one-deep mark store sit beside the dispatcher's configuration registers, and one net (the mark through the join) reaches the detector's restart loads.
      - ECO route and the sign-off electrical and slack checks
-     - passed: 125 nets rerouted against a goal of 130, no new overflow after the incremental route, electrical and slack passed (run X3)
+     - passed: 125 nets rerouted against a goal of 130, no gcell over capacity in the incremental route's table, electrical and slack passed (run X3)
    * - E5
      - A code-changing commit at a sweep's start can mark that sweep or the next.
      - minor

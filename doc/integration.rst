@@ -6,8 +6,8 @@ hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give ch
 integration what it needs to place, connect, power, time and test the block.
 
 Figures come from the routed layouts of the release builds, in the runs table. Release 1.1
-changed only the top, by an ECO on its routed database: 39 cells beside the dispatcher, no
-pin, port, outline or other cell moved. Its run R3 (``make signoff`` at commit 8f60a5b) gave
+changed only the top, by an ECO on its routed database: 39 cells in the hub, most of them
+beside the dispatcher, and no pin, port, outline or other cell moved. Its run R3 (``make signoff`` at commit 8f60a5b) gave
 the figures of release 1.0's runs R1T (top) and R1L (lane) except where a table names R3.
 The peak-load figures are printed by ``make peak-report``.
 

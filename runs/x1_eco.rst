@@ -119,3 +119,14 @@ Flat timing reports 13 unannotated drivers in every run. Its list
   parasitics for it. The buffer is part of the frozen lane of release 1.0 and stays.
 
 None of them drives a timed path.
+
+Left as it is
+-------------
+
+- The cone copied from the patched netlist already holds a nor2 of the detector's state
+  registers (``eco_14240_``, for the mark store's clear), and the join adds a second one
+  (``eco_detect_idle``) that computes the same idle flag. One of them is redundant. It was
+  noticed after the release runs and left, since removing it means a new ECO and sign-off.
+- The patched dispatcher's assertion that a sweep never starts while the mark of the sweep
+  before is still held (``mark_check``) passed in every run but has not been seen to fail
+  on a bad input.

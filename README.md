@@ -58,8 +58,9 @@ By the specification's definition, the sign-off command's PASS at every level an
 project's checks for the targets that it does not measure, release 1.1 is signed off. The
 lane's sign-off of 1.0 stands for its layout, which did not change. One rule of the flow
 stays open, outside those targets: the top's global route of 1.0 ends with 337 tracks of
-overflow although the detailed route is clean (see Open work). The ECO's incremental route
-added none.
+overflow although the detailed route is clean (see Open work). The ECO's incremental
+global route reported no gcell over capacity, a table that is not comparable with a full
+global route's.
 
 ## Release 1.0
 
@@ -101,7 +102,7 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
 | Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane 77.5% of that bar (Metal1), top 96.9% (TopMetal1 at a west tap) | 8f60a5b R3 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 8f60a5b R3 |
 | DRC, LVS | clean | lane clean with the extra rules; top clean with the main rules; the 1.0 top once with the extra rules | 8f60a5b R3, 319e080 R1D |
-| Global route of the top | no overflow | 337 tracks on the 1.0 top (router's total); detailed route clean; none added by the ECO | 319e080 T16 (open) |
+| Global route of the top | no overflow | 337 tracks on the 1.0 top (router's total); detailed route clean; the ECO's incremental route reported no gcell over capacity | 319e080 T16 (open) |
 | Lane size (estimate) | about 17,000 cells | 18,574 logic cells at P = 12 | 8f60a5b R3 |
 | Top's own size (estimate) | about 10,000 cells | 14,316 logic cells at synthesis of 1.0 and 39 from the ECO; 88,651 with the four lanes | 8f60a5b R3 |
 | Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 452 at the top; all 46 shift on the routed netlists | 8f60a5b R3 |
@@ -117,8 +118,8 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
   (the frozen RTL, and a lane whose timing view missed its minimum period), and the figure
   moves by hundreds of tracks with small placement changes; the lasting fix is more
   TopMetal1 room over lane 1 or fewer hold cells from balanced clock branches. It stands in
-  `signoff/pending` (runs/t15_top_overflow_metal5.rst). The ECO of 1.1 works beside the
-  dispatcher and added no overflow, but a later change that puts wires into that corridor or
+  `signoff/pending` (runs/t15_top_overflow_metal5.rst). The ECO of 1.1 works in the hub
+  beside the dispatcher, away from those places, but a later change that puts wires into that corridor or
   over lane 1's west part meets a global route that is already over capacity there, and its
   detailed route may not close.
 - The far lanes' link registers reach the hub 0.13 to 0.26 ns early at the slow corner and
