@@ -204,10 +204,11 @@ signoff:
 	MAKE="$(MAKE)" TOOL_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
 	  SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh
 
-# The top's DRC with the kit's extra rules, which the routine and release runs leave out
-# for time, on the GDS that make gds-top wrote. The configuration is the committed one
-# with the extra rules turned on.
-DRC_EXTRA_CONFIG ?= signoff/ixr.toml
+# The changed top's DRC with the kit's extra rules, which the routine and release runs
+# leave out for time, on the GDS that make gds-eco wrote. The configuration is the
+# committed one with the extra rules turned on. DRC_EXTRA_CONFIG=signoff/ixr.toml takes
+# the 1.0 top instead.
+DRC_EXTRA_CONFIG ?= signoff/ixr_eco.toml
 drc-extra:
 	mkdir -p build/signoff/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr_top.toml > build/signoff/config/ixr_top_extra.toml

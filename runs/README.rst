@@ -406,6 +406,24 @@ working tree that this commit then took in.
      - 337 (1.0)
      - 0 (main rules)
      - SIGNOFF PASS at the release bars, lane 30 and top 32 checks, record matched (38 of 38); make signoff SIGNED OFF in 44 min
+   * - R4D
+     - c6a5abc
+     - changed top, DRC with the kit's extra rules (make drc-extra) on the GDS of R4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers, 862 rules (779 s at 4 cores)
+     - 
+   * - R4A
+     - c6a5abc
+     - lane and changed top, the kit's antenna deck without its diode credit, on the GDS of R4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 antenna markers at both levels
+     - the same deck marks a hand-drawn inverter with a 1,400 um2 Metal1 plate on its input
 
 Records:
 

@@ -87,10 +87,33 @@ The build lines (layout stages, views) were those of R3 to the last figure.
 Not run
 -------
 
-- The top's DRC with the kit's extra rules (``make drc-extra``) was not run on the changed
-  top. It passed on the 1.0 top once (run R1D). The ECO changed only cells and wires of the
-  hub beside the dispatcher, which the main rules of both runs cover.
+- The top's DRC with the kit's extra rules was not run in R3 or R4. It ran afterwards on the
+  GDS of R4 (run R4D below).
 - The 1.0 top's own configuration (``signoff/ixr.toml``) is not run by ``make signoff`` any
   more. Its record rows in ``runs/signoff.csv`` stay those of release 1.0, and its bench
   figures changed with the testbench of 1.1 (slow_source), so its record check would now
   fail on them.
+
+Runs on the release GDS
+-----------------------
+
+Run R4D is ``make drc-extra`` in the clone of R4 (commit c6a5abc), which runs the sign-off
+command's DRC on the changed top with the kit's extra rules turned on, at four cores::
+
+    PASS  drc          3 of 3 items passed, 779 s
+      deck: ran 862 KLayout rules
+      note: black boxes, not checked inside: ixr_lane (passed in .../ixr_lane/report.json)
+
+The lane is checked with the extra rules in its own sign-off runs, so the top's run leaves it
+as a black box, as in R1D.
+
+Run R4A is the kit's antenna deck with its diode credit taken out, on the final GDS of the
+lane and of the changed top from R4. A net with a diode larger than 0.16 um2 passes, and every
+other net is held to the ratio without a diode. The sign-off command's antenna check works
+from the database, where the lane abstracts carry no antenna values, and the kit's own deck
+counts a driver that only a higher metal joins, so this deck is the one that sees a gate
+behind a lane pin. Both GDS gave no markers (5 minutes for the lane and 10 for the top, one
+core each). The same deck, on a hand-drawn cell with an ``sg13g2_inv_1`` whose input meets a
+1,400 um2 Metal1 plate, gave 14 markers (``Ant.b_Metal1`` and the cumulative rules above it),
+so the deck does fire on such a net. This run is not part of ``make signoff``.
+

@@ -101,7 +101,7 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
 | Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.13%, top 0.78% (149.07 mW), worst sum 0.80% (lane 1, VDD) | 8f60a5b R3 |
 | Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane 77.5% of that bar (Metal1), top 96.9% (TopMetal1 at a west tap) | 8f60a5b R3 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 8f60a5b R3 |
-| DRC, LVS | clean | lane clean with the extra rules; top clean with the main rules; the 1.0 top once with the extra rules | 8f60a5b R3, 319e080 R1D |
+| DRC, LVS | clean | lane clean with the extra rules; changed top clean with the main rules, and with the extra rules in a run of its own | 8f60a5b R3, c6a5abc R4D |
 | Global route of the top | no overflow | 337 tracks on the 1.0 top (router's total); detailed route clean; the ECO's incremental route reported no gcell over capacity | 319e080 T16 (open) |
 | Lane size (estimate) | about 17,000 cells | 18,574 logic cells at P = 12 | 8f60a5b R3 |
 | Top's own size (estimate) | about 10,000 cells | 14,316 logic cells at synthesis of 1.0 and 39 from the ECO; 88,651 with the four lanes | 8f60a5b R3 |
@@ -171,7 +171,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make signoff` | from a clean checkout: the lane, the 1.0 top and the ECO to GDS, `make views`, the sign-off command whole on the lane and on the changed top (`build/signoff/ixr_lane`, `build/signoff/ixr_eco`), then flat timing, EM at both levels, the peak-load report, scan shift, BIST, the reset check and the floorplan check on the changed top; it ends with one line a check and the wall time, and fails unless every check passes |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
-| `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
+| `make drc-extra` | the changed top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer with its map, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
