@@ -45,6 +45,12 @@ equivalence_job = sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' $(1) > $(2)
 four_state_run = $(SIM) sim -f $(1) --top ixr_tb +test=$(2) +period_ns=8.695 > $(3) 2>&1 \
   && grep -qx "BENCH PASS" $(3)
 
+# $(call four_state_run_at,FILELIST,RUN,LOG,THREADS)
+# The same run with a cap on the simulator's threads, which otherwise take
+# every core of the machine.
+four_state_run_at = $(SIM) sim -f $(1) --top ixr_tb --threads $(4) +test=$(2) +period_ns=8.695 > $(3) 2>&1 \
+  && grep -qx "BENCH PASS" $(3)
+
 # PROJECT CHECKS
 # Scan shift, memory BIST and reset harnesses on gate netlists, and the flat
 # timing sessions. The netlists run from X in the four-state simulator with
