@@ -6,6 +6,7 @@ include flow/top/top.mk
 include flow/top/eco.mk
 -include flow/lane/back.mk
 -include scripts/checks.mk
+include tests/assertions/assertions.mk
 
 # DESIGN FILES
 LANE_RTL = rtl/ixr_pkg.sv rtl/ixr_lane.sv $(sort $(filter-out rtl/ixr_lane.sv,$(wildcard rtl/ixr_lane_*.sv))) \
