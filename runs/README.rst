@@ -406,6 +406,15 @@ working tree that this commit then took in.
      - 337 (1.0)
      - 0 (main rules)
      - SIGNOFF PASS at the release bars, lane 30 and top 32 checks, record matched (38 of 38); make signoff SIGNED OFF in 44 min
+   * - A1
+     - 1066872
+     - unit, every RTL assertion and the ECO copy's mark_check on a mutant of its own (make assertion-check)
+     - 11 of 11 fired in four-state runs that pass on the unchanged source; 4 of the mutants pass the testbench's own checks
+     - 
+     - 
+     - 
+     - 
+     - 11 passed, 0 failed; a do-nothing mutant fails the target
 
 Records:
 
@@ -419,6 +428,7 @@ Records:
 - r1_release.rst: the release build, its verdicts, peak-load report and netlist simulations
 - x1_eco.rst: the ECO of release 1.1 on the routed top, its placement, rerouted nets, paths and sign-off
 - r3_release11.rst: the record and release runs of release 1.1
+- a1_assertions.rst: every assertion of the RTL seen to fire on a mutant, and what the testbench misses
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix

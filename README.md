@@ -162,6 +162,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 |---|---|
 | `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, `signoff run --only lock,design,bench` at both levels and on the ECO's patched copy (`signoff/ixr_eco.toml`), and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
+| `make assertion-check` | every assertion of the RTL and the ECO copy's mark_check, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; one line an assertion and a total, and it fails unless every assertion fires (27.6 s in run A1) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place-lane`, `make place-top` | the lane, then the top, through placement; stages rerun only when their inputs' content changes |
 | `make lane-final`, `make gds-top` | the lane to GDS with its routed views, then the release 1.0 top to GDS with the lanes merged |
