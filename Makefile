@@ -158,7 +158,7 @@ SIGNOFF_CORES ?= 12
 # Model, bench and lock at both levels and on the ECO's patched copy, the lane through
 # global placement with its checks, the equivalence of that netlist, the early sign-off
 # of both levels and the floorplan check.
-ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top eco-copy
+ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top eco-copy assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	signoff run signoff/ixr_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco

@@ -124,4 +124,4 @@ bound was judged by reading. They mark what the assertions and the runs cannot s
   the 6 or 7 window reads, so a window bound off by one cannot fire it. Its mutant removes
   the shift reads' parity term instead.
 
-Nothing is open. The target is not part of ``make ci``.
+Nothing is open. ``make ci`` runs the target, so every landing repeats it.

@@ -130,6 +130,12 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
   traffic are not covered, because the run reads detection from ACTIVITY between sweeps.
 - After a change between real codes, cells beside a strong target can be excised for two
   sweeps at a low ridge threshold (review row F2); the rule of release 1.1 accepts this.
+- Every assertion of the RTL fires on a mutant of its own (run A1), but four of those
+  mutants pass the testbench's own checks: both SRAM wrappers' BIST mode rule, the lane
+  sequencer's last-flag check and the dispatcher's start check, whose mutant lengthens the
+  window to 116,341 cycles, which only the sign-off goal judges. mark_check fires only
+  through the mark store, since no run has the marked sweep's header waiting as the sweep
+  before ends, and no run starts BIST while the detector works (runs/a1_assertions.rst).
 - No testbench run has a read meet a write's data phase, so the read-after-write rule (row
   V5) was read from the RTL only.
 - The sample-path change after RTL freeze, the detector pacing, the fixes V2 to V6 and the
@@ -160,7 +166,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, `signoff run --only lock,design,bench` at both levels and on the ECO's patched copy (`signoff/ixr_eco.toml`), and `--early` at both levels |
+| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench` at both levels and on the ECO's patched copy (`signoff/ixr_eco.toml`), and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
 | `make assertion-check` | every assertion of the RTL and the ECO copy's mark_check, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; one line an assertion and a total, and it fails unless every assertion fires (27.6 s in run A1) |
 | `make cases` | regenerates `tests/cases/` from the model |
