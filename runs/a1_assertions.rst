@@ -86,6 +86,15 @@ window_check's message::
 
     FAIL  queue_wrong_message  backpressure  backpressure failed without the message: ERROR: build/assertions/queue_wrong_message/rtl/ixr_lane_output.sv:72: up queue overflow
 
+Both SRAM wrappers raise the same message, so their two patches also name the file that must
+raise it (``# file:``). That was added after run A1, and the 512x64 patch given the 512x32
+wrapper's file fails the target::
+
+    FAIL  sram_wrong_file  bist_faults  bist_faults failed without the message from rtl/ixr_sram_512x32.sv:: ERROR: build/assertions/sram_wrong_file/rtl/ixr_sram_512x64.sv:55: A_BIST_EN changed next to a memory access
+
+With it, the whole target again gave 11 passed, 0 failed, and each SRAM mutant fired only
+its own wrapper (28 lines from the 512x32 wrapper, 84 from the 512x64 one).
+
 What the testbench misses
 -------------------------
 

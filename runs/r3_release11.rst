@@ -109,11 +109,10 @@ as a black box, as in R1D.
 
 Run R4A is the kit's antenna deck with its diode credit taken out, on the final GDS of the
 lane and of the changed top from R4. A net with a diode larger than 0.16 um2 passes, and every
-other net is held to the ratio without a diode. The sign-off command's antenna check works
-from the database, where the lane abstracts carry no antenna values, and the kit's own deck
-counts a driver that only a higher metal joins, so this deck is the one that sees a gate
-behind a lane pin. Both GDS gave no markers (5 minutes for the lane and 10 for the top, one
+other net is held to the ratio without a diode. It was run because the sign-off command's
+antenna check works from the database, where the lane abstracts carry no antenna values, so
+a gate inside a lane behind a top-level wire is judged only in the GDS. Both GDS gave no markers (5 minutes for the lane and 10 for the top, one
 core each). The same deck, on a hand-drawn cell with an ``sg13g2_inv_1`` whose input meets a
-1,400 um2 Metal1 plate, gave 14 markers (``Ant.b_Metal1`` and the cumulative rules above it),
+1,400 um2 Metal1 plate, gave 14 markers (``Ant.b`` on every metal from Metal1 to TopMetal2),
 so the deck does fire on such a net. This run is not part of ``make signoff``.
 

@@ -129,5 +129,5 @@ Left as it is
   noticed after the release runs and left, since removing it means a new ECO and sign-off.
 - The patched dispatcher's assertion that a sweep never starts while the mark of the sweep
   before is still held (``mark_check``) passed in every run here. It was later seen to fire
-  on a mark store without its clear branch (run A1, ``runs/a1_assertions.rst``), and it
-  cannot fire through the detector's side in any run of the testbench.
+  on a mark store without its clear branch (run A1, ``runs/a1_assertions.rst``). A mutant on
+  the detector's side did not raise it in the five runs tried there.

@@ -2,9 +2,10 @@
 # Each patch in tests/assertions plants one bug in a copy of the RTL under
 # build/assertions/NAME. Its header names the bug, the message that the bug must
 # raise, the testbench run that shows it and the source that is copied: the
-# project, or the ECO's patched copy (source: build/eco/src). A mutant passes when
-# its run fails with that message in the log and the same run passes on the
-# unchanged source. Runs go one after another, each at TOOL_THREADS threads.
+# project, or the ECO's patched copy (source: build/eco/src). Where two assertions
+# share a message, the header also names the file that must raise it. A mutant
+# passes when its run fails with that message in the log and the same run passes
+# on the unchanged source. Runs go one after another, each at TOOL_THREADS threads.
 
 ASSERTION_MUTANTS ?= $(sort $(wildcard tests/assertions/*.patch))
 ASSERTIONS = build/assertions
@@ -27,6 +28,7 @@ assertion-check: eco-copy
 	  run=$$(sed -n 's/^# run: //p' $$patch); \
 	  message=$$(sed -n 's/^# message: //p' $$patch); \
 	  source=$$(sed -n 's/^# source: //p' $$patch); \
+	  raiser=$$(sed -n 's/^# file: //p' $$patch); \
 	  source=$${source:-.}; \
 	  unchanged=$(ASSERTIONS)/unchanged$$(echo /$$source | sed 's|/\.$$||; s|/|_|g'); \
 	  folder=$(ASSERTIONS)/$$name; \
@@ -53,14 +55,14 @@ assertion-check: eco-copy
 	    $(call assertion_files,$$folder,$$source,$$folder/files.f); \
 	    if $(call four_state_run_at,$$folder/files.f,$$run,$$folder/$$run.log,$(TOOL_THREADS)); then \
 	      verdict="$$run passed on the mutant"; \
-	    elif ! grep -q -F -- "$$message" $$folder/$$run.log; then \
-	      verdict="$$run failed without the message: $$(grep -m 1 -E '^ERROR|BENCH FAIL' $$folder/$$run.log)"; \
+	    elif ! grep -F -- "$$message" $$folder/$$run.log | grep -q -F -- "$$raiser"; then \
+	      verdict="$$run failed without the message$${raiser:+ from $$raiser}: $$(grep -m 1 -E '^ERROR|BENCH FAIL' $$folder/$$run.log)"; \
 	    fi; \
 	  fi; \
 	\
 	  if [ -z "$$verdict" ]; then \
 	    passed=$$((passed + 1)); \
-	    echo "pass  $$name  $$run  $$(grep -m 1 -F -- "$$message" $$folder/$$run.log)"; \
+	    echo "pass  $$name  $$run  $$(grep -F -- "$$message" $$folder/$$run.log | grep -m 1 -F -- "$$raiser")"; \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL  $$name  $${run:-?}  $$verdict"; \

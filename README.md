@@ -133,9 +133,10 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
 - Every assertion of the RTL fires on a mutant of its own (run A1), but four of those
   mutants pass the testbench's own checks: both SRAM wrappers' BIST mode rule, the lane
   sequencer's last-flag check and the dispatcher's start check, whose mutant lengthens the
-  window to 116,341 cycles, which only the sign-off goal judges. mark_check fires only
-  through the mark store, since no run has the marked sweep's header waiting as the sweep
-  before ends, and no run starts BIST while the detector works (runs/a1_assertions.rst).
+  window to 116,341 cycles, which only the sign-off goal judges. mark_check was raised only
+  through the mark store, and a mutant on the detector's side passed the five runs tried.
+  Removing the detector term from BIST's quiet condition passed both BIST runs
+  (runs/a1_assertions.rst).
 - No testbench run has a read meet a write's data phase, so the read-after-write rule (row
   V5) was read from the RTL only.
 - The sample-path change after RTL freeze, the detector pacing, the fixes V2 to V6 and the
