@@ -120,10 +120,10 @@ bound was judged by reading. They mark what the assertions and the runs cannot s
   workload, resets, reset_min and commit_header runs of the ECO's copy all passed with this
   mutant, since in none of them is that echo waiting at that moment. Without the pacing, the
   ECO's workload run raised start_check but not mark_check. In 1.1 the detector spends at
-  least one cycle in WAIT_HEADER after every sweep, so mark_check can only fire through the
-  mark store itself or through a detector change that no run reaches.
+  least one cycle in WAIT_HEADER after every sweep, so by reading, mark_check can fire only
+  through the mark store itself or through a detector change that these runs do not reach.
 - A_BIST_EN (512x32). The BIST quiet condition without ``!detector_busy`` passed bist_traffic
-  and bist_faults, so no run starts a BIST while the detector works. Setting the mode in
+  and bist_faults, so neither BIST run starts a BIST while the detector works. Setting the mode in
   MARCH_SETTLE also keeps the rule. The rule is not judged during a reset or in the cycle
   after it, so by reading, a mode register with an asynchronous reset, which the comments of
   both BIST engines guard against, is out of its reach. That mutant was not run.
