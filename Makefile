@@ -3,7 +3,6 @@ LANE = build/ixr_lane
 
 include tools/tools.mk
 include flow/top/top.mk
-include flow/top/eco.mk
 -include flow/lane/back.mk
 -include scripts/checks.mk
 include tests/assertions/assertions.mk
@@ -155,18 +154,16 @@ check-floorplan: gpl-lane
 
 # CI
 SIGNOFF_CORES ?= 12
-# Model, bench and lock at both levels and on the ECO's patched copy, the lane through
+# Model, bench and lock at both levels, the lane through
 # global placement with its checks, the equivalence of that netlist, the early sign-off
 # of both levels and the floorplan check.
-ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top eco-copy assertion-check
+ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
-	signoff run signoff/ixr_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def
 
 # HAND-OFF VIEWS
-# Both levels' views are gathered under build/views from the routed results, the top's
-# from the ECO of release 1.1. Each
+# Both levels' views are gathered under build/views from the routed results. Each
 # Liberty view comes from a session of its own, read without the driving cells.
 VIEWS = build/views
 VIEW_CORNERS = slow typ fast
@@ -178,12 +175,12 @@ view_pairs = $(2)/final.gds:$(1).gds $(2)/$(1).lef:$(1).lef \
   $(foreach corner,$(VIEW_CORNERS),$(2)/final_$(corner).spef:$(1)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
 
-views: lane-final gds-eco views-eco
+views: lane-final gds-top views-top
 	rm -rf $(VIEWS)
 	status=0; \
 	for level in ixr_lane ixr; do \
 	  case $$level in ixr_lane) pairs="$(call view_pairs,ixr_lane,$(LANE))";; \
-	    *) pairs="$(call view_pairs,ixr,$(ECO_RESULTS))";; esac; \
+	    *) pairs="$(call view_pairs,ixr,$(TOP_RESULTS))";; esac; \
 	  mkdir -p $(VIEWS)/$$level; \
 	  for pair in $$pairs; do \
 	    source=$${pair%%:*}; view=$(VIEWS)/$$level/$${pair#*:}; \
@@ -205,11 +202,10 @@ signoff:
 	MAKE="$(MAKE)" TOOL_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
 	  SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh
 
-# The changed top's DRC with the kit's extra rules, which the routine and release runs
-# leave out for time, on the GDS that make gds-eco wrote. The configuration is the
-# committed one with the extra rules turned on. DRC_EXTRA_CONFIG=signoff/ixr.toml takes
-# the 1.0 top instead.
-DRC_EXTRA_CONFIG ?= signoff/ixr_eco.toml
+# The top's DRC with the kit's extra rules, which the routine and release runs leave out
+# for time, on the GDS that make gds-top wrote. The configuration is the committed one
+# with the extra rules turned on.
+DRC_EXTRA_CONFIG ?= signoff/ixr.toml
 drc-extra:
 	mkdir -p build/signoff/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr_top.toml > build/signoff/config/ixr_top_extra.toml

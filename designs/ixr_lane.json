@@ -60,7 +60,8 @@
       "+test=bist_traffic",
       "+test=ahb_tap",
       "+test=slow_source",
-      "+test=bist_faults"
+      "+test=bist_faults",
+      "+test=history_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -329,6 +329,126 @@ def check_policing(unit):
     assert unit.records[3].lane.iterations == model.iterations_for(model.DEFAULT_ACCUMULATORS)
 
 
+# HISTORY RESTART
+# A second code of low peak sidelobe (6 of 32) for the change between real codes.
+SECOND_CHIPS = [2, 2, 0, 1, 1, 1, 0, 2, 2, 0, 2, 1, 1, 1, 0, 1,
+                1, 2, 3, 2, 0, 2, 0, 3, 0, 2, 3, 0, 1, 0, 0, 2]
+SECOND_CODE = model.code_from_chips(SECOND_CHIPS)
+
+# At a ridge threshold of 200 the change between the two codes flags sidelobe cells next
+# to every target, so the threshold is set where only the bursts are flagged.
+RESTART_FIRST = model.Config(CODE, target_threshold=1200, ridge_threshold=800)
+RESTART_SECOND = model.Config(SECOND_CODE, target_threshold=1200, ridge_threshold=800)
+RESTART_RAISED = model.Config(SECOND_CODE, target_threshold=1200, ridge_threshold=900)
+RESTART_TARGETS = (180, 520, 860)
+RESTART_SLOTS = (40, 315, 415, 655, 755)
+
+# Sweep numbers of the restart scene
+RESTART_RESET = (0, 1, 2)
+RESTART_HRESETN = (12, 18)
+RESTART_ZERO = 23
+RESTART_TRIAL = (24, 25, 26, 27, 28)
+
+
+def restart_plan():
+    """Configuration and transmitted code of each sweep."""
+    plan = [(model.Config(), CODE_CHIPS)] * 3 + [(RESTART_FIRST, CODE_CHIPS)] * 4
+    plan += [(RESTART_SECOND, SECOND_CHIPS)] * 2 + [(RESTART_RAISED, SECOND_CHIPS)] * 14
+    plan += [(model.Config(), CODE_CHIPS)] + [(RESTART_FIRST, CODE_CHIPS)] * 5
+    return plan
+
+
+def restart(rng):
+    scene = Scene("restart")
+    targets = [(cell, rng.uniform(2500, 4000) * np.exp(1j * rng.uniform(0, 2 * np.pi)))
+               for cell in RESTART_TARGETS]
+
+    # One burst a sweep, cycling over five slots clear of the targets, so that no two
+    # of four sweeps in a row share ridge cells and the median of three stays clean.
+    for number, (config, chips) in enumerate(restart_plan()):
+        x = noise(rng)
+        for cell, amplitude in targets:
+            for k, chip in enumerate(chips):
+                if cell + k < model.CELLS:
+                    x[cell + k] += amplitude * (1j ** chip)
+        start = RESTART_SLOTS[number % len(RESTART_SLOTS)]
+        length = int(rng.integers(24, 41))
+        burst = chirp(rng, start, length, rng.uniform(11000, 17000))
+        scene.add_sweep(quantize(x + burst), config=config, clean=x,
+                        note="code {:x}, burst at {}+{}".format(config.code, start, length))
+    return scene
+
+
+class Release10Unit(model.Unit):
+    """The unit without the restart at the first real code."""
+
+    def _dispatch(self):
+        self.code_real_last = True
+        super()._dispatch()
+
+
+def rerun(records, configs, unit_class=model.Unit):
+    words = []
+    for record in records:
+        words += [(word, int(index == 0)) for index, word in enumerate(model.pack_samples(record.samples))]
+    unit = unit_class()
+    unit.run(words, configs)
+    return unit
+
+
+def near_target(intervals):
+    return any(start <= cell + model.CODE_LENGTH - 1 and cell <= end
+               for start, end in model.widen(intervals) for cell in RESTART_TARGETS)
+
+
+def check_restart(unit):
+    records = unit.records
+    configs = [record.config for record in records]
+    passed = set(RESTART_RESET) | {3, 4, 5} | {RESTART_ZERO} | set(RESTART_TRIAL[:3])
+    assert all(bool(record.lane.intervals) != (record.number in passed) for record in records)
+    assert not any(near_target(record.lane.intervals) for record in records)
+
+    # The 1.0 rule flags every target in the first two sweeps under the real code.
+    old = rerun(records, configs, Release10Unit)
+    for number in (3, 4):
+        assert all(any(start <= cell <= end for start, end in old.records[number].lane.intervals)
+                   for cell in RESTART_TARGETS)
+
+    # The other outcome of each meeting differs only in sweeps that then pass unchanged.
+    def other_outcome(reset_sweep, passing):
+        changed = list(configs)
+        changed[reset_sweep] = model.Config()
+        other = rerun(records, changed)
+        for number, record in enumerate(other.records):
+            own = number in passing
+            expected = model.pack_samples(records[number].samples) if own else records[number].lane.output_words()
+            assert record.lane.output_words() == expected, number
+
+    for number in RESTART_HRESETN:
+        other_outcome(number, range(number, number + 4))
+    other_outcome(RESTART_TRIAL[0], [RESTART_TRIAL[3]])
+
+    # After hresetn the slave's own commit can carry CODE_LO, or CODE_LO and CODE_HI, as
+    # software restored them, with the reset thresholds. The sweep under that set has no
+    # ridge and passes unchanged, and the sweeps after it are as in the case.
+    for number in RESTART_HRESETN:
+        restored = configs[number]
+        for code in (restored.code_lo, restored.code):
+            changed = list(configs)
+            changed[number] = model.Config(code)
+            copied = rerun(records, changed)
+            for later, record in enumerate(copied.records):
+                own = later == number
+                expected = model.pack_samples(records[later].samples) if own else records[later].lane.output_words()
+                assert record.lane.output_words() == expected, (number, later)
+
+    # The trial starts from the reset code, so a replay gives the same output.
+    again = rerun(records + records[RESTART_ZERO:], configs + configs[RESTART_ZERO:])
+    for number in range(RESTART_ZERO, len(records)):
+        assert again.records[number + len(records) - RESTART_ZERO].lane.output_words() == \
+            records[number].lane.output_words(), number
+
+
 # LANE CASES
 
 def lane_cases(rng, accumulators):
@@ -415,7 +535,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     for build, check, seed in ((workload, check_workload, 1), (ridges, check_ridges, 2),
-                               (policing, check_policing, 3), (slow, check_workload, 6)):
+                               (policing, check_policing, 3), (slow, check_workload, 6),
+                               (restart, check_restart, 7)):
         scene = build(np.random.default_rng(seed))
         unit = scene.run()
         scene.report(unit)

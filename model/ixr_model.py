@@ -358,6 +358,7 @@ class Unit:
 
     def core_reset(self):
         self.detector = Detector()
+        self.code_real_last = False
         self.sweep_number = 0
         self.loading = None
         self.seen_sof = False
@@ -412,6 +413,12 @@ class Unit:
     def _dispatch(self):
         record = SweepRecord(self.sweep_number, self.loading_config,
                              unpack_samples(self.loading), self.loading_events)
+        # From release 1.1: the first sweep with a code that is not all zeros after a
+        # sweep under the all-zero reset code restarts the history count.
+        code_real = record.config.code != 0
+        if code_real and not self.code_real_last:
+            self.detector.restart()
+        self.code_real_last = code_real
         self.loading = None
         self.sweep_number += 1
         self._process(record)

@@ -256,6 +256,19 @@ def test_configuration_per_sweep():
     assert unit.records[1].config.header() == [0x0190012C, 0, 0]
 
 
+def test_restart_after_reset_code():
+    unit = model.Unit()
+    first = model.Config(CODE, 100, 200)
+    second = model.Config(CODE ^ 0x5, 100, 200)
+    configs = [model.Config()] * 3 + [first, first, second, model.Config(CODE ^ 0x5, 100, 300),
+                                      model.Config(), first]
+    counts = []
+    for config in configs:
+        unit.run(sweep_words(1024), config)
+        counts.append(unit.detector.count)
+    assert counts == [1, 2, 3, 1, 2, 3, 3, 3, 1], counts
+
+
 def test_speed():
     rng = np.random.default_rng(3)
     x = rng.integers(-2000, 2000, (2, model.CELLS))

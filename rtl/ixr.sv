@@ -330,6 +330,8 @@ module ixr
   logic       event_headless;
   logic       event_short;
   logic       event_long;
+  logic       history_mark;
+  logic       detector_busy;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -354,6 +356,7 @@ module ixr
     .down_ready(down_ready_q),
     .released(released),
     .detect_start(detect_start),
+    .detector_busy(detector_busy),
     .out_valid(dispatch_valid),
     .out_lane(dispatch_lane),
     .out_data(dispatch_data),
@@ -362,14 +365,15 @@ module ixr
     .owned(lane_owned),
     .loading(dispatch_loading),
     .busy(dispatch_busy),
+    .history_mark(history_mark),
     .event_headless(event_headless),
     .event_short(event_short),
     .event_long(event_long)
   );
 
   // DETECTOR
+  logic             bist_history_restart;
   logic             history_restart;
-  logic             detector_busy;
   logic             history_full;
   logic             history_bist_mode;
   logic             history_bist_enable;
@@ -377,6 +381,10 @@ module ixr
   logic [8:0]       history_bist_address;
   logic [31:0]      history_bist_write_data;
   logic [3:0][31:0] history_read;
+
+  // The history count restarts at the end of a BIST run and at the mark of a
+  // sweep with a real code after a sweep under the reset code.
+  assign history_restart = bist_history_restart || history_mark;
 
   ixr_detect u_detect (
     .clk(clk),
@@ -440,7 +448,7 @@ module ixr
     .detector_busy(detector_busy),
     .hold(bist_hold),
     .running(bist_running),
-    .history_restart(history_restart),
+    .history_restart(bist_history_restart),
     .event_done(event_bist_done),
     .lane_start(lane_bist_start),
     .lane_done(bist_done_q),

@@ -20,6 +20,7 @@ module ixr_dispatch (
   input  logic [3:0]  down_ready,       // registered copies of the lanes' ready
   input  logic [3:0]  released,         // last output word of a lane forwarded
   input  logic        detect_start,     // the detector took the first word of a magnitude stream
+  input  logic        detector_busy,    // the detector works on a sweep (not waiting for a header)
 
   // TO THE LANE DOWN PORTS
   output logic        out_valid,
@@ -32,6 +33,7 @@ module ixr_dispatch (
   output logic [3:0]  owned,
   output logic        loading,
   output logic        busy,
+  output logic        history_mark,     // restart the detector's history count
   output logic        event_headless,
   output logic        event_short,
   output logic        event_long
@@ -206,6 +208,36 @@ module ixr_dispatch (
     end
   end
 
+  // HISTORY RESTART AFTER THE RESET CODE
+  // A sweep dispatched with a code that is not all zeros, right after a sweep
+  // under the all-zero reset code, restarts the detector's history count: the
+  // history then holds no magnitudes compressed under a code that the front end
+  // did not send. The mark is decided when the sweep starts, from the same code
+  // words that the configuration load takes, and is held one deep. The pacing
+  // rule lets a sweep start only once the detector has begun the sweep before
+  // it, so at most one dispatched sweep is ahead of the detector. The detector
+  // takes the mark in a cycle in which it waits for a header, which comes after
+  // the sweep before has advanced the count and before the marked sweep begins.
+  logic code_real;
+  logic code_real_last;                 // the last sweep started with a code that is not all zeros
+  logic restart_mark;
+
+  assign code_real = |{code_hi, code_lo};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_real_last <= 1'b0;
+      restart_mark <= 1'b0;
+    end else if (start) begin
+      code_real_last <= code_real;
+      restart_mark <= code_real && !code_real_last;
+    end else if (!detector_busy) begin
+      restart_mark <= 1'b0;
+    end
+  end
+
+  assign history_mark = restart_mark && !detector_busy;
+
   // OUTPUT
   assign out_valid = send;
   assign out_lane = (state == IDLE) ? next_lane : lane;
@@ -280,5 +312,8 @@ module ixr_dispatch (
 
   start_check: assert property (@(posedge clk) disable iff (!rst_n) start |-> (lane_free[next_lane] && !detect_pending))
     else $error("sweep started on a busy lane or ahead of the detector");
+
+  mark_check: assert property (@(posedge clk) disable iff (!rst_n) start |-> !restart_mark)
+    else $error("sweep started while the mark of the sweep before was not taken");
 
 endmodule

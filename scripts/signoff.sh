@@ -57,21 +57,15 @@ step build-top submake gds-top
 figure=$(head -4 build/ixr/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
 record build-top "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
 
-step build-eco submake gds-eco views-eco
-figure=$(head -4 build/ixr_eco/route_timing.rpt 2>/dev/null | awk '{printf "%s %s %s; ", $1, $2, $3}')
-record build-eco "$(verdict)" "${figure:-no timing report}" "$log" "$seconds"
-
 step views submake views
 count=$(grep -c "^ *[0-9]\+  build/views/" "$log")
 record views "$(verdict)" "$count files under build/views" "$log" "$seconds"
 
 # SIGN-OFF COMMAND
-# The top's run reads the lane's run under build/signoff, so the lane goes first. The top
-# of this release is the release 1.0 top with the ECO, and the project's checks below
-# judge that one.
-TOP=build/ixr_eco
-TOP_RUN=$OUT/ixr_eco
-for level in ixr_lane ixr_eco; do
+# The top's run reads the lane's run under build/signoff, so the lane goes first.
+TOP=build/ixr
+TOP_RUN=$OUT/ixr
+for level in ixr_lane ixr; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$JOBS" --out "$OUT/$level" "${RECORD[@]}"
   line=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$log" | tail -1)
   case $line in

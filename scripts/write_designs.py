@@ -21,6 +21,7 @@ RUNS = [
     "+test=ahb_tap",
     "+test=slow_source",
     "+test=bist_faults",
+    "+test=history_restart",
 ]
 BENCH_TOP = "ixr_tb"
 BENCH_FILE = "tb/ixr_tb.sv"

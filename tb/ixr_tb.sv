@@ -178,6 +178,12 @@ module ixr_tb;
     clk_cycles <= clk_cycles + 1;
   end
 
+  longint hclk_cycles = 0;
+
+  always @(posedge hclk) begin
+    hclk_cycles <= hclk_cycles + 1;
+  end
+
   // RESET CONDITIONS AT THE PORTS
   // A port must accept nothing while the logic behind it is in reset.
   always @(negedge clk) begin
@@ -343,6 +349,36 @@ module ixr_tb;
   bit match_other = 1'b1;
   string first_mismatch = "";
   int alternative_sweeps = 0;
+
+  // SWEEP SUMMARIES
+  // Each sweep on vid against its own input: the samples changed inside and outside
+  // the widened intervals of its case record, and the expected forms it matched.
+  typedef struct {
+    int record;     // -1 for the bench's own sweeps
+    int in_ridges;
+    int elsewhere;
+    bit first;
+    bit other;
+  } vid_summary_t;
+
+  logic [31:0] expected_input[$];
+  int expected_records[$];
+  vid_summary_t vid_summary;
+  vid_summary_t vid_summaries[$];
+
+  function automatic bit widened_sample(int record, int sample);
+    if (record < 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < int'(case_record[16 * record + 3]) && i < MAX_INTERVALS; i++) begin
+      logic [31:0] word;
+      word = case_record[16 * record + 4 + i];
+      if (word[31] && sample >= int'(word[9:0]) && sample <= int'(word[25:16]) + CODE_LENGTH - 1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // SAMPLE PATH LATENCY
   // Every accepted sample is followed to the write that stores it in its lane's
@@ -630,7 +666,9 @@ module ixr_tb;
     for (int i = 0; i < CELLS; i++) begin
       expected_words.push_back(sweep_word(open_source, i));
       expected_other.push_back(sweep_word(open_alternative == -2 ? open_source : open_alternative, i));
+      expected_input.push_back(open_sweep[i]);
     end
+    expected_records.push_back(open_source < 0 ? -1 : open_source / CELLS);
     open_sweep.delete();
     sweep_open = 1'b0;
     follow_end();
@@ -771,7 +809,18 @@ module ixr_tb;
     checks++;
     if (vid_index == 0) begin
       vid_start_cycles.push_back(clk_cycles);
+      vid_summary.record = expected_records.pop_front();
+      vid_summary.in_ridges = 0;
+      vid_summary.elsewhere = 0;
     end
+    if (data !== expected_input[0]) begin
+      if (widened_sample(vid_summary.record, vid_index)) begin
+        vid_summary.in_ridges++;
+      end else begin
+        vid_summary.elsewhere++;
+      end
+    end
+    void'(expected_input.pop_front());
     if (sof !== (vid_index == 0)) begin
       fail($sformatf("vid sweep %0d word %0d: vid_sof %0b", vid_sweeps, vid_index, sof));
     end
@@ -793,6 +842,9 @@ module ixr_tb;
       if (match_other && !match_first) begin
         alternative_sweeps++;
       end
+      vid_summary.first = match_first;
+      vid_summary.other = match_other;
+      vid_summaries.push_back(vid_summary);
       match_first = 1'b1;
       match_other = 1'b1;
       vid_index = 0;
@@ -814,6 +866,9 @@ module ixr_tb;
     sweep_open = 1'b0;
     expected_words.delete();
     expected_other.delete();
+    expected_input.delete();
+    expected_records.delete();
+    vid_summaries.delete();
     vid_index = 0;
     vid_sweeps = 0;
     match_first = 1'b1;
@@ -2256,6 +2311,453 @@ module ixr_tb;
     $display("commit against header: old set %0d times, new set %0d times", old_wins, new_wins);
   endtask
 
+  // HISTORY RESTART
+  // Each sweep of the run is noted with the set it used: 0 the reset code, 1 the real
+  // code it was sent with, 3 a real code with the reset thresholds as copied by the
+  // slave's own commit after hresetn, and 2 (0 or 1) or 4 (3 or 1) where a commit or
+  // hresetn met its sof. ACTIVITY and the sweeps on vid must fit exactly one outcome.
+  // The gap before each sof lets the detector finish the sweep before (about 36 us).
+  localparam int RESTART_GAP = 4000;
+  localparam real RESTART_SOF_DELAY_NS = 150.0;
+  localparam int RESTART_RESTORE_WAIT = 4;
+  localparam int RESTART_COPY_CYCLES = 3;     // writes the slave's own commit carries
+
+  int run_codes[$];
+  int run_first_sof = 0;
+  string run_notes[int];
+
+  task automatic queue_restart_sweep(int sweep, int code, int gap, int alternative = -2);
+    int first;
+    first = rx_queue.size();
+    queue_case_sweep(sweep, 1'b1, alternative);
+    rx_queue[first].gap = gap;
+    run_codes.push_back(code);
+  endtask
+
+  task automatic wait_ready(real limit_ns);
+    real start = $realtime;
+    while (rx_ready !== 1'b1) begin
+      @(negedge clk);
+      if ($realtime - start > limit_ns) begin
+        fail("rx_ready stays low between sweeps");
+        return;
+      end
+    end
+  endtask
+
+  // The clk cycle of the sof of the run's sweep, once it has been taken.
+  task automatic sof_cycle(int index, output longint cycle);
+    while (sweep_start_cycles.size() <= run_first_sof + index) begin
+      @(negedge clk);
+    end
+    cycle = sweep_start_cycles[run_first_sof + index];
+  endtask
+
+  // DETECTOR SWEEPS IN ACTIVITY
+  // With a gap before every sof the detector waits between sweeps, so each sweep is a
+  // run of bit 8. Bit 9 as last read before the run tells whether detection is on for
+  // that sweep, because a restart is taken before the header of its sweep.
+  bit watching = 1'b0;
+  bit watcher_running = 1'b0;
+  bit watch_gap = 1'b0;
+  bit watch_history = 1'b0;
+  bit detection_seen[$];
+
+  task automatic watch_detector();
+    logic [31:0] value;
+    watcher_running = 1'b1;
+    while (watching) begin
+      ahb_read(REG_ACTIVITY, value);
+      if (watching) begin
+        if (!value[8]) begin
+          watch_gap = 1'b1;
+          watch_history = value[9];
+        end else if (watch_gap) begin
+          detection_seen.push_back(watch_history);
+          watch_gap = 1'b0;
+        end
+      end
+      @(negedge hclk);
+    end
+    watcher_running = 1'b0;
+  endtask
+
+  task automatic start_watch();
+    watching = 1'b1;
+    fork
+      watch_detector();
+    join_none
+  endtask
+
+  task automatic stop_watch();
+    watching = 1'b0;
+    while (watcher_running) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  function automatic void predict_detection(int codes[$], ref bit on[$]);
+    int count;
+    bit real_last;
+    count = 0;
+    real_last = 1'b0;
+    on.delete();
+    foreach (codes[i]) begin
+      if (codes[i] != 0 && !real_last) begin
+        count = 0;
+      end
+      on.push_back(count == 3);
+      if (count < 3) begin
+        count++;
+      end
+      real_last = (codes[i] != 0);
+    end
+  endfunction
+
+  function automatic string code_text(int code);
+    if (code == 1) begin
+      return "first under the real code";
+    end
+    if (code == 3) begin
+      return "under the restored code with the reset thresholds, from the slave's own commit";
+    end
+    return "under the reset code";
+  endfunction
+
+  function automatic string bits_text(bit values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, values[i] ? "1" : "0"};
+    end
+    return text;
+  endfunction
+
+  // hresetn alone while sweep first is in the unit, with the configuration restored
+  // at once, its first write restore_wait hclk cycles after hresetn ends. The sof of
+  // the next sweep is offered sof_delay_ns after hresetn ends, so that it may fall
+  // between the slave's own commit and the restored commit.
+  task automatic restart_hresetn(int first, int restore_wait, real sof_delay_ns);
+    longint release_cycle;
+    longint release_edge;
+    longint restored;
+    longint sof;
+    longint next_sof;
+    int index;
+    bit queued;
+    realtime release_ns;
+    logic [31:0] restore[3];
+    logic [31:0] unused;
+    bit error;
+    int landed[4];
+    logic [95:0] copy;
+    logic [95:0] restore_set;
+
+    restore = '{case_config[3 * first], case_config[3 * first + 1], case_config[3 * first + 2]};
+    queue_restart_sweep(first, 1, RESTART_GAP);
+    wait_rx_idle(3.0e6);
+    wait_cycles(RESTART_GAP);
+    wait_ready(3.0e6);
+    stop_watch();
+    reset_ahb(3);
+    release_cycle = clk_cycles;
+    release_edge = hclk_cycles;
+    release_ns = $realtime;
+    queued = 1'b0;
+    index = run_codes.size();
+    fork
+      begin
+        #(sof_delay_ns);
+        queue_restart_sweep(first + 1, 2, 0, -1);
+        queued = 1'b1;
+      end
+    join_none
+    repeat (restore_wait) begin
+      @(posedge hclk);
+    end
+
+    // Each write lands at the hclk edge that ends its data phase, counted from the
+    // edge that released hresetn.
+    ahb_transfer(1'b1, REG_CODE_LO, restore[0], 3'b010, 1'b1, unused, error);
+    landed[0] = int'(hclk_cycles + 1 - release_edge);
+    ahb_write(REG_CODE_HI, restore[1]);
+    landed[1] = int'(hclk_cycles + 1 - release_edge);
+    ahb_write(REG_THRESHOLDS, restore[2]);
+    landed[2] = int'(hclk_cycles + 1 - release_edge);
+    ahb_write(REG_COMMIT, 32'h1);
+    landed[3] = int'(hclk_cycles + 1 - release_edge);
+    ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "restored commit");
+    restored = clk_cycles;
+    restore_set = {restore[0], restore[1], restore[2]};
+    committed = restore_set;
+    wait (queued);
+
+    // the set that the slave's own commit copies in the fourth hclk cycle
+    copy = {32'h0, 32'h0, THRESHOLDS_RESET};
+    for (int field = 0; field < 3; field++) begin
+      if (landed[field] <= RESTART_COPY_CYCLES) begin
+        copy[95 - 32 * field -: 32] = restore[field];
+      end
+    end
+    checks++;
+    if (landed[3] <= RESTART_COPY_CYCLES) begin
+      fail("the restore's COMMIT write falls in the slave's own commit, which this run does not cover");
+    end
+
+    // The first reads after hresetn show the register's reset value.
+    while ($realtime - release_ns < 1000.0) begin
+      @(negedge hclk);
+    end
+    start_watch();
+    for (int sweep = first + 2; sweep <= first + 5; sweep++) begin
+      queue_restart_sweep(sweep, 1, RESTART_GAP, (sweep < first + 5) ? -1 : -2);
+    end
+
+    // A sof before the own commit completes keeps the held set, the restored values.
+    sof_cycle(index, sof);
+    sof_cycle(index + 1, next_sof);
+    if (sof >= restored || copy == restore_set) begin
+      run_codes[index] = 1;
+    end else if (copy == {32'h0, 32'h0, THRESHOLDS_RESET}) begin
+      run_codes[index] = 2;
+    end else if (copy[31:0] == THRESHOLDS_RESET && copy[95:64] == restore[0] && (copy[63:32] == 32'h0 || copy[63:32] == restore[1])) begin
+      run_codes[index] = 4;
+    end else begin
+      fail($sformatf("the slave's own commit copies %024h, a set the case does not cover", copy));
+    end
+    checks++;
+    if (next_sof < restored) begin
+      fail($sformatf("sweep %0d taken before the restored commit had completed", index + 1));
+    end
+    run_notes[index] = $sformatf("hresetn, restore landed at hclk edges %0d %0d %0d %0d after it, own commit copies %024h: sof %0d cycles after hresetn ended, COMMIT read 0 after %0d",
+                                 landed[0], landed[1], landed[2], landed[3], copy, sof - release_cycle, restored - release_cycle);
+  endtask
+
+  // A sweep from the reset code, and a commit of the first code that meets the sof of
+  // the next one. The commit is written offset cycles before the sof is offered, or
+  // after it for a negative offset, or completes before it with after_done set.
+  task automatic restart_trial(int offset, bit after_done = 1'b0);
+    longint written;
+    longint done;
+    longint sof;
+    longint next_sof;
+    int index;
+
+    wait_rx_idle(3.0e6);
+    commit_default_config();
+    queue_restart_sweep(23, 0, RESTART_GAP);
+    wait_rx_idle(3.0e6);
+    ahb_write(REG_CODE_LO, case_config[3 * 24]);
+    ahb_write(REG_CODE_HI, case_config[3 * 24 + 1]);
+    ahb_write(REG_THRESHOLDS, case_config[3 * 24 + 2]);
+    wait_cycles(RESTART_GAP);
+    wait_ready(3.0e6);
+    index = run_codes.size();
+    if (offset < 0) begin
+      queue_restart_sweep(24, 2, 0);
+      wait_cycles(-offset);
+      written = clk_cycles;
+      ahb_write(REG_COMMIT, 32'h1);
+    end else begin
+      written = clk_cycles;
+      ahb_write(REG_COMMIT, 32'h1);
+      if (after_done) begin
+        ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit before a sweep's start");
+        done = clk_cycles;
+      end
+      wait_cycles(offset);
+      queue_restart_sweep(24, 2, 0);
+    end
+    committed = {case_config[3 * 24], case_config[3 * 24 + 1], case_config[3 * 24 + 2]};
+    if (!after_done) begin
+      ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit at a sweep's start");
+      done = clk_cycles;
+    end
+    for (int sweep = 25; sweep <= 28; sweep++) begin
+      queue_restart_sweep(sweep, 1, RESTART_GAP, (sweep == 27) ? -1 : -2);
+    end
+
+    sof_cycle(index, sof);
+    sof_cycle(index + 1, next_sof);
+    if (sof < written) begin
+      run_codes[index] = 0;
+    end else if (sof >= done) begin
+      run_codes[index] = 1;
+    end
+    checks++;
+    if (next_sof < done) begin
+      fail("sweep after the commit taken before COMMIT read 0");
+    end
+    run_notes[index] = $sformatf("commit offset %0d: sof %0d cycles after the COMMIT write began, COMMIT read 0 after %0d",
+                                 offset, sof - written, done - written);
+  endtask
+
+  // The sweeps on vid that differ from an outcome. A sweep is excised exactly where
+  // detection is on under the real code it was sent with, and then only inside the
+  // ridge intervals, which stay clear of the targets.
+  function automatic void vid_misfits(int codes[$], bit on[$], ref string misfits[$]);
+    misfits.delete();
+    if (vid_summaries.size() != codes.size()) begin
+      misfits.push_back($sformatf("%0d sweeps on vid, %0d sent", vid_summaries.size(), codes.size()));
+      return;
+    end
+    foreach (vid_summaries[i]) begin
+      vid_summary_t seen;
+      seen = vid_summaries[i];
+      if (on[i] && codes[i] == 1) begin
+        if (seen.record < 0 || !case_record[16 * seen.record + 4][31]) begin
+          misfits.push_back($sformatf("sweep %0d: detection on, but the case has no ridge interval for it", i));
+        end else if (!seen.first || seen.in_ridges == 0 || seen.elsewhere != 0) begin
+          misfits.push_back($sformatf("sweep %0d (case sweep %0d), detection on under a real code, not excised as the model: %0d samples changed in its ridges, %0d elsewhere",
+                                      i, seen.record, seen.in_ridges, seen.elsewhere));
+        end
+      end else if (seen.in_ridges != 0 || seen.elsewhere != 0) begin
+        misfits.push_back($sformatf("sweep %0d (case sweep %0d) should pass unchanged: %0d samples changed in its ridges, %0d elsewhere",
+                                    i, seen.record, seen.in_ridges, seen.elsewhere));
+      end
+    end
+  endfunction
+
+  task automatic check_restart_outcomes();
+    int either[$];
+    int codes[$];
+    int chosen[$];
+    int first_detection[$];
+    int detection_fits;
+    int fits;
+    string misfits[$];
+    bit on[$];
+
+    checks++;
+    if (detection_seen.size() != run_codes.size()) begin
+      fail($sformatf("ACTIVITY showed the detector begin %0d sweeps, %0d were sent", detection_seen.size(), run_codes.size()));
+    end
+    foreach (run_codes[i]) begin
+      if (run_codes[i] == 2 || run_codes[i] == 4) begin
+        either.push_back(i);
+      end
+    end
+
+    // every allowed outcome against ACTIVITY bit 9 and the sweeps on vid
+    detection_fits = 0;
+    fits = 0;
+    chosen = run_codes;
+    for (int mask = 0; mask < (1 << either.size()); mask++) begin
+      bit same;
+      codes = run_codes;
+      foreach (either[j]) begin
+        codes[either[j]] = ((mask >> j) & 1) ? 1 : ((run_codes[either[j]] == 2) ? 0 : 3);
+      end
+      predict_detection(codes, on);
+      same = (on.size() == detection_seen.size());
+      foreach (on[i]) begin
+        if (same && on[i] != detection_seen[i]) begin
+          same = 1'b0;
+        end
+      end
+      if (!same) begin
+        continue;
+      end
+      if (detection_fits == 0) begin
+        first_detection = codes;
+      end
+      detection_fits++;
+      vid_misfits(codes, on, misfits);
+      if (misfits.size() == 0) begin
+        fits++;
+        chosen = codes;
+      end
+    end
+
+    // With no fit, vid is judged against the first outcome that fits ACTIVITY, or else
+    // against the one with every meeting under the real code.
+    checks++;
+    if (fits == 0) begin
+      if (detection_fits == 0) begin
+        foreach (either[j]) begin
+          chosen[either[j]] = 1;
+        end
+        predict_detection(chosen, on);
+        fail($sformatf("ACTIVITY bit 9 before each sweep %s fits no allowed outcome, the first of them %s",
+                       bits_text(detection_seen), bits_text(on)));
+      end else begin
+        chosen = first_detection;
+        predict_detection(chosen, on);
+        fail($sformatf("ACTIVITY fits %0d allowed outcomes, and vid fits none of them", detection_fits));
+      end
+      vid_misfits(chosen, on, misfits);
+      foreach (misfits[i]) begin
+        fail(misfits[i]);
+      end
+    end else if (fits > 1) begin
+      fail($sformatf("ACTIVITY and vid fit %0d allowed outcomes (1 expected)", fits));
+    end
+    $display("detection on for each sweep, from ACTIVITY: %s", bits_text(detection_seen));
+    $display("allowed outcomes: %0d fit ACTIVITY, %0d of them fit vid", detection_fits, fits);
+    foreach (either[j]) begin
+      $display("sweep %0d, %s: %s", either[j], run_notes[either[j]], code_text(chosen[either[j]]));
+    end
+    foreach (run_notes[index]) begin
+      if (run_codes[index] != 2 && run_codes[index] != 4) begin
+        $display("sweep %0d, %s: %s, as bound by the times", index, run_notes[index], code_text(run_codes[index]));
+      end
+    end
+  endtask
+
+  task automatic run_history_restart();
+    int offsets[$];
+
+    watchdog_ns = 3.0e7;
+    load_case("restart");
+    reset_all();
+    run_codes.delete();
+    detection_seen.delete();
+    watch_gap = 1'b0;
+    run_first_sof = sweep_start_cycles.size();
+    start_watch();
+
+    // the reset configuration, then the first real code
+    for (int sweep = 0; sweep <= 2; sweep++) begin
+      queue_restart_sweep(sweep, 0, RESTART_GAP);
+    end
+    wait_rx_idle(3.0e6);
+    commit_case_config(3);
+    for (int sweep = 3; sweep <= 6; sweep++) begin
+      queue_restart_sweep(sweep, 1, RESTART_GAP);
+    end
+
+    // a second code, a threshold-only commit and the same values again
+    wait_rx_idle(3.0e6);
+    commit_case_config(7);
+    queue_restart_sweep(7, 1, RESTART_GAP);
+    queue_restart_sweep(8, 1, RESTART_GAP);
+    wait_rx_idle(3.0e6);
+    commit_case_config(9);
+    queue_restart_sweep(9, 1, RESTART_GAP);
+    wait_rx_idle(3.0e6);
+    commit_case_config(10);
+    queue_restart_sweep(10, 1, RESTART_GAP);
+
+    // hresetn alone, the restore written first in the first cycle after it and then a
+    // few cycles later. The slave's own commit starts a few hclk cycles after hresetn,
+    // so the sof offered then meets it.
+    restart_hresetn(11, 0, RESTART_SOF_DELAY_NS);
+    restart_hresetn(17, RESTART_RESTORE_WAIT, RESTART_SOF_DELAY_NS);
+
+    // a commit of the first code around the sof of a sweep after the reset code, and
+    // one that has completed before it
+    offsets = '{-3, 0, 4, 8, 12};
+    foreach (offsets[i]) begin
+      restart_trial(offsets[i]);
+    end
+    restart_trial(0, 1'b1);
+    wait_vid_idle(1.0e7);
+    stop_watch();
+    check_restart_outcomes();
+    ahb_wait(REG_SWEEPS, 32'hFFFF, run_codes.size(), 20000.0, "SWEEPS");
+    ahb_check(REG_STATUS, 32'h0, 32'hF);
+  endtask
+
   // BIST IN TRAFFIC
   task automatic run_bist_traffic();
     logic [31:0] value;
@@ -2465,6 +2967,7 @@ module ixr_tb;
       "bist_traffic": run_bist_traffic();
       "bist_faults": run_bist_faults();
       "slow_source": run_slow_source();
+      "history_restart": run_history_restart();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

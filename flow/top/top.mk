@@ -118,14 +118,14 @@ congestion-map: grt-top
 	  $(PYTHON_EXE) flow/top/congestion_map.py
 	test -s doc/images/ixr_congestion.png
 
-# The routed top (after the ECO of release 1.1) and lane for the README, 900 pixels wide: cells, macros, the supply straps
+# The routed top and lane for the README, 900 pixels wide: cells, macros, the supply straps
 # and the signal wires each in their own colours.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 PICTURE_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P
-routed-pictures: route-eco route-lane
+routed-pictures: route-top route-lane
 	mkdir -p doc/images
-	DEF_FILE=$(ECO_RESULTS)/final.def MACROS="RM_IHPSG13 ixr_lane" IMAGE_FILE=doc/images/ixr_routed.png \
+	DEF_FILE=$(TOP_RESULTS)/final.def MACROS="RM_IHPSG13 ixr_lane" IMAGE_FILE=doc/images/ixr_routed.png \
 	  LEF_FILES="$(PICTURE_LEFS) $(PICTURE_SRAMS)_512x32_c2_bm_bist.lef $(LANE)/ixr_lane.lef" \
 	  $(PYTHON_EXE) flow/common/routed_picture.py > $(TOP_RESULTS)/routed_picture.log 2>&1
 	DEF_FILE=$(LANE)/final.def MACROS="RM_IHPSG13" IMAGE_FILE=doc/images/ixr_lane_routed.png \

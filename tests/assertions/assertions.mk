@@ -1,8 +1,8 @@
 # ASSERTION MUTANTS
 # Each patch in tests/assertions plants one bug in a copy of the RTL under
 # build/assertions/NAME. Its header names the bug, the message that the bug must
-# raise, the testbench run that shows it and the source that is copied: the
-# project, or the ECO's patched copy (source: build/eco/src). Where two assertions
+# raise, the testbench run that shows it and, where it is not the project itself,
+# the source that is copied (source: FOLDER). Where two assertions
 # share a message, the header also names the file that must raise it. A mutant
 # passes when its run fails with that message in the log and the same run passes
 # on the unchanged source. Runs go one after another, each at TOOL_THREADS threads.
@@ -19,7 +19,7 @@ assertion_files = { echo +define+FUNCTIONAL; echo $(ASSERTION_KIT_MODEL); \
   echo $(2)/tb/ixr_sram_models.sv; echo $(2)/tb/cells/sg13g2_slgcp_1.v; \
   for file in $(ASSERTION_RTL); do echo $(1)/$$file; done; echo $(2)/tb/ixr_tb.sv; } > $(3)
 
-assertion-check: eco-copy
+assertion-check:
 	rm -rf $(ASSERTIONS)
 	mkdir -p $(ASSERTIONS)
 	@passed=0; failed=0; \

@@ -17,6 +17,13 @@ the 1.0 top's congestion map `doc/images/ixr_congestion.png`, the drop maps
 `doc/images/ixr_drop.png` and `doc/images/ixr_lane_drop.png`, and the area that the ECO
 changed `doc/images/ixr_eco.png`.
 
+## Release 2.0 (in progress)
+
+Release 2.0 respins the lane and the top from RTL with the history restart of release 1.1
+folded into `rtl/`, `model/`, `tb/` and the test cases; the ECO build of 1.1 (`eco/`,
+`signoff/ixr_eco.toml` and its make targets) has left the project. Release 1.1 is rebuilt
+from its own commit: `git checkout c6a5abc && make signoff`, in a clean checkout.
+
 ## Release 1.1
 
 Release 1.1 is commit c6a5abc. It is release 1.0 with one functional change, brought in as an
@@ -154,8 +161,7 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
 | `constraints/` | SDC of each level, modes func and shift |
 | `flow/` | layout scripts of the lane and the top, one stage a script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configuration of each level and of the changed top (`ixr_eco.toml`, with its [frozen] table and goals), with the specification's locked limits |
-| `eco/` | the patch of release 1.1 against release 1.0 (RTL, model, testbench), which make applies to a copy |
+| `signoff/` | sign-off configuration of each level, with the specification's locked limits |
 | `doc/` | specification (`plan.rst`), interface, design review, EM derating note |
 | `runs/` | the table of runs and their records |
 
@@ -167,19 +173,18 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench` at both levels and on the ECO's patched copy (`signoff/ixr_eco.toml`), and `--early` at both levels |
+| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
-| `make assertion-check` | every assertion of the RTL and the ECO copy's mark_check, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; one line an assertion and a total, and it fails unless every assertion fires (27.6 s in run A1) |
+| `make assertion-check` | every assertion of the RTL, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; one line an assertion and a total, and it fails unless every assertion fires (27.6 s in run A1) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place-lane`, `make place-top` | the lane, then the top, through placement; stages rerun only when their inputs' content changes |
-| `make lane-final`, `make gds-top` | the lane to GDS with its routed views, then the release 1.0 top to GDS with the lanes merged |
-| `make eco-copy`, `make route-eco`, `make gds-eco` | the patched copy of release 1.1 under `build/eco/src` with its own test cases, its synthesis and the ECO on the routed 1.0 top, then the changed top's GDS (`build/ixr_eco`); `make eco-picture` draws the changed area |
-| `make views` | the hand-off views of the lane and of the changed top under `build/views/ixr_lane/` and `build/views/ixr/`: GDS, LEF abstract (the top's with the L outline, the notch obstructed on every layer), Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at each corner and the SDC of modes func and shift; it lists each file with its size and fails on a missing or empty one |
+| `make lane-final`, `make gds-top` | the lane to GDS with its routed views, then the top to GDS with the lanes merged |
+| `make views` | the hand-off views of the lane and of the top under `build/views/ixr_lane/` and `build/views/ixr/`: GDS, LEF abstract (the top's with the L outline, the notch obstructed on every layer), Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at each corner and the SDC of modes func and shift; it lists each file with its size and fails on a missing or empty one |
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers |
-| `make signoff` | from a clean checkout: the lane, the 1.0 top and the ECO to GDS, `make views`, the sign-off command whole on the lane and on the changed top (`build/signoff/ixr_lane`, `build/signoff/ixr_eco`), then flat timing, EM at both levels, the peak-load report, scan shift, BIST, the reset check and the floorplan check on the changed top; it ends with one line a check and the wall time, and fails unless every check passes |
+| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing, EM at both levels, the peak-load report, scan shift, BIST, the reset check and the floorplan check on the top; it ends with one line a check and the wall time, and fails unless every check passes |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
-| `make drc-extra` | the changed top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
+| `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer with its map, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
