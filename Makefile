@@ -84,7 +84,7 @@ floorplan-lane: synth-lane
 	  -- $(MAKE) --no-print-directory do-floorplan-lane
 
 pdn-lane: floorplan-lane
-	$(STAMP) $(LANE)/2_pdn.stamp $(LANE)/1_floorplan.stamp flow/lane/pdn.tcl $(LANE_FLOW) \
+	$(STAMP) $(LANE)/2_pdn.stamp $(LANE)/1_floorplan.stamp flow/lane/pdn.tcl flow/lane/bands.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-pdn-lane
 
 gpl-lane: pdn-lane

@@ -12,31 +12,43 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal5 straps run the full width. TopMetal1 straps stop 400 um short of
-# the east edge, where the top routes the far lanes' buses on TopMetal1, and
-# reach the rails by stacked vias. Under that band short Metal4 straps join
-# the rails to Metal5 instead, since Metal1 and Metal5 run the same way.
+# Metal5 straps run the full width. TopMetal1 straps stand in pairs, but not in the
+# two bands, and reach the rails by stacked vias. Under the bands short Metal4 straps
+# join the rails to Metal5 instead, since Metal1 and Metal5 run the same way.
+source $::env(FLOW_DIR)/lane/bands.tcl
 set block [ord::get_db_block]
-set die_width [expr {[[$block getDieArea] dx] / 1000.0}]
 set core_llx [expr {[[$block getCoreArea] xMin] / 1000.0}]
-set band_start [expr {$die_width - 400 - $core_llx}]
 set top_width 4.0
 set top_pitch 75.6
 set top_offset 20.0
-set top_count [expr {int(($band_start - $top_offset - 3 * $top_width) / $top_pitch) + 1}]
 set band_pitch 40.0
-set band_count [expr {int(($die_width - $core_llx - $band_start) / $band_pitch)}]
-set band_offset [expr {$band_start + $band_pitch / 2}]
+
+# The first pair takes a west tap's current from the top's TopMetal2 strap and spreads
+# it over the lane's west part, so it is drawn 10 um wide. It ends where the west band
+# starts.
+set edge_width 10.0
+set edge_end [expr {$core_llx + $top_offset + 2 * $edge_width + $top_width}]
+if {abs($edge_end - [lindex $band_west 0]) > 0.005} {
+  error [format "the first strap pair ends at %.2f um, the west band starts at %.2f" $edge_end [lindex $band_west 0]]
+}
+set pairs_offset [expr {[lindex $band_west 1] - $core_llx}]
+set pairs_count [expr {int(([lindex $band_east 0] - $core_llx - $pairs_offset - 2 * $top_width) / $top_pitch) + 1}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $band_pitch -offset $band_offset -spacing 4.0 \
-  -number_of_straps $band_count
+foreach band [list $band_west $band_east] {
+  lassign $band band_low band_high
+  add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $band_pitch -spacing 4.0 \
+    -offset [expr {$band_low - $core_llx + $band_pitch / 2}] \
+    -number_of_straps [expr {int(($band_high - $band_low) / $band_pitch)}]
+}
 # The Metal5 straps lie between rails, 0.79 um clear of each. A rail under a
-# strap gets no stacked via to TopMetal1 and would be fed only from the band.
+# strap gets no stacked via to TopMetal1 and would be fed only from the bands.
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset 9.45 -spacing 1.58
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset -spacing $top_width \
-  -number_of_straps $top_count
+add_pdn_stripe -grid core -layer TopMetal1 -width $edge_width -spacing $top_width -offset $top_offset \
+  -pitch $top_pitch -number_of_straps 1
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $pairs_offset \
+  -spacing $top_width -number_of_straps $pairs_count
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

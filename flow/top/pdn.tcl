@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ixr_lane" && [[$inst getBBox] xMin] < $notch_x} {
     set box [$inst getBBox]
     lappend taps $edge_x [expr {([$box yMin] + [$box yMax]) / 2}]
-    set lane_west [expr {[$box xMin] + 40 * $dbu}]
+    set lane_west [expr {[$box xMin] + 50 * $dbu}]
   }
 }
 set hub_width [expr {[$die xMax] - $notch_x}]
@@ -128,8 +128,8 @@ foreach share {1 2} {
 }
 
 # A west tap feeds its whole share into one strap, 33 mA at the measured peak against the
-# 32.9 mA that 10 um may carry. Those straps are drawn 20 um wide from the edge to the
-# lane, grown away from the other net's strap that lies 10 um off.
+# 32.9 mA that 10 um may carry. Those straps are drawn 20 um wide from the edge across the
+# lane's first strap pair, grown away from the other net's strap that lies 10 um off.
 set output [open $results/power_sources.txt w]
 foreach {x y} $taps {
   foreach net_name {VDD VSS} {

@@ -47,10 +47,3 @@ set_global_routing_layer_adjustment Metal4 0.0
 # of Metal5 where the links climb to TopMetal1, and the links to lanes 2 and 3 were pushed
 # over lane 1 instead (run T15).
 set_global_routing_layer_adjustment Metal5 0.0
-
-# The sample wires and the buses that turn along the margin under the notch drop onto
-# TopMetal1 at lane 1's west edge. Crowded between the lane's first straps they left
-# shorts that the router could not clear, so that part takes half its tracks.
-set lane1_west [list [expr {double([$lane_box(1) xMin]) / $dbu}] [expr {double([$lane_box(1) yMin]) / $dbu}] \
-  [expr {double([$lane_box(1) xMin]) / $dbu + 200.0}] [expr {double([$lane_box(1) yMax]) / $dbu}]]
-set_global_routing_region_adjustment $lane1_west -layer TopMetal1 -adjustment 0.5
