@@ -25,14 +25,14 @@ set band_pitch 40.0
 
 # The first pair takes a west tap's current from the top's TopMetal2 strap and spreads
 # it over the lane's west part, so it is drawn 10 um wide. It ends where the west band
-# starts.
+# starts. Offsets give a strap's centre line.
 set edge_width 10.0
-set edge_end [expr {$core_llx + $top_offset + 2 * $edge_width + $top_width}]
+set edge_end [expr {$core_llx + $top_offset + 1.5 * $edge_width + $top_width}]
 if {abs($edge_end - [lindex $band_west 0]) > 0.005} {
   error [format "the first strap pair ends at %.2f um, the west band starts at %.2f" $edge_end [lindex $band_west 0]]
 }
-set pairs_offset [expr {[lindex $band_west 1] - $core_llx}]
-set pairs_count [expr {int(([lindex $band_east 0] - $core_llx - $pairs_offset - 2 * $top_width) / $top_pitch) + 1}]
+set pairs_offset [expr {[lindex $band_west 1] - $core_llx + $top_width / 2}]
+set pairs_count [expr {int(([lindex $band_east 0] - $core_llx - $pairs_offset - 2.5 * $top_width) / $top_pitch) + 1}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
