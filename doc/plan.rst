@@ -646,8 +646,17 @@ Lane
   the corner.
 - Signals route on Metal1 to Metal5. The grid is Metal5 horizontal straps, which cross the
   SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the lane's supply pins.
-- A band 400 um wide along the east side carries no TopMetal1 strap. The top routes the far
-  lanes' buses there, and the lane's grid feeds the cells under the band through Metal5.
+- Two bands carry no TopMetal1 strap, so that the top can route over every instance there:
+  the east band (1,250.24 to 1,650.24 um from the lane's west edge) takes the far lanes'
+  buses over lane 0, and the west band (43.8 to 325.2 um) the sample wires over lane 1.
+  Under both bands short Metal4 straps join the rails to Metal5, and the lane's grid feeds
+  the cells there through Metal5.
+- The first strap pair (VSS at 19.8 um, VDD at 33.8 um) is 10 um wide, because it takes
+  the whole current of a west tap from the top's TopMetal2 strap in lanes 0, 2 and 3. The
+  other pairs are 4 um wide with 4 um between them, at a pitch of 75.6 um from 325.2 um to
+  the east band. The grid builder starts the first pair's pattern once more east of the
+  estimate SRAM's halo, which adds one short 10 um pair at 813 um above that SRAM (y 828.6
+  to 1,054.8 um); it lies outside both bands and is left in place.
 - Antenna diodes sit at the lane's input pins, because the top can place no repeater over a
   lane.
 

@@ -118,6 +118,13 @@ step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final
 figure=$(grep -h "utilization" "$log" | sed 's/^[a-zA-Z]* *utilization: //; s/ (target.*//' | paste -sd ';' -)
 record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$seconds"
 
+# The full global route of the repaired top, whose guides the detailed route follows, must
+# end with no gcell over capacity on any layer.
+step global-route submake congestion-map
+figure=$(grep -h "^overflow:" build/ixr/grt_overflow_final.rpt 2>/dev/null)
+[ "$status" -eq 0 ] && [ "$figure" = "overflow: 0 tracks" ] || status=1
+record global-route "$(verdict)" "${figure:-no overflow table}" "$log" "$seconds"
+
 # SUMMARY
 # The summary is printed and kept beside the logs.
 wall=$(( $(date +%s) - start ))

@@ -40,6 +40,5 @@ source $::env(FLOW_DIR)/top/report.tcl
 source $::env(FLOW_DIR)/top/trunks.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/grt_electrical.rpt
 
-write_gcells $results/grt_gcells_final.csv
 write_db $results/7_grt.odb
 write_guides $results/7_grt.guide

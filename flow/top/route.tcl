@@ -6,6 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 
+# GLOBAL ROUTE OF THE REPAIRED NETLIST
+# The repairs' incremental route leaves the old routes' usage in the grid, so the
+# repaired netlist is routed again in full here, in a session of its own, and the
+# detailed router follows these guides. Its table is the one judged.
+source $::env(FLOW_DIR)/top/routing.tcl
+source $::env(FLOW_DIR)/top/gcells.tcl
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $results/grt_congestion_final.rpt
+write_gcells $results/grt_gcells_final.csv
+write_guides $results/8_route.guide
+
 # DETAILED ROUTE
 # Signals stop at TopMetal1, which leaves TopMetal2 to the supply straps.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \

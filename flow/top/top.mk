@@ -33,7 +33,7 @@ floorplan-top: synth-top lane-final
 	  flow/top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-floorplan-top
 	$(TOP_STAMP) $(TOP_RESULTS)/2_pdn.stamp $(TOP_RESULTS)/1_floorplan.stamp \
-	  flow/top/pdn.tcl flow/top/picture.tcl $(TOP_FLOW) \
+	  flow/top/pdn.tcl flow/lane/bands.tcl flow/top/picture.tcl $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-pdn-top
 
 place-top: floorplan-top
@@ -58,7 +58,7 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(TOP_STAMP) $(TOP_RESULTS)/8_route.stamp $(TOP_RESULTS)/7_grt.stamp flow/top/route.tcl \
-	  flow/common/corner_spef.tcl $(TOP_BACK_FLOW) \
+	  flow/top/routing.tcl flow/top/gcells.tcl flow/common/corner_spef.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-route-top
 
 gds-top: route-top
@@ -106,16 +106,17 @@ readme-picture: place-top
 	  $(TOP_PICTURE) > $(TOP_RESULTS)/readme_png.log 2>&1
 	test -s doc/images/ixr_placed.png
 
-# Overflow of the global route by region and layer, and its map, from the gcell tables
-# that the global route stage writes after its first route and at its end.
-congestion-map: grt-top
+# Overflow of the global route by region and layer from the gcell tables of the global route
+# stage's first route and of the full route of the repaired netlist that the detailed route
+# follows, with the map of the latter.
+congestion-map: route-top
 	mkdir -p doc/images
 	GCELL_FILE=$(TOP_RESULTS)/grt_gcells.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow.rpt \
-	  TABLE_TITLE="Global route of the top, first route" IMAGE_FILE=$(CURDIR)/doc/images/ixr_congestion.png \
+	  TABLE_TITLE="Global route of the top, first route" \
 	  $(PYTHON_EXE) flow/top/congestion_map.py
 	GCELL_FILE=$(TOP_RESULTS)/grt_gcells_final.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow_final.rpt \
-	  TABLE_TITLE="Global route of the top, after the repairs and the incremental route" \
-	  $(PYTHON_EXE) flow/top/congestion_map.py
+	  TABLE_TITLE="Global route of the top, full route of the repaired netlist" \
+	  IMAGE_FILE=$(CURDIR)/doc/images/ixr_congestion.png $(PYTHON_EXE) flow/top/congestion_map.py
 	test -s doc/images/ixr_congestion.png
 
 # The routed top and lane for the README, 900 pixels wide: cells, macros, the supply straps
