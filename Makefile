@@ -149,7 +149,7 @@ LANE_CHECK_DEF ?= $(LANE)/3_gpl.def
 TOP_CHECK_DEF ?=
 
 check-floorplan: gpl-lane
-	$(PYTHON) scripts/check_floorplan.py $(LANE_CHECK_DEF) --scan --settings flow/common/parasitics.tcl
+	$(PYTHON) scripts/check_floorplan.py $(LANE_CHECK_DEF) --scan --settings flow/common/parasitics.tcl --bands flow/lane/bands.tcl
 	$(if $(TOP_CHECK_DEF),$(PYTHON) scripts/check_floorplan.py $(TOP_CHECK_DEF) --scan --settings flow/top/parasitics.tcl)
 
 # CI

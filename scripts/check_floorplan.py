@@ -9,14 +9,16 @@ from pathlib import Path
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 3.0
 CHAIN_LIMIT = 500
-LANE_STRAP_BAND_UM = 400.0
 LANE_PORT_REACH_UM = 500.0
 EDGE_TOLERANCE_UM = 1.0
+BAND_TOLERANCE_UM = 0.0005
 
 LANE_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 HISTORY_SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 TOP_SIGNAL_LAYER = {"ixr_lane": "Metal5", "ixr": "TopMetal1"}
 SUPPLY_ONLY_LAYER = "TopMetal2"
+STRAP_LAYER = "TopMetal1"
+LANE_BANDS = ("band_west", "band_east")
 
 AHB_PORTS = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock",
              "hready", "hwdata", "hrdata", "hreadyout", "hresp", "irq"]
@@ -27,6 +29,9 @@ SOUTH_PORTS = AHB_PORTS + ["clk", "rst_n", "hclk", "tck", "trst_n", "tms", "tdi"
 FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north",
           "R0": "south", "MY": "south", "R180": "north", "MX": "north"}
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+PIN_TURN = {"R0": lambda x, y: (x, y), "R90": lambda x, y: (-y, x), "R180": lambda x, y: (-x, -y),
+            "R270": lambda x, y: (y, -x), "MY": lambda x, y: (-x, y), "MX": lambda x, y: (x, -y),
+            "MX90": lambda x, y: (-y, -x), "MY90": lambda x, y: (y, x)}
 
 
 def default_lefs(design):
@@ -105,6 +110,7 @@ class Design:
                 "use": (re.search(r"\+\s+USE\s+(\w+)", record) or [None, "SIGNAL"])[1],
                 "layers": re.findall(r"\+\s+LAYER\s+(\S+)", record),
                 "at": (int(place[1]) / self.units, int(place[2]) / self.units) if place else None,
+                "shapes": self.pin_shapes(record),
             }
         self.nets = {}
         for record in self.section(text, "NETS"):
@@ -138,6 +144,24 @@ class Design:
         if not found:
             return []
         return [record.strip() for record in re.split(r";\s*(?=-\s)", found[1].strip() + " ") if record.strip().startswith("-")]
+
+    def pin_shapes(self, record):
+        """Each port's layer boxes, moved to the port's place and turned by its orientation."""
+        shapes = []
+        for port in re.split(r"\+\s+PORT\b", record):
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if not place:
+                continue
+            turn = PIN_TURN[DEF_ORIENT.get(place[3], place[3])]
+            for layer, x1, y1, x2, y2 in re.findall(
+                    r"\+\s+LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+|DESIGNRULEWIDTH\s+\d+\s+)?"
+                    r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                corners = [turn(int(x), int(y)) for x, y in ((x1, y1), (x2, y2))]
+                xs = [int(place[1]) + x for x, _ in corners]
+                ys = [int(place[2]) + y for _, y in corners]
+                shapes.append((layer, (min(xs) / self.units, min(ys) / self.units,
+                                       max(xs) / self.units, max(ys) / self.units)))
+        return shapes
 
     def box(self, text):
         points = [(int(x) / self.units, int(y) / self.units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
@@ -318,7 +342,7 @@ def check_macros(report, library, design):
         report.item(f"macros/{name}", FACING.get(orient) == side, f"{orient} faces {FACING.get(orient)}, its logic lies {side}")
 
 
-def check_keepouts(report, library, design):
+def check_keepouts(report, library, design, bands):
     if design.name == "ixr":
         blocked = notch(design)
         cells = [name for name, component in design.components.items()
@@ -336,13 +360,37 @@ def check_keepouts(report, library, design):
             report.item("keepout/wires", not crossing, f"{len(crossing)} of {len(routed)} routed signal nets run into the northeast quarter"
                         + (f": {', '.join(crossing[:5])}" if crossing else ""))
         return
-    band = design.die[2] - LANE_STRAP_BAND_UM
-    straps = [f"{name} at x {box[0]:.1f}" for name, net in design.special.items()
-              for layer, _, box in net["shapes"] if layer == "TopMetal1" and box[2] > band]
-    straps += [f"pin {name}" for name, pin in design.pins.items()
-               if "TopMetal1" in pin["layers"] and pin["at"] and pin["at"][0] > band]
-    report.item("keepout/east_band", not straps, f"{len(straps)} TopMetal1 shapes in the east {LANE_STRAP_BAND_UM:.0f} um"
-                + (f": {', '.join(straps[:3])}" if straps else ""))
+    for name, (low, high) in bands.items():
+        inside = [f"{net_name} at x {box[0]:.2f}" for net_name, net in design.special.items()
+                  for layer, _, box in net["shapes"] if layer == STRAP_LAYER and in_band(box, low, high)]
+        inside += [f"pin {pin_name} at x {box[0]:.2f}" for pin_name, pin in design.pins.items()
+                   for layer, box in pin["shapes"] if layer == STRAP_LAYER and in_band(box, low, high)]
+        report.item(f"keepout/{name}", not inside, f"{len(inside)} {STRAP_LAYER} shapes in {low:.2f} to {high:.2f} um"
+                    + (f": {', '.join(inside[:3])}" if inside else ""))
+
+
+def in_band(box, low, high):
+    return box[0] < high - BAND_TOLERANCE_UM and box[2] > low + BAND_TOLERANCE_UM
+
+
+def read_bands(path):
+    """The strap-free bands that the lane's grid script reads, by name, as (low, high) in um."""
+    bands = {}
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        found = re.fullmatch(r"set\s+(band_\w+)\s+\{\s*(-?[\d.]+)\s+(-?[\d.]+)\s*\}", line)
+        if not found:
+            raise ValueError(f"cannot read the line '{line}'")
+        low, high = float(found[2]), float(found[3])
+        if low >= high:
+            raise ValueError(f"{found[1]} runs from {low} to {high}")
+        bands[found[1]] = (low, high)
+    missing = [name for name in LANE_BANDS if name not in bands]
+    if missing:
+        raise ValueError(f"no {', '.join(missing)}")
+    return bands
 
 
 def bus(name):
@@ -502,6 +550,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's and the lane's view)")
     parser.add_argument("--settings", action="append", default=[], help="flow settings (Tcl or make) that set the routing layers")
     parser.add_argument("--scan", action="store_true", help="the DEF is stitched: judge the chains too")
+    parser.add_argument("--bands", help="the lane's strap-free bands (Tcl, set band_NAME {low high} in um)")
     arguments = parser.parse_args()
 
     report = Report()
@@ -520,11 +569,21 @@ def main():
         except OSError as error:
             print(f"FAIL  lef: cannot read {path}: {error}")
             return 1
+    bands = None
+    if design.name == "ixr_lane":
+        if not arguments.bands:
+            print("FAIL  bands: the lane's strap-free bands are not given (--bands)")
+            return 1
+        try:
+            bands = read_bands(arguments.bands)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  bands: cannot read {arguments.bands}: {error}")
+            return 1
     print(f"{design.name}: {arguments.def_file}")
 
     check_utilization(report, library, design)
     check_macros(report, library, design)
-    check_keepouts(report, library, design)
+    check_keepouts(report, library, design, bands)
     check_pins(report, design)
     check_layers(report, library, design, arguments.settings)
     if arguments.scan:

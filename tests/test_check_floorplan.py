@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -9,6 +10,18 @@ from layouts import FLOORPLAN_LANE, write  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+BANDS = ROOT / "flow" / "lane" / "bands.tcl"
+VSS_STRAP = "( 500000 10080 ) ( 500000 524160 )"
+
+
+def band_spans():
+    """The lane's strap-free bands as the flow gives them, in um."""
+    spans = {}
+    for line in BANDS.read_text().splitlines():
+        words = line.replace("{", " ").replace("}", " ").split()
+        if len(words) == 4 and words[0] == "set" and words[1].startswith("band_"):
+            spans[words[1]] = (float(words[2]), float(words[3]))
+    return spans
 
 
 @pytest.fixture
@@ -16,9 +29,11 @@ def good(tmp_path):
     return write("floorplan_lane", tmp_path / "floorplan_lane.def")
 
 
-def run(def_file, *options):
+def run(def_file, *options, bands=BANDS):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(def_file),
                "--lef", str(CASES / "floorplan.lef"), "--settings", str(CASES / "floorplan_settings.tcl"), *options]
+    if bands is not None:
+        command += ["--bands", str(bands)]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -66,10 +81,70 @@ def test_north_sram_mirrored_fails(tmp_path):
     assert "FAIL  macros/u_reconstructed/u_macro" in result.stdout
 
 
-def test_strap_in_east_band_fails(tmp_path):
-    result = run(moved(tmp_path, "( 200000 10080 ) ( 200000 524160 )", "( 1500000 10080 ) ( 1500000 524160 )"))
+def test_good_lane_holds_both_bands(good):
+    result = run(good)
+    assert "pass  keepout/band_west: 0 TopMetal1 shapes" in result.stdout
+    assert "pass  keepout/band_east: 0 TopMetal1 shapes" in result.stdout
+
+
+@pytest.mark.parametrize("band", ["band_west", "band_east"])
+def test_strap_in_each_band_fails(tmp_path, band):
+    low, high = band_spans()[band]
+    x = round((low + high) / 2 * 1000)
+    result = run(moved(tmp_path, VSS_STRAP, f"( {x} 10080 ) ( {x} 524160 )"))
     assert result.returncode == 1
-    assert "FAIL  keepout/east_band" in result.stdout
+    assert f"FAIL  keepout/{band}: 1 TopMetal1 shapes" in result.stdout
+    other = ({"band_west", "band_east"} - {band}).pop()
+    assert f"pass  keepout/{other}" in result.stdout
+
+
+@pytest.mark.parametrize("band", ["band_west", "band_east"])
+def test_strap_at_band_edge(tmp_path, band):
+    """A 2 um strap whose edge meets the band passes; one unit further in, it fails."""
+    low, _ = band_spans()[band]
+    edge = round(low * 1000) - 1000
+    result = run(moved(tmp_path, VSS_STRAP, f"( {edge} 10080 ) ( {edge} 524160 )"))
+    assert f"pass  keepout/{band}" in result.stdout, result.stdout
+    result = run(moved(tmp_path, VSS_STRAP, f"( {edge + 1} 10080 ) ( {edge + 1} 524160 )"))
+    assert result.returncode == 1
+    assert f"FAIL  keepout/{band}: 1 TopMetal1 shapes" in result.stdout
+
+
+def test_pin_in_band_fails(tmp_path):
+    low, high = band_spans()["band_east"]
+    x = round((low + high) / 2 * 1000)
+    result = run(moved(tmp_path, "FIXED ( 500000 267120 ) N", f"FIXED ( {x} 267120 ) N"))
+    assert result.returncode == 1
+    assert f"FAIL  keepout/band_east: 1 TopMetal1 shapes in {low:.2f} to {high:.2f} um: pin VSS" in result.stdout
+
+
+def test_bands_file_missing_fails(good, tmp_path):
+    result = run(good, bands=tmp_path / "absent.tcl")
+    assert result.returncode == 1
+    assert "FAIL  bands: cannot read" in result.stdout
+
+
+def test_bands_not_given_fails(good):
+    result = run(good, bands=None)
+    assert result.returncode == 1
+    assert "FAIL  bands: the lane's strap-free bands are not given" in result.stdout
+
+
+def test_band_missing_fails(good, tmp_path):
+    bands = tmp_path / "bands.tcl"
+    bands.write_text("\n".join(line for line in BANDS.read_text().splitlines() if "band_east" not in line))
+    result = run(good, bands=bands)
+    assert result.returncode == 1
+    assert "FAIL  bands: cannot read" in result.stdout and "no band_east" in result.stdout
+
+
+def test_unread_band_line_fails(good, tmp_path):
+    bands = tmp_path / "bands.tcl"
+    bands.write_text(re.sub(r"set band_east \{([^}]*)\}", r"set band_east [list \1]", BANDS.read_text()))
+    assert "[list" in bands.read_text()
+    result = run(good, bands=bands)
+    assert result.returncode == 1
+    assert "FAIL  bands: cannot read" in result.stdout
 
 
 def test_unstitched_chain_fails(tmp_path):
@@ -79,7 +154,8 @@ def test_unstitched_chain_fails(tmp_path):
 
 
 def test_missing_settings_fails(good):
-    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(good), "--lef", str(CASES / "floorplan.lef")]
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(good), "--lef", str(CASES / "floorplan.lef"),
+               "--bands", str(BANDS)]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1
     assert "FAIL  layers/settings" in result.stdout
