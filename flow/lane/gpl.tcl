@@ -5,6 +5,48 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 set block [ord::get_db_block]
 
+# SCAN OUTPUTS
+# The RTL ties every scan output low until the chains are stitched. Those tie-offs are
+# removed ahead of the timing-driven placement. Its repair found one tie driving the nine
+# ports' buffers, one over the fanout limit of 8, and put two of them behind a buffer of
+# its own (rebuffer1). The stitch drops only each port's own driver, so that buffer was
+# left driving a net with no load.
+foreach port [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$port getName]]} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  $port disconnect
+  set unloaded [list $net]
+  while {[llength $unloaded]} {
+    set unloaded [lassign $unloaded net]
+    if {[llength [$net getBTerms]]} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    foreach inst $drivers {
+      if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} {
+        error "[$port getName] is driven through [$inst getName], which is no tie-off"
+      }
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && $input ne $net && $input ni $unloaded && [$input getSigType] eq "SIGNAL"} {
+          lappend unloaded $input
+        }
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
