@@ -156,8 +156,8 @@ check-floorplan: gpl-lane
 SIGNOFF_CORES ?= 12
 # Model, bench and lock at both levels, the lane through
 # global placement with its checks, the equivalence of that netlist, the early sign-off
-# of both levels and the floorplan check.
-ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan synth-top assertion-check
+# of both levels, the floorplan check and the no-load check on a planted buffer.
+ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def

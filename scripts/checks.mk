@@ -10,7 +10,7 @@ CHECK_SRAM_MODELS = $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 51
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
 CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
 
-.PHONY: checks scan-sim bist-sim xcheck flat-timing em em-tables em-cases check-cells peak-report
+.PHONY: checks scan-sim bist-sim xcheck flat-timing em em-tables em-cases check-cells peak-report loads-planted
 
 checks: scan-sim bist-sim xcheck flat-timing em-cases
 
@@ -161,3 +161,15 @@ PEAK_IMAGES ?= doc/images
 peak-report:
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/peak_report.py --lane-run $(PEAK_LANE_RUN) --top-run $(PEAK_TOP_RUN) \
 	  --lane-em $(PEAK_LANE_EM) --top-em $(PEAK_TOP_EM) --images $(PEAK_IMAGES) --report $(CHECKS)/peak_report.txt
+
+# DRIVERS WITHOUT LOAD
+# The check of the flow's report stages, on the lane's database as built and on a
+# copy with a buffer planted that drives nothing, which must fail.
+LOADS_DB ?= $(firstword $(wildcard $(LANE)/8_route.odb) $(LANE)/3_gpl.odb)
+
+loads-planted:
+	@echo "loads-planted: $(LOADS_DB)"
+	mkdir -p $(CHECKS)/loads
+	DB_FILE=$(LOADS_DB) OUT_DIR=$(CHECKS)/loads FLOW_DIR=flow \
+	  $(call timing_session,scripts/plant_loadless.tcl,$(CHECKS)/loads/plant.log)
+	grep -h "^loads:\|^planted buffer" $(CHECKS)/loads/plant.log

@@ -18,3 +18,7 @@ report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $timing_
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} >> $timing_report
 report_clock_skew -setup >> $timing_report
 report_clock_skew -hold >> $timing_report
+
+# DRIVERS WITHOUT LOAD
+source $::env(FLOW_DIR)/common/loads.tcl
+check_loads [regsub {_timing\.rpt$} $timing_report _loads.rpt] {}

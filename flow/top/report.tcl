@@ -22,3 +22,20 @@ report_checks -path_delay min -scenes fast -fields {slew cap fanout} >> $timing_
 foreach corner {slow fast} {
   report_clock_latency -clock clk -corner $corner -include_internal_latency >> $timing_report
 }
+
+# DRIVERS WITHOUT LOAD
+# The AHB slave takes every beat as a single word access and decides a transfer on
+# htrans[1] alone, so these inputs have no load.
+set unread_inputs {
+  hburst[0]  "burst type, ignored: each beat is a single access"
+  hburst[1]  "burst type, ignored: each beat is a single access"
+  hburst[2]  "burst type, ignored: each beat is a single access"
+  hprot[0]   "protection control, ignored"
+  hprot[1]   "protection control, ignored"
+  hprot[2]   "protection control, ignored"
+  hprot[3]   "protection control, ignored"
+  hmastlock  "locked transfer, ignored: the registers take single accesses only"
+  htrans[0]  "tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+}
+source $::env(FLOW_DIR)/common/loads.tcl
+check_loads [regsub {_timing\.rpt$} $timing_report _loads.rpt] $unread_inputs
