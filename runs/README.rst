@@ -433,6 +433,51 @@ working tree that this commit then took in.
      - 
      - 
      - 11 passed, 0 failed; a do-nothing mutant fails the target
+   * - H1a
+     - c162db8
+     - lane, routed at the branch point, no-load check and sign-off slack only
+     - +0.671
+     - 0
+     - +0.079
+     - 2
+     - 0 (router)
+     - 25,801 cells, 53%; rebuffer1/X drives net1 with no load (1 of 25,991 drivers)
+   * - H1
+     - b13a7e5
+     - lane, routed, scan tie-offs removed ahead of placement, no-load check in the report stages
+     - +0.489
+     - 0
+     - +0.043
+     - 1
+     - 0 (router)
+     - 26,405 cells, 54%; no driver without load (26,595); slack and electrical PASS, view's period 8.381 ns
+   * - H1P
+     - (b13a7e5)
+     - lane, no-load check on the routed database with a planted buffer (make loads-planted)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes as built, fails on the planted buffer and on an allowance for a loaded port
+   * - H1T
+     - (b13a7e5)
+     - top, clock tree stage with the no-load check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: leaf buffer clkbuf_leaf_291_clk_root8388 has no sink; the nine unread AHB inputs allowed (two such leaves in the branch point's routed top)
+   * - H2
+     - b13a7e5
+     - lane, floorplan check on both strap-free bands (make check-floorplan)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: band_west, VSS strap at 325.2 to 329.2 um, 2 um into the band; band_east passes
 
 Records:
 
@@ -454,3 +499,4 @@ Records:
 - t11_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs
 - t14_top_overflow_scan_en.rst: the top's overflow after the merge, traced to the setup repair of the placed top
 - t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
+- h1_netlist_hygiene.rst: the lane's loadless repair buffer, the no-load check of both levels, and the floorplan check of both bands
