@@ -36,8 +36,40 @@ set cts_args {-sink_clustering_size 8 -apply_ndr none}
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set cts_args $::env(CTS_ARGS)
 }
+# The antenna diodes beside the lanes' clk pins would count as sinks, and the tree builder
+# gave them leaves of their own that drove nothing else, away from the pins they guard.
+# They leave the clock nets for the tree and join the net of their lane's clk pin after it.
+set clock_diodes {}
+foreach net_name $clock_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set nearest {}
+    set best {}
+    foreach lane [$block getInsts] {
+      if {[[$lane getMaster] getName] ne "ixr_lane"} continue
+      set pin [[$lane findITerm clk] getBBox]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+      if {$best eq {} || $distance < $best} {
+        set best $distance
+        set nearest $lane
+      }
+    }
+    if {$nearest eq {}} {
+      error "clock tree: no lane for the diode [$inst getName] on $net_name"
+    }
+    lappend clock_diodes $iterm $nearest
+    $iterm disconnect
+  }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $clock_nets {*}$cts_args
+foreach {iterm lane} $clock_diodes {
+  $iterm connect [[$lane findITerm clk] getNet]
+}
+puts "clock tree: [expr {[llength $clock_diodes] / 2}] diodes joined to their lanes' clk nets"
 
 # TRUNKS
 # Every net on the way from the root to a lane's clk pin is a trunk and gets twice the
