@@ -70,6 +70,8 @@ LANE_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 
 # TOP CLOCK TREE
 # Left unbounded, the tree builder spread the lanes' registers over 0.15 ns at the fast
-# corner of run T7, lane 3 the earliest at 0.18 ns ahead of the hub's. The bound is the
-# lane's own.
-TOP_CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.15
+# corner of run T7, lane 3 the earliest at 0.18 ns ahead of the hub's. The bound is now the
+# flat report's on the lanes' link skew. With rules on the upper half of the tree the global
+# route stage added 230 hold cells and kept 0.73 ns of setup, against 501 cells and 0.05 ns
+# on the same tree without them (run C1).
+TOP_CTS_ARGS = -sink_clustering_size 8 -apply_ndr half -max_skew 0.10
