@@ -89,9 +89,16 @@ FLAT_SIGNOFF_LANE ?= build/signoff/ixr_lane/parasitics
 FLAT_SIGNOFF_TOP ?= build/signoff/ixr/parasitics
 # With FLAT_EXTRACTED_ONLY=1 a level without sign-off parasitics fails the check.
 FLAT_EXTRACTED_ONLY ?= 0
+# Clocks are propagated on estimates too, unless a netlist is a placed one without a tree.
+# The skew bars then fail, since ideal clocks have no skew to judge.
+FLAT_CLOCK_TREE ?= $(if $(filter %/placed.v,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)),0,1)
+# FLAT_SKEW_BAR and FLAT_GATED_BAR tighten the link skew and gated branch bars for a trial.
+FLAT_SKEW_BAR ?=
+FLAT_GATED_BAR ?=
 FLAT_SLOW ?= slow_1p08V_125C
 FLAT_FAST ?= fast_1p32V_m40C
 FLAT_ENV = FLOW_DIR=flow LANE_VIEWS=$(LANE) SDC_FILE=constraints/ixr.sdc OUT_DIR=$(FLAT) \
+  FLAT_SKEW_BAR=$(FLAT_SKEW_BAR) FLAT_GATED_BAR=$(FLAT_GATED_BAR) \
   TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST)
 
 flat-timing:
@@ -107,10 +114,10 @@ flat-timing:
 	done
 	status=0; for corner in slow fast; do \
 	  name=$$([ $$corner = slow ] && echo $(FLAT_SLOW) || echo $(FLAT_FAST)); \
-	  top=$(FLAT_SIGNOFF_TOP)/$$name.spef; lane=$(FLAT_SIGNOFF_LANE)/$$name.spef; extracted=1; \
-	  [ -s $$top ] || { top=$(FLAT)/estimate/ixr.spef; extracted=0; }; \
-	  [ -s $$lane ] || { lane=$(FLAT)/estimate/ixr_lane.spef; extracted=0; }; \
-	  ( CORNER=$$corner TOP_SPEF=$$top LANE_SPEF=$$lane CLOCK_TREE_BUILT=$$extracted $(FLAT_ENV) \
+	  top=$(FLAT_SIGNOFF_TOP)/$$name.spef; lane=$(FLAT_SIGNOFF_LANE)/$$name.spef; \
+	  [ -s $$top ] || top=$(FLAT)/estimate/ixr.spef; \
+	  [ -s $$lane ] || lane=$(FLAT)/estimate/ixr_lane.spef; \
+	  ( CORNER=$$corner TOP_SPEF=$$top LANE_SPEF=$$lane CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE) $(FLAT_ENV) \
 	    PARASITICS="top $$([ $$top = $(FLAT)/estimate/ixr.spef ] && echo placement estimates || echo sign-off extraction), lane $$([ $$lane = $(FLAT)/estimate/ixr_lane.spef ] && echo placement estimates || echo sign-off extraction)" \
 	    $(call timing_session,scripts/flat_timing.tcl,$(FLAT)/$$corner.log) ) > /dev/null || status=1; \
 	  grep -h "^flat timing" $(FLAT)/$$corner.log; \

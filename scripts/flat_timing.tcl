@@ -25,14 +25,29 @@ set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 set failures 0
 set summary {}
 
+# BARS
+# Every lane's mean link skew in either direction at both corners, and each clock gate's
+# branch against the ungated registers of its clock at the fast corner. FLAT_SKEW_BAR and
+# FLAT_GATED_BAR can tighten a bar for a trial run, never loosen it.
+set skew_bar 0.10
+set gated_bar 0.15
+foreach {name variable} {FLAT_SKEW_BAR skew_bar FLAT_GATED_BAR gated_bar} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)] || $::env($name) > [set $variable]} {
+      error "flat timing: $name=$::env($name) would loosen the bar of [set $variable] ns"
+    }
+    set $variable $::env($name)
+  }
+}
+
 # CLOCK SKEW AT THE LINKS
 # The hub's link registers launch into a lane's input ports or capture from its output
 # ports, and the lane's port registers sit behind those ports. Each register counts at
 # the midpoint of its early and late clock arrival, as the port budgets do.
-proc clock_arrival {pin} {
+proc clock_arrival {pin {clock clk}} {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "flat timing: no rising clk arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flat timing: no rising $clock arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -57,8 +72,8 @@ proc register_clocks {pins inside} {
   return [dict values $clocks]
 }
 
-proc arrival_range {pins} {
-  set values [lmap pin $pins { clock_arrival $pin }]
+proc arrival_range {pins {clock clk}} {
+  set values [lmap pin $pins { clock_arrival $pin $clock }]
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
 }
@@ -87,9 +102,72 @@ proc link_skew {lane corner} {
     }
     lassign [arrival_range $launch] launch_mean launch_min launch_max launch_count
     lassign [arrival_range $capture] capture_mean capture_min capture_max capture_count
+    lappend ::link_skews [expr {$capture_mean - $launch_mean}]
     lappend lines [format "%-5s %-7s %-11s launch %5.3f ns (%3d) capture %5.3f ns (%3d) skew %+6.3f ns, %+6.3f to %+6.3f" \
       $corner $lane $direction $launch_mean $launch_count $capture_mean $capture_count \
       [expr {$capture_mean - $launch_mean}] [expr {$capture_min - $launch_max}] [expr {$capture_max - $launch_min}]]
+  }
+  return $lines
+}
+
+# CLOCK GATES
+# A register of the hub is behind a gate when its clock reaches it from the gate's output
+# through buffers and inverters alone. The lanes' own gates belong to the lanes' trees.
+proc clock_gate_of {pin} {
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set instance [get_property $driver instance]
+    if {[get_property $instance ref_name] eq "sg13g2_slgcp_1"} {
+      return [get_full_name $instance]
+    }
+    set inputs [get_pins -of_objects $instance -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin $inputs
+  }
+}
+
+# Mean arrival of each gate's registers less that of the ungated registers of its clock.
+proc gated_branches {corner} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set instance [get_property $pin instance]
+    if {[regexp {^u_lane\d/} [get_full_name $pin]] || [get_property $instance is_macro]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set gate [clock_gate_of $pin]
+    dict lappend groups [list [get_property $clocks name] $gate] $pin
+  }
+  set lines {}
+  set ::gated_offsets {}
+  dict for {key pins} $groups {
+    lassign $key clock gate
+    if {$gate eq ""} {
+      continue
+    }
+    if {![dict exists $groups [list $clock ""]]} {
+      error "flat timing: no ungated registers of $clock beside $gate"
+    }
+    lassign [arrival_range [dict get $groups [list $clock ""]] $clock] free_mean
+    lassign [arrival_range $pins $clock] gated_mean gated_min gated_max count
+    lappend ::gated_offsets [expr {$gated_mean - $free_mean}]
+    lappend lines [format "%-5s %-4s %-32s %3d registers at %5.3f ns, ungated %5.3f ns, offset %+6.3f ns" \
+      $corner $clock $gate $count $gated_mean $free_mean [expr {$gated_mean - $free_mean}]]
+  }
+  if {![llength $lines]} {
+    error "flat timing: no register of the hub behind a clock gate"
   }
   return $lines
 }
@@ -138,9 +216,11 @@ foreach mode {func shift} {
   # The clock network is the same in both modes, so the skew is taken once.
   if {$mode eq "func"} {
     set skew {}
+    set ::link_skews {}
     foreach lane $lanes {
       lappend skew {*}[link_skew $lane $corner]
     }
+    set gated [gated_branches $corner]
   }
 }
 
@@ -153,10 +233,39 @@ foreach line $summary {
 foreach line $skew {
   puts "flat timing: skew $line"
 }
+foreach line $gated {
+  puts "flat timing: gated $line"
+}
+
+# Both bars need propagated clocks, without which every skew reads zero.
+proc worst {values} {
+  tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]
+}
+set bars {}
+set worst_skew [worst $::link_skews]
+set skew_state [expr {$worst_skew > $skew_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
+lappend bars [format "%-5s link skew %s, worst %.3f ns of %.2f" $corner $skew_state $worst_skew $skew_bar]
+set worst_gated [worst $::gated_offsets]
+if {$corner eq "fast"} {
+  set gated_state [expr {$worst_gated > $gated_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
+  lappend bars [format "%-5s gated branches %s, worst %.3f ns of %.2f" $corner $gated_state $worst_gated $gated_bar]
+} else {
+  set gated_state pass
+  lappend bars [format "%-5s gated branches worst %.3f ns, judged at the fast corner" $corner $worst_gated]
+}
+if {$skew_state eq "FAIL" || $gated_state eq "FAIL"} {
+  incr failures
+}
+foreach line $bars {
+  puts "flat timing: $line"
+}
+
 set file [open $out/${corner}_summary.txt w]
 puts $file "parasitics: $parasitics\nclocks: $clocks"
 puts $file [join $summary "\n"]
 puts $file [join $skew "\n"]
+puts $file [join $gated "\n"]
+puts $file [join $bars "\n"]
 close $file
 if {$failures > 0} {
   exit 1
