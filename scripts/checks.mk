@@ -10,7 +10,7 @@ CHECK_SRAM_MODELS = $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 51
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
 CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
 
-.PHONY: checks scan-sim bist-sim xcheck flat-timing em em-tables em-cases check-cells peak-report
+.PHONY: checks scan-sim bist-sim xcheck flat-timing hold-cells em em-tables em-cases check-cells peak-report
 
 checks: scan-sim bist-sim xcheck flat-timing em-cases
 
@@ -122,6 +122,21 @@ flat-timing:
 	    $(call timing_session,scripts/flat_timing.tcl,$(FLAT)/$$corner.log) ) > /dev/null || status=1; \
 	  grep -h "^flat timing" $(FLAT)/$$corner.log; \
 	done; exit $$status
+
+# HOLD CELLS
+# The top's hold cells by region, after the clock tree and after global route. The strip's
+# east end is its last 520 um before lane 1, as run T15 counted it.
+HOLD_CELL_DBS ?= $(TOP_RESULTS)/6_cts.odb $(TOP_RESULTS)/7_grt.odb
+HOLD_CELLS = $(CHECKS)/hold_cells
+
+hold-cells:
+	mkdir -p $(HOLD_CELLS)
+	for db in $(HOLD_CELL_DBS); do \
+	  name=$$(basename $$db .odb); \
+	  DB_FILE=$$db REPORT_FILE=$(HOLD_CELLS)/$$name.txt EAST_END=520 \
+	    $(call timing_session,scripts/hold_cells.tcl,$(HOLD_CELLS)/$$name.log) || exit 1; \
+	  cat $(HOLD_CELLS)/$$name.txt; \
+	done
 
 # ELECTROMIGRATION
 # The current tables come from a sign-off power and IR run of one level.
