@@ -433,6 +433,24 @@ working tree that this commit then took in.
      - 
      - 
      - 11 passed, 0 failed; a do-nothing mutant fails the target
+   * - C1a
+     - 3e6d553
+     - top, tree and global route of release 1.0, rebuilt by make grt-top
+     - +0.941 (flow, global route)
+     - 0
+     - -0.138 (flow, an input within its 0.2 ns margin)
+     - 337 (router's total)
+     - not run
+     - flat link skew 0.162 ns, gated branches +0.361 ns at fast: FAIL at the C1 bars; 712 and 942 hold cells
+   * - C1
+     - dd99ed8
+     - top, the same placement with gated trees first, lane latency targets and a 0.10 ns bound
+     - +0.523 (flow, global route)
+     - 0
+     - -0.081 (flow, an input within its 0.2 ns margin)
+     - 228 (router's total)
+     - not run
+     - flat link skew 0.091 ns, gated branches 0.053 ns: bars pass; 453 and 585 hold cells
 
 Records:
 
@@ -454,3 +472,4 @@ Records:
 - t11_flat_timing.rst: flat timing against the lanes' views, and the first make signoff runs
 - t14_top_overflow_scan_en.rst: the top's overflow after the merge, traced to the setup repair of the placed top
 - t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
+- c1_clock_balance.rst: the top's tree balanced against the lanes' port registers and the clock gates
