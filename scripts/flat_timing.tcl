@@ -242,13 +242,14 @@ proc worst {values} {
   tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]
 }
 set bars {}
+set unjudged [expr {$::clock_tree_built ? "" : " (ideal clocks, not judged)"}]
 set worst_skew [worst $::link_skews]
 set skew_state [expr {$worst_skew > $skew_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
-lappend bars [format "%-5s link skew %s, worst %.3f ns of %.2f" $corner $skew_state $worst_skew $skew_bar]
+lappend bars [format "%-5s link skew %s, worst %.3f ns of %.2f%s" $corner $skew_state $worst_skew $skew_bar $unjudged]
 set worst_gated [worst $::gated_offsets]
 if {$corner eq "fast"} {
   set gated_state [expr {$worst_gated > $gated_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
-  lappend bars [format "%-5s gated branches %s, worst %.3f ns of %.2f" $corner $gated_state $worst_gated $gated_bar]
+  lappend bars [format "%-5s gated branches %s, worst %.3f ns of %.2f%s" $corner $gated_state $worst_gated $gated_bar $unjudged]
 } else {
   set gated_state pass
   lappend bars [format "%-5s gated branches worst %.3f ns, judged at the fast corner" $corner $worst_gated]
