@@ -478,6 +478,24 @@ working tree that this commit then took in.
      - n/a
      - n/a
      - FAIL: band_west, VSS strap at 325.2 to 329.2 um, 2 um into the band; band_east passes
+   * - C1a
+     - 3e6d553
+     - top, tree and global route of release 1.0, rebuilt by make grt-top
+     - +0.941 (flow, global route)
+     - 0
+     - -0.138 (flow, an input within its 0.2 ns margin)
+     - 337 (router's total)
+     - not run
+     - flat link skew 0.162 ns, gated branches +0.361 ns at fast: FAIL at the C1 bars; 712 and 942 hold cells
+   * - C1
+     - dd99ed8
+     - top, the same placement with gated trees first, lane latency targets and a 0.10 ns bound
+     - +0.523 (flow, global route)
+     - 0
+     - -0.081 (flow, an input within its 0.2 ns margin)
+     - 228 (router's total)
+     - not run
+     - flat link skew 0.091 ns, gated branches 0.053 ns: bars pass; 453 and 585 hold cells
 
 Records:
 
@@ -500,3 +518,4 @@ Records:
 - t14_top_overflow_scan_en.rst: the top's overflow after the merge, traced to the setup repair of the placed top
 - t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
 - h1_netlist_hygiene.rst: the lane's loadless repair buffer, the no-load check of both levels, and the floorplan check of both bands
+- c1_clock_balance.rst: the top's tree balanced against the lanes' port registers and the clock gates
