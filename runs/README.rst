@@ -451,6 +451,15 @@ working tree that this commit then took in.
      - 228 (router's total)
      - not run
      - flat link skew 0.091 ns, gated branches 0.053 ns: bars pass; 453 and 585 hold cells
+   * - C1r
+     - 598a79f
+     - top, the C1 tree routed (make route-top), flat on the flow's extraction; 1.0 routed alike
+     - +0.552 (flow, routed; 1.0 +0.777)
+     - 0
+     - +0.129 (flow, routed; 1.0 +0.138)
+     - 
+     - 0 (router)
+     - FAIL: flat link skew 0.189 ns at slow on lanes 2 and 3 (1.0: 0.304); fast 0.050 and gated 0.025 ns pass (1.0: 0.130, 0.371)
 
 Records:
 

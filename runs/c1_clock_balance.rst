@@ -207,6 +207,40 @@ and on C1's netlists with ``FLAT_SKEW_BAR=0.05`` with
 ``fast  link skew FAIL, worst 0.091 ns of 0.05``. ``FLAT_SKEW_BAR=0.20`` stops the run
 with an error.
 
+Routed top
+~~~~~~~~~~
+
+Both tops were then routed with the flow's ``route.tcl`` (the new one by ``make route-top``)
+and timed flat on the flow's own extraction of each corner (``final_slow.spef``,
+``final_fast.spef``) at both levels. Both routed clean (``route_drc.rpt`` and
+``route_electrical.rpt`` empty).
+
+=============================================  ======================  ======================
+Routed figure                                  1.0                     C1
+=============================================  ======================  ======================
+Flow's routed setup slow / hold fast (ns)      +0.777 / +0.138         +0.552 / +0.129
+Flat link skew, worst slow (ns)                0.304                   0.189
+Flat link skew, worst fast (ns)                0.130                   0.050
+Flat gated branch, worst at fast (ns)          0.371                   0.025
+Hold cells after route                         1,355                   1,038
+of them strip, its east end, hub               652, 354, 689           450, 272, 576
+=============================================  ======================  ======================
+
+On the routed top the new tree passes the fast bars with room but fails the slow skew bar
+on the far lanes::
+
+    flat timing: skew slow  u_lane2 hub to lane launch 2.482 ns ( 38) capture 2.308 ns ( 38) skew -0.174 ns
+    flat timing: skew slow  u_lane3 hub to lane launch 2.507 ns ( 38) capture 2.318 ns ( 38) skew -0.189 ns
+    flat timing: slow  link skew FAIL, worst 0.189 ns of 0.10
+
+Lanes 0 and 1 stay within 0.08 ns. Against the placement estimate of the same routed
+database, the extraction puts the hub's registers 0.12 ns later at slow (2.436 against
+2.315 ns) and 0.10 ns earlier at fast, while the pins of lanes 2 and 3 move by 0.01 ns at
+slow. This fits the corners' capacitance scaling of the extraction (12% up at slow, 12% down at
+fast), which the estimate leaves out and which weighs most on the hub's leaf nets, and
+long trunks that are faster routed than estimated. It was not traced further. The 1.0 top shows the same pattern, its far lanes 0.30 ns early at
+slow routed against 0.07 to 0.09 ns on the estimate.
+
 Trials not kept, all on the 1.0 placement:
 
 =====================================================  =========================================
@@ -227,13 +261,16 @@ stage                                                  0.14 ns on the next route
 Failed and unchecked
 --------------------
 
-- The lanes' link skew holds on the placement estimates that the flat report uses at these
-  stages. Timed on a fresh global route of the global route stage's database, the lanes'
+- The slow skew bar fails on the routed top: lanes 2 and 3 lead by 0.17 and 0.19 ns on the
+  flow's extraction (1.0: 0.30 ns). The lane latency step times the trunks on placement
+  estimates without the corners' capacitance scaling, so it does not see this. It stands
+  as a miss, and sign-off's own extraction was not read.
+- The lanes' link skew holds on the placement estimates that the flat report uses at the
+  tree and global route stages. Timed on a fresh global route of the global route stage's database, the lanes'
   leads read -0.11 to +0.10 ns at slow and -0.06 to +0.13 ns at fast (lane 1 at fast over
   the bar), against +0.13 to +0.25 and +0.08 to +0.22 ns for the 1.0 top. The trunks' global
   routes move by about 0.1 ns from one route to the next, which is why the trial above was
-  dropped. The routed top and its extraction were not run, so the bars have not been read
-  on sign-off parasitics.
+  dropped.
 - Setup at the global route stage fell from +0.941 to +0.523 ns. Hold cells fell in the
   strip and the hub, but the overflow after the repairs fell only from 1,571 to 1,527
   tracks and moved into the corridors.
@@ -241,4 +278,5 @@ Failed and unchecked
   against 2.27 to 2.36 ns on the estimate). Long branches in the corridor beside the lanes
   detour there. It was not traced further.
 - The lanes' own clock gates are not in the gated figure, which covers the top's tree only.
-- The sign-off command, the detailed route and the ECO of release 1.1 were not run.
+- The sign-off command and the ECO of release 1.1 were not run on the new tree. The route
+  stage adds about 450 hold cells in both runs, which this change does not reach.
