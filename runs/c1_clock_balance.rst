@@ -31,8 +31,9 @@ Port registers, mean                           1.163            0.508
 
 At the tree stage the lanes' pins arrive at 0.93, 0.93, 0.98 and 0.98 ns (slow) against a
 mean of 2.273 ns for the hub's 2,706 ungated clk registers, so the tree has allowed 1.30 to
-1.35 ns behind each pin, the view's figure at the pin's edge. The port registers then stand
-about 0.15 ns ahead of the hub's link registers at slow and 0.10 ns at fast. The flat
+1.35 ns behind each pin, the view's figure at the pin's edge with the late derate. The
+port registers then stand 0.07 to 0.16 ns ahead of the hub's link registers at slow and
+about 0.10 ns at fast. The flat
 report (``link_skew``, capture less launch) reads the same at both stages, since the global
 route stage leaves the tree alone:
 
