@@ -270,6 +270,7 @@ module ixr_tb;
     for (int i = 0; i < 256; i++) begin
       case_sof_sweep[i] = 32'hFFFF_FFFF;
     end
+    case_sof.delete();
     require_file({prefix, "_rx.hex"});
     require_file({prefix, "_vid.hex"});
     require_file({prefix, "_config.hex"});
@@ -1030,6 +1031,61 @@ module ixr_tb;
     end
   endtask
 
+  // Transfers back to back, each address phase in the data phase of the one before, all
+  // word accesses that must get OKAY with no wait state. landed gives the hclk edge that
+  // ends each data phase, counted as hclk_cycles will count it.
+  task automatic ahb_pipeline(input bit now, input bit writes[$], input logic [11:0] addresses[$],
+                              input logic [31:0] data[$], output logic [31:0] read_data[$],
+                              output longint landed[$]);
+    int count;
+    count = writes.size();
+    read_data.delete();
+    landed.delete();
+    while (ahb_busy) begin
+      @(negedge hclk);
+    end
+    ahb_busy = 1'b1;
+    if (!now) begin
+      @(negedge hclk);
+    end
+    for (int i = 0; i <= count; i++) begin
+      if (i > 0) begin
+        hwdata = writes[i - 1] ? data[i - 1] : 32'h0;
+        checks++;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("transfer %0d of a pipelined sequence at %03h: hreadyout %b hresp %b",
+                         i - 1, addresses[i - 1], hreadyout, hresp));
+        end
+        if (!writes[i - 1] && resets_done && $isunknown(hrdata)) begin
+          fail($sformatf("hrdata unknown in the data phase of a read at %03h", addresses[i - 1]));
+        end
+        read_data.push_back(writes[i - 1] ? 32'h0 : hrdata);
+        landed.push_back(hclk_cycles + 1);
+      end
+      if (i < count) begin
+        hsel = 1'b1;
+        haddr = addresses[i];
+        htrans = 2'b10;
+        hwrite = writes[i];
+        hsize = 3'b010;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+      end
+      if (i == count) begin
+        break;
+      end
+      if (i == 0 && now) begin
+        @(posedge hclk);
+      end
+      @(negedge hclk);
+    end
+    @(negedge hclk);
+    hwdata = 32'h0;
+    ahb_busy = 1'b0;
+  endtask
+
   task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
     bit error;
     ahb_transfer(1'b0, address, 32'h0, 3'b010, 1'b0, data, error);
@@ -1394,6 +1450,89 @@ module ixr_tb;
     end
   endtask
 
+  // READ AFTER WRITE
+  // A read whose address phase falls in a write's data phase returns the register with
+  // that write taken in. For the core values, ID and PARAMS the write changes nothing.
+  task automatic pipeline_pair(logic [11:0] write_address, logic [31:0] write_data, logic [11:0] read_address,
+                               output logic [31:0] value);
+    bit writes[$];
+    logic [11:0] addresses[$];
+    logic [31:0] data[$];
+    logic [31:0] read_data[$];
+    longint landed[$];
+    writes = '{1'b1, 1'b0};
+    addresses = '{write_address, read_address};
+    data = '{write_data, 32'h0};
+    ahb_pipeline(1'b0, writes, addresses, data, read_data, landed);
+    value = read_data[1];
+  endtask
+
+  task automatic check_read_after_write();
+    logic [11:0] core_registers[$];
+    logic [11:0] other;
+    logic [31:0] pattern;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit writes[$];
+    logic [11:0] addresses[$];
+    logic [31:0] data[$];
+    logic [31:0] read_data[$];
+    longint landed[$];
+
+    // configuration registers, and a read of a neighbour in the same cycle
+    for (int i = 0; i < 3; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? REG_CODE_LO : (i == 1) ? REG_CODE_HI : REG_THRESHOLDS;
+      other = (i == 0) ? REG_CODE_HI : REG_CODE_LO;
+      ahb_read(other, previous);
+      pattern = $urandom;
+      pipeline_pair(address, pattern, address, value);
+      expect_equal($sformatf("read of %03h in the data phase of its write", address), value, pattern);
+      pipeline_pair(address, ~pattern, other, value);
+      expect_equal($sformatf("read of %03h in the data phase of a write to %03h", other, address), value, previous);
+      ahb_check(address, ~pattern);
+    end
+    pipeline_pair(REG_IRQ_ENABLE, 32'hFFFF_FFFF, REG_IRQ_ENABLE, value);
+    expect_equal("IRQ_ENABLE read in the data phase of its write", value, 32'h1F);
+    pipeline_pair(REG_IRQ_ENABLE, 32'h0, REG_IRQ_ENABLE, value);
+    expect_equal("IRQ_ENABLE read in the data phase of its write of 0", value, 32'h0);
+
+    // read, write, read and write, read, all back to back
+    pattern = $urandom;
+    ahb_write(REG_CODE_LO, pattern);
+    writes = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    addresses = '{REG_CODE_LO, REG_CODE_LO, REG_CODE_LO, REG_CODE_LO, REG_CODE_LO};
+    data = '{32'h0, ~pattern, 32'h0, pattern ^ 32'h0F0F_0F0F, 32'h0};
+    ahb_pipeline(1'b0, writes, addresses, data, read_data, landed);
+    expect_equal("CODE_LO read before a write", read_data[0], pattern);
+    expect_equal("CODE_LO read in the data phase of a write", read_data[2], ~pattern);
+    expect_equal("CODE_LO read in the data phase of a second write", read_data[4], pattern ^ 32'h0F0F_0F0F);
+
+    // STATUS with the headless bit set: written ones cleared, the rest kept
+    queue_sweep(3, 1'b0, 1'b0);
+    wait_rx_idle(10000.0);
+    ahb_wait(REG_STATUS, 32'h1F, 32'h1 << STATUS_HEADLESS, 20000.0, "headless status");
+    pipeline_pair(REG_STATUS, 32'h1E, REG_STATUS, value);
+    expect_equal("STATUS read in the data phase of a write of other bits", value & 32'h1F, 32'h1 << STATUS_HEADLESS);
+    pipeline_pair(REG_STATUS, 32'h1 << STATUS_HEADLESS, REG_STATUS, value);
+    expect_equal("STATUS read in the data phase of its W1C", value & 32'h1F, 32'h0);
+
+    // COMMIT reads 1 after a write of 1
+    pipeline_pair(REG_COMMIT, 32'h1, REG_COMMIT, value);
+    expect_equal("COMMIT read in the data phase of its write", value & 32'h1, 32'h1);
+    ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit after a pipelined write");
+    commit_default_config();
+
+    // ID, PARAMS and the core values ignore a write in the cycle before
+    core_registers = '{REG_ID, REG_PARAMS, REG_SWEEPS, REG_CAP_COUNT, REG_WINDOW_MAX, REG_ITERATION_MAX,
+                       REG_ITERATIONS_LAST, REG_ACTIVITY};
+    foreach (core_registers[i]) begin
+      ahb_read(core_registers[i], previous);
+      pipeline_pair(core_registers[i], ~previous, core_registers[i], value);
+      expect_equal($sformatf("read of %03h in the data phase of its write", core_registers[i]), value, previous);
+    end
+  endtask
+
   // AHB AND TAP
   task automatic run_ahb_tap();
     logic [31:0] value;
@@ -1505,6 +1644,8 @@ module ixr_tb;
     repeat (4) @(negedge hclk);
     expect_equal("irq after W1C", {31'h0, irq}, 32'h0);
     ahb_write(REG_IRQ_ENABLE, 32'h0);
+
+    check_read_after_write();
 
     // TAP: IDCODE after trst_n, IR capture, BYPASS on every other code
     tap_move(1'b0);
@@ -2128,6 +2269,9 @@ module ixr_tb;
       bist_status(status);
       expect_equal("MBIST done after the resets", {31'h0, status[16]}, 32'h0);
     end
+
+    // hresetn alone with no sof in the window, and with COMMIT inside the own commit
+    hresetn_without_meeting();
   endtask
 
   // RESETS AT THEIR MINIMUM LENGTH
@@ -2309,6 +2453,9 @@ module ixr_tb;
       end
     end
     $display("commit against header: old set %0d times, new set %0d times", old_wins, new_wins);
+
+    // the first real code at a sweep's start with the sweeps back to back
+    restart_in_stream();
   endtask
 
   // HISTORY RESTART
@@ -2357,6 +2504,7 @@ module ixr_tb;
   // With a gap before every sof the detector waits between sweeps, so each sweep is a
   // run of bit 8. Bit 9 as last read before the run tells whether detection is on for
   // that sweep, because a restart is taken before the header of its sweep.
+  bit restart_watched = 1'b1;
   bit watching = 1'b0;
   bit watcher_running = 1'b0;
   bit watch_gap = 1'b0;
@@ -2416,7 +2564,7 @@ module ixr_tb;
 
   function automatic string code_text(int code);
     if (code == 1) begin
-      return "first under the real code";
+      return "under the real code";
     end
     if (code == 3) begin
       return "under the restored code with the reset thresholds, from the slave's own commit";
@@ -2629,7 +2777,7 @@ module ixr_tb;
     bit on[$];
 
     checks++;
-    if (detection_seen.size() != run_codes.size()) begin
+    if (restart_watched && detection_seen.size() != run_codes.size()) begin
       fail($sformatf("ACTIVITY showed the detector begin %0d sweeps, %0d were sent", detection_seen.size(), run_codes.size()));
     end
     foreach (run_codes[i]) begin
@@ -2649,9 +2797,9 @@ module ixr_tb;
         codes[either[j]] = ((mask >> j) & 1) ? 1 : ((run_codes[either[j]] == 2) ? 0 : 3);
       end
       predict_detection(codes, on);
-      same = (on.size() == detection_seen.size());
+      same = (on.size() == detection_seen.size()) || !restart_watched;
       foreach (on[i]) begin
-        if (same && on[i] != detection_seen[i]) begin
+        if (same && restart_watched && on[i] != detection_seen[i]) begin
           same = 1'b0;
         end
       end
@@ -2692,8 +2840,14 @@ module ixr_tb;
     end else if (fits > 1) begin
       fail($sformatf("ACTIVITY and vid fit %0d allowed outcomes (1 expected)", fits));
     end
-    $display("detection on for each sweep, from ACTIVITY: %s", bits_text(detection_seen));
-    $display("allowed outcomes: %0d fit ACTIVITY, %0d of them fit vid", detection_fits, fits);
+    if (restart_watched) begin
+      $display("detection on for each sweep, from ACTIVITY: %s", bits_text(detection_seen));
+      $display("allowed outcomes: %0d fit ACTIVITY, %0d of them fit vid", detection_fits, fits);
+    end else begin
+      predict_detection(chosen, on);
+      $display("detection on for each sweep, from the outcome that fits vid: %s", bits_text(on));
+      $display("allowed outcomes: %0d, %0d of them fit vid", detection_fits, fits);
+    end
     foreach (either[j]) begin
       $display("sweep %0d, %s: %s", either[j], run_notes[either[j]], code_text(chosen[either[j]]));
     end
@@ -2753,6 +2907,242 @@ module ixr_tb;
     restart_trial(0, 1'b1);
     wait_vid_idle(1.0e7);
     stop_watch();
+    check_restart_outcomes();
+    ahb_wait(REG_SWEEPS, 32'hFFFF, run_codes.size(), 20000.0, "SWEEPS");
+    ahb_check(REG_STATUS, 32'h0, 32'hF);
+  endtask
+
+  // HRESETN ALONE WITHOUT A MEETING
+  // hresetn alone after sweep first - 1 has been taken, with no sof offered until the
+  // restore's COMMIT reads 0. The slave's own commit of its reset values is taken by no
+  // sweep, so nothing restarts.
+  task automatic hresetn_quiet(int first);
+    longint release_cycle;
+    realtime release_ns;
+    longint restored;
+    int index;
+
+    wait_rx_idle(3.0e6);
+    stop_watch();
+    reset_ahb(3);
+    release_cycle = clk_cycles;
+    release_ns = $realtime;
+    index = run_codes.size();
+
+    ahb_check(REG_CODE_LO, 32'h0);
+    ahb_check(REG_CODE_HI, 32'h0);
+    ahb_check(REG_THRESHOLDS, THRESHOLDS_RESET);
+    ahb_check(REG_IRQ_ENABLE, 32'h0);
+    ahb_check(REG_STATUS, 32'h0, 32'h1F);
+    expect_equal("irq after hresetn", {31'h0, irq}, 32'h0);
+    commit_case_config(first);
+    restored = clk_cycles;
+    checks++;
+    if (sweep_start_cycles.size() != run_first_sof + index) begin
+      fail("a sof was taken between hresetn and the restored commit");
+    end
+
+    while ($realtime - release_ns < 1000.0) begin
+      @(negedge hclk);
+    end
+    start_watch();
+    queue_restart_sweep(first, 1, RESTART_GAP);
+    run_notes[index] = $sformatf("hresetn with no sof until the restore's COMMIT read 0, %0d cycles after hresetn ended",
+                                 restored - release_cycle);
+  endtask
+
+  // hresetn alone with CODE_LO and then COMMIT written back to back from the first cycle
+  // after it, both inside the cycles that the slave's own commit copies, and CODE_HI and
+  // THRESHOLDS after them. The own commit may take the COMMIT write or leave it queued,
+  // so the first sweep after COMMIT reads 0 runs under the copied set or the restored
+  // one. A commit of the restored set follows that sweep's sof.
+  task automatic hresetn_early_commit(int first);
+    longint release_edge;
+    longint release_cycle;
+    realtime release_ns;
+    longint done;
+    realtime done_ns;
+    longint sof;
+    int index;
+    int landed[4];
+    logic [31:0] restore[3];
+    logic [95:0] copy;
+    bit writes[$];
+    logic [11:0] addresses[$];
+    logic [31:0] data[$];
+    logic [31:0] read_data[$];
+    longint edges[$];
+
+    restore = '{case_config[3 * first], case_config[3 * first + 1], case_config[3 * first + 2]};
+    wait_rx_idle(3.0e6);
+    stop_watch();
+    reset_ahb(3);
+    release_edge = hclk_cycles;
+    release_cycle = clk_cycles;
+    release_ns = $realtime;
+    index = run_codes.size();
+
+    writes = '{1'b1, 1'b1, 1'b1, 1'b1};
+    addresses = '{REG_CODE_LO, REG_COMMIT, REG_CODE_HI, REG_THRESHOLDS};
+    data = '{restore[0], 32'h1, restore[1], restore[2]};
+    ahb_pipeline(1'b1, writes, addresses, data, read_data, edges);
+    foreach (edges[i]) begin
+      landed[i] = int'(edges[i] - release_edge);
+    end
+    checks++;
+    if (landed[0] > RESTART_COPY_CYCLES || landed[1] > RESTART_COPY_CYCLES || landed[2] <= RESTART_COPY_CYCLES) begin
+      fail($sformatf("writes after hresetn landed at hclk edges %0d %0d %0d %0d, not around the own commit's copy",
+                     landed[0], landed[1], landed[2], landed[3]));
+    end
+    copy = {restore[0], 32'h0, THRESHOLDS_RESET};
+    ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit written inside the slave's own commit");
+    done = clk_cycles;
+    done_ns = $realtime;
+    committed = {restore[0], restore[1], restore[2]};
+
+    // at most two commits of 1 us each, and the registers as written
+    checks++;
+    if (done_ns - release_ns > 2000.0) begin
+      fail($sformatf("COMMIT read 0 only %0.0f ns after hresetn ended", done_ns - release_ns));
+    end
+    ahb_check(REG_CODE_LO, restore[0]);
+    ahb_check(REG_CODE_HI, restore[1]);
+    ahb_check(REG_THRESHOLDS, restore[2]);
+    ahb_check(REG_STATUS, 32'h0, 32'h1F);
+    expect_equal("irq after hresetn", {31'h0, irq}, 32'h0);
+    checks++;
+    if (sweep_start_cycles.size() != run_first_sof + index) begin
+      fail("a sof was taken before the commit after hresetn had completed");
+    end
+
+    while ($realtime - release_ns < 1000.0) begin
+      @(negedge hclk);
+    end
+    start_watch();
+    queue_restart_sweep(first, 4, RESTART_GAP, -1);
+    sof_cycle(index, sof);
+    ahb_write(REG_COMMIT, 32'h1);
+    ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit of the restored set");
+    run_notes[index] = $sformatf("hresetn, CODE_LO and COMMIT landed at hclk edges %0d %0d after it, CODE_HI and THRESHOLDS at %0d %0d, own commit copies %024h: COMMIT read 0 after %0d cycles, sof %0d cycles after hresetn ended",
+                                 landed[0], landed[1], landed[2], landed[3], copy, done - release_cycle, sof - release_cycle);
+  endtask
+
+  task automatic hresetn_without_meeting();
+    watchdog_ns = $realtime + 2.0e6;
+    load_case("restart");
+    reset_all();
+    run_codes.delete();
+    detection_seen.delete();
+    watch_gap = 1'b0;
+    run_first_sof = sweep_start_cycles.size();
+    start_watch();
+
+    // a history under the raised second code after the core reset, detection on from
+    // sweep 16, so the three sweeps before it pass unchanged where the case excised them
+    commit_case_config(13);
+    for (int sweep = 13; sweep <= 16; sweep++) begin
+      queue_restart_sweep(sweep, 1, RESTART_GAP, (sweep < 16) ? -1 : -2);
+    end
+    hresetn_quiet(17);
+    hresetn_early_commit(18);
+    queue_restart_sweep(19, 1, RESTART_GAP);
+    queue_restart_sweep(20, 1, RESTART_GAP);
+    wait_vid_idle(1.0e7);
+    stop_watch();
+    check_restart_outcomes();
+    ahb_wait(REG_SWEEPS, 32'hFFFF, run_codes.size(), 20000.0, "SWEEPS");
+    ahb_check(REG_STATUS, 32'h0, 32'hF);
+  endtask
+
+  // HISTORY RESTART IN BACK-TO-BACK TRAFFIC
+  // Sweeps follow each other with no idle gap, so the detector never waits and ACTIVITY
+  // cannot tell the sweeps apart. Each outcome is judged on vid alone. A commit of the
+  // first real code meets the sof of sweep: its registers are written while the sweeps
+  // before load, and the sof is held only until rx_ready rises, offset cycles after the
+  // COMMIT write begins (before it for a negative offset).
+  task automatic stream_meeting(int sweep, int offset);
+    longint written;
+    longint done;
+    longint sof;
+    int index;
+
+    ahb_write(REG_CODE_LO, case_config[3 * sweep]);
+    ahb_write(REG_CODE_HI, case_config[3 * sweep + 1]);
+    ahb_write(REG_THRESHOLDS, case_config[3 * sweep + 2]);
+    wait_rx_idle(3.0e6);
+    wait_ready(3.0e6);
+    index = run_codes.size();
+    if (offset < 0) begin
+      queue_restart_sweep(sweep, 2, 0, -1);
+      wait_cycles(-offset);
+      written = clk_cycles;
+      ahb_write(REG_COMMIT, 32'h1);
+    end else begin
+      written = clk_cycles;
+      ahb_write(REG_COMMIT, 32'h1);
+      wait_cycles(offset);
+      queue_restart_sweep(sweep, 2, 0, -1);
+    end
+    committed = {case_config[3 * sweep], case_config[3 * sweep + 1], case_config[3 * sweep + 2]};
+    ahb_wait(REG_COMMIT, 32'h1, 32'h0, 20000.0, "commit at a sweep's start in traffic");
+    done = clk_cycles;
+    sof_cycle(index, sof);
+    if (sof < written) begin
+      run_codes[index] = 0;
+    end else if (sof >= done) begin
+      run_codes[index] = 1;
+    end
+    run_notes[index] = $sformatf("commit offset %0d in traffic: sof %0d cycles after the COMMIT write began, COMMIT read 0 after %0d",
+                                 offset, sof - written, done - written);
+  endtask
+
+  // A commit between the sofs of two sweeps in traffic: the sweep before has started, and
+  // the next one is offered once COMMIT reads 0, while the sweep before still loads.
+  task automatic stream_commit_after(int index, int sweep, bit reset_set);
+    longint unused;
+    sof_cycle(index, unused);
+    if (reset_set) begin
+      commit_default_config();
+    end else begin
+      commit_case_config(sweep);
+    end
+    checks++;
+    if (sweep_start_cycles.size() > run_first_sof + index + 1 || !sweep_open) begin
+      fail($sformatf("the commit before sweep %0d did not complete while the sweep before loaded", sweep));
+    end
+  endtask
+
+  task automatic restart_in_stream();
+    watchdog_ns = $realtime + 3.0e6;
+    load_case("restart");
+    reset_all();
+    run_codes.delete();
+    detection_seen.delete();
+    restart_watched = 1'b0;
+    run_first_sof = sweep_start_cycles.size();
+
+    // the reset code, then the first real code at the sof of sweep 3
+    for (int sweep = 0; sweep <= 2; sweep++) begin
+      queue_restart_sweep(sweep, 0, 0);
+    end
+    stream_meeting(3, 0);
+    for (int sweep = 4; sweep <= 6; sweep++) begin
+      queue_restart_sweep(sweep, 1, 0, (sweep == 6) ? -1 : -2);
+    end
+
+    // the second code from sweep 7, then the reset code for sweep 23
+    stream_commit_after(6, 7, 1'b0);
+    queue_restart_sweep(7, 1, 0);
+    queue_restart_sweep(8, 1, 0);
+    stream_commit_after(8, 23, 1'b1);
+    queue_restart_sweep(23, 0, 0);
+
+    // the first code again at the sof of sweep 24
+    stream_meeting(24, 6);
+    for (int sweep = 25; sweep <= 28; sweep++) begin
+      queue_restart_sweep(sweep, 1, 0, (sweep == 27) ? -1 : -2);
+    end
+    wait_vid_idle(1.0e7);
     check_restart_outcomes();
     ahb_wait(REG_SWEEPS, 32'hFFFF, run_codes.size(), 20000.0, "SWEEPS");
     ahb_check(REG_STATUS, 32'h0, 32'hF);
