@@ -672,6 +672,7 @@ module ixr_tb;
     expected_records.push_back(open_source < 0 ? -1 : open_source / CELLS);
     open_sweep.delete();
     sweep_open = 1'b0;
+    window_loaded();
     follow_end();
   endfunction
 
@@ -692,6 +693,7 @@ module ixr_tb;
       open_idle = 0;
       sweeps_accepted++;
       sweep_start_cycles.push_back(clk_cycles);
+      window_start();
       follow_start();
       follow_sample(item.data);
     end else if (sweep_open) begin
@@ -768,6 +770,93 @@ module ixr_tb;
       end
     end
   end
+
+  // LANE WINDOWS
+  // A sweep's window at the ports runs from the edge that takes its sof to the edge that
+  // takes its last vid word. It holds the lane's window, from the first down word to the
+  // last up word, with the rx path and the output path around it (WINDOW_TOLERANCE).
+  // Every cycle of the load beyond 1,024 samples and every cycle with vid_ready low
+  // inside the window may lengthen it past the bound.
+  localparam int LANE_WINDOW_BOUND = 115000;
+
+  typedef struct {
+    longint start;
+    longint load;      // cycles of the load beyond 1,024, -1 while it loads
+    longint stalls;    // vid_stall_cycles at the sof
+    int number;
+  } window_t;
+
+  window_t windows_open[$];
+  longint vid_stall_cycles = 0;
+  int windows_closed = 0;
+  longint window_longest = -1;
+  longint window_longest_allowance = 0;
+  string window_longest_where = "";
+  int windows_over = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && vid_ready !== 1'b1) begin
+      vid_stall_cycles++;
+    end
+  end
+
+  function automatic void window_start();
+    window_t window;
+    window.start = clk_cycles;
+    window.load = -1;
+    window.stalls = vid_stall_cycles;
+    window.number = sweeps_accepted - 1;
+    windows_open.push_back(window);
+  endfunction
+
+  function automatic void window_loaded();
+    int last;
+    last = windows_open.size() - 1;
+    if (last >= 0 && windows_open[last].load < 0) begin
+      windows_open[last].load = clk_cycles - windows_open[last].start + 1 - CELLS;
+      if (windows_open[last].load < 0) begin
+        windows_open[last].load = 0;
+      end
+    end
+  endfunction
+
+  function automatic void window_end();
+    window_t window;
+    longint length;
+    longint allowance;
+    if (windows_open.size() == 0) begin
+      return;
+    end
+    window = windows_open.pop_front();
+    length = clk_cycles - window.start;
+    allowance = ((window.load < 0) ? 0 : window.load) + (vid_stall_cycles - window.stalls);
+    windows_closed++;
+    checks++;
+    if (length > window_longest) begin
+      window_longest = length;
+      window_longest_allowance = allowance;
+      window_longest_where = $sformatf("sweep %0d, ended at %0.1f us", window.number, $realtime / 1000.0);
+    end
+    if (length > LANE_WINDOW_BOUND + WINDOW_TOLERANCE + allowance) begin
+      windows_over++;
+      if (windows_over <= 4) begin
+        fail($sformatf("sweep %0d window %0d cycles at the ports, over the lane bound of %0d + %0d + %0d (paths, load past 1,024 samples and vid_ready low)",
+                       window.number, length, LANE_WINDOW_BOUND, WINDOW_TOLERANCE, allowance));
+      end
+    end
+  endfunction
+
+  function automatic void report_windows();
+    if (windows_closed == 0) begin
+      return;
+    end
+    $display("lane windows at the ports: %0d sweeps, longest %0d cycles (%s, allowance %0d), bound %0d + %0d, %0d over",
+             windows_closed, window_longest, window_longest_where, window_longest_allowance,
+             LANE_WINDOW_BOUND, WINDOW_TOLERANCE, windows_over);
+    if (windows_over > 4) begin
+      fail($sformatf("%0d lane windows over the bound", windows_over));
+    end
+  endfunction
 
   // VID MONITOR AND SCOREBOARD
   int vid_ready_mode = 0;    // 0 always high, 1 random, 2 random with long stalls
@@ -852,6 +941,7 @@ module ixr_tb;
       vid_sweeps++;
       vid_sweeps_total++;
       vid_end_cycles.push_back(clk_cycles);
+      window_end();
       last_vid_ns = $realtime;
     end
   endfunction
@@ -870,6 +960,7 @@ module ixr_tb;
     expected_input.delete();
     expected_records.delete();
     vid_summaries.delete();
+    windows_open.delete();
     vid_index = 0;
     vid_sweeps = 0;
     match_first = 1'b1;
@@ -3362,6 +3453,7 @@ module ixr_tb;
     endcase
 
     report_latency();
+    report_windows();
     if (errors == 0 && checks == 0) begin
       fail("no check was made");
     end
