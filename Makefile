@@ -56,6 +56,7 @@ bench-4state:
 	  echo tb/ixr_sram_models.sv; \
 	  echo tb/cells/sg13g2_slgcp_1.v; \
 	  $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
+	  echo tb/ixr_link_monitor.sv; \
 	} > $(FOUR_STATE)/files.f
 	for run in $$($(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/ixr.json'))['bench']['plusargs']))"); do \
 	  $(call four_state_run,$(FOUR_STATE)/files.f,$$run,$(FOUR_STATE)/$$run.log) && echo "pass  $$run" || { echo "FAIL  $$run"; exit 1; }; \

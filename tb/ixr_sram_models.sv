@@ -21,6 +21,12 @@ package ixr_tb_sram_pkg;
   // first edge with any SRAM in BIST mode since the bench last cleared it
   realtime bist_mode_ns = -1.0;
 
+  // Faults that the models and the lane link monitor find, for the bench to report.
+  // The SRAM mode rule is not judged before mode_rule_from_ns, which the bench moves
+  // past each core reset, because a reset drops the mode and the enables together.
+  string bench_faults[$];
+  realtime mode_rule_from_ns = 1.0e12;
+
   // A fault matches an instance whose path holds u_laneN (or no lane, for -1)
   // and the memory's name.
   typedef struct {
@@ -61,6 +67,7 @@ module ixr_tb_sram_hooks #(
   input logic             enable,
   input logic             write,
   input logic             bist_mode,
+  input logic             bist_enable,
   input logic [8:0]       address,
   input logic [WIDTH-1:0] data,
   input logic [WIDTH-1:0] mask
@@ -99,6 +106,26 @@ module ixr_tb_sram_hooks #(
         ixr_tb_sram_pkg::refill_writes.push_back(seen);
       end
     end
+  end
+
+  // BIST MODE CHANGE
+  // The macro takes no access in the cycle before or after A_BIST_EN changes.
+  logic mode_last = 1'b0;
+  logic enables_last = 1'b0;
+  bit pins_known_last = 1'b0;
+
+  always @(posedge clk) begin
+    bit pins_known;
+    pins_known = !$isunknown({bist_mode, enable, bist_enable});
+    if (pins_known && pins_known_last && $realtime >= ixr_tb_sram_pkg::mode_rule_from_ns
+        && bist_mode !== mode_last && (enable || bist_enable || enables_last)) begin
+      ixr_tb_sram_pkg::bench_faults.push_back($sformatf(
+        "sram pins: A_BIST_EN went %0b with A_MEN or A_BIST_MEN high in the cycle before or after, %s",
+        bist_mode, path));
+    end
+    mode_last = bist_mode;
+    enables_last = enable | bist_enable;
+    pins_known_last = pins_known;
   end
 
   // STUCK CELL
@@ -176,6 +203,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .enable(A_MEN),
     .write(A_WEN),
     .bist_mode(A_BIST_EN),
+    .bist_enable(A_BIST_MEN),
     .address(A_ADDR),
     .data(A_DIN),
     .mask(A_BM)
@@ -233,6 +261,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     .enable(A_MEN),
     .write(A_WEN),
     .bist_mode(A_BIST_EN),
+    .bist_enable(A_BIST_MEN),
     .address(A_ADDR),
     .data(A_DIN),
     .mask(A_BM)

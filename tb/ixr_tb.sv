@@ -472,6 +472,26 @@ module ixr_tb;
     core_reset_done <= 1'b1;
   end
 
+  // SRAM MODE RULE
+  // The models judge A_BIST_EN from a few cycles after each core reset, once the
+  // lanes' own synchronizers have released.
+  localparam int MODE_RULE_AFTER_RESET = 6;
+
+  always @(rst_n) begin
+    if (rst_n === 1'b1) begin
+      ixr_tb_sram_pkg::mode_rule_from_ns = $realtime + MODE_RULE_AFTER_RESET * clk_period_ns;
+    end else begin
+      ixr_tb_sram_pkg::mode_rule_from_ns = 1.0e12;
+    end
+  end
+
+  // FAULTS FROM THE MODELS AND THE LINK MONITOR
+  always @(negedge clk) begin
+    while (ixr_tb_sram_pkg::bench_faults.size() > 0) begin
+      fail(ixr_tb_sram_pkg::bench_faults.pop_front());
+    end
+  end
+
   function automatic void check_measured_writes();
     while (ixr_tb_sram_pkg::measured_writes.size() > 0) begin
       ixr_tb_sram_pkg::lane_write_t seen;
@@ -3435,6 +3455,13 @@ module ixr_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     $display("run %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // +assertions_off leaves the design's own assertions out, so that a planted bug
+    // must show in the testbench's checks
+    if ($test$plusargs("assertions_off")) begin
+      $assertoff;
+      $display("assertions of the design switched off");
+    end
 
     case (test_name)
       "ahb_tap": run_ahb_tap();

@@ -13,7 +13,7 @@ files=$(python3 -c "import json; d = json.load(open('designs/ixr.json')); print(
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   -DFUNCTIONAL --Mdir "$build" -o ixr_tb --top-module ixr_tb \
   "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/ixr_sram_models.sv \
-  tb/cells/sg13g2_slgcp_1.v $files > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+  tb/cells/sg13g2_slgcp_1.v $files tb/ixr_link_monitor.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 # RUNS
 if [ $# -eq 0 ]; then
