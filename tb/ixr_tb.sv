@@ -1756,7 +1756,7 @@ module ixr_tb;
     expect_equal("irq after W1C", {31'h0, irq}, 32'h0);
     ahb_write(REG_IRQ_ENABLE, 32'h0);
 
-    check_read_after_write();
+    run_part("read_after_write");
 
     // TAP: IDCODE after trst_n, IR capture, BYPASS on every other code
     tap_move(1'b0);
@@ -2382,7 +2382,7 @@ module ixr_tb;
     end
 
     // hresetn alone with no sof in the window, and with COMMIT inside the own commit
-    hresetn_without_meeting();
+    run_part("hresetn_without_meeting");
   endtask
 
   // RESETS AT THEIR MINIMUM LENGTH
@@ -2566,7 +2566,7 @@ module ixr_tb;
     $display("commit against header: old set %0d times, new set %0d times", old_wins, new_wins);
 
     // the first real code at a sweep's start with the sweeps back to back
-    restart_in_stream();
+    run_part("restart_in_stream");
   endtask
 
   // HISTORY RESTART
@@ -3437,6 +3437,34 @@ module ixr_tb;
     quiet_sweeps(2);
     wait_vid_idle(1.0e6);
   endtask
+
+  // PARTS IN A PROCESS OF THEIR OWN
+  // The two-state simulator compiles each process into one function, and its compiler
+  // takes far longer than in proportion for a larger one, so the later additions to
+  // the runs are played here while the main sequence waits.
+  string part_name = "";
+  event part_start;
+  bit part_done = 1'b0;
+
+  task automatic run_part(string name);
+    part_name = name;
+    part_done = 1'b0;
+    -> part_start;
+    wait (part_done);
+  endtask
+
+  initial begin
+    forever begin
+      @(part_start);
+      case (part_name)
+        "read_after_write": check_read_after_write();
+        "hresetn_without_meeting": hresetn_without_meeting();
+        "restart_in_stream": restart_in_stream();
+        default: fail($sformatf("unknown part %s", part_name));
+      endcase
+      part_done = 1'b1;
+    end
+  end
 
   // POWER-ON RESET
   // The resets start high and fall at time zero, so the asynchronous clears act
