@@ -433,6 +433,24 @@ working tree that this commit then took in.
      - 
      - 
      - 11 passed, 0 failed; a do-nothing mutant fails the target
+   * - B6
+     - f36424f
+     - unit, every testbench run with the new cases and checks, in both simulators (make bench, make bench-4state)
+     - hresetn alone without a sof in the window: no restart; COMMIT inside the own commit: copied set taken; back-to-back meetings: reset code once, real code once; longest window at the ports 110,261 (114,062 with 6,674 allowed in slow_source)
+     - 
+     - 
+     - 
+     - 
+     - 12 runs passed in each simulator; 66.6 s of two-state runs against 52.7 s
+   * - A2
+     - f36424f
+     - unit, make assertion-check with the testbench's messages, design assertions off
+     - the four mutants that only the assertions caught fail the testbench's own checks: SRAM mode rule at the pins (both sizes), down link last flag, lane window bound
+     - 
+     - 
+     - 
+     - 
+     - 11 passed, 0 failed; the four fail the target with the testbench of c162db8
 
 Records:
 
@@ -447,6 +465,7 @@ Records:
 - x1_eco.rst: the ECO of release 1.1 on the routed top, its placement, rerouted nets, paths and sign-off
 - r3_release11.rst: the record and release runs of release 1.1
 - a1_assertions.rst: every assertion of the RTL seen to fire on a mutant, and what the testbench misses
+- b6_bench_coverage.rst: the cases and checks added for release 2.0, their run times and the mutants they catch
 - lb1_lane_grid.rst: the lane's whole sign-off runs, grid and gatesim fixes
 - t5_top_routing.rst: routing the top, its congestion and its whole runs
 - t8_top_overflow.rst: where the top's global route overflows, why, and the fix
