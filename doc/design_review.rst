@@ -257,8 +257,8 @@ that RTL) shows the result.
      - Read literally, the interface's rule that a read directly after a write to the same register returns the written value makes ID, PARAMS and STATUS return it.
      - minor
      - The rule covers CODE_LO, CODE_HI, THRESHOLDS and IRQ_ENABLE. STATUS reads with the written ones cleared, COMMIT reads 1 after a 1, and ID, PARAMS and the core values ignore the write, since the slave reads next-state values.
-     - read from ixr_regs
-     - not run: the testbench leaves an idle cycle between transfers, so no read meets a write's data phase
+     - ahb_tap: pipelined reads in a write's data phase
+     - passed (run B6); the check fails on a slave that reads before the write
    * - V6
      - The plan's lane-link table puts the sample wires on a strap-free band on lane 1's west side (MY) and 29 of lane 1's wires in the corridor beside lane 0, but lane 1 stands R0, with its band on its east side and its ports above the hub.
      - minor
@@ -297,7 +297,7 @@ testbench run and by the model while it was written.
      - serious
      - The interface states the rule in terms of sweeps, says which sweeps use which set after hresetn alone, and how software can tell (ACTIVITY bit 9). Tests accept every allowed outcome.
      - history_restart: hresetn alone in mid-traffic with the configuration restored at once
-     - passed (run B5): one trial under the reset code with a restart, one under the slave's copied set with none; the outcome with no sof in the window was not seen
+     - passed (run B5): one trial under the reset code with a restart, one under the slave's copied set with none; run B6 (resets) adds hresetn alone with no sof in the window, which restarted nothing
    * - E3
      - A [frozen] placement "except the new cells and flops" fails a correct ECO, because bringing in a changed register's fan-in cone replaces 1.0 cells and free space exists only where fill is removed.
      - serious

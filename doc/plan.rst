@@ -189,8 +189,8 @@ From release 1.1:
   of its reset values and of software's next commit (:doc:`interface`, History restart).
 
 Release 1.0 (the RTL and layout of that release) restarts only at a core reset and at the
-end of a BIST run. Release 1.1 brings the change into the routed database of 1.0 as a
-functional ECO (ECO of release 1.1, at the end of this plan).
+end of a BIST run. Release 1.1 brought the change into the routed database of 1.0 as a
+functional ECO, and release 2.0 has it in the RTL (Release 2.0, at the end of this plan).
 
 Sweep policing
 ~~~~~~~~~~~~~~
@@ -734,31 +734,44 @@ Lane links
 ~~~~~~~~~~
 
 A lane has 103 pins: 102 signals and clk. The far lanes' buses run from the hub up the
-corridor and over lane 0's strap-free band. Track counts come from the LEF pitches (Metal2
+corridor and over lane 0's east band. Track counts come from the kit's LEF pitches (Metal2
 and Metal4 0.48 um, Metal3 and Metal5 0.42 um, TopMetal1 3.28 um).
+
+Release 1.0 laid the router's TopMetal1 tracks 2.28 um apart, the pitch in the flow
+platform's copy of the technology LEF. That pitch lies under the layer's own width and
+spacing of 1.64 um each, so the global router counted about 44% more TopMetal1 tracks than
+fit, and wires packed at that pitch over lane 1 left shorts that the detailed router had to
+clear (run T5). Release 2.0 lays them at 3.28 um at both levels (flow/common/tracks.tcl).
+On the same placement of release 1.0 the first global route then read 12 tracks over in
+place of 0 on TopMetal1, all at lane 1's north edge under the sample wires (run P1).
 
 =====================================  ==============  ======  ============================  =====
 Route                                  Layers          Tracks  Planned wires                 Use
 =====================================  ==============  ======  ============================  =====
-Corridor beside lane 0                 Metal2, Metal4  166     lane 2 (102)                  61%
-Corridor                               TopMetal1       12      trunks to lanes 2 and 3,      33%
-                                                               2 tracks each
+Corridor beside lane 0                 Metal2, Metal4  164     lane 2 (102)                  62%
+Corridor                               TopMetal1       12      supply straps (6 tracks),     83%
+                                                               trunks to lanes 2 and 3
 Band over lane 0 (400 um)              TopMetal1       121     lane 3 (102)                  84%
-Corridor from lane 2's ports up        Metal2, Metal4  166     lane 3 (102)                  61%
-Over lane 1's west 200 um (R0)         TopMetal1       45      all sample wires (35)         78%
+Corridor from lane 2's ports up        Metal2, Metal4  164     lane 3 (102)                  62%
+Band over lane 1's west part (281 um)  TopMetal1       85      sample wires (35), spill of   41%
+                                                               lanes 2 and 3
+Lane 1 between its straps (925 um)     TopMetal1       282     spill of lanes 2 and 3
 Channel under lane 2 or lane 3         Metal3, Metal5  190     one lane's streams (74)       39%
 South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0's streams    14%
                                                                (74)
 =====================================  ==============  ======  ============================  =====
 
 Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the
-corridor. Its strap-free band lies along its east side, about 1.25 mm from the inner corner,
-and no planned wire uses it. The sample wires from both inner edges turn the inner corner and
-run down over lane 1's west part on TopMetal1, which keeps them out of the corridor. There
-the lane's TopMetal1 straps stand in three pairs and take 15 of the 60 tracks. The top's
-routing settings keep half of the rest free, because wires packed between the straps left
-shorts (run T5), so the router sees about 22 tracks for the 35 wires, and the release's
-global route ends with its overflow on TopMetal1 over lane 1 (run T16).
+corridor. The sample wires from both inner edges turn the inner corner and run down over
+lane 1's west band on TopMetal1, which keeps them out of the corridor. The band has no
+strap, and the margin above lane 1 has no strap of the top over it, so the wires enter it
+on every track. Release 1.0 ran them between three strap pairs, which took 15 of the 60
+tracks, and cut the rest by half against the shorts at the old pitch.
+
+Lanes 2 and 3 spill onto TopMetal1 over lane 1 wherever the corridor and the strip under
+lane 0 are full, about 57 links in release 1.0. The band over lane 1 leaves 50 tracks
+beside the sample wires and lane 1's TopMetal1 between its straps another 282, so the
+spill has room over lane 1 (make congestion-map prints the guides against these routes).
 
 The table checks capacity and is not a route. The global route of the top must finish with
 zero overflow. Each link is one cycle between registered ports. The longest run, from the
@@ -775,7 +788,9 @@ Power and current
   TopMetal1 supply straps.
 - Five VDD and five VSS taps on TopMetal2: three pairs on the west edge at lanes 0, 2 and 3,
   and two pairs on the south edge under the hub. A west tap feeds its lane's share into one
-  strap, which is drawn 20 um wide from the edge to the lane.
+  strap, which is drawn 20 um wide from the edge across the lane's first strap pair. The
+  lane takes the current there on that pair, 10 um wide, since release 1.1's 4 um strap
+  beside a west tap carried 96.9% of the EM bar.
 - The TopMetal1 verticals reach the rails through stacked vias of three cuts a layer, which
   carry the most that a rail can bring from both sides. Longer arrays took 12 of the 83
   vertical tracks of a 40 um channel under each strap. VDD and VSS verticals both run the
@@ -810,9 +825,27 @@ Clock trunks
 The clock root buffer sits at the hub's west end, next to the clk pin. Trunks run from it to
 each lane's clk pin at twice minimum width and spacing, for RMS heating at 125 C. The trunks
 to lanes 0 and 1 are about 0.3 mm long. Those to lanes 2 and 3 run up the corridor on
-TopMetal1, about 1.1 and 2.2 mm *(estimate)*. The clock tree balances each trunk's arrival
-plus the lane's own insertion delay, taken from the lane's timing view, against the hub's
-port registers, so that the links hold at the fast corner.
+TopMetal1, about 1.1 and 2.2 mm *(estimate)*.
+
+The lane's timing view gives its clk pin one insertion delay, that of the lane's latest
+register, while the 83 port registers behind the links are clocked about 0.1 ns earlier
+(1.163 ns mean at slow against 1.271 ns). A tree balanced on the view therefore leaves
+the lanes' port registers 0.07 to 0.16 ns ahead of the hub's link registers. The clock
+gates were built in the same call as the root and taken as plain sinks, so their branches
+ended late by the gate and its own tree, 0.30 to 0.36 ns at the fast corner, and the hold
+repair padded every path into them (run C1). Release 2.0 builds the tree so:
+
+- The gated trees are built first, in a call of their own, so that the root's tree takes
+  each gate with its delay.
+- The port registers' arrival behind the clk pin is timed in the routed lane at each
+  corner over a range of pin slews, and each lane gets buffers at its clk pin until its
+  port registers meet the hub's link registers at both corners.
+- The tree's skew bound is 0.10 ns.
+
+Flat timing reports, for each lane and direction, the mean skew between the hub's link
+registers and the lane's port registers, and for each clock gate the mean arrival of its
+registers against the ungated registers of its clock. Each link skew must be within
+0.10 ns at both corners, and each gated branch within 0.15 ns at the fast corner.
 
 I/O budgets
 ~~~~~~~~~~~
@@ -852,53 +885,29 @@ four gates deep after synthesis. The video output register is placed at the hub'
 about 1.8 mm from the video pins along the south strip, and the 4.14 ns left covers a
 buffered run of that length.
 
-ECO of release 1.1
-------------------
+Release 2.0
+-----------
 
-Release 1.0's RTL, constraints and layout scripts stay as released, so make rebuilds the
-1.0 top exactly (the build lines of run R1). The history restart of release 1.1 is a patch
-in eco/ (RTL, model and testbench) that make applies to a copy under build/eco/src. The
-copy is synthesized on its own, and its netlist is the reference of the changed top's
-equivalence check. The ECO stage (flow/top/eco.tcl) then changes the routed 1.0 top.
+Release 1.1 brought the history restart in as an ECO on the routed top of release 1.0. In
+release 2.0 the restart is part of the RTL, and both levels are built again from it. The
+ECO stage and its configuration have left the project; release 1.1 is rebuilt from its own
+commit. What else changed, and why:
 
-- Cells. The registers that the patched netlist has and the 1.0 netlist lacks
-  (u_dispatch.code_real_last and u_dispatch.restart_mark) are copied with the gates of their
-  input cones, back to the nets that carry the same name in both netlists: the 64 code
-  register outputs, the dispatcher's state and input flags, and the detector's state.
-  flow/top/eco_cones.py reads both netlists and lists these cells.
-- Join. A nor2 of the detector's state registers gives its idle flag, and an a21o ORs the
-  mark (restart_mark and idle) into the end-of-BIST restart register's output. Every
-  functional load of that register moves behind the a21o, so no cell of the detector
-  changes.
-- Clock. Every leaf of the clk tree drives eight registers, the Liberty fanout limit. The
-  two registers get a leaf buffer of their own on the net above the leaf of the dispatcher's
-  state register, at the same depth of the tree.
-- Reset and scan enable. The registers share the nearest net of the core reset and scan
-  enable trees with room for both.
-- Scan. The registers go at the end of the clk chain whose output buffer lies nearest the
-  dispatcher, between its last register and that buffer, which makes the chain two flops
-  longer.
-- Placement. Each cell starts at the mean of the cells on its nets, fill is removed within
-  10 um of it, and the new cells are legalized with every 1.0 cell locked. Fill is placed
-  again in the gaps.
-- Routing. Nets with a new pin lose their wires and get new guides from an incremental
-  global route. The detailed route names every other net to give way last, because the
-  router otherwise moves routed neighbours out of the way of the new pins. Antennas are
-  checked and repaired, and the GDS merge and the views follow as for the 1.0 top.
-
-The changed top has its own sign-off configuration (signoff/ixr_eco.toml) with the locked
-limits, a [frozen] table against the 1.0 database and goals that were set from this plan
-before its first sign-off run:
-
-===============  =====  ==============================================================
-Goal             Bound  Reason
-===============  =====  ==============================================================
-cells_added      50     34 cone gates, 2 registers, 2 join gates, 1 clock leaf, and room
-                        for buffers or antenna diodes on the changed nets
-nets_rerouted    130    64 code nets, 11 other 1.0 nets that gain a pin, about 40 new
-                        nets, and a few neighbours that the router may move
-cells_removed    0      no 1.0 logic cell is replaced
-cells_resized    0      no 1.0 logic cell changes size
-cells_moved      0      every 1.0 cell keeps its place
-===============  =====  ==============================================================
-
+- TopMetal1 tracks lie at the kit's pitch of 3.28 um at both levels (Lane links).
+- The lane has a second strap-free band, under the sample route over lane 1, and its first
+  strap pair is 10 um wide for a west tap's current (Lane, Power and current).
+- The top's tree is balanced against the lanes' port registers and builds the gated trees
+  first (Clock trunks).
+- The full global route of the repaired top runs in the route stage, in a session of its
+  own, and its guides are the ones the detailed router follows. The overflow of that route
+  is judged from the router's own table and from the gcell table.
+- No driver stands without a load in either level's final netlist. The report stage of the
+  tree, global route and route stages fails on one, except the nine AHB inputs that the
+  slave does not read (hburst, hprot, hmastlock, and htrans[0], since the slave decides a
+  transfer on htrans[1] alone). The lane's repair buffer without a load came from the scan
+  outputs' tie cell, which the placement's repair had buffered before the scan stitch took
+  the ports over, so the tie-offs are now removed ahead of placement. The tree builder took
+  the antenna diodes on the lanes' clk pins as sinks and gave them leaf buffers that drove
+  nothing else, so those diodes leave the clock nets for the tree and join their lanes' clk
+  nets after it.
+- No spare cell is added, since every cell must serve the function.

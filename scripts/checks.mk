@@ -124,9 +124,9 @@ flat-timing:
 	done; exit $$status
 
 # HOLD CELLS
-# The top's hold cells by region, after the clock tree and after global route. The strip's
+# The top's hold cells by region, after the clock tree, global route and detailed route. The strip's
 # east end is its last 520 um before lane 1, as run T15 counted it.
-HOLD_CELL_DBS ?= $(TOP_RESULTS)/6_cts.odb $(TOP_RESULTS)/7_grt.odb
+HOLD_CELL_DBS ?= $(TOP_RESULTS)/6_cts.odb $(TOP_RESULTS)/7_grt.odb $(TOP_RESULTS)/8_route.odb
 HOLD_CELLS = $(CHECKS)/hold_cells
 
 hold-cells:

@@ -99,12 +99,13 @@ set tiles [dict create]
 set overflow [dict create]
 set report [open $results/place_congestion_cuts.rpt a]
 puts $report ""
-if {![file exists $results/place_congestion.rpt]} {
-  puts $report "overflow by region: the router wrote no congestion report"
-  close $report
-  return
+# The router writes no report when no gcell is over capacity.
+if {[file exists $results/place_congestion.rpt]} {
+  set input [open $results/place_congestion.rpt]
+} else {
+  puts $report "the router wrote no congestion report: no gcell over capacity"
+  set input [open /dev/null]
 }
-set input [open $results/place_congestion.rpt]
 set excess 0
 while {[gets $input line] >= 0} {
   regexp {congestion:(\d+)} $line -> excess

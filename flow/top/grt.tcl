@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/top/parasitics.tcl
 
 # GLOBAL ROUTE
 source $::env(FLOW_DIR)/top/routing.tcl
+file delete -force $results/grt_congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $results/grt_congestion.rpt
 source $::env(FLOW_DIR)/top/gcells.tcl

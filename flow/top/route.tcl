@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/top/parasitics.tcl
 # detailed router follows these guides. Its table is the one judged.
 source $::env(FLOW_DIR)/top/routing.tcl
 source $::env(FLOW_DIR)/top/gcells.tcl
+file delete -force $results/grt_congestion_final.rpt
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $results/grt_congestion_final.rpt
 write_gcells $results/grt_gcells_final.csv

@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
 # which lies in the hub, loses half its Metal3.
 set gcell [expr {round(7.2 * $dbu)}]
 set hub_west [expr {([$lane_box(1) xMin] + $gcell - 1) / $gcell * $gcell}]
+# The strip's box ends at the last gcell edge below lane 0's halo, since the row of gcells
+# along lane 0's edge holds no cell row and kept too few Metal3 tracks for the wires to
+# lane 0's south pins (run P6).
+set strip_top [expr {([$lane_box(0) yMin] - 10 * $dbu) / $gcell * $gcell}]
 set hub_boxes [list \
   [list $hub_west [$die yMin] [$die xMax] [$lane_box(1) yMin]] \
-  [list [$die xMin] [$die yMin] [$lane_box(1) xMin] [$lane_box(0) yMin]]]
+  [list [$die xMin] [$die yMin] [$lane_box(1) xMin] $strip_top]]
 
 set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.1

@@ -48,7 +48,8 @@ place-top: floorplan-top
 # the lane's own back end under the placed views' names.
 cts-top: place-top
 	$(TOP_STAMP) $(TOP_RESULTS)/6_cts.stamp $(TOP_RESULTS)/4_place.stamp $(TOP_LANE_VIEWS) \
-	  $(LANE)/ixr_lane_fast.lib flow/top/cts.tcl $(TOP_BACK_FLOW) \
+	  $(LANE)/ixr_lane_fast.lib $(LANE)/8_route.odb $(LANE)/final_slow.spef $(LANE)/final_fast.spef \
+	  flow/top/cts.tcl flow/top/lane_ports.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-cts-top
 
 grt-top: cts-top
@@ -108,7 +109,7 @@ readme-picture: place-top
 
 # Overflow of the global route by region and layer from the gcell tables of the global route
 # stage's first route and of the full route of the repaired netlist that the detailed route
-# follows, with the map of the latter.
+# follows, with the map of the latter, and that route's guides across the plan's routes.
 congestion-map: route-top
 	mkdir -p doc/images
 	GCELL_FILE=$(TOP_RESULTS)/grt_gcells.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow.rpt \
@@ -117,6 +118,8 @@ congestion-map: route-top
 	GCELL_FILE=$(TOP_RESULTS)/grt_gcells_final.csv TABLE_FILE=$(TOP_RESULTS)/grt_overflow_final.rpt \
 	  TABLE_TITLE="Global route of the top, full route of the repaired netlist" \
 	  IMAGE_FILE=$(CURDIR)/doc/images/ixr_congestion.png $(PYTHON_EXE) flow/top/congestion_map.py
+	$(PYTHON) flow/top/route_budget.py $(TOP_RESULTS)/8_route.guide --def $(TOP_RESULTS)/final.def \
+	  --bands flow/lane/bands.tcl | tee $(TOP_RESULTS)/route_budget.txt
 	test -s doc/images/ixr_congestion.png
 
 # The routed top and lane for the README, 900 pixels wide: cells, macros, the supply straps
