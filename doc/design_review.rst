@@ -335,3 +335,66 @@ testbench run and by the model while it was written.
      - model, restart scene
      - shown by the model; no RTL change, the rule of E1 stands
 
+
+Review of the respin plan (release 2.0)
+---------------------------------------
+
+The plan for release 2.0, in its first form (spare cells with open outputs, a second
+strap-free band, the clock balanced from the lane's timing view, EM widened in the top's
+margin), was reviewed once by reading against the requirements and the released
+specification, runs and flow. That round gave the rows below; their ids are that review's
+own and do not refer to the second review's S1 to S5 above. The plan was fixed before the
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Spare cells with open outputs fail the plan's own check for drivers without a load, and so do the nine AHB inputs that the slave does not read. The requirements ask that every cell serve the function.
+     - serious
+     - No spare cells. The report stage of the tree, global route and route stages fails on a driver without a load, except the nine unread AHB inputs, each named with its reason. The lane's loadless repair buffer is removed at its cause (scan tie-offs taken out ahead of placement), and the top's clk-pin diodes leave the tree, which had given them leaf buffers of their own.
+     - report stages of both levels; make loads-planted
+     - passed: lane 0 of 26,771 drivers without load, top 9 allowed of 21,430 (run P6); fails on a planted loadless buffer (run H1P)
+   * - S2
+     - The 96.9% EM item is the lane's own 4 um first TopMetal1 strap beside a west tap, inside the lane, so nothing widened in the top's margin moves it.
+     - serious
+     - The lane's first strap pair is 10 um wide, and the top's 20 um tap strap runs across it.
+     - make em at both levels on the routed grid
+     - see the record run R5 in the runs table
+   * - S3
+     - A second band over the lane's west part would lie on the three west taps in lanes 0, 2 and 3 and remove the strap pairs they feed through.
+     - serious
+     - The band starts behind the first strap pair (43.8 to 325.2 um), so every west tap still meets that pair, now 10 um wide; the tap strap needs no carrying across the band.
+     - make em at the top with the new lane abstract
+     - see the record run R5 in the runs table
+   * - S4
+     - The router laid TopMetal1 tracks 2.28 um apart against the LEF pitch of 3.28 um, so zero overflow on TopMetal1 showed nothing.
+     - serious
+     - Tracks at 3.28 um at both levels. The track budgets are recomputed on that count (specification, Lane links).
+     - global route of the top with the corrected tracks; detailed route
+     - not met: the full global route of the repaired top ends with 2 tracks over (Metal3, Metal5), detailed route clean (run P6); open in signoff/pending
+   * - S5
+     - The plan's clock point restated the 1.0 tree, which already took the lanes' clk pins with their insertion delay and the gated nets in one call.
+     - serious
+     - Cause found first: the view's latency is the lane's latest register, not its port registers, and the gates were taken as plain sinks. Gated trees are built first, each lane gets buffers at its clk pin from its port registers' arrival, and the bound is 0.10 ns.
+     - flat timing's skew bars at both corners; hold cells by region
+     - passed at the tree and global route on the 1.0 placement (run C1); the routed figures are those of the record run R5
+   * - M1
+     - The floorplan check held only the east band, so a west band that shifts or gets straps back passes CI.
+     - minor
+     - The check reads both bands from the lane's band file and holds each.
+     - make check-floorplan; tests/test_check_floorplan.py
+     - passed on the routed lane; a strap in either band, a pin in a band and a missing band each fail the tests (run H2)
+   * - M2
+     - About 57 links of lanes 2 and 3 spill onto TopMetal1 over lane 1's west part, and a 200 um band there has 61 tracks, too few for them and the 35 sample wires.
+     - minor
+     - The west band is 281 um (85 tracks) and lane 1 has 282 more tracks between its straps; the budget counts both for the spill.
+     - guides of the final global route read against the budget (make congestion-map)
+     - read (run P6): across lane 0's middle 38 nets over lane 1's band (35 of them sample wires) and 21 between its straps, so the spill has room; but only 36 of lane 3's buses take lane 0's band, and the corridor holds 171 nets on 164 Metal2 and Metal4 tracks, where the plan has 102 (see S4)

@@ -523,6 +523,60 @@ working tree that this commit then took in.
      - 
      - 
      - 11 passed, 0 failed; the four fail the target with the testbench of c162db8
+   * - P1
+     - (c162db8)
+     - top, tracks at 3.28 um and the lane's west band, to the detailed route
+     - +1.020 (flow, routed)
+     - 0
+     - +0.068 (flow, routed)
+     - 12 (first route)
+     - 0 (router)
+     - 8 of the 12 on TopMetal1 under the top's straps in the margin above lane 1
+   * - P2
+     - c78d304
+     - top, no top strap in the margin over the band; full global route of the repaired netlist in the route stage
+     - +1.022 (flow, routed)
+     - 0
+     - +0.130 (flow, routed)
+     - 7 (router), 18 (gcell table)
+     - 0 (router)
+     - old lane with its loadless buffer, 1.0 tree
+   * - P3
+     - (b075f81)
+     - top on the lane without its loadless buffer, clk diodes out of the tree
+     - +0.889 (flow, routed)
+     - 0
+     - +0.131 (flow, routed)
+     - 286 (router), 759 (gcell table)
+     - 0 (router)
+     - 745 hold cells at the tree; the diode change alone on the old lane gave 5
+   * - P4
+     - 9988c44
+     - top with the balanced tree
+     - +0.858 (flow, routed)
+     - 0
+     - +0.129 (flow, routed)
+     - 101 (router), 394 (gcell table)
+     - 0 (router)
+     - hold cells 367 at the tree, 444 after global route
+   * - P5
+     - (9988c44)
+     - top, lane 3's link cells held under lane 0's band
+     - n/a
+     - n/a
+     - -0.111 (flow, global route)
+     - 3,954 (router, first route)
+     - not run
+     - not kept
+   * - P6
+     - 17af61a
+     - top, lane 3's link cells under lane 1, margin free a pitch east of the band, strip's Metal3 cut below lane 0's halo
+     - +0.946 (flow, routed)
+     - 0
+     - +0.128 (flow, routed)
+     - 2 (router and gcell table)
+     - 0 (router)
+     - open: top-overflow; hold cells 298, 413, 862 after tree, global route, route
 
 Records:
 
@@ -547,3 +601,4 @@ Records:
 - t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
 - h1_netlist_hygiene.rst: the lane's loadless repair buffer, the no-load check of both levels, and the floorplan check of both bands
 - c1_clock_balance.rst: the top's tree balanced against the lanes' port registers and the clock gates
+- p1_respin_routing.rst: tracks at the kit's pitch, the lane's west band and the top's global route in the respin

@@ -1,4 +1,4 @@
-P1 to P5: tracks, bands and the top's global route in the respin
+P1 to P6: tracks, bands and the top's global route in the respin
 =================================================================
 
 Release 1.1's top ends its global route with 337 tracks over (router's total, run T16), on
@@ -92,6 +92,46 @@ about 66 of lane 3's links into the corridor too, because they reach lane 0's ba
 climbing to TopMetal1 in the strip under lane 0, whose east end holds the hub's cells, and
 it does not take the longer route over lane 1, which has room.
 
+Lane 3's link cells under lane 1 (P6)
+-------------------------------------
+
+The hub's 117 cells on lane 3's ports (registers, and the repeaters and diodes on those
+nets) stood at the corridor's mouth beside lane 2's, and both lanes' buses turned into the
+corridor there. P6 holds them in a region of the hub under lane 1, 300 to 700 um east of
+its west side (flow/top/gpl.tcl), with two smaller fixes read off the overflow that
+remained:
+
+- The top's straps in the margin above lane 1 stop one strap pitch east of the band too, as
+  a bus entering lane 1 just east of the band met the strap at x 2,077 um (one track over).
+- The strip's Metal3 cut ends at the last gcell edge below lane 0's halo. The row of gcells
+  along lane 0's south edge holds no cell row, and kept too few Metal3 tracks for the wires
+  to lane 0's south pins (five gcells one track over).
+
+=================================================  ===========  ============  ============
+Run                                                First route  Final route,  Final route,
+                                                   (router)     router        gcell table
+=================================================  ===========  ============  ============
+P4, balanced tree                                  104          101           394
+P6a, lane 3's link cells under lane 1              1            4             4
+P6b, and the margin stops a pitch east of the band 0            5             5
+P6, and the strip's cut ends below lane 0's halo   3            2             2
+=================================================  ===========  ============  ============
+
+P6's detailed route is clean, with setup +0.946 ns at slow and hold +0.128 ns at fast
+(flow). The two tracks left: Metal3 in the hub's first column at the corridor's mouth
+(x 1,721 um, y 583 um, 8 nets) and Metal5 in the gcell over lane 2's east edge beside its
+stream pins (y 1,454 um), where a guide reaches the pin through the lane's column. The
+gcell table and the router agree again. Hold cells by region (make hold-cells)::
+
+    6_cts.odb: 298 (strip under lane 0 70, corridor 1, hub 227)
+    7_grt.odb: 413 (strip 105, corridor 1, hub 307)
+    8_route.odb: 862 (strip 275, corridor 4, hub 583)
+
+The guides of P6 across lane 0's middle: 36 nets over lane 0's band, 38 over lane 1's band
+(35 sample wires), 21 between lane 1's straps, and 171 in the corridor on Metal2 and Metal4
+(the count takes every guide that touches the corridor's x range, the gcells on the lanes'
+edges included). Most of lane 3's buses still take the corridor.
+
 Attempts that were not kept
 ---------------------------
 
@@ -111,6 +151,12 @@ Corridor mouth and top cut by 0.3 (P4)                                   2,676
 Corridor mouth cut by 0.5 (P4)                                           1,541
 =======================================================================  ================
 
+Two trials on P6's placement were not kept either. Starting the hub's Metal3 cut one gcell
+further east, to free the column at the corridor's mouth, ended at 8 tracks. Keeping lane
+3's buses to Metal5 and TopMetal1 (a per-net layer range from the hub's registers through
+the repeaters to the pins, 289 nets) gave a global route of 1 track over, but its detailed
+route still had 6,053 violations after five rounds and was stopped.
+
 Holding lane 3's link cells under lane 0's band crowded the strip with their wires back to
 the hub. Every cut of the corridor sent the overflow up, not over lane 1: the nets with pins
 or diodes in the corridor have no other way, and the rest do not move.
@@ -118,6 +164,8 @@ or diodes in the corridor have no other way, and the rest do not move.
 Not checked
 -----------
 
-- No run tried the route over lane 1 for lane 3's buses by design (for example the hub's
-  lane 3 link registers under lane 1's east part), nor a second corridor.
-- The TopMetal1 disagreement between the gcell table and the router was not traced.
+- The TopMetal1 disagreement between the gcell table and the router in P3 and P4 was not
+  traced; in P6 the two agree.
+- The global route's overflow moved by several tracks with changes that touched no
+  congested place (P6b to P6, and the trial above), so the two tracks left are within that
+  scatter and not a designed margin.
