@@ -2,36 +2,39 @@ name,figure,value
 ixr,bench_accumulators,12
 ixr,bench_clean_latency_cycles,8170
 ixr,bench_clean_latency_idle_cycles,5194
+ixr,bench_clean_queued_latency_cycles,105456
+ixr,bench_clean_queued_sweeps,7
 ixr,bench_hub_peak_end_ns,124541
 ixr,bench_hub_peak_start_ns,115841
 ixr,bench_iteration_cycles,4214
 ixr,bench_iterations,24
 ixr,bench_lane_peak_end_ns,1.03884e+06
 ixr,bench_lane_peak_start_ns,186141
+ixr,bench_lane_release_cycles,1
 ixr,bench_sample_latency_cycles,5
-ixr,bench_slow_lane_cycles,113462
-ixr,bench_slow_offer_cycles,8640
-ixr,bench_slow_sweep_cycles,28176
-ixr,bench_slow_window_cycles,114993
+ixr,bench_slow_lane_cycles,112528
+ixr,bench_slow_offer_cycles,7705
+ixr,bench_slow_sweep_cycles,27942
+ixr,bench_slow_window_cycles,114059
 ixr,bench_startup_holdoff_cycles,3119
 ixr,bench_startup_wait_cycles,2976
 ixr,bench_sweep_cycles,26085
 ixr,bench_window_cycles,110261
 ixr,bench_window_steady_cycles,109468
-ixr,cell_area_um2,392502
+ixr,cell_area_um2,388147
 ixr,core_area_um2,1.16821e+07
 ixr,die_area_um2,1.177e+07
-ixr,excepted_endpoints,5650
+ixr,excepted_endpoints,5654
 ixr,exceptions,11
-ixr,hold_slack_ns,0.14602
+ixr,hold_slack_ns,0.135791
 ixr,iteration_count_margin,0
 ixr,max_delays_ns,216.085
 ixr,period_ns,8.695
-ixr,power_mw,149.043
-ixr,setup_slack_ns,0.783867
-ixr,synth_cells,15287
-ixr,timed_endpoints,20657
-ixr,wire_length_um,1.98451e+06
+ixr,power_mw,147.132
+ixr,setup_slack_ns,0.976734
+ixr,synth_cells,15311
+ixr,timed_endpoints,20669
+ixr,wire_length_um,1.93982e+06
 ixr_eco,bench_accumulators,12
 ixr_eco,bench_clean_latency_cycles,8170
 ixr_eco,bench_clean_latency_idle_cycles,5194
@@ -90,16 +93,16 @@ ixr_lane,bench_startup_wait_cycles,2976
 ixr_lane,bench_sweep_cycles,26085
 ixr_lane,bench_window_cycles,110261
 ixr_lane,bench_window_steady_cycles,109468
-ixr_lane,cell_area_um2,476697
+ixr_lane,cell_area_um2,474105
 ixr_lane,core_area_um2,1.72405e+06
 ixr_lane,die_area_um2,1.74661e+06
 ixr_lane,excepted_endpoints,2824
 ixr_lane,exceptions,7
-ixr_lane,hold_slack_ns,0.07102
+ixr_lane,hold_slack_ns,0.047764
 ixr_lane,max_delays_ns,48.695
 ixr_lane,period_ns,8.695
-ixr_lane,power_mw,31.5055
-ixr_lane,setup_slack_ns,0.737568
+ixr_lane,power_mw,31.0509
+ixr_lane,setup_slack_ns,0.428717
 ixr_lane,synth_cells,19761
 ixr_lane,timed_endpoints,21351
-ixr_lane,wire_length_um,1.38913e+06
+ixr_lane,wire_length_um,1.42838e+06
