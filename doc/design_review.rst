@@ -367,13 +367,13 @@ work.
      - serious
      - The lane's first strap pair is 10 um wide, and the top's 20 um tap strap runs across it.
      - make em at both levels on the routed grid
-     - see the record run R5 in the runs table
+     - passed (run R5): lane 59.3% of the bar (Metal1), top 75.7% (the 10 um first strap at lane 2's VDD tap), against 77.5% and 96.9% in release 1.1
    * - S3
      - A second band over the lane's west part would lie on the three west taps in lanes 0, 2 and 3 and remove the strap pairs they feed through.
      - serious
      - The band starts behind the first strap pair (43.8 to 325.2 um), so every west tap still meets that pair, now 10 um wide; the tap strap needs no carrying across the band.
      - make em at the top with the new lane abstract
-     - see the record run R5 in the runs table
+     - passed (run R5): the top's EM run on the routed grid with the new abstract, 75.7%; drop 7.67 mV at the top, 8.24 mV summed
    * - S4
      - The router laid TopMetal1 tracks 2.28 um apart against the LEF pitch of 3.28 um, so zero overflow on TopMetal1 showed nothing.
      - serious
@@ -385,7 +385,7 @@ work.
      - serious
      - Cause found first: the view's latency is the lane's latest register, not its port registers, and the gates were taken as plain sinks. Gated trees are built first, each lane gets buffers at its clk pin from its port registers' arrival, and the bound is 0.10 ns.
      - flat timing's skew bars at both corners; hold cells by region
-     - passed at the tree and global route on the 1.0 placement (run C1); the routed figures are those of the record run R5
+     - passed at the tree and global route on the 1.0 placement (run C1); routed (run R5) the gated branches pass (0.062 ns) and the fast skew passes (0.056 ns), but the slow skew fails at 0.114 ns on lane 0; hold cells 862 after route against 1,355 for 1.0
    * - M1
      - The floorplan check held only the east band, so a west band that shifts or gets straps back passes CI.
      - minor

@@ -5,10 +5,10 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts of the release builds, in the runs table. Release 1.1
-changed only the top, by an ECO on its routed database: 39 cells in the hub, most of them
-beside the dispatcher, and no pin, port, outline or other cell moved. Its run R3 (``make signoff`` at commit 8f60a5b) gave
-the figures of release 1.0's runs R1T (top) and R1L (lane) except where a table names R3.
+Figures come from the routed layouts in the runs table. Release 2.0 rebuilt both levels
+from RTL; its record run R5 (``make signoff`` at commit 17af61a) gave the grid, power, tap
+and scan figures below. Outline and pin figures are release 1.0's (runs R1T and R1L), which
+release 2.0 keeps: the outlines, the partitions and the top's pins did not move.
 The peak-load figures are printed by ``make peak-report``.
 
 Outline
@@ -142,12 +142,12 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R3, where the ECO's two registers end the top's chain of scan_out[4].
+R5.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
 =====================  ==============  ======================  ===================
-scan_in/out[6:0]       clk             7, top's own            452
+scan_in/out[6:0]       clk             7, top's own            450
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
@@ -173,21 +173,20 @@ each 10 um tap.
 =====  =====================  ===============  =======================
 Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
 =====  =====================  ===============  =======================
-VDD    west (1, 662)          30.7 mA          38.4 mA
-VDD    west (1, 1,742)        32.5 mA          40.6 mA
-VDD    west (1, 2,882)        27.0 mA          33.7 mA
-VDD    south (2,293.65, 62)   18.5 mA          23.1 mA
-VDD    south (2,867.07, 62)   15.6 mA          19.5 mA
-VSS    west (1, 642)          32.3 mA          40.4 mA
-VSS    west (1, 1,782)        33.7 mA          42.1 mA
-VSS    west (1, 2,862)        27.9 mA          34.9 mA
-VSS    south (2,293.65, 42)   16.7 mA          20.9 mA
-VSS    south (2,867.07, 42)   13.6 mA          17.0 mA
+VDD    west (1, 662)          32.2 mA          40.3 mA
+VDD    west (1, 1,742)        32.6 mA          40.7 mA
+VDD    west (1, 2,882)        26.8 mA          33.4 mA
+VDD    south (2,293.65, 62)   16.9 mA          21.1 mA
+VDD    south (2,867.07, 62)   14.1 mA          17.7 mA
+VSS    west (1, 642)          32.9 mA          41.2 mA
+VSS    west (1, 1,782)        34.2 mA          42.8 mA
+VSS    west (1, 2,862)        27.4 mA          34.3 mA
+VSS    south (2,293.65, 42)   15.5 mA          19.4 mA
+VSS    south (2,867.07, 42)   12.5 mA          15.7 mA
 =====  =====================  ===============  =======================
 
-Run R1T, from ``make peak-report`` (commit c568954) on that run's current tables: the
-current in the grid's TopMetal2 node nearest each tap. Each rail's taps add up to
-124.2 mA, the 149.07 mW drawn at 1.20 V in run R3.
+Run R5, from ``make peak-report`` on that run's current tables: the current in the grid's
+TopMetal2 node nearest each tap, for the 147.13 mW drawn at 1.20 V.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -196,15 +195,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =================  =================  =======
 Figure                                      VDD                VSS                Run
 ==========================================  =================  =================  =======
-Power of one lane                           31.51 mW                              R1L
-Power of the block, lanes included          149.07 mW                             R3
-Hub's window in the workload                115.84 to 124.54 us                   R1T
-Drop inside a lane (limit 0.6%)             1.46 mV (0.12%)    1.55 mV (0.13%)    R1L
-Drop at the top (limit 1.0%)                9.40 mV (0.78%)    7.84 mV (0.65%)    R1T
-Worst summed drop, tap to a lane's cells    9.61 mV (0.80%),   8.48 mV (0.71%),   R1T and
-(bar 1.6%, 19.2 mV)                         lane 1             lane 1             R1L
-Drop left to the chip before the taps       9.59 mV            10.72 mV           R1T and
-                                                                                  R1L
+Power of one lane                           31.05 mW                              R5
+Power of the block, lanes included          147.13 mW                             R5
+Hub's window in the workload                115.84 to 124.54 us                   R5
+Drop inside a lane (limit 0.6%)             0.98 mV (0.08%)    0.99 mV (0.08%)    R5
+Drop at the top (limit 1.0%)                7.67 mV (0.64%)    6.53 mV (0.54%)    R5
+Worst summed drop, tap to a lane's cells    8.24 mV (0.69%),   7.28 mV (0.61%),   R5
+(bar 1.6%, 19.2 mV)                         lane 1             lane 1
+Drop left to the chip before the taps       10.96 mV           11.92 mV           R5
 ==========================================  =================  =================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -212,14 +210,15 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-The TopMetal1 link beside the west tap at (1, 1,742) carries 96.9% of the EM bar (0.257 of
-the LEF's DC limit at 1.25 times peak) in run R1T, and the widest TopMetal2 strap 56.3%,
-so the chip's connection to each west tap must cover the full width of its strap.
+The lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries 75.7% of
+the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) in run R5, and the widest
+TopMetal2 strap 52.0%, so the chip's connection to each west tap must cover the full width
+of its strap.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R1T (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R5 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------

@@ -577,6 +577,15 @@ working tree that this commit then took in.
      - 2 (router and gcell table)
      - 0 (router)
      - open: top-overflow; hold cells 298, 413, 862 after tree, global route, route
+   * - R5
+     - 17af61a
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone
+     - lane +0.429, top +0.977, flat +0.406
+     - 0
+     - lane +0.048, top +0.136, flat +0.034
+     - 2 (router and gcell table, open)
+     - 0 (sign-off, both levels)
+     - NOT SIGNED OFF: flat timing's slow link skew 0.114 ns against 0.10; both sign-off runs PASS; 75 min 45 s
 
 Records:
 
@@ -601,4 +610,5 @@ Records:
 - t15_top_overflow_metal5.rst: the top's overflow after the scan_en change, cleared on Metal5 and Metal3 under lane 0
 - h1_netlist_hygiene.rst: the lane's loadless repair buffer, the no-load check of both levels, and the floorplan check of both bands
 - c1_clock_balance.rst: the top's tree balanced against the lanes' port registers and the clock gates
+- r5_record20.rst: the record run of release 2.0, and why it was not signed off
 - p1_respin_routing.rst: tracks at the kit's pitch, the lane's west band and the top's global route in the respin

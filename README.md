@@ -11,18 +11,72 @@ BIST through an IEEE 1149.1 TAP.
 
 ![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The routed top of release 1.1, the 1.0 top after the ECO (the build of run R3, drawn from
-the routed DEF by `make routed-pictures`). The routed lane is `doc/images/ixr_lane_routed.png`,
-the 1.0 top's congestion map `doc/images/ixr_congestion.png`, the drop maps
-`doc/images/ixr_drop.png` and `doc/images/ixr_lane_drop.png`, and the area that the ECO
-changed `doc/images/ixr_eco.png`.
+The routed top of release 2.0 (the build of commit 17af61a, which run R5 rebuilt exactly,
+drawn from the routed DEF by `make routed-pictures`). The routed lane is
+`doc/images/ixr_lane_routed.png`, the congestion map of the top's final global route
+`doc/images/ixr_congestion.png`, and the drop maps `doc/images/ixr_drop.png` and
+`doc/images/ixr_lane_drop.png`.
 
-## Release 2.0 (in progress)
+## Release 2.0 (not yet released)
 
-Release 2.0 respins the lane and the top from RTL with the history restart of release 1.1
-folded into `rtl/`, `model/`, `tb/` and the test cases; the ECO build of 1.1 (`eco/`,
-`signoff/ixr_eco.toml` and its make targets) has left the project. Release 1.1 is rebuilt
-from its own commit: `git checkout c6a5abc && make signoff`, in a clean checkout.
+Release 2.0 respins the lane and the top from RTL, with the history restart of release 1.1
+in the RTL, and removes what 1.1's layout carried: the two-step build with its redundant
+gate, a TopMetal1 count that the router overstated, a loadless repair buffer in each lane,
+clock branches that the hold repair padded, and the top's EM at 96.9% of the bar. The plan
+is the specification's section "Release 2.0", and the review of that plan is the last table
+of `doc/design_review.rst` (rows S1 to S5, M1, M2). Release 1.1 is rebuilt from its own
+commit (`git checkout c6a5abc && make signoff`, in a clean checkout), release 1.0 likewise
+from fa380c8.
+
+What changed, and why:
+
+- RTL. `rtl/` is release 1.0's with the history restart patch of 1.1 applied, as the lock
+  holds it; the model, testbench and cases carry the rest of the patch. The ECO stage,
+  `eco/` and `signoff/ixr_eco.toml` are gone, and `make signoff` judges the top as make
+  builds it.
+- Tracks. TopMetal1 tracks lie at the kit's pitch of 3.28 um at both levels. The flow had
+  taken 2.28 um from the flow platform's LEF, under the layer's own width and spacing, so
+  the router counted 44% more TopMetal1 than fits (specification, Lane links; run P1).
+- Lane grid. A second strap-free TopMetal1 band (43.8 to 325.2 um, 85 tracks) lies under
+  the sample wires over lane 1, and the first strap pair, which takes a west tap's current,
+  is 10 um wide. The floorplan check holds both bands (run H2).
+- Routing of the top. The margin above lane 1 has no top strap over the band, the hub's
+  cells on lane 3's ports are held under lane 1 away from the corridor's mouth, and the
+  final global route is a full route of the repaired netlist in the route stage, whose
+  guides the detailed router follows. Its overflow fell from 337 tracks to 2 (runs P1 to
+  P6); zero was not reached.
+- Clock. The top's tree is balanced against the lanes' port registers, not the view's
+  latest register, and the gated trees are built first with a bound of 0.10 ns (run C1).
+- Netlist hygiene. No driver stands without a load at either level, which the report
+  stages check; the lane's repair buffer is gone at its cause, and the lanes' clk diodes no
+  longer get leaf buffers of their own (run H1).
+- Testbench. New cases for hresetn alone with no sof in the window, a COMMIT inside the
+  slave's own commit, restarts in back-to-back traffic and reads in a write's data phase;
+  the lane window bound checked in every run; testbench checks that catch the four
+  mutants that only the assertions caught (runs B6, A2).
+
+From a fresh clone of 17af61a, `make signoff SIGNOFF_RECORD=1` (run R5) rebuilt both levels
+and gave SIGNOFF PASS for the lane (29 checks) and the top (30 checks), and every project
+check passed but one: flat timing's skew bar at the slow corner, where lane 0's port
+registers launch 0.114 ns after the hub's link registers (bar 0.10 ns). The top's global
+route ends 2 tracks over, which `signoff/pending` lists. No release run was made, so
+release 2.0 is not released; release 1.1 (c6a5abc) stays the released version.
+
+| Figure | Release 1.1 (R3, R4) | Release 2.0 (R5) |
+|---|---|---|
+| Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 2 tracks (full route of the repaired netlist); first route 3 |
+| Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, run C1) | 0.114 / 0.056 ns |
+| Gated branches against ungated registers at fast | 0.371 ns (run C1) | 0.062 ns |
+| Top's hold cells, tree / global route / route | 712 / 942 / 1,355 (1.0 top, run C1) | 298 / 413 / 862 |
+| of them in the strip under lane 0 after route | 652 | 275 |
+| EM worst, lane / top | 77.5% (Metal1) / 96.9% (TopMetal1, lane's 4 um strap at a west tap) | 59.3% (Metal1) / 75.7% (TopMetal1, the 10 um first strap at a west tap) |
+| Static drop, lane / top / worst sum | 1.55 / 9.40 / 9.61 mV | 0.99 / 7.67 / 8.24 mV |
+| Sign-off slack, lane setup / hold | +0.738 / +0.071 ns | +0.429 / +0.048 ns |
+| Sign-off slack, top setup / hold | +0.781 / +0.146 ns | +0.977 / +0.136 ns |
+| Flat setup / hold | +0.467 / +0.058 ns | +0.406 / +0.034 ns |
+| Synthesized cells (sign-off's count), lane / top | 19,761 / 15,311 | 19,761 / 15,311 (same RTL) |
+| Power of the block at peak | 149.07 mW | 147.13 mW |
+| Drivers without load | one repair buffer in each lane | none (9 unread AHB inputs allowed) |
 
 ## Release 1.1
 
@@ -35,11 +89,11 @@ documents and the testbench.
   code a target is excised and not refilled in the next two sweeps. From 1.1 the history
   count restarts at the first sweep with a real code after a sweep under the all-zero reset
   code; changes between real codes restart nothing (specification, History restart). The
-  RTL of 1.0 stays as released and locked. The change is a patch in `eco/` (RTL, model and
-  testbench) that make applies to a copy under `build/eco/src`; the copy is synthesized,
-  and `flow/top/eco.tcl` copies the two new registers' input cones into the routed 1.0 top,
-  joins the mark to the detector's restart net with new gates, and reroutes only the
-  changed nets (specification, ECO of release 1.1; record `runs/x1_eco.rst`). It added 39
+  RTL of 1.0 stayed as released and locked. The change was a patch in `eco/` (RTL, model and
+  testbench) that make applied to a copy under `build/eco/src`; the copy was synthesized,
+  and `flow/top/eco.tcl` copied the two new registers' input cones into the routed 1.0 top,
+  joined the mark to the detector's restart net with new gates, and rerouted only the
+  changed nets (specification of release 1.1, ECO of release 1.1; record `runs/x1_eco.rst`). It added 39
   cells, changed no 1.0 cell and rerouted 125 nets, against goals of 50 and 130 set before
   its first sign-off run. The picture of the changed area, new cells in red, is
   `doc/images/ixr_eco.png`.
@@ -76,79 +130,79 @@ Release 1.0 is commit fa380c8. From a fresh clone of it, `make signoff SIGNOFF_R
 its figures. RTL freeze was declared at commit a3ee9e5. One change came after it, the
 sample path (review finding P1 in `doc/design_review.rst`), with its reason in the commit
 message. The lane's outline is frozen at 1,650.24 x 1,058.40 um and the die's bounding box
-at 3,440.48 x 3,421.04 um. The 1.0 RTL is now locked, and make still rebuilds the 1.0 top
-exactly (`build/ixr`), from which the ECO starts.
+at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 ## Targets and measured results
 
-Figures of the sign-off runs are those of `make signoff SIGNOFF_RECORD=1` at commit 8f60a5b
-(run R3 in `runs/README.rst`, recorded in `runs/signoff.csv`): the lane's run and the
-changed top's run (`ixr_eco`). Testbench figures are the sign-off command's bench in the
-same runs. The release run R4 (commit c6a5abc) matched every figure of the record (38 of 38 at the changed top).
+Figures are those of run R5, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
+17af61a (`runs/README.rst`, recorded in `runs/signoff.csv`; record `runs/r5_record20.rst`).
+Testbench figures are the sign-off command's bench in the same runs. Release 1.1's figures
+are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +0.738 ns, top +0.781 ns (sign-off, extracted); both levels flat +0.467 ns | 8f60a5b R3 |
-| Hold at the fast corner, 50 ps | 0 ns | lane +0.071 ns, top +0.146 ns; both levels flat +0.058 ns | 8f60a5b R3 |
-| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 8f60a5b R3 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 8f60a5b R3 |
-| Lane window | at most 115,000 cycles | 110,261 | 8f60a5b R3 |
-| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 8f60a5b R3 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 8f60a5b R3 |
-| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 114,059, interval 27,942 at that pace | 8f60a5b R3 |
-| History restart after the reset code (release 1.1) | as the interface states | history_restart fails on 1.0, passes on 1.1 and on the changed top's netlist | (f2aab22) B5a, B5; 8f60a5b R3 |
-| ECO: 1.0 cells changed, cells added, nets rerouted | 0, at most 50, at most 130 | 0, 39, 125; [frozen] ports, pins, outline, placement and clock tree unchanged but the listed new cells | 8f60a5b R3 |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 8f60a5b R3 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 8f60a5b R3 |
-| Partition utilization | 53% | 53.8% (floorplan check) | 8f60a5b R3 |
-| Channels between partitions | at most 40 um | 40 um | 8f60a5b R3 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 8f60a5b R3 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 8f60a5b R3 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 13.6 to 33.7 mA each at peak | 8f60a5b R3 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.13%, top 0.78% (149.07 mW), worst sum 0.80% (lane 1, VDD) | 8f60a5b R3 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit | lane 77.5% of that bar (Metal1), top 96.9% (TopMetal1 at a west tap) | 8f60a5b R3 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 8f60a5b R3 |
-| DRC, LVS | clean | lane clean with the extra rules; changed top clean with the main rules, and with the extra rules in a run of its own | 8f60a5b R3, c6a5abc R4D |
-| Global route of the top | no overflow | 337 tracks on the 1.0 top (router's total); detailed route clean; the ECO's incremental route reported no gcell over capacity | 319e080 T16 (open) |
-| Lane size (estimate) | about 17,000 cells | 18,574 logic cells at P = 12 | 8f60a5b R3 |
-| Top's own size (estimate) | about 10,000 cells | 14,316 logic cells at synthesis of 1.0 and 39 from the ECO; 88,651 with the four lanes | 8f60a5b R3 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 452 at the top; all 46 shift on the routed netlists | 8f60a5b R3 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 8f60a5b R3 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 28 of 30, control mutants 16 of 20 (changed top); 99.7%, 99.0%, 29 of 30, 16 of 20 (lane) | 8f60a5b R3 |
+| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +0.429 ns, top +0.977 ns (sign-off, extracted); both levels flat +0.406 ns | 17af61a R5 |
+| Hold at the fast corner, 50 ps | 0 ns | lane +0.048 ns, top +0.136 ns; both levels flat +0.034 ns | 17af61a R5 |
+| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 17af61a R5 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 17af61a R5 |
+| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run, run B6) | 17af61a R5 |
+| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 17af61a R5 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 17af61a R5 |
+| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 1.1406e+05 cycles as recorded, interval 27,942 at that pace | 17af61a R5 |
+| History restart after the reset code | as the interface states | history_restart and the new cases of resets and commit_header pass on the RTL and on both final netlists (sign-off gatesim) | 17af61a R5 |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 17af61a R5 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 17af61a R5 |
+| Partition utilization | 53% | 53.6% (floorplan check) | 17af61a R5 |
+| Channels between partitions | at most 40 um | 40 um | 17af61a R5 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 17af61a R5 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 17af61a R5 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 12.5 to 34.2 mA each at peak | 17af61a R5 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.08%, top 0.64% (147.13 mW), worst sum 0.69% (lane 1, VDD, 8.24 mV) | 17af61a R5 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 59.3% of that bar (Metal1), top 75.7% (the lane's 10 um first TopMetal1 strap at a west tap) | 17af61a R5 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 17af61a R5 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.114 ns (lane 0, lane to hub), fast 0.056 ns: **missed at slow** | 17af61a R5 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at fast | 0.062 ns | 17af61a R5 |
+| DRC, LVS | clean | both levels clean (the lane with the extra rules; the top with the main rules) | 17af61a R5 |
+| Global route of the top (plan) | no overflow | 2 tracks over (router's total and gcell table), detailed route clean; open in `signoff/pending` | 17af61a R5, P6 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 17af61a R5 |
+| Lane size (estimate) | about 17,000 cells | 19,761 cells at synthesis (sign-off's count) at P = 12 | 17af61a R5 |
+| Top's own size (estimate) | about 10,000 cells | 15,311 cells at synthesis (sign-off's count) | 17af61a R5 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | 17af61a R5 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 17af61a R5 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 93.3%, control mutants 80% (top); 100%, 99.3%, 96.7%, 80% (lane) | 17af61a R5 |
 
 ## Open work
 
-- The top's global route of release 1.0 ends with 337 tracks of overflow (the router's
-  total, run T16) against the plan's zero, on TopMetal1 over lane 1's west part and in the
-  corridor beside lane 0, where the links of lanes 2 and 3 climb to TopMetal1. The
-  detailed route is clean. Runs T9 and T15 reached zero on layouts that differed a little
-  (the frozen RTL, and a lane whose timing view missed its minimum period), and the figure
-  moves by hundreds of tracks with small placement changes; the lasting fix is more
-  TopMetal1 room over lane 1 or fewer hold cells from balanced clock branches. It stands in
-  `signoff/pending` (runs/t15_top_overflow_metal5.rst). The ECO of 1.1 works in the hub
-  beside the dispatcher, away from those places, but a later change that puts wires into that corridor or
-  over lane 1's west part meets a global route that is already over capacity there, and its
-  detailed route may not close.
-- The far lanes' link registers reach the hub 0.13 to 0.26 ns early at the slow corner and
-  rely on the hold repair, not on the clock tree (flat timing's skew report).
-- history_restart did not see the outcome of hresetn alone with no sof in the window, a
-  copy by the slave's own commit that carries CODE_HI, or a COMMIT written in the first
-  three hclk cycles after hresetn (runs/b5_history_restart.rst). Restarts under back-to-back
-  traffic are not covered, because the run reads detection from ACTIVITY between sweeps.
+- Release 2.0 has no release run yet. Run R5 recorded the figures; `make signoff
+  SIGNOFF_RELEASE=1` from a fresh clone of the release commit remains to be run, with the
+  kit's extra DRC rules once on both levels' release GDS.
+- Link skew at the slow corner: lane 0's port registers launch 0.114 ns after the hub's link
+  registers (bar 0.10 ns), and lanes 1 and 2 stand at 0.065 and 0.076 ns (run R5). The tree
+  stage sizes each lane's clk buffers on placement estimates, which leave out the corners'
+  capacitance scaling of the extraction; on the routed database with the flow's extraction
+  the same figure read 0.100 ns (run C1 found the same pattern). `make signoff` fails on it.
+- The top's full global route ends 2 tracks over (Metal3 in the hub's first column at the
+  corridor's mouth, Metal5 in the gcell over lane 2's east edge), against the plan's zero;
+  the detailed route is clean. It stands in `signoff/pending` with attempts P2 to P6 and the
+  trials not kept (runs/p1_respin_routing.rst). The corridor beside lane 0 still carries
+  most of lane 3's buses, about 171 nets on 164 Metal2 and Metal4 tracks at the cut line,
+  where the plan puts 102, and the figure moves by several tracks with changes that touch
+  no congested place.
+- The sign-off command's mutants leave survivors at both levels (top 93.3%, control 80%;
+  lane 96.7%, control 80%): among them the never-reset down FIFO entries and the results
+  block's first_valid in u_lane1, the sequencer's down_valid stuck at 1 in the interval
+  logic, and an inverted slot_cycle bit. No test was added for them yet.
+- The testbench's new cases did not see a queued COMMIT after hresetn, a slave's own commit
+  that carries CODE_HI, a meeting between two real codes or a thresholds-only commit in
+  back-to-back traffic, or a STATUS event in the same cycle as the read-after-write (run
+  B6). The lane port monitor is not part of the sign-off command's bench, so the gate-level
+  runs do not use it. The window check is loose under back-pressure.
 - After a change between real codes, cells beside a strong target can be excised for two
-  sweeps at a low ridge threshold (review row F2); the rule of release 1.1 accepts this.
-- Every assertion of the RTL fires on a mutant of its own (run A1), but four of those
-  mutants pass the testbench's own checks: both SRAM wrappers' BIST mode rule, the lane
-  sequencer's last-flag check and the dispatcher's start check, whose mutant lengthens the
-  window to 116,341 cycles, which only the sign-off goal judges. mark_check was raised only
-  through the mark store, and a mutant on the detector's side passed the five runs tried.
-  Removing the detector term from BIST's quiet condition passed both BIST runs
-  (runs/a1_assertions.rst).
-- No testbench run has a read meet a write's data phase, so the read-after-write rule (row
-  V5) was read from the RTL only.
-- The sample-path change after RTL freeze, the detector pacing, the fixes V2 to V6 and the
-  history restart were reviewed by reading before the work (rows P1 to P5, V1 to V6, E1 to
-  E6); no second review followed the fixes.
+  sweeps at a low ridge threshold (review row F2); the rule accepts this.
+- The lane's grid builder adds one short 10 um strap pair above the estimate SRAM at 813 um,
+  outside both bands; it is left in place (specification, Lane).
+- The reviews of the plans were made by reading before the work; no second review followed
+  the fixes of release 2.0.
 - Lane 1 stands upright, not mirrored as first planned; the reason is in the specification.
 
 ## Layout of the repository
@@ -157,7 +211,7 @@ same runs. The release run R4 (commit c6a5abc) matched every figure of the recor
 |---|---|
 | `rtl/` | SystemVerilog of the lane and the top, one module a file; `ixr_pkg.sv` holds P and the scan port counts |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbench of the unit (`ixr_tb.sv`) and the lane-level test (`ixr_lane_tb.sv`) |
+| `tb/` | self-checking testbench of the unit (`ixr_tb.sv`), its lane port monitor (`ixr_link_monitor.sv`) and the lane-level test (`ixr_lane_tb.sv`) |
 | `constraints/` | SDC of each level, modes func and shift |
 | `flow/` | layout scripts of the lane and the top, one stage a script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -173,18 +227,20 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
+| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane through global placement with its checks, the equivalence of that netlist with the RTL, the no-load check on a planted buffer (`make loads-planted`), the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
-| `make assertion-check` | every assertion of the RTL, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; one line an assertion and a total, and it fails unless every assertion fires (27.6 s in run A1) |
+| `make assertion-check` | every assertion of the RTL, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; a patch with a `# bench:` line runs again with the assertions off and must fail on the testbench's own message; one line an assertion and a total, and it fails unless every assertion fires (1 min 36 s in run A2) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place-lane`, `make place-top` | the lane, then the top, through placement; stages rerun only when their inputs' content changes |
 | `make lane-final`, `make gds-top` | the lane to GDS with its routed views, then the top to GDS with the lanes merged |
 | `make views` | the hand-off views of the lane and of the top under `build/views/ixr_lane/` and `build/views/ixr/`: GDS, LEF abstract (the top's with the L outline, the notch obstructed on every layer), Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at each corner and the SDC of modes func and shift; it lists each file with its size and fails on a missing or empty one |
-| `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers |
-| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing, EM at both levels, the peak-load report, scan shift, BIST, the reset check and the floorplan check on the top; it ends with one line a check and the wall time, and fails unless every check passes |
+| `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers (bar 0.15 ns at fast) |
+| `make hold-cells` | the top's hold cells by region (strip under lane 0, corridor, hub) after the tree, global route and detailed route |
+| `make loads-planted` | the no-load check of the report stages on the lane's database as built, and seen to fail on a planted loadless buffer and on a stale allowance |
+| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown open and named in the verdict) |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
 | `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
-| `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer with its map, and the routed pictures of both levels |
+| `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer for its first global route and for the full route of the repaired netlist, with the latter's map and its guides counted across the specification's routes, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
