@@ -361,7 +361,7 @@ work.
      - serious
      - No spare cells. The report stage of the tree, global route and route stages fails on a driver without a load, except the nine unread AHB inputs, each named with its reason. The lane's loadless repair buffer is removed at its cause (scan tie-offs taken out ahead of placement), and the top's clk-pin diodes leave the tree, which had given them leaf buffers of their own.
      - report stages of both levels; make loads-planted
-     - passed: lane 0 of 26,771 drivers without load, top 9 allowed of 21,430 (run P6); fails on a planted loadless buffer (run H1P)
+     - passed (run R5): lane 0 of 26,771 drivers without load, top 9 of 21,430, all of them the allowed AHB inputs; fails on a planted loadless buffer (run H1P)
    * - S2
      - The 96.9% EM item is the lane's own 4 um first TopMetal1 strap beside a west tap, inside the lane, so nothing widened in the top's margin moves it.
      - serious
@@ -391,10 +391,10 @@ work.
      - minor
      - The check reads both bands from the lane's band file and holds each.
      - make check-floorplan; tests/test_check_floorplan.py
-     - passed on the routed lane; a strap in either band, a pin in a band and a missing band each fail the tests (run H2)
+     - a strap in either band, a pin in a band and a missing band each fail the tests (run H2), where the check also found the grid's first regular strap 2 um into the west band as then drawn (fixed in 5a55de5); passed on the routed lane in run R5
    * - M2
      - About 57 links of lanes 2 and 3 spill onto TopMetal1 over lane 1's west part, and a 200 um band there has 61 tracks, too few for them and the 35 sample wires.
      - minor
      - The west band is 281 um (85 tracks) and lane 1 has 282 more tracks between its straps; the budget counts both for the spill.
      - guides of the final global route read against the budget (make congestion-map)
-     - read (run P6): across lane 0's middle 38 nets over lane 1's band (35 of them sample wires) and 21 between its straps, so the spill has room; but only 36 of lane 3's buses take lane 0's band, and the corridor holds 171 nets on 164 Metal2 and Metal4 tracks, where the plan has 102 (see S4)
+     - read (run P6): across lane 0's middle 38 nets over lane 1's band (35 of them sample wires) and 21 between its straps, so the spill has room; but only 36 of lane 3's buses take lane 0's band, and the corridor holds 163 nets on its 164 Metal2 and Metal4 tracks and 8 on TopMetal1, where the plan has 102 (see S4)

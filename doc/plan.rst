@@ -742,8 +742,9 @@ platform's copy of the technology LEF. That pitch lies under the layer's own wid
 spacing of 1.64 um each, so the global router counted about 44% more TopMetal1 tracks than
 fit, and wires packed at that pitch over lane 1 left shorts that the detailed router had to
 clear (run T5). Release 2.0 lays them at 3.28 um at both levels (flow/common/tracks.tcl).
-On the same placement of release 1.0 the first global route then read 12 tracks over in
-place of 0 on TopMetal1, all at lane 1's north edge under the sample wires (run P1).
+With these tracks and the lane's west band the first global route read 12 tracks over, 8
+of them on TopMetal1 at lane 1's north edge under the sample wires, where the top's straps
+in the margin cut the tracks (run P1).
 
 =====================================  ==============  ======  ============================  =====
 Route                                  Layers          Tracks  Planned wires                 Use

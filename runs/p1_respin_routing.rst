@@ -128,9 +128,9 @@ gcell table and the router agree again. Hold cells by region (make hold-cells)::
     8_route.odb: 862 (strip 275, corridor 4, hub 583)
 
 The guides of P6 across lane 0's middle: 36 nets over lane 0's band, 38 over lane 1's band
-(35 sample wires), 21 between lane 1's straps, and 171 in the corridor on Metal2 and Metal4
-(the count takes every guide that touches the corridor's x range, the gcells on the lanes'
-edges included). Most of lane 3's buses still take the corridor.
+(35 sample wires), 21 between lane 1's straps, and in the corridor 163 on Metal2 and Metal4
+and 8 on TopMetal1 (the count takes every guide that touches the corridor's x range, the
+gcells on the lanes' edges included). Most of lane 3's buses still take the corridor.
 
 Attempts that were not kept
 ---------------------------

@@ -24,6 +24,9 @@ the two sign-off runs took 35 and 32 minutes. The summary::
     hold-cells       PASS  6_cts.odb: 298 (strip 70, corridor 1, hub 227); 7_grt.odb: 413 (strip 105, corridor 1, hub 307); 8_route.odb: 862 (strip 275, corridor 4, hub 583);
     make signoff: NOT SIGNED OFF (1 failed, 0 open)
 
+The global-route line reads OPEN as the run printed it; the summary now labels such a
+project item PENDING, which it counted the same way (named in the verdict, not failed).
+
 Flat timing failed only on its skew bar at the slow corner::
 
     flat timing: skew slow  u_lane0 lane to hub launch 2.414 ns ( 45) capture 2.300 ns ( 45) skew -0.114 ns, -0.159 to +0.010
@@ -33,11 +36,12 @@ Flat timing failed only on its skew bar at the slow corner::
     flat timing: fast  gated branches pass, worst 0.062 ns of 0.15
 
 Setup and hold of the flat netlists passed in both modes at both corners, with 9
-unannotated drivers, the unread AHB inputs. The tree stage's lane latency step had left
-lane 0 at -0.039 ns at slow and +0.082 ns at fast on its estimates (``lane_latency.rpt``),
-so the sign-off extraction moved lane 0 by about 0.075 ns at slow. On the same routed
-database timed with the flow's own extraction the figure was 0.100 ns. The step does not
-scale the estimates by the corners' capacitance factors, which the extraction applies; that
+unannotated drivers, the unread AHB inputs. The tree stage's lane latency step had judged
+lane 0 at -0.039 ns at slow and +0.082 ns at fast on its placement estimates
+(``lane_latency.rpt``; its lead combines both directions, so it does not compare one to one
+with the skew lines). On the same routed database timed with the flow's own extraction the
+lane-to-hub figure was 0.100 ns, on the sign-off extraction 0.114 ns. The step does not
+scale its estimates by the corners' capacitance factors, which both extractions apply; that
 is the next change to try.
 
 The west tap's current now crosses the lane's 10 um first strap pair: the top's worst EM

@@ -6,7 +6,9 @@ THREADS=${TOOL_THREADS:-4}
 JOBS=${SIGNOFF_JOBS:-4}
 OUT=${SIGNOFF_OUT:-build/signoff}
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv instead of comparing them.
-# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
+# SIGNOFF_RELEASE=1 applies the sign-off command's release bars, under which its open items
+# fail. A miss of the project's own checks that signoff/pending lists is shown as PENDING
+# and named in the verdict in either mode.
 RECORD=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && RECORD=(--record)
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && RECORD+=(--release)
@@ -122,7 +124,7 @@ record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$se
 # The full global route of the repaired top, whose guides the detailed route follows, must
 # end with no overflow on any layer, in the router's own table and in the gcell table
 # (build/ixr/grt_overflow_final.rpt). While the project's pending list holds top-overflow,
-# a miss is recorded as open and named in the verdict.
+# a miss is recorded as pending and named in the verdict.
 step global-route submake congestion-map
 router=$(awk '/Final congestion report/ { found = 1 } found && /^Total / { print $NF; exit }' build/ixr/8_route.log 2>/dev/null)
 layers=$(awk '/Final congestion report/ { found = 1 } found && /^(Metal|TopMetal)/ { printf "%s %s, ", $1, $NF } found && /^Total / { exit }' build/ixr/8_route.log 2>/dev/null)
@@ -132,8 +134,7 @@ if [ "$status" -eq 0 ] && [ "$router" = 0 ] && [ "$table" = 0 ]; then
   record global-route PASS "$figure" "$log" "$seconds"
 elif [ "$status" -eq 0 ] && [ -n "$router" ] && [ -n "$table" ] && grep -q "^top-overflow " signoff/pending; then
   project_open+=(top-overflow)
-  record global-route OPEN "$figure" "$log" "$seconds"
-  open=$((open - 1))
+  record global-route PENDING "$figure" "$log" "$seconds"
 else
   record global-route FAIL "$figure" "$log" "$seconds"
 fi

@@ -39,12 +39,14 @@ What changed, and why:
   the router counted 44% more TopMetal1 than fits (specification, Lane links; run P1).
 - Lane grid. A second strap-free TopMetal1 band (43.8 to 325.2 um, 85 tracks) lies under
   the sample wires over lane 1, and the first strap pair, which takes a west tap's current,
-  is 10 um wide. The floorplan check holds both bands (run H2).
+  is 10 um wide. The floorplan check holds both bands (tests of run H2; passed on the
+  routed lane in run R5).
 - Routing of the top. The margin above lane 1 has no top strap over the band, the hub's
   cells on lane 3's ports are held under lane 1 away from the corridor's mouth, and the
   final global route is a full route of the repaired netlist in the route stage, whose
-  guides the detailed router follows. Its overflow fell from 337 tracks to 2 (runs P1 to
-  P6); zero was not reached.
+  guides the detailed router follows. The overflow read 337 tracks on the first global
+  route of 1.1's top; on 2.0 the first route reads 3 and the judged final route 2 (runs P1
+  to P6). Zero was not reached.
 - Clock. The top's tree is balanced against the lanes' port registers, not the view's
   latest register, and the gated trees are built first with a bound of 0.10 ns (run C1).
 - Netlist hygiene. No driver stands without a load at either level, which the report
@@ -59,14 +61,14 @@ From a fresh clone of 17af61a, `make signoff SIGNOFF_RECORD=1` (run R5) rebuilt 
 and gave SIGNOFF PASS for the lane (29 checks) and the top (30 checks), and every project
 check passed but one: flat timing's skew bar at the slow corner, where lane 0's port
 registers launch 0.114 ns after the hub's link registers (bar 0.10 ns). The top's global
-route ends 2 tracks over, which `signoff/pending` lists. No release run was made, so
+route ends 2 tracks over, which `signoff/pending` lists (shown as pending in the summary). No release run was made, so
 release 2.0 is not released; release 1.1 (c6a5abc) stays the released version.
 
 | Figure | Release 1.1 (R3, R4) | Release 2.0 (R5) |
 |---|---|---|
 | Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 2 tracks (full route of the repaired netlist); first route 3 |
-| Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, run C1) | 0.114 / 0.056 ns |
-| Gated branches against ungated registers at fast | 0.371 ns (run C1) | 0.062 ns |
+| Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, flow's extraction, run C1) | 0.114 / 0.056 ns (sign-off extraction) |
+| Gated branches against ungated registers at fast | 0.371 ns (run C1, flow's extraction) | 0.062 ns |
 | Top's hold cells, tree / global route / route | 712 / 942 / 1,355 (1.0 top, run C1) | 298 / 413 / 862 |
 | of them in the strip under lane 0 after route | 652 | 275 |
 | EM worst, lane / top | 77.5% (Metal1) / 96.9% (TopMetal1, lane's 4 um strap at a west tap) | 59.3% (Metal1) / 75.7% (TopMetal1, the 10 um first strap at a west tap) |
@@ -180,13 +182,14 @@ are in that release's commit.
   registers (bar 0.10 ns), and lanes 1 and 2 stand at 0.065 and 0.076 ns (run R5). The tree
   stage sizes each lane's clk buffers on placement estimates, which leave out the corners'
   capacitance scaling of the extraction; on the routed database with the flow's extraction
-  the same figure read 0.100 ns (run C1 found the same pattern). `make signoff` fails on it.
+  the same figure read 0.100 ns (a check on the P6 build, not in the runs table; run C1
+  found the same pattern). `make signoff` fails on it.
 - The top's full global route ends 2 tracks over (Metal3 in the hub's first column at the
   corridor's mouth, Metal5 in the gcell over lane 2's east edge), against the plan's zero;
   the detailed route is clean. It stands in `signoff/pending` with attempts P2 to P6 and the
   trials not kept (runs/p1_respin_routing.rst). The corridor beside lane 0 still carries
-  most of lane 3's buses, about 171 nets on 164 Metal2 and Metal4 tracks at the cut line,
-  where the plan puts 102, and the figure moves by several tracks with changes that touch
+  most of lane 3's buses: at the cut line 163 nets on its 164 Metal2 and Metal4 tracks and
+  8 on its TopMetal1, where the plan puts 102, and the figure moves by several tracks with changes that touch
   no congested place.
 - The sign-off command's mutants leave survivors at both levels (top 93.3%, control 80%;
   lane 96.7%, control 80%): among them the never-reset down FIFO entries and the results
@@ -237,7 +240,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers (bar 0.15 ns at fast) |
 | `make hold-cells` | the top's hold cells by region (strip under lane 0, corridor, hub) after the tree, global route and detailed route |
 | `make loads-planted` | the no-load check of the report stages on the lane's database as built, and seen to fail on a planted loadless buffer and on a stale allowance |
-| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown open and named in the verdict) |
+| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
 | `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
