@@ -84,78 +84,38 @@ foreach corner {slow fast} {
   exec env CORNER=$corner LANE_SDC_FILE=$lane_sdc OUTPUT_FILE=$table \
     [info nameofexecutable] -threads [thread_count] -no_splash -exit \
     -log $results/lane_ports_$corner.log $::env(FLOW_DIR)/top/lane_ports.tcl > /dev/null
-  set input [open $table]
-  set lane_port($corner) {}
-  foreach line [split [string trim [read $input]] \n] {
-    lassign $line name slew arrival
-    lappend lane_port($corner) $slew $arrival
-  }
-  close $input
 }
-
-# Port registers' arrival after the clk pin at the given slew there, linear between the
-# table's points and beyond its last.
-proc lane_port_arrival {corner slew} {
-  global lane_port
-  set points $lane_port($corner)
-  for {set index 2} {$index < [llength $points] - 2} {incr index 2} {
-    if {$slew <= [lindex $points $index]} {
-      break
-    }
-  }
-  lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] low low_arrival high high_arrival
-  expr {$low_arrival + ($high_arrival - $low_arrival) * ($slew - $low) / ($high - $low)}
-}
-
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin] in corner $corner"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Hub registers that launch into the lane's link inputs or capture from its outputs.
-proc link_registers {lane} {
-  set pins {}
-  foreach pin [get_pins $lane/*] {
-    if {[regexp {^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)} [get_property $pin name]]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend pins {*}[get_fanin -to $pin -startpoints_only]
-    } else {
-      lappend pins {*}[get_fanout -from $pin -endpoints_only]
-    }
-  }
-  set found [dict create]
-  foreach pin $pins {
-    set instance [get_property $pin instance]
-    if {$instance eq "" || [string match "u_lane*" [get_full_name $instance]]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects $instance -filter "is_register_clock"] {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [dict values $found]
-}
-
-# Time by which the lane's port registers come before the hub's link registers. The
-# slower edge of the pin is that of the slow corner, the sharper that of the fast one.
-proc lane_lead {lane links corner} {
-  set hub [expr {[tcl::mathop::+ {*}[lmap pin $links { clock_arrival $pin $corner }]] / [llength $links]}]
-  set pin [get_pins $lane/clk]
-  set slew [get_property $pin [expr {$corner eq "slow" ? "slew_max_rise" : "slew_min_rise"}]]
-  expr {$hub - [clock_arrival $pin $corner] - [lane_port_arrival $corner $slew]}
-}
+source $::env(FLOW_DIR)/top/lane_latency.tcl
+read_lane_ports $results
 
 # LANE LATENCY
-# Each lane whose port registers lead by more than 0.03 ns at either corner gets buffers
-# at its clk pin, one at a time, each of the size that leaves the smallest lead at the
-# worse corner, as long as that shrinks. Buffers scale with the corner about as the lane's
-# own tree does, where delay cells would not.
+# Every lane gets a buffer at its clk pin, of the size that leaves the smallest lead at
+# the worse corner, and more, one at a time, while the lead is over 0.03 ns and shrinks.
+# Buffers scale with the corner about as the lane's own tree does, where delay cells would
+# not. The first buffer stands even where the lane needs none here, so that the route
+# stage, which sizes the buffers again on extracted wires, has one to size in every lane.
+# The platform's wire values gave the routed 2.0 top's clock nets the capacitance that the
+# slow corner's extraction gives them, at both corners, which put the hub's link registers
+# 0.16 ns late at the fast corner and the lanes' buffers 0.1 ns too long there. For this
+# step the fast corner's wires take the ratio of the corners' capacitance scaling of
+# extraction (0.88 / 1.12). The route stage sizes the buffers again on extracted wires.
 set delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc scale_wire_capacitance {corner scale} {
+  global platform_dir
+  rename ::set_wire_rc ::set_wire_rc_platform
+  proc ::set_wire_rc {args} [format {
+    set index [lsearch -exact $args -capacitance]
+    if {$index < 0} {
+      error "lane latency: the platform's wire values have no capacitance"
+    }
+    lset args [incr index] [expr {[lindex $args $index] * %s}]
+    set_wire_rc_platform {*}$args -corner %s
+  } $scale $corner]
+  source $platform_dir/setRC.tcl
+  rename ::set_wire_rc {}
+  rename ::set_wire_rc_platform ::set_wire_rc
+}
+scale_wire_capacitance fast [expr {0.88 / 1.12}]
 set output [open $results/lane_latency.rpt w]
 puts $output [format "lane port registers after the lane's clk pin at a sharp edge: slow %.3f ns, fast %.3f ns" \
   [lane_port_arrival slow 0.0] [lane_port_arrival fast 0.0]]
@@ -172,8 +132,11 @@ foreach index {0 1 2 3} {
   set added {}
   while {[llength $added] < 3} {
     set lead_error [tcl::mathfunc::max {*}[lmap value $lead { expr {abs($value)} }]]
-    if {$lead_error <= 0.03} {
+    if {[llength $added] && $lead_error <= 0.03} {
       break
+    }
+    if {![llength $added]} {
+      set lead_error Inf
     }
     set clock_pin [[$block findInst $lane] findITerm clk]
     set driver [[[$clock_pin getNet] getFirstOutput] getInst]
@@ -210,6 +173,9 @@ foreach index {0 1 2 3} {
     [expr {[llength $added] ? [join $added] : "none"}]]
 }
 close $output
+
+source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/common/vias.tcl
 
 # The diodes join their lanes' clk nets once the lane latency buffers stand.
 foreach {iterm lane} $clock_diodes {

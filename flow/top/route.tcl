@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/top/margins.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
+source $::env(FLOW_DIR)/top/lane_latency.tcl
+read_lane_ports $results
+file delete $results/lane_latency_routed.rpt
 
 # GLOBAL ROUTE OF THE REPAIRED NETLIST
 # The repairs' incremental route leaves the old routes' usage in the grid, so the
@@ -61,6 +64,21 @@ if {[router_violations $results/route_drc.rpt] == 0} {
     read_spef -corner $corner $results/route_hold_$corner.spef
   }
   global_route -start_incremental
+
+  # LANE LATENCY ON EXTRACTED WIRES
+  # The tree stage sized the buffers at the lanes' clk pins on estimates, and the repairs
+  # and routes after it moved the hub's link registers. Each buffer is sized again here on
+  # the extracted wires at both corners, or removed. The target at the slow corner is a
+  # lead of 0.03 ns: on the routed 2.0 top, sign-off's extraction gave the top's clock nets
+  # 7% less capacitance than this one (median of 686 nets, 16% on the trunks), which put
+  # the hub's link registers 0.03 ns earlier against the lanes' port registers at the slow
+  # corner and 0.003 ns at the fast one (run P7).
+  set output [open $results/lane_latency_routed.rpt a]
+  puts $output "Lane latency buffers sized on the extracted wires of the routed top"
+  resize_lane_latency [ord::get_db_block] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    {0.03 0.0} $output
+  close $output
+
   repair_design -cap_margin 10
   repair_timing -hold -hold_margin 0.1
   repair_design -cap_margin 10
@@ -107,6 +125,10 @@ foreach corner {slow fast} {
   write_corner_spef $results/final.spef $corner $results/final_$corner.spef
   read_spef -corner $corner $results/final_$corner.spef
 }
+set output [open $results/lane_latency_routed.rpt a]
+puts $output "\nLeads on the final extraction"
+report_lane_leads $output
+close $output
 set timing_report $results/route_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
 source $::env(FLOW_DIR)/top/trunks.tcl

@@ -49,7 +49,7 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_STAMP) $(TOP_RESULTS)/6_cts.stamp $(TOP_RESULTS)/4_place.stamp $(TOP_LANE_VIEWS) \
 	  $(LANE)/ixr_lane_fast.lib $(LANE)/8_route.odb $(LANE)/final_slow.spef $(LANE)/final_fast.spef \
-	  flow/top/cts.tcl flow/top/lane_ports.tcl $(TOP_BACK_FLOW) \
+	  flow/top/cts.tcl flow/top/lane_ports.tcl flow/top/lane_latency.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-cts-top
 
 grt-top: cts-top
@@ -59,7 +59,7 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(TOP_STAMP) $(TOP_RESULTS)/8_route.stamp $(TOP_RESULTS)/7_grt.stamp flow/top/route.tcl \
-	  flow/top/routing.tcl flow/top/gcells.tcl flow/common/corner_spef.tcl $(TOP_BACK_FLOW) \
+	  flow/top/lane_latency.tcl flow/top/routing.tcl flow/top/gcells.tcl flow/common/corner_spef.tcl $(TOP_BACK_FLOW) \
 	  -- $(MAKE) --no-print-directory do-route-top
 
 gds-top: route-top
