@@ -839,9 +839,26 @@ repair padded every path into them (run C1). Release 2.0 builds the tree so:
 - The gated trees are built first, in a call of their own, so that the root's tree takes
   each gate with its delay.
 - The port registers' arrival behind the clk pin is timed in the routed lane at each
-  corner over a range of pin slews, and each lane gets buffers at its clk pin until its
-  port registers meet the hub's link registers at both corners.
+  corner over a range of pin slews. At the tree stage every lane gets a buffer at its clk
+  pin, sized on placement estimates, and more while its port registers lead the hub's link
+  registers by over 0.03 ns and the lead shrinks.
 - The tree's skew bound is 0.10 ns.
+- The route stage, once the detailed route is clean, sizes each lane's buffer again on the
+  extracted wires at both corners, or removes it, and routes the changed nets again.
+
+The estimates of the tree stage miss in two ways, both measured on the routed 2.0 top
+(run P7). The platform's wire values give clock nets the capacitance that the slow
+corner's extraction gives them, at both corners, so at the fast corner the hub's link
+registers came 0.16 ns later on estimates than on extracted wires; the tree stage
+therefore scales the fast corner's wire capacitance by 0.88 / 1.12 for its lane step, the
+ratio of the corners' scaling of extraction. And the repairs, hold cells and routes after
+the tree moved the leads by a further 0.02 to 0.07 ns at the slow corner. The route stage
+corrects both on extracted wires. Its target at the slow corner is a lead of 0.03 ns, not
+zero: sign-off's extraction gives the top's clock nets less capacitance than the flow's
+(median 7% over 686 nets, 16% on the trunks), which puts the hub's link registers 0.03 ns
+earlier against the lanes' port registers at the slow corner and 0.003 ns at the fast one.
+Release 1.1's and run R5's lane buffers, sized at the tree stage alone, left lane 0's port
+registers 0.114 ns late at the slow corner.
 
 Flat timing reports, for each lane and direction, the mean skew between the hub's link
 registers and the lane's port registers, and for each clock gate the mean arrival of its

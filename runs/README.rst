@@ -586,6 +586,15 @@ working tree that this commit then took in.
      - 2 (router and gcell table, open)
      - 0 (sign-off, both levels)
      - NOT SIGNED OFF: flat timing's slow link skew 0.114 ns against 0.10; both sign-off runs PASS; 75 min 45 s
+   * - P7
+     - 75a8614
+     - top, lane clk buffers sized on placement estimates with the fast corner's wire capacitance scaled, then sized or removed on the extracted wires in the route stage (target lead +0.03 ns at slow)
+     - +0.902 (flow, routed); flat +0.406 (sign-off extraction)
+     - 0
+     - +0.124 (flow, routed); flat +0.034
+     - 4 (router and gcell table)
+     - 0 (router)
+     - kept: flat link skew slow 0.066 ns, fast 0.051 ns on sign-off's extraction (R5 0.114 / 0.056); trials P7a-P7c in the record
 
 Records:
 
@@ -612,3 +621,4 @@ Records:
 - c1_clock_balance.rst: the top's tree balanced against the lanes' port registers and the clock gates
 - r5_record20.rst: the record run of release 2.0, and why it was not signed off
 - p1_respin_routing.rst: tracks at the kit's pitch, the lane's west band and the top's global route in the respin
+- p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires

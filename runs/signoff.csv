@@ -21,20 +21,20 @@ ixr,bench_startup_wait_cycles,2976
 ixr,bench_sweep_cycles,26085
 ixr,bench_window_cycles,110261
 ixr,bench_window_steady_cycles,109468
-ixr,cell_area_um2,388147
+ixr,cell_area_um2,388661
 ixr,core_area_um2,1.16821e+07
 ixr,die_area_um2,1.177e+07
 ixr,excepted_endpoints,5654
 ixr,exceptions,11
-ixr,hold_slack_ns,0.135791
+ixr,hold_slack_ns,0.125028
 ixr,iteration_count_margin,0
 ixr,max_delays_ns,216.085
 ixr,period_ns,8.695
-ixr,power_mw,147.132
-ixr,setup_slack_ns,0.976734
+ixr,power_mw,147.114
+ixr,setup_slack_ns,0.933898
 ixr,synth_cells,15311
 ixr,timed_endpoints,20669
-ixr,wire_length_um,1.93982e+06
+ixr,wire_length_um,1.94385e+06
 ixr_eco,bench_accumulators,12
 ixr_eco,bench_clean_latency_cycles,8170
 ixr_eco,bench_clean_latency_idle_cycles,5194
