@@ -361,37 +361,37 @@ work.
      - serious
      - No spare cells. The report stage of the tree, global route and route stages fails on a driver without a load, except the nine unread AHB inputs, each named with its reason. The lane's loadless repair buffer is removed at its cause (scan tie-offs taken out ahead of placement), and the top's clk-pin diodes leave the tree, which had given them leaf buffers of their own.
      - report stages of both levels; make loads-planted
-     - passed (run R5): lane 0 of 26,771 drivers without load, top 9 of 21,430, all of them the allowed AHB inputs; fails on a planted loadless buffer (run H1P)
+     - passed (runs R5 and R6): lane 0 of 26,771 drivers without load, top 9 of 21,430 (R5) and of 21,560 (R6), all of them the allowed AHB inputs; fails on a planted loadless buffer (run H1P)
    * - S2
      - The 96.9% EM item is the lane's own 4 um first TopMetal1 strap beside a west tap, inside the lane, so nothing widened in the top's margin moves it.
      - serious
      - The lane's first strap pair is 10 um wide, and the top's 20 um tap strap runs across it.
      - make em at both levels on the routed grid
-     - passed (run R5): lane 59.3% of the bar (Metal1), top 75.7% (the 10 um first strap at lane 2's VDD tap), against 77.5% and 96.9% in release 1.1
+     - passed (runs R5 and R6): lane 59.3% of the bar (Metal1), top 75.7% (the 10 um first strap at lane 2's VDD tap), against 77.5% and 96.9% in release 1.1
    * - S3
      - A second band over the lane's west part would lie on the three west taps in lanes 0, 2 and 3 and remove the strap pairs they feed through.
      - serious
      - The band starts behind the first strap pair (43.8 to 325.2 um), so every west tap still meets that pair, now 10 um wide; the tap strap needs no carrying across the band.
      - make em at the top with the new lane abstract
-     - passed (run R5): the top's EM run on the routed grid with the new abstract, 75.7%; drop 7.67 mV at the top, 8.24 mV summed
+     - passed (runs R5 and R6): the top's EM run on the routed grid with the new abstract, 75.7%; drop 7.67 mV (R5) and 7.70 mV (R6) at the top, 8.24 mV summed
    * - S4
      - The router laid TopMetal1 tracks 2.28 um apart against the LEF pitch of 3.28 um, so zero overflow on TopMetal1 showed nothing.
      - serious
      - Tracks at 3.28 um at both levels. The track budgets are recomputed on that count (specification, Lane links).
      - global route of the top with the corrected tracks; detailed route
-     - not met: the full global route of the repaired top ends with 2 tracks over (Metal3, Metal5), detailed route clean (run P6); open in signoff/pending
+     - not met: the full global route of the repaired top ends with 2 tracks over (Metal3, Metal5) in run P6 and 4 (Metal4 1, Metal5 3) in the released layout (runs P7, R6), detailed route clean; open in signoff/pending
    * - S5
      - The plan's clock point restated the 1.0 tree, which already took the lanes' clk pins with their insertion delay and the gated nets in one call.
      - serious
-     - Cause found first: the view's latency is the lane's latest register, not its port registers, and the gates were taken as plain sinks. Gated trees are built first, each lane gets buffers at its clk pin from its port registers' arrival, and the bound is 0.10 ns.
+     - Cause found first: the view's latency is the lane's latest register, not its port registers, and the gates were taken as plain sinks. Gated trees are built first, each lane gets buffers at its clk pin from its port registers' arrival, and the bound is 0.10 ns. After R5 missed at slow, the route stage sizes or removes each lane's buffer on the extracted wires (run P7).
      - flat timing's skew bars at both corners; hold cells by region
-     - passed at the tree and global route on the 1.0 placement (run C1); routed (run R5) the gated branches pass (0.062 ns) and the fast skew passes (0.056 ns), but the slow skew fails at 0.114 ns on lane 0; hold cells 862 after route against 1,355 for 1.0
+     - passed at the tree and global route on the 1.0 placement (run C1); routed in run R5 the slow skew failed at 0.114 ns on lane 0; passed in run R6 (75a8614): link skew slow 0.066 ns, fast 0.051 ns, gated branches 0.049 ns at fast; hold cells 294 / 385 / 910 after tree, global route and route, against 712 / 942 / 1,355 for 1.0
    * - M1
      - The floorplan check held only the east band, so a west band that shifts or gets straps back passes CI.
      - minor
      - The check reads both bands from the lane's band file and holds each.
      - make check-floorplan; tests/test_check_floorplan.py
-     - a strap in either band, a pin in a band and a missing band each fail the tests (run H2), where the check also found the grid's first regular strap 2 um into the west band as then drawn (fixed in 5a55de5); passed on the routed lane in run R5
+     - a strap in either band, a pin in a band and a missing band each fail the tests (run H2), where the check also found the grid's first regular strap 2 um into the west band as then drawn (fixed in 5a55de5); passed on the routed lane in runs R5 and R6
    * - M2
      - About 57 links of lanes 2 and 3 spill onto TopMetal1 over lane 1's west part, and a 200 um band there has 61 tracks, too few for them and the 35 sample wires.
      - minor

@@ -6,7 +6,7 @@ hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give ch
 integration what it needs to place, connect, power, time and test the block.
 
 Figures come from the routed layouts in the runs table. Release 2.0 rebuilt both levels
-from RTL; its record run R5 (``make signoff`` at commit 17af61a) gave the grid, power, tap
+from RTL; its record run R6 (``make signoff`` at commit 75a8614) gave the grid, power, tap
 and scan figures below. Outline and pin figures are release 1.0's (runs R1T and R1L), which
 release 2.0 keeps: the outlines, the partitions and the top's pins did not move.
 The peak-load figures are printed by ``make peak-report``.
@@ -142,7 +142,7 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R5.
+R6.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
@@ -185,8 +185,8 @@ VSS    south (2,293.65, 42)   15.5 mA          19.4 mA
 VSS    south (2,867.07, 42)   12.5 mA          15.7 mA
 =====  =====================  ===============  =======================
 
-Run R5, from ``make peak-report`` on that run's current tables: the current in the grid's
-TopMetal2 node nearest each tap, for the 147.13 mW drawn at 1.20 V.
+Run R6, from ``make peak-report`` on that run's current tables: the current in the grid's
+TopMetal2 node nearest each tap, for the 147.11 mW drawn at 1.20 V.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -195,14 +195,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =================  =================  =======
 Figure                                      VDD                VSS                Run
 ==========================================  =================  =================  =======
-Power of one lane                           31.05 mW                              R5
-Power of the block, lanes included          147.13 mW                             R5
-Hub's window in the workload                115.84 to 124.54 us                   R5
-Drop inside a lane (limit 0.6%)             0.98 mV (0.08%)    0.99 mV (0.08%)    R5
-Drop at the top (limit 1.0%)                7.67 mV (0.64%)    6.53 mV (0.54%)    R5
-Worst summed drop, tap to a lane's cells    8.24 mV (0.69%),   7.28 mV (0.61%),   R5
+Power of one lane                           31.05 mW                              R6
+Power of the block, lanes included          147.11 mW                             R6
+Hub's window in the workload                115.84 to 124.54 us                   R6
+Drop inside a lane (limit 0.6%)             0.98 mV (0.08%)    0.99 mV (0.08%)    R6
+Drop at the top (limit 1.0%)                7.70 mV (0.64%)    6.91 mV (0.58%)    R6
+Worst summed drop, tap to a lane's cells    8.24 mV (0.69%),   7.28 mV (0.61%),   R6
 (bar 1.6%, 19.2 mV)                         lane 1             lane 1
-Drop left to the chip before the taps       10.96 mV           11.92 mV           R5
+Drop left to the chip before the taps       10.96 mV           11.92 mV           R6
 ==========================================  =================  =================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -211,14 +211,14 @@ measured peak because the drop scales with current. The last row is what remains
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
 The lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries 75.7% of
-the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) in run R5, and the widest
+the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) in run R6, and the widest
 TopMetal2 strap 52.0%, so the chip's connection to each west tap must cover the full width
 of its strap.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R5 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R6 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------

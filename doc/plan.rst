@@ -915,7 +915,8 @@ commit. What else changed, and why:
 - The lane has a second strap-free band, under the sample route over lane 1, and its first
   strap pair is 10 um wide for a west tap's current (Lane, Power and current).
 - The top's tree is balanced against the lanes' port registers and builds the gated trees
-  first (Clock trunks).
+  first, and the route stage sizes or removes the buffers at the lanes' clk pins on the
+  extracted wires (Clock trunks).
 - The full global route of the repaired top runs in the route stage, in a session of its
   own, and its guides are the ones the detailed router follows. The overflow of that route
   is judged from the router's own table and from the gcell table.

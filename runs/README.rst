@@ -595,6 +595,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table)
      - 0 (router)
      - kept: flat link skew slow 0.066 ns, fast 0.051 ns on sign-off's extraction (R5 0.114 / 0.056); trials P7a-P7c in the record
+   * - R6
+     - 75a8614
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone
+     - lane +0.429, top +0.934, flat +0.406
+     - 0
+     - lane +0.048, top +0.125, flat +0.034
+     - 4 (router and gcell table, pending)
+     - 0 (sign-off, both levels)
+     - SIGNED OFF with top-overflow pending; link skew 0.066 / 0.051 ns; 76 min 53 s
 
 Records:
 
@@ -622,3 +631,4 @@ Records:
 - r5_record20.rst: the record run of release 2.0, and why it was not signed off
 - p1_respin_routing.rst: tracks at the kit's pitch, the lane's west band and the top's global route in the respin
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
+- r6_record20.rst: the record run of release 2.0 after the lane latency change
