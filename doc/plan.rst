@@ -850,8 +850,10 @@ The estimates of the tree stage miss in two ways, both measured on the routed 2.
 (run P7). The platform's wire values give clock nets the capacitance that the slow
 corner's extraction gives them, at both corners, so at the fast corner the hub's link
 registers came 0.16 ns later on estimates than on extracted wires; the tree stage
-therefore scales the fast corner's wire capacitance by 0.88 / 1.12 for its lane step, the
-ratio of the corners' scaling of extraction. And the repairs, hold cells and routes after
+therefore gives the fast corner's wires 0.88 / 1.12 of their capacitance for its lane step,
+the ratio of the corners' scaling of extraction, though the layout tool's estimates take
+that value at the slow corner too, so the step's slow estimates come out light. And the
+repairs, hold cells and routes after
 the tree moved the leads by a further 0.02 to 0.07 ns at the slow corner. The route stage
 corrects both on extracted wires. Its target at the slow corner is a lead of 0.03 ns, not
 zero: sign-off's extraction gives the top's clock nets less capacitance than the flow's

@@ -56,8 +56,8 @@ Even the strongest buffer leaves lanes 0 to 2 late at both corners.
 Trials
 ------
 
-P7a, kept in part. The tree stage scales the fast corner's wire capacitance by 0.88 / 1.12
-for its lane step, and the route stage, after the first clean detailed route, sizes each
+P7a, kept in part. The tree stage sets the fast corner's wire capacitance to 0.88 / 1.12 of
+the platform's values for its lane step, and the route stage, after the first clean detailed route, sizes each
 lane's buffer again on the extracted wires and routes the changed nets again. The tree
 stage then gave lane 3 no buffer (+0.021 / +0.034 ns on estimates), and routed lane 3 led
 by +0.092 ns at slow with nothing for the route stage to size.
@@ -106,6 +106,16 @@ route is clean.
 
 What this leaves
 ----------------
+
+- The tree stage's scaling is not confined to the fast corner. On the P7 build, timed on
+  estimates in one session, the hub's link registers of lane 0 stood at 1.117 ns (fast) and
+  2.316 ns (slow); with the wire values set for the fast corner only they moved to 1.043 and
+  2.259 ns; setting the slow corner's values back afterwards changed neither, and the
+  platform's values set again without a corner restored both. Values set for the slow
+  corner alone moved both corners as well (1.045 and 2.254 ns). So the lane step's
+  estimates are light at both corners, and the route stage's sizing on extracted wires is
+  what sets the leads. The tree stage's comment and the specification say so since
+  this check; the layout did not change (final DEF md5 4ac3befe again).
 
 - The slow target of +0.03 ns is a correlation offset measured on this top. A later change
   to the tree or the trunks should measure it again; the record runs give both extractions'

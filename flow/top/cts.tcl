@@ -97,8 +97,10 @@ read_lane_ports $results
 # The platform's wire values gave the routed 2.0 top's clock nets the capacitance that the
 # slow corner's extraction gives them, at both corners, which put the hub's link registers
 # 0.16 ns late at the fast corner and the lanes' buffers 0.1 ns too long there. For this
-# step the fast corner's wires take the ratio of the corners' capacitance scaling of
-# extraction (0.88 / 1.12). The route stage sizes the buffers again on extracted wires.
+# step the fast corner's wires are given the ratio of the corners' capacitance scaling of
+# extraction (0.88 / 1.12). The place-and-route tool's estimates take wire values set for
+# one corner at both corners (run P7), so the step's estimates are lighter at both. The
+# route stage sizes the buffers again on extracted wires, which decides.
 set delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc scale_wire_capacitance {corner scale} {
   global platform_dir
