@@ -27,7 +27,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
-  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra views
+  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
 
@@ -214,3 +214,11 @@ drc-extra:
 	sed 's|"signoff/ixr_top.toml"|"build/signoff/config/ixr_top_extra.toml"|' $(DRC_EXTRA_CONFIG) > build/signoff/config/ixr_extra.toml
 	grep -q "ixr_top_extra.toml" build/signoff/config/ixr_extra.toml
 	signoff run build/signoff/config/ixr_extra.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/ixr_extra
+
+# The lane's DRC with the kit's extra rules, on the GDS that make lane-final wrote. The
+# sign-off command's release run of the lane leaves them out (590 rules, against 862).
+drc-extra-lane:
+	mkdir -p build/signoff/config
+	{ cat signoff/ixr_lane.toml; printf '\n[decks]\nextra_rules = true\n'; } > build/signoff/config/ixr_lane_extra.toml
+	grep -qx "extra_rules = true" build/signoff/config/ixr_lane_extra.toml
+	signoff run build/signoff/config/ixr_lane_extra.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/ixr_lane_extra

@@ -604,6 +604,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table, pending)
      - 0 (sign-off, both levels)
      - SIGNED OFF with top-overflow pending; link skew 0.066 / 0.051 ns; 76 min 53 s
+   * - R7
+     - a980a90
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone; then the extra DRC rules on both levels' GDS (R7D)
+     - lane +0.429, top +0.934, flat +0.406
+     - 0
+     - lane +0.048, top +0.125, flat +0.034
+     - 4 (router and gcell table, pending)
+     - 0 (sign-off, both levels; extra rules 0 on both)
+     - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.0; 80 min 6 s
 
 Records:
 
@@ -632,3 +641,4 @@ Records:
 - p1_respin_routing.rst: tracks at the kit's pitch, the lane's west band and the top's global route in the respin
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
 - r6_record20.rst: the record run of release 2.0 after the lane latency change
+- r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels

@@ -11,13 +11,13 @@ BIST through an IEEE 1149.1 TAP.
 
 ![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The routed top of release 2.0 (the build of commit 17af61a, which run R5 rebuilt exactly,
+The routed top of release 2.0 (the build of commit 75a8614, which run R6 rebuilt exactly,
 drawn from the routed DEF by `make routed-pictures`). The routed lane is
 `doc/images/ixr_lane_routed.png`, the congestion map of the top's final global route
 `doc/images/ixr_congestion.png`, and the drop maps `doc/images/ixr_drop.png` and
 `doc/images/ixr_lane_drop.png`.
 
-## Release 2.0 (not yet released)
+## Release 2.0
 
 Release 2.0 respins the lane and the top from RTL, with the history restart of release 1.1
 in the RTL, and removes what 1.1's layout carried: the two-step build with its redundant
@@ -40,7 +40,7 @@ What changed, and why:
 - Lane grid. A second strap-free TopMetal1 band (43.8 to 325.2 um, 85 tracks) lies under
   the sample wires over lane 1, and the first strap pair, which takes a west tap's current,
   is 10 um wide. The floorplan check holds both bands (tests of run H2; passed on the
-  routed lane in run R5).
+  routed lane in runs R5 and R6).
 - Routing of the top. The margin above lane 1 has no top strap over the band, the hub's
   cells on lane 3's ports are held under lane 1 away from the corridor's mouth, and the
   final global route is a full route of the repaired netlist in the route stage, whose
@@ -49,6 +49,9 @@ What changed, and why:
   to P6). Zero was not reached.
 - Clock. The top's tree is balanced against the lanes' port registers, not the view's
   latest register, and the gated trees are built first with a bound of 0.10 ns (run C1).
+  The buffers at the lanes' clk pins are sized on estimates at the tree stage and sized
+  again, or removed, on the extracted wires in the route stage, since the estimates had
+  left lane 0's port registers 0.114 ns late at the slow corner (runs R5, P7).
 - Netlist hygiene. No driver stands without a load at either level, which the report
   stages check; the lane's repair buffer is gone at its cause, and the lanes' clk diodes no
   longer get leaf buffers of their own (run H1).
@@ -58,26 +61,36 @@ What changed, and why:
   mutants that only the assertions caught (runs B6, A2).
 
 From a fresh clone of 17af61a, `make signoff SIGNOFF_RECORD=1` (run R5) rebuilt both levels
-and gave SIGNOFF PASS for the lane (29 checks) and the top (30 checks), and every project
-check passed but one: flat timing's skew bar at the slow corner, where lane 0's port
-registers launch 0.114 ns after the hub's link registers (bar 0.10 ns). The top's global
-route ends 2 tracks over, which `signoff/pending` lists (shown as pending in the summary). No release run was made, so
-release 2.0 is not released; release 1.1 (c6a5abc) stays the released version.
+and gave SIGNOFF PASS for both, but flat timing's skew bar failed at the slow corner (lane
+0's port registers 0.114 ns after the hub's link registers, bar 0.10 ns). After the lane
+latency change (run P7), a fresh clone of 75a8614 ran `make signoff SIGNOFF_RECORD=1` (run
+R6): SIGNOFF PASS for the lane (29 checks) and the top (30 checks), every project check
+passed, link skew 0.066 ns at slow and 0.051 ns at fast. The top's global route ends 4
+tracks over, which `signoff/pending` lists (shown as pending in the summary and named in
+the verdict).
 
-| Figure | Release 1.1 (R3, R4) | Release 2.0 (R5) |
+From a fresh clone of a980a90, `make signoff SIGNOFF_RELEASE=1` (run R7) rebuilt the same
+layout (the top's final DEF as in R6) and gave SIGNOFF PASS at the release bars for the lane
+(30 checks) and the top (31 checks, the record 38 of 38), every project check passing and
+top-overflow pending. The kit's extra DRC rules found nothing on either level's release GDS
+(`make drc-extra`, `make drc-extra-lane`; run R7D). Release 2.0 is commit a980a90. Commits
+after it change documents, comments, records and the lane's extra-DRC target; the layout
+is the same (the top's final DEF rebuilt at d4b88ed has the same checksum).
+
+| Figure | Release 1.1 (R3, R4) | Release 2.0 (R6) |
 |---|---|---|
-| Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 2 tracks (full route of the repaired netlist); first route 3 |
-| Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, flow's extraction, run C1) | 0.114 / 0.056 ns (sign-off extraction) |
-| Gated branches against ungated registers at fast | 0.371 ns (run C1, flow's extraction) | 0.062 ns |
-| Top's hold cells, tree / global route / route | 712 / 942 / 1,355 (1.0 top, run C1) | 298 / 413 / 862 |
-| of them in the strip under lane 0 after route | 652 | 275 |
+| Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 4 tracks (full route of the repaired netlist); first route 0 |
+| Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, flow's extraction, run C1) | 0.066 / 0.051 ns (sign-off extraction) |
+| Gated branches against ungated registers at fast | 0.371 ns (run C1, flow's extraction) | 0.049 ns |
+| Top's hold cells, tree / global route / route | 712 / 942 / 1,355 (1.0 top, run C1) | 294 / 385 / 910 |
+| of them in the strip under lane 0 after route | 652 | 283 |
 | EM worst, lane / top | 77.5% (Metal1) / 96.9% (TopMetal1, lane's 4 um strap at a west tap) | 59.3% (Metal1) / 75.7% (TopMetal1, the 10 um first strap at a west tap) |
-| Static drop, lane / top / worst sum | 1.55 / 9.40 / 9.61 mV | 0.99 / 7.67 / 8.24 mV |
+| Static drop, lane / top / worst sum | 1.55 / 9.40 / 9.61 mV | 0.99 / 7.70 / 8.24 mV |
 | Sign-off slack, lane setup / hold | +0.738 / +0.071 ns | +0.429 / +0.048 ns |
-| Sign-off slack, top setup / hold | +0.781 / +0.146 ns | +0.977 / +0.136 ns |
+| Sign-off slack, top setup / hold | +0.781 / +0.146 ns | +0.934 / +0.125 ns |
 | Flat setup / hold | +0.467 / +0.058 ns | +0.406 / +0.034 ns |
 | Synthesized cells (sign-off's count), lane / top | 19,761 / 15,311 | 19,761 / 15,311 (same RTL) |
-| Power of the block at peak | 149.07 mW | 147.13 mW |
+| Power of the block at peak | 149.07 mW | 147.11 mW |
 | Drivers without load | one repair buffer in each lane | none (9 unread AHB inputs allowed) |
 
 ## Release 1.1
@@ -136,61 +149,60 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 ## Targets and measured results
 
-Figures are those of run R5, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
-17af61a (`runs/README.rst`, recorded in `runs/signoff.csv`; record `runs/r5_record20.rst`).
+Figures are those of run R6, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
+75a8614 (`runs/README.rst`, recorded in `runs/signoff.csv`; record `runs/r6_record20.rst`). The
+release run R7 at a980a90 gave the same figures (`runs/r7_release20.rst`).
 Testbench figures are the sign-off command's bench in the same runs. Release 1.1's figures
 are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +0.429 ns, top +0.977 ns (sign-off, extracted); both levels flat +0.406 ns | 17af61a R5 |
-| Hold at the fast corner, 50 ps | 0 ns | lane +0.048 ns, top +0.136 ns; both levels flat +0.034 ns | 17af61a R5 |
-| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 17af61a R5 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 17af61a R5 |
-| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run, run B6) | 17af61a R5 |
-| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 17af61a R5 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 17af61a R5 |
-| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 1.1406e+05 cycles as recorded, interval 27,942 at that pace | 17af61a R5 |
-| History restart after the reset code | as the interface states | history_restart and the new cases of resets and commit_header pass on the RTL and on both final netlists (sign-off gatesim) | 17af61a R5 |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 17af61a R5 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 17af61a R5 |
-| Partition utilization | 53% | 53.6% (floorplan check) | 17af61a R5 |
-| Channels between partitions | at most 40 um | 40 um | 17af61a R5 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 17af61a R5 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 17af61a R5 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 12.5 to 34.2 mA each at peak | 17af61a R5 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.08%, top 0.64% (147.13 mW), worst sum 0.69% (lane 1, VDD, 8.24 mV) | 17af61a R5 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 59.3% of that bar (Metal1), top 75.7% (the lane's 10 um first TopMetal1 strap at a west tap) | 17af61a R5 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 17af61a R5 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.114 ns (lane 0, lane to hub), fast 0.056 ns: **missed at slow** | 17af61a R5 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at fast | 0.062 ns | 17af61a R5 |
-| DRC, LVS | clean | both levels clean (the lane with the extra rules; the top with the main rules) | 17af61a R5 |
-| Global route of the top (plan) | no overflow | 2 tracks over (router's total and gcell table), detailed route clean; open in `signoff/pending` | 17af61a R5, P6 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 17af61a R5 |
-| Lane size (estimate) | about 17,000 cells | 19,761 cells at synthesis (sign-off's count) at P = 12 | 17af61a R5 |
-| Top's own size (estimate) | about 10,000 cells | 15,311 cells at synthesis (sign-off's count) | 17af61a R5 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | 17af61a R5 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 17af61a R5 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 93.3%, control mutants 80% (top); 100%, 99.3%, 96.7%, 80% (lane) | 17af61a R5 |
+| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns | lane +0.429 ns, top +0.934 ns (sign-off, extracted); both levels flat +0.406 ns | 75a8614 R6 |
+| Hold at the fast corner, 50 ps | 0 ns | lane +0.048 ns, top +0.125 ns; both levels flat +0.034 ns | 75a8614 R6 |
+| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 75a8614 R6 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 75a8614 R6 |
+| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run, run B6) | 75a8614 R6 |
+| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 75a8614 R6 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 75a8614 R6 |
+| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 1.1406e+05 cycles as recorded, interval 27,942 at that pace | 75a8614 R6 |
+| History restart after the reset code | as the interface states | history_restart and the new cases of resets and commit_header pass on the RTL and on both final netlists (sign-off gatesim) | 75a8614 R6 |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 75a8614 R6 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 75a8614 R6 |
+| Partition utilization | 53% | 53.6% (floorplan check) | 75a8614 R6 |
+| Channels between partitions | at most 40 um | 40 um | 75a8614 R6 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 75a8614 R6 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 75a8614 R6 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 12.5 to 34.2 mA each at peak | 75a8614 R6 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.08%, top 0.64% (147.11 mW), worst sum 0.69% (lane 1, VDD, 8.24 mV) | 75a8614 R6 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 59.3% of that bar (Metal1), top 75.7% (the lane's 10 um first TopMetal1 strap at a west tap) | 75a8614 R6 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 75a8614 R6 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.066 ns (lane 3, lane to hub), fast 0.051 ns | 75a8614 R6 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at fast | 0.049 ns | 75a8614 R6 |
+| DRC, LVS | clean | both levels clean; the kit's extra rules clean on both levels' release GDS | 75a8614 R6, a980a90 R7D |
+| Global route of the top (plan) | no overflow | 4 tracks over (router's total and gcell table), detailed route clean; open in `signoff/pending` | 75a8614 R6, P7 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 75a8614 R6 |
+| Lane size (estimate) | about 17,000 cells | 19,761 cells at synthesis (sign-off's count) at P = 12 | 75a8614 R6 |
+| Top's own size (estimate) | about 10,000 cells | 15,311 cells at synthesis (sign-off's count) | 75a8614 R6 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | 75a8614 R6 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 75a8614 R6 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 93.3%, control mutants 80% (top); 100%, 99.3%, 96.7%, 80% (lane) | 75a8614 R6 |
 
 ## Open work
 
-- Release 2.0 has no release run yet. Run R5 recorded the figures; `make signoff
-  SIGNOFF_RELEASE=1` from a fresh clone of the release commit remains to be run, with the
-  kit's extra DRC rules once on both levels' release GDS.
-- Link skew at the slow corner: lane 0's port registers launch 0.114 ns after the hub's link
-  registers (bar 0.10 ns), and lanes 1 and 2 stand at 0.065 and 0.076 ns (run R5). The tree
-  stage sizes each lane's clk buffers on placement estimates, which leave out the corners'
-  capacitance scaling of the extraction; on the routed database with the flow's extraction
-  the same figure read 0.100 ns (a check on the P6 build, not in the runs table; run C1
-  found the same pattern). `make signoff` fails on it.
-- The top's full global route ends 2 tracks over (Metal3 in the hub's first column at the
-  corridor's mouth, Metal5 in the gcell over lane 2's east edge), against the plan's zero;
-  the detailed route is clean. It stands in `signoff/pending` with attempts P2 to P6 and the
-  trials not kept (runs/p1_respin_routing.rst). The corridor beside lane 0 still carries
-  most of lane 3's buses: at the cut line 163 nets on its 164 Metal2 and Metal4 tracks and
-  8 on its TopMetal1, where the plan puts 102, and the figure moves by several tracks with changes that touch
-  no congested place.
+- The top's full global route ends 4 tracks over (Metal4 in the gcell at lane 1's southwest
+  corner at the corridor's mouth, Metal5 in three gcells on the corridor's edges beside lane
+  0; runs P7, R6), against the plan's zero; the detailed route is clean. Run P6's layout
+  ended with 2 (Metal3, Metal5); the lane latency change of P7 moved the tree and with it
+  these last tracks. It stands in `signoff/pending` with attempts P2 to P6 and the trials not
+  kept (runs/p1_respin_routing.rst). The corridor beside lane 0 still carries
+  most of lane 3's buses: at the cut line 161 nets on its 164 Metal2 and Metal4 tracks and
+  7 on its TopMetal1 (guides of the P7 build, `make congestion-map`), where the plan puts
+  102, and the figure moves by several tracks with changes that touch no congested place.
+- The route stage aims the lanes' clock leads at +0.03 ns at the slow corner, an offset
+  measured between the flow's extraction and sign-off's on this top (sign-off's gives the
+  top's clock nets 7% less capacitance; the cause was not found). A change of the tree or
+  the trunks should measure it again (runs/p7_lane_latency.rst). The route stage can size
+  or remove a lane's buffer, not add one.
 - The sign-off command's mutants leave survivors at both levels (top 93.3%, control 80%;
   lane 96.7%, control 80%): among them the never-reset down FIFO entries and the results
   block's first_valid in u_lane1, the sequencer's down_valid stuck at 1 in the interval
@@ -243,7 +255,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
-| `make drc-extra` | the top's DRC with the kit's extra rules, which the routine and release runs leave out for time (13 minutes on 4 cores) |
+| `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (25 and 27 minutes at -j 12, run R7D) |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer for its first global route and for the full route of the repaired netlist, with the latter's map and its guides counted across the specification's routes, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
