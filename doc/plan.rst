@@ -857,7 +857,7 @@ repairs, hold cells and routes after
 the tree moved the leads by a further 0.02 to 0.07 ns at the slow corner. The route stage
 corrects both on extracted wires. Its target at the slow corner is a lead of 0.03 ns, not
 zero: sign-off's extraction gives the top's clock nets less capacitance than the flow's
-(median 7% over 686 nets, 16% on the trunks), which puts the hub's link registers 0.03 ns
+(median 7% over the clock nets of 5 fF or more, 16% on the trunks), which puts the hub's link registers 0.03 ns
 earlier against the lanes' port registers at the slow corner and 0.003 ns at the fast one.
 Release 1.1's and run R5's lane buffers, sized at the tree stage alone, left lane 0's port
 registers 0.114 ns late at the slow corner.

@@ -70,7 +70,7 @@ command's parasitics check on this top, the lane's from run R5): slow 0.099 ns (
 lane to hub), fast 0.068 ns. Sign-off's extraction put the hub's link registers 0.054 ns
 earlier at slow than the flow's, the lanes' port registers only 0.026 ns earlier. Compared
 net by net, sign-off's top SPEF at slow holds 0.926 of the flow's capacitance on clock nets
-(median of 686 nets over 5 fF; trunks 0.84, leaves 0.92) and 0.973 on signal nets. A fresh
+(median over the clock nets of 5 fF or more; trunks 0.84, leaves 0.92; on the layout of R6, 664 such nets, median 0.926) and 0.973 on signal nets. A fresh
 extraction of the same routed database in a new session gave the flow's figures (ratio
 1.000), so the difference is not the route session's. Timing the top on sign-off's
 parasitics with the lane on the flow's moved the skews by under 0.005 ns: the top's

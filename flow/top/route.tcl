@@ -70,9 +70,9 @@ if {[router_violations $results/route_drc.rpt] == 0} {
   # and routes after it moved the hub's link registers. Each buffer is sized again here on
   # the extracted wires at both corners, or removed. The target at the slow corner is a
   # lead of 0.03 ns: on the routed 2.0 top, sign-off's extraction gave the top's clock nets
-  # 7% less capacitance than this one (median of 686 nets, 16% on the trunks), which put
-  # the hub's link registers 0.03 ns earlier against the lanes' port registers at the slow
-  # corner and 0.003 ns at the fast one (run P7).
+  # 7% less capacitance than this one (median of the clock nets of 5 fF or more, 16% on
+  # the trunks), which put the hub's link registers 0.03 ns earlier against the lanes'
+  # port registers at the slow corner and 0.003 ns at the fast one (run P7).
   set output [open $results/lane_latency_routed.rpt a]
   puts $output "Lane latency buffers sized on the extracted wires of the routed top"
   resize_lane_latency [ord::get_db_block] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

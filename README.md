@@ -75,11 +75,11 @@ layout (the top's final DEF as in R6) and gave SIGNOFF PASS at the release bars 
 top-overflow pending. The kit's extra DRC rules found nothing on either level's release GDS
 (`make drc-extra`, `make drc-extra-lane`; run R7D). Release 2.0 is commit a980a90. Commits
 after it change documents, comments, records and the lane's extra-DRC target; the layout
-is the same (the top's final DEF rebuilt at d4b88ed has the same checksum).
+is the same (the top's final DEF rebuilt at d4b88ed and after the review fixes that follow it has the same checksum).
 
 | Figure | Release 1.1 (R3, R4) | Release 2.0 (R6) |
 |---|---|---|
-| Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 4 tracks (full route of the repaired netlist); first route 0 |
+| Top's global route, router's total | 337 tracks (T16, first route of the 1.0 top) | 4 tracks (full route of the repaired netlist); first route 0 (gcell table of the P7 build, the same layout) |
 | Link skew, worst mean, slow / fast | 0.304 / 0.130 ns (1.0 top routed, flow's extraction, run C1) | 0.066 / 0.051 ns (sign-off extraction) |
 | Gated branches against ungated registers at fast | 0.371 ns (run C1, flow's extraction) | 0.049 ns |
 | Top's hold cells, tree / global route / route | 712 / 942 / 1,355 (1.0 top, run C1) | 294 / 385 / 910 |
