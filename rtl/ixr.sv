@@ -276,6 +276,7 @@ module ixr
     ixr_link_fifo #(.WIDTH(35)) u_up_fifo (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .in_valid(up_valid_q[i]),
       .in_data({up_last_q[i], up_kind_q[i], up_sof_q[i], up_data_q[i]}),
       .ready(fifo_ready[i]),

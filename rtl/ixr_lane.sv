@@ -66,6 +66,7 @@ module ixr_lane #(
   ) u_down_fifo (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .in_valid(down_valid_reg),
     .in_data(down_entry_reg),
     .ready(down_ready),

@@ -4,6 +4,7 @@ module ixr_link_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             ready,
@@ -26,13 +27,24 @@ module ixr_link_fifo #(
   assign count_next = count + {3'b000, in_valid} - {3'b000, pop};
 
   // STORAGE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Each entry has a clock gate of its own that opens only in the cycle that
+  // writes the entry, so an entry that holds draws no clock power.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    ixr_clock_gate u_gate (
+      .clk(clk),
+      .enable(in_valid && (write_pointer == 3'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         entries[i] <= '0;
+      end else begin
+        entries[i] <= in_data;
       end
-    end else if (in_valid) begin
-      entries[write_pointer] <= in_data;
     end
   end
 
