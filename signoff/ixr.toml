@@ -5,3 +5,9 @@ design = "designs/ixr.json"
 synth = "build/ixr/ixr.v"
 def = "build/ixr/final.def"
 gds = "build/ixr/final.gds"
+
+# POWER GOAL
+# The block at the composed peak with release 2.1's clock gating. 2.0 drew 147.11 mW.
+[[goal]]
+figure = "power_mw"
+max = 122.0

@@ -75,3 +75,10 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 mode = "func"
 from_ns = "lane_peak_start_ns"
 to_ns = "lane_peak_end_ns"
+
+# POWER GOAL
+# Release 2.1 recovers clock power by gating banks that hold. 2.0 drew 31.05 mW
+# a lane at the composed peak.
+[[goal]]
+figure = "power_mw"
+max = 26.0
