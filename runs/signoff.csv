@@ -35,42 +35,6 @@ ixr,setup_slack_ns,0.933898
 ixr,synth_cells,15311
 ixr,timed_endpoints,20669
 ixr,wire_length_um,1.94385e+06
-ixr_eco,bench_accumulators,12
-ixr_eco,bench_clean_latency_cycles,8170
-ixr_eco,bench_clean_latency_idle_cycles,5194
-ixr_eco,bench_clean_queued_latency_cycles,105456
-ixr_eco,bench_clean_queued_sweeps,7
-ixr_eco,bench_hub_peak_end_ns,124541
-ixr_eco,bench_hub_peak_start_ns,115841
-ixr_eco,bench_iteration_cycles,4214
-ixr_eco,bench_iterations,24
-ixr_eco,bench_lane_peak_end_ns,1.03884e+06
-ixr_eco,bench_lane_peak_start_ns,186141
-ixr_eco,bench_lane_release_cycles,1
-ixr_eco,bench_sample_latency_cycles,5
-ixr_eco,bench_slow_lane_cycles,112528
-ixr_eco,bench_slow_offer_cycles,7705
-ixr_eco,bench_slow_sweep_cycles,27942
-ixr_eco,bench_slow_window_cycles,114059
-ixr_eco,bench_startup_holdoff_cycles,3119
-ixr_eco,bench_startup_wait_cycles,2976
-ixr_eco,bench_sweep_cycles,26085
-ixr_eco,bench_window_cycles,110261
-ixr_eco,bench_window_steady_cycles,109468
-ixr_eco,cell_area_um2,392992
-ixr_eco,core_area_um2,1.16821e+07
-ixr_eco,die_area_um2,1.177e+07
-ixr_eco,excepted_endpoints,5654
-ixr_eco,exceptions,11
-ixr_eco,hold_slack_ns,0.14602
-ixr_eco,iteration_count_margin,0
-ixr_eco,max_delays_ns,216.085
-ixr_eco,period_ns,8.695
-ixr_eco,power_mw,149.066
-ixr_eco,setup_slack_ns,0.781306
-ixr_eco,synth_cells,15311
-ixr_eco,timed_endpoints,20669
-ixr_eco,wire_length_um,1.99098e+06
 ixr_lane,bench_accumulators,12
 ixr_lane,bench_clean_latency_cycles,8170
 ixr_lane,bench_clean_latency_idle_cycles,5194
