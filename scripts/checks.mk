@@ -10,7 +10,7 @@ CHECK_SRAM_MODELS = $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 51
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
 CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
 
-.PHONY: checks scan-sim bist-sim xcheck flat-timing hold-cells em em-tables em-cases check-cells peak-report loads-planted
+.PHONY: checks scan-sim bist-sim xcheck flat-timing hold-cells em em-tables em-cases check-cells peak-report power-census loads-planted
 
 checks: scan-sim bist-sim xcheck flat-timing em-cases
 
@@ -183,6 +183,16 @@ PEAK_IMAGES ?= doc/images
 peak-report:
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/peak_report.py --lane-run $(PEAK_LANE_RUN) --top-run $(PEAK_TOP_RUN) \
 	  --lane-em $(PEAK_LANE_EM) --top-em $(PEAK_TOP_EM) --images $(PEAK_IMAGES) --report $(CHECKS)/peak_report.txt
+
+# POWER CENSUS
+# Power by class and the idle free-running flops of one level, from its sign-off run.
+POWER_CENSUS_RUN ?= build/signoff/ixr_lane
+POWER_CENSUS_REPORT = $(CHECKS)/power/$(notdir $(patsubst %/,%,$(POWER_CENSUS_RUN))).txt
+
+power-census:
+	mkdir -p $(CHECKS)/power
+	rm -f $(POWER_CENSUS_REPORT)
+	$(PYTHON) scripts/power_census.py $(POWER_CENSUS_RUN) --report $(POWER_CENSUS_REPORT)
 
 # DRIVERS WITHOUT LOAD
 # The check of the flow's report stages, on the lane's database as built and on a

@@ -108,6 +108,13 @@ step peak-report submake peak-report PEAK_LANE_RUN="$OUT/ixr_lane" PEAK_TOP_RUN=
 figure=$(sed -n 's/^peak report: [A-Z]*, //p' "$log")
 record peak-report "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
+for level in lane top; do
+  run=$([ $level = top ] && echo "$TOP_RUN" || echo "$OUT/ixr_lane")
+  step "power-$level" submake power-census POWER_CENSUS_RUN="$run"
+  figure=$(sed -n '/^power census: /{s/^power census: [^,]*, //; s/ (largest .*//; p}' "$log")
+  record "power-$level" "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+done
+
 step scan-sim submake scan-sim CHECK_TOP_NETLIST="$TOP/final.v"
 record scan-sim "$(verdict)" "$(grep -h "^SCAN" "$log" | sed 's/^SCAN [A-Z]*: //' | paste -sd ';' -)" "$log" "$seconds"
 

@@ -252,9 +252,10 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers (bar 0.15 ns at fast) |
 | `make hold-cells` | the top's hold cells by region (strip under lane 0, corridor, hub) after the tree, global route and detailed route |
 | `make loads-planted` | the no-load check of the report stages on the lane's database as built, and seen to fail on a planted loadless buffer and on a stale allowance |
-| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
+| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, the power census of both levels, scan shift, BIST, the reset check, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
+| `make power-census` | power by class (flops, clock buffers, clock gates, SRAMs, hold cells, other logic) and the free-running flops whose Q changes in under 1% of their clock's cycles, by register group, from one level's sign-off run (`POWER_CENSUS_RUN`, the lane's by default) into `build/checks/power/<level>.txt`; it fails on an unreadable input or a clock it cannot trace |
 | `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (25 and 27 minutes at -j 12, run R7D) |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer for its first global route and for the full route of the repaired netlist, with the latter's map and its guides counted across the specification's routes, and the routed pictures of both levels |
 
