@@ -613,6 +613,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table, pending)
      - 0 (sign-off, both levels; extra rules 0 on both)
      - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.0; 80 min 6 s
+   * - W1
+     - a980a90
+     - lane and top, power census of run R7's sign-off folders
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane flops 4,312 at 17.19 mW, idle free-running 1,615 at 7.93 mW; top flops 3,586 at 14.17 mW, idle 2,250 at 10.16 mW (2,007 at 9.76 mW on clk)
 
 Records:
 
@@ -642,3 +651,4 @@ Records:
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
 - r6_record20.rst: the record run of release 2.0 after the lane latency change
 - r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels
+- w1_power_census.rst: power by class and the idle free-running flops of release 2.0, by register group
