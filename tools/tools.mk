@@ -4,12 +4,13 @@ TOOL_THREADS ?= 4
 
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-PNR = laypnr -threads $(TOOL_THREADS) -no_splash -exit
+# Every session gets the extraction engine's script, which the route stages source.
+PNR = EXTRACTION_SETUP=tools/extraction.tcl laypnr -threads $(TOOL_THREADS) -no_splash -exit
 SIM = poppy
 EQUIV = eqcheck
 EQUIV_LANE_JOB = tools/eqcheck_lane.yaml
 
-TOOL_FILES = tools/tools.mk tools/synth.tcl
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/extraction.tcl
 
 # $(call synthesize,LEVEL,OUTDIR,SDC,RTL FILES)
 synthesize = mkdir -p $(2) && $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
