@@ -26,6 +26,7 @@ write_verilog $results/final.v
 check_antennas -verbose
 
 # REPORTS
+source $::env(EXTRACTION_SETUP)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef

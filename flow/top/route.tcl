@@ -56,7 +56,19 @@ while {$calls == 0 || ([router_violations $results/route_drc.rpt] > 0 && $calls 
 # buffers that take over the long sample wires are held to the limits by a second pass.
 # Extraction refuses a layout with shorts, so this waits for a clean route.
 source $::env(FLOW_DIR)/common/corner_spef.tcl
-if {[router_violations $results/route_drc.rpt] == 0} {
+
+# The tool settings name a script that selects the router's extraction engine, because
+# the default one reads the kit's rules otherwise than sign-off's extractor (run C2).
+source $::env(EXTRACTION_SETUP)
+set violations [router_violations $results/route_drc.rpt]
+if {$violations > 0} {
+  set skipped "lane latency not sized and hold not repaired on extracted wires:\
+    $violations router violations left after $calls calls"
+  puts $skipped
+  set output [open $results/lane_latency_routed.rpt a]
+  puts $output $skipped
+  close $output
+} else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results/route_hold.spef
   foreach corner {slow fast} {
@@ -69,14 +81,14 @@ if {[router_violations $results/route_drc.rpt] == 0} {
   # The tree stage sized the buffers at the lanes' clk pins on estimates, and the repairs
   # and routes after it moved the hub's link registers. Each buffer is sized again here on
   # the extracted wires at both corners, or removed. The target at the slow corner is a
-  # lead of 0.03 ns: on the routed 2.0 top, sign-off's extraction gave the top's clock nets
-  # 7% less capacitance than this one (median of the clock nets of 5 fF or more, 16% on
-  # the trunks), which put the hub's link registers 0.03 ns earlier against the lanes'
-  # port registers at the slow corner and 0.003 ns at the fast one (run P7).
+  # lead of 0.01 ns. On the routed 2.0 top, sign-off's extraction read the leads 0.002 to
+  # 0.019 ns lower than this one at slow (0.011 ns on average) and the same within 0.01 ns
+  # at fast, since it gives the trunks and a few long clock nets of the hub less
+  # capacitance (run C2).
   set output [open $results/lane_latency_routed.rpt a]
   puts $output "Lane latency buffers sized on the extracted wires of the routed top"
   resize_lane_latency [ord::get_db_block] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    {0.03 0.0} $output
+    {0.01 0.0} $output
   close $output
 
   repair_design -cap_margin 10
