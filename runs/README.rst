@@ -613,6 +613,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table, pending)
      - 0 (sign-off, both levels; extra rules 0 on both)
      - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.0; 80 min 6 s
+   * - C2
+     - (9cae52e)
+     - top and lane, R7's routed layouts (a980a90) extracted the flow's and sign-off's way; the top's route stage again from R7's global route on the router's older extraction engine (target lead +0.01 ns at slow)
+     - +0.897 (flow, routed)
+     - 0
+     - +0.128 (flow, routed)
+     - 4 (router and gcell table)
+     - 0 (router)
+     - kept: sign-off over flow capacitance, clock nets 0.926 to 0.994, signal nets 0.973 to 0.992, trunks 0.860 to 0.875 (rules of one width); the flow's slow leads 0.002 to 0.019 ns above sign-off's, was 0.026 to 0.044
 
 Records:
 
@@ -642,3 +651,4 @@ Records:
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
 - r6_record20.rst: the record run of release 2.0 after the lane latency change
 - r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels
+- c2_extraction_correlation.rst: why the flow's extraction gave more capacitance than sign-off's, the engine that follows sign-off, and the lanes' leads on both
