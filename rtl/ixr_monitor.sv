@@ -62,14 +62,37 @@ module ixr_monitor (
   assign cap_new = 3'(beyond_cap_pulse[0]) + 3'(beyond_cap_pulse[1]) + 3'(beyond_cap_pulse[2]) + 3'(beyond_cap_pulse[3]);
   assign cap_sum = {1'b0, cap_count} + 17'(cap_new);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweeps_clk;
+  logic cap_clk;
+
+  ixr_clock_gate u_sweeps_gate (
+    .clk(clk),
+    .enable(sweep_sent),
+    .scan_en(scan_en),
+    .gated_clk(sweeps_clk)
+  );
+
+  always_ff @(posedge sweeps_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeps <= '0;
+    end else begin
+      sweeps <= sweeps + 16'd1;
+    end
+  end
+
+  // The count loads only with a new pulse. Without one the saturating sum
+  // equals the count, so every value and its cycle are as before.
+  ixr_clock_gate u_cap_gate (
+    .clk(clk),
+    .enable(cap_new != 3'd0),
+    .scan_en(scan_en),
+    .gated_clk(cap_clk)
+  );
+
+  always_ff @(posedge cap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cap_count <= '0;
     end else begin
-      if (sweep_sent) begin
-        sweeps <= sweeps + 16'd1;
-      end
       cap_count <= cap_sum[16] ? 16'hFFFF : cap_sum[15:0];
     end
   end
@@ -98,8 +121,6 @@ module ixr_monitor (
     if (!rst_n) begin
       window_active <= '0;
       window_count <= '0;
-      iteration_count <= '0;
-      iteration_number <= '0;
       refill_last <= '0;
     end else begin
       refill_last <= refill;
@@ -112,18 +133,83 @@ module ixr_monitor (
         end else if (window_active[i] && (window_count[i] != '1)) begin
           window_count[i] <= window_count[i] + 20'd1;
         end
+      end
+    end
+  end
 
-        if ((refill[i] && !refill_last[i]) || iteration_pulse[i]) begin
-          iteration_count[i] <= 16'd1;
-        end else if (refill[i] && (iteration_count[i] != '1)) begin
-          iteration_count[i] <= iteration_count[i] + 16'd1;
-        end
+  // Per-lane banks
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic refill_start;
+    logic count_load;
+    logic count_clk;
+    logic number_clk;
+    logic window_clk;
+    logic iteration_clk;
 
-        if (refill[i] && !refill_last[i]) begin
-          iteration_number[i] <= '0;
-        end else if (iteration_pulse[i]) begin
-          iteration_number[i] <= iteration_number[i] + 8'd1;
-        end
+    assign refill_start = refill[i] && !refill_last[i];
+    assign count_load = refill_start || iteration_pulse[i] || (refill[i] && (iteration_count[i] != '1));
+
+    ixr_clock_gate u_count_gate (
+      .clk(clk),
+      .enable(count_load),
+      .scan_en(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        iteration_count[i] <= '0;
+      end else if (refill_start || iteration_pulse[i]) begin
+        iteration_count[i] <= 16'd1;
+      end else begin
+        iteration_count[i] <= iteration_count[i] + 16'd1;
+      end
+    end
+
+    ixr_clock_gate u_number_gate (
+      .clk(clk),
+      .enable(refill_start || iteration_pulse[i]),
+      .scan_en(scan_en),
+      .gated_clk(number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        iteration_number[i] <= '0;
+      end else if (refill_start) begin
+        iteration_number[i] <= '0;
+      end else begin
+        iteration_number[i] <= iteration_number[i] + 8'd1;
+      end
+    end
+
+    ixr_clock_gate u_window_gate (
+      .clk(clk),
+      .enable(window_end[i]),
+      .scan_en(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_result[i] <= '0;
+      end else begin
+        window_result[i] <= window_count[i];
+      end
+    end
+
+    ixr_clock_gate u_iteration_gate (
+      .clk(clk),
+      .enable(iteration_pulse[i]),
+      .scan_en(scan_en),
+      .gated_clk(iteration_clk)
+    );
+
+    always_ff @(posedge iteration_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        iteration_result[i] <= '0;
+      end else begin
+        iteration_result[i] <= iteration_count[i];
       end
     end
   end
@@ -132,39 +218,81 @@ module ixr_monitor (
   logic [19:0] window_max;
   logic [15:0] iteration_max;
   logic [7:0] iterations_last;
+  logic window_max_load;
+  logic iteration_max_load;
+  logic refill_end;
+  logic window_max_clk;
+  logic iteration_max_clk;
+  logic last_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_ready <= '0;
-      window_result <= '0;
       iteration_ready <= '0;
-      iteration_result <= '0;
       scan_lane <= '0;
-      window_max <= '0;
-      iteration_max <= '0;
-      iterations_last <= '0;
     end else begin
       scan_lane <= scan_lane + 2'd1;
       for (int i = 0; i < LANES; i++) begin
         if (window_end[i]) begin
           window_ready[i] <= 1'b1;
-          window_result[i] <= window_count[i];
         end else if (scan_lane == 2'(i)) begin
           window_ready[i] <= 1'b0;
         end
         if (iteration_pulse[i]) begin
           iteration_ready[i] <= 1'b1;
-          iteration_result[i] <= iteration_count[i];
         end else if (scan_lane == 2'(i)) begin
           iteration_ready[i] <= 1'b0;
         end
       end
-      if (window_ready[scan_lane] && (window_result[scan_lane] > window_max)) begin
-        window_max <= window_result[scan_lane];
-      end
-      if (iteration_ready[scan_lane] && (iteration_result[scan_lane] > iteration_max)) begin
-        iteration_max <= iteration_result[scan_lane];
-      end
+    end
+  end
+
+  // MAXIMA AND LAST ITERATION COUNT
+  assign window_max_load = window_ready[scan_lane] && (window_result[scan_lane] > window_max);
+  assign iteration_max_load = iteration_ready[scan_lane] && (iteration_result[scan_lane] > iteration_max);
+  assign refill_end = |(~refill & refill_last);
+
+  ixr_clock_gate u_window_max_gate (
+    .clk(clk),
+    .enable(window_max_load),
+    .scan_en(scan_en),
+    .gated_clk(window_max_clk)
+  );
+
+  always_ff @(posedge window_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_max <= '0;
+    end else begin
+      window_max <= window_result[scan_lane];
+    end
+  end
+
+  ixr_clock_gate u_iteration_max_gate (
+    .clk(clk),
+    .enable(iteration_max_load),
+    .scan_en(scan_en),
+    .gated_clk(iteration_max_clk)
+  );
+
+  always_ff @(posedge iteration_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iteration_max <= '0;
+    end else begin
+      iteration_max <= iteration_result[scan_lane];
+    end
+  end
+
+  ixr_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(refill_end),
+    .scan_en(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iterations_last <= '0;
+    end else begin
       for (int i = 0; i < LANES; i++) begin
         if (!refill[i] && refill_last[i]) begin
           iterations_last <= iteration_number[i] + 8'(iteration_pulse[i]);
