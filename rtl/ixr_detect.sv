@@ -82,7 +82,6 @@ module ixr_detect (
       lane <= '0;
       slot <= '0;
       history_count <= '0;
-      ridge_threshold <= '0;
       word_index <= '0;
       accept_gap <= 1'b0;
       send_index <= '0;
@@ -91,7 +90,6 @@ module ixr_detect (
       case (state)
         WAIT_HEADER: begin
           if (header_pop && head_sof) begin
-            ridge_threshold <= head_data[31:16];
             word_index <= '0;
             state <= STREAM;
           end
@@ -130,6 +128,23 @@ module ixr_detect (
     end
   end
 
+  logic threshold_clk;
+
+  ixr_clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(header_pop && head_sof),
+    .scan_en(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ridge_threshold <= '0;
+    end else begin
+      ridge_threshold <= head_data[31:16];
+    end
+  end
+
   assign busy = (state != WAIT_HEADER);
   assign history_full = (history_count == 2'd3);
 
@@ -163,11 +178,18 @@ module ixr_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      memory_address <= word_index;
-      memory_write_data <= head_data;
-    end
+  logic accept_clk;
+
+  ixr_clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    memory_address <= word_index;
+    memory_write_data <= head_data;
   end
 
   ixr_sram_512x32 u_history0 (
@@ -245,11 +267,18 @@ module ixr_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      if (read_pending[j]) begin
-        history_read[j] <= memory_read[j];
-      end
+  for (genvar j = 0; j < LANES; j++) begin : g_read
+    logic read_clk;
+
+    ixr_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_pending[j]),
+      .scan_en(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      history_read[j] <= memory_read[j];
     end
   end
 
@@ -272,13 +301,29 @@ module ixr_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (memory_enable[0]) begin
-      word_at_read <= memory_write_data;
-    end
-    if (word_valid) begin
-      word_at_cell <= word_at_read;
-    end
+  logic word_read_clk;
+  logic word_cell_clk;
+
+  ixr_clock_gate u_word_read_gate (
+    .clk(clk),
+    .enable(memory_enable[0]),
+    .scan_en(scan_en),
+    .gated_clk(word_read_clk)
+  );
+
+  ixr_clock_gate u_word_cell_gate (
+    .clk(clk),
+    .enable(word_valid),
+    .scan_en(scan_en),
+    .gated_clk(word_cell_clk)
+  );
+
+  always_ff @(posedge word_read_clk) begin
+    word_at_read <= memory_write_data;
+  end
+
+  always_ff @(posedge word_cell_clk) begin
+    word_at_cell <= word_at_read;
   end
 
   // MEDIAN OF THREE
@@ -320,7 +365,27 @@ module ixr_detect (
 
   assign clamped_high = (order_high < order_third) ? order_high : order_third;
 
-  always_ff @(posedge clk) begin
+  // Both stages load only in cycles that carry a cell onward. The queue takes
+  // the flag only with median_valid, so the values held between cells are
+  // never read.
+  logic order_clk;
+  logic median_clk;
+
+  ixr_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(read_valid || cell_high),
+    .scan_en(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  ixr_clock_gate u_median_gate (
+    .clk(clk),
+    .enable(order_valid),
+    .scan_en(scan_en),
+    .gated_clk(median_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (history_a < history_b) begin
       order_low <= history_a;
       order_high <= history_b;
@@ -330,6 +395,9 @@ module ixr_detect (
     end
     order_third <= history_c;
     order_magnitude <= cell_magnitude;
+  end
+
+  always_ff @(posedge median_clk) begin
     median <= (order_low > clamped_high) ? order_low : clamped_high;
     median_magnitude <= order_magnitude;
   end
@@ -406,7 +474,6 @@ module ixr_detect (
       cells_done <= 1'b0;
       in_run <= 1'b0;
       interval_count <= '0;
-      new_start <= '0;
     end else begin
       if (send_final) begin
         cell_index <= '0;
@@ -419,7 +486,6 @@ module ixr_detect (
         in_run <= queue_flag;
         if (run_begin) begin
           if (interval_count == 4'(MAX_INTERVALS)) begin
-            new_start <= cell_index;
             merge_step <= 2'd1;
           end else begin
             interval_count <= interval_count + 4'd1;
@@ -433,14 +499,46 @@ module ixr_detect (
 
   assign builder_done = cells_done && (merge_step == 2'd0);
 
-  // Neighbour gaps, the last one to the new run
-  always_ff @(posedge clk) begin
-    if (merge_step == 2'd1) begin
-      for (int i = 0; i < MAX_INTERVALS - 1; i++) begin
-        gap[i] <= run_start[i + 1] - run_end[i] - 10'd1;
-      end
-      gap[MAX_INTERVALS - 1] <= new_start - run_end[MAX_INTERVALS - 1] - 10'd1;
+  // MERGE REGISTERS
+  logic new_start_clk;
+  logic gap_clk;
+  logic pair_clk;
+
+  ixr_clock_gate u_new_start_gate (
+    .clk(clk),
+    .enable(!send_final && run_begin && (interval_count == 4'(MAX_INTERVALS))),
+    .scan_en(scan_en),
+    .gated_clk(new_start_clk)
+  );
+
+  always_ff @(posedge new_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_start <= '0;
+    end else begin
+      new_start <= cell_index;
     end
+  end
+
+  ixr_clock_gate u_gap_gate (
+    .clk(clk),
+    .enable(merge_step == 2'd1),
+    .scan_en(scan_en),
+    .gated_clk(gap_clk)
+  );
+
+  ixr_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(merge_step == 2'd2),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  // Neighbour gaps, the last one to the new run
+  always_ff @(posedge gap_clk) begin
+    for (int i = 0; i < MAX_INTERVALS - 1; i++) begin
+      gap[i] <= run_start[i + 1] - run_end[i] - 10'd1;
+    end
+    gap[MAX_INTERVALS - 1] <= new_start - run_end[MAX_INTERVALS - 1] - 10'd1;
   end
 
   // Smallest gap, ties to the lowest pair
@@ -463,13 +561,11 @@ module ixr_detect (
   assign level_4 = smaller(level_0[9:0], level_0[12:10], level_1[9:0], level_1[12:10]);
   assign level_5 = smaller(level_2[9:0], level_2[12:10], level_3[9:0], level_3[12:10]);
 
-  always_ff @(posedge clk) begin
-    if (merge_step == 2'd2) begin
-      pair_gap_low <= level_4[9:0];
-      pair_index_low <= level_4[12:10];
-      pair_gap_high <= level_5[9:0];
-      pair_index_high <= level_5[12:10];
-    end
+  always_ff @(posedge pair_clk) begin
+    pair_gap_low <= level_4[9:0];
+    pair_index_low <= level_4[12:10];
+    pair_gap_high <= level_5[9:0];
+    pair_index_high <= level_5[12:10];
   end
 
   assign merge_index = (pair_gap_low <= pair_gap_high) ? pair_index_low : pair_index_high;
