@@ -417,6 +417,7 @@ module ixr
   ixr_collect u_collect (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sample_valid(head_valid & head_kind),
     .sample_data(head_data),
     .sample_sof(head_sof),
@@ -440,6 +441,7 @@ module ixr
   ixr_mbist u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request(bist_request),
     .done(bist_done),
     .fail(bist_fail),

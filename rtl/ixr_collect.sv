@@ -2,6 +2,7 @@
 module ixr_collect (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // OUTPUT STREAMS (heads of the up-stream FIFOs, kind 1 only)
   input  logic [3:0]       sample_valid,
@@ -65,9 +66,6 @@ module ixr_collect (
       vid_sof <= 1'b0;
       vid_last <= 1'b0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_sof <= 1'b0;
-      skid_last <= 1'b0;
     end else begin
       if (output_free) begin
         if (skid_valid) begin
@@ -86,10 +84,28 @@ module ixr_collect (
         end
       end else if (pop) begin
         skid_valid <= 1'b1;
-        skid_data <= sample_data[lane];
-        skid_sof <= sample_sof[lane];
-        skid_last <= head_last;
       end
+    end
+  end
+
+  logic skid_clk;
+
+  ixr_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(!output_free && pop),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_sof <= 1'b0;
+      skid_last <= 1'b0;
+    end else begin
+      skid_data <= sample_data[lane];
+      skid_sof <= sample_sof[lane];
+      skid_last <= head_last;
     end
   end
 

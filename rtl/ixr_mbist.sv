@@ -2,6 +2,7 @@
 module ixr_mbist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // REQUEST FROM THE TAP
   input  logic             request,          // test clock domain, four-phase level
@@ -264,11 +265,29 @@ module ixr_mbist (
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_address <= '0;
-      bist_write_data <= '0;
     end else begin
       bist_enable <= issue_read || issue_write;
       bist_write <= issue_write;
       bist_address <= address;
+    end
+  end
+
+  // The data bits reset alike and always load alike, so bit 0 stands for the
+  // word. The word loads only when write_value differs from it, and in every
+  // other cycle a load would store the value already held.
+  logic write_data_clk;
+
+  ixr_clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(bist_write_data[0] != write_value),
+    .scan_en(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_write_data <= '0;
+    end else begin
       bist_write_data <= {32{write_value}};
     end
   end
@@ -292,8 +311,22 @@ module ixr_mbist (
   // RESULTS
   // Fail bits have no reset, so a core reset drops done and leaves the
   // results unchanged. A new run clears them.
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && armed && request_sync) begin
+  logic fail_clear;
+  logic fail_lanes;
+  logic fail_clk;
+
+  assign fail_clear = (state == IDLE) && armed && request_sync;
+  assign fail_lanes = (state == RUN) && march_done && (&lane_done);
+
+  ixr_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(fail_clear || check[2] || fail_lanes),
+    .scan_en(scan_en),
+    .gated_clk(fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (fail_clear) begin
       fail <= '0;
     end else begin
       if (check[2]) begin
@@ -303,7 +336,7 @@ module ixr_mbist (
           end
         end
       end
-      if ((state == RUN) && march_done && (&lane_done)) begin
+      if (fail_lanes) begin
         fail[11:0] <= lane_fail;
       end
     end
