@@ -111,15 +111,69 @@ module ixr_regs (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      code_lo <= '0;
-      code_hi <= '0;
-      thresholds <= THRESHOLDS_RESET;
       irq_enable <= '0;
     end else begin
-      code_lo <= code_lo_next;
-      code_hi <= code_hi_next;
-      thresholds <= thresholds_next;
       irq_enable <= irq_enable_next;
+    end
+  end
+
+  logic code_lo_write;
+  logic code_hi_write;
+  logic thresholds_write;
+  logic code_lo_clk;
+  logic code_hi_clk;
+  logic thresholds_clk;
+
+  // A continuous assignment would not follow the signals that write_to reads
+  // in an event-driven simulator, so the enables come from always_comb.
+  always_comb begin
+    code_lo_write = write_to(INDEX_CODE_LO);
+    code_hi_write = write_to(INDEX_CODE_HI);
+    thresholds_write = write_to(INDEX_THRESHOLDS);
+  end
+
+  ixr_clock_gate u_code_lo_gate (
+    .clk(hclk),
+    .enable(code_lo_write),
+    .scan_en(scan_en),
+    .gated_clk(code_lo_clk)
+  );
+
+  ixr_clock_gate u_code_hi_gate (
+    .clk(hclk),
+    .enable(code_hi_write),
+    .scan_en(scan_en),
+    .gated_clk(code_hi_clk)
+  );
+
+  ixr_clock_gate u_thresholds_gate (
+    .clk(hclk),
+    .enable(thresholds_write),
+    .scan_en(scan_en),
+    .gated_clk(thresholds_clk)
+  );
+
+  always_ff @(posedge code_lo_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      code_lo <= '0;
+    end else begin
+      code_lo <= hwdata;
+    end
+  end
+
+  always_ff @(posedge code_hi_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      code_hi <= '0;
+    end else begin
+      code_hi <= hwdata;
+    end
+  end
+
+  always_ff @(posedge thresholds_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      thresholds <= THRESHOLDS_RESET;
+    end else begin
+      thresholds <= hwdata;
     end
   end
 
