@@ -296,6 +296,7 @@ module ixr_lane #(
   ixr_lane_output u_output (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_entry(push_entry),
     .reserve(reserve),

@@ -2,6 +2,7 @@
 module ixr_lane_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push_valid,
   input  logic [34:0] push_entry,   // {kind, last, sof, data}
   input  logic [4:0]  reserve,
@@ -29,15 +30,28 @@ module ixr_lane_output (
   assign pop = up_ready_copy && (count != '0);
   assign queue_empty = (count == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // STORAGE
+  // Each entry has a clock gate that opens only in the cycle that writes it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    ixr_clock_gate u_gate (
+      .clk(clk),
+      .enable(push_valid && (write_pointer == 4'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         entries[i] <= '0;
+      end else begin
+        entries[i] <= push_entry;
       end
-    end else if (push_valid) begin
-      entries[write_pointer] <= push_entry;
     end
   end
+
+  // POINTERS AND PORT REGISTERS
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
