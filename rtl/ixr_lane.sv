@@ -464,16 +464,41 @@ module ixr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (measured_pending) begin
-      measured_data <= measured_dout;
-    end
-    if (refill_pending) begin
-      refill_data <= refill_dout;
-    end
-    if (estimate_pending) begin
-      estimate_data <= estimate_dout;
-    end
+  logic measured_data_clk;
+  logic refill_data_clk;
+  logic estimate_data_clk;
+
+  ixr_clock_gate u_measured_data_gate (
+    .clk(clk),
+    .enable(measured_pending),
+    .scan_en(scan_en),
+    .gated_clk(measured_data_clk)
+  );
+
+  ixr_clock_gate u_refill_data_gate (
+    .clk(clk),
+    .enable(refill_pending),
+    .scan_en(scan_en),
+    .gated_clk(refill_data_clk)
+  );
+
+  ixr_clock_gate u_estimate_data_gate (
+    .clk(clk),
+    .enable(estimate_pending),
+    .scan_en(scan_en),
+    .gated_clk(estimate_data_clk)
+  );
+
+  always_ff @(posedge measured_data_clk) begin
+    measured_data <= measured_dout;
+  end
+
+  always_ff @(posedge refill_data_clk) begin
+    refill_data <= refill_dout;
+  end
+
+  always_ff @(posedge estimate_data_clk) begin
+    estimate_data <= estimate_dout;
   end
 
   // STATUS

@@ -415,6 +415,7 @@ module ixr_lane_sequencer #(
   logic [31:0] split_sample;
   logic        split_last;
   logic        first_entry;
+  logic        output_fetched;
   logic [9:0]  output_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -592,6 +593,7 @@ module ixr_lane_sequencer #(
   // are split into two samples on consecutive cycles.
 
   assign first_entry = header_write && (header_count == 2'd2);
+  assign output_fetched = fetched_valid && (fetched_tag == TAG_OUTPUT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -602,8 +604,6 @@ module ixr_lane_sequencer #(
       push_sof <= 1'b0;
       push_last <= 1'b0;
       push_kind <= 1'b0;
-      push_data <= '0;
-      split_sample <= '0;
     end else begin
       push_valid <= 1'b0;
       push_sof <= 1'b0;
@@ -613,24 +613,58 @@ module ixr_lane_sequencer #(
         push_valid <= 1'b1;
         push_sof <= 1'b1;
         push_kind <= ixr_pkg::KIND_MAGNITUDES;
-        push_data <= header0;
       end
       split_pending <= 1'b0;
-      if (fetched_valid && (fetched_tag == TAG_OUTPUT)) begin
+      if (output_fetched) begin
         push_valid <= 1'b1;
         push_kind <= ixr_pkg::KIND_OUTPUT;
-        push_data <= fetched[31:0];
         push_sof <= (output_count == 10'd0);
         split_pending <= 1'b1;
-        split_sample <= fetched[63:32];
         split_last <= (output_count == 10'd511);
       end
       if (split_pending) begin
         push_valid <= 1'b1;
         push_kind <= ixr_pkg::KIND_OUTPUT;
-        push_data <= split_sample;
         push_last <= split_last;
       end
+    end
+  end
+
+  // PUSH WORDS
+  logic push_clk;
+  logic split_clk;
+
+  ixr_clock_gate u_push_gate (
+    .clk(clk),
+    .enable(echo_pending || output_fetched || split_pending),
+    .scan_en(scan_en),
+    .gated_clk(push_clk)
+  );
+
+  ixr_clock_gate u_split_gate (
+    .clk(clk),
+    .enable(output_fetched),
+    .scan_en(scan_en),
+    .gated_clk(split_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_data <= '0;
+    end else if (split_pending) begin
+      push_data <= split_sample;
+    end else if (output_fetched) begin
+      push_data <= fetched[31:0];
+    end else begin
+      push_data <= header0;
+    end
+  end
+
+  always_ff @(posedge split_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_sample <= '0;
+    end else begin
+      split_sample <= fetched[63:32];
     end
   end
 
@@ -640,7 +674,7 @@ module ixr_lane_sequencer #(
       output_count <= '0;
     end else if (phase != PHASE_OUTPUT) begin
       output_count <= '0;
-    end else if (fetched_valid && (fetched_tag == TAG_OUTPUT)) begin
+    end else if (output_fetched) begin
       output_count <= output_count + 10'd1;
     end
   end
