@@ -263,6 +263,7 @@ module ixr_lane #(
   ixr_lane_results u_results (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .drain_valid(drain_valid),
     .drain_mode(drain_mode),
     .drain_base(drain_base),
@@ -379,9 +380,43 @@ module ixr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each din loads only in a cycle that requests a write of its macro. The
+  // macro reads din only when writing, and its enable and write registers
+  // make that the next cycle.
+  logic measured_din_clk;
+  logic refill_din_clk;
+  logic estimate_din_clk;
+
+  ixr_clock_gate u_measured_din_gate (
+    .clk(clk),
+    .enable(measured_write),
+    .scan_en(scan_en),
+    .gated_clk(measured_din_clk)
+  );
+
+  ixr_clock_gate u_refill_din_gate (
+    .clk(clk),
+    .enable(result_write & result_write_refill),
+    .scan_en(scan_en),
+    .gated_clk(refill_din_clk)
+  );
+
+  ixr_clock_gate u_estimate_din_gate (
+    .clk(clk),
+    .enable(result_write & !result_write_refill),
+    .scan_en(scan_en),
+    .gated_clk(estimate_din_clk)
+  );
+
+  always_ff @(posedge measured_din_clk) begin
     measured_din <= measured_write_data;
+  end
+
+  always_ff @(posedge refill_din_clk) begin
     refill_din <= result_data;
+  end
+
+  always_ff @(posedge estimate_din_clk) begin
     estimate_din <= result_data;
   end
 

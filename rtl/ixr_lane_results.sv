@@ -2,6 +2,7 @@
 module ixr_lane_results (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        drain_valid,
   input  logic [1:0]  drain_mode,
   input  logic [10:0] drain_base,    // first cell or sample of the block
@@ -77,7 +78,18 @@ module ixr_lane_results (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The values load only in drain cycles. Every use of stage 2 waits for
+  // second_valid, which follows a drain cycle by two.
+  logic first_value_clk;
+
+  ixr_clock_gate u_first_value_gate (
+    .clk(clk),
+    .enable(drain_valid),
+    .scan_en(scan_en),
+    .gated_clk(first_value_clk)
+  );
+
+  always_ff @(posedge first_value_clk) begin
     first_value[0] <= result_low_i;
     first_value[1] <= result_low_q;
     first_value[2] <= result_high_i;
@@ -202,6 +214,21 @@ module ixr_lane_results (
     if (second_valid) begin
       carried <= {second_value[3], second_value[2]};
     end
+    push_data <= {magnitude[1], magnitude[0]};
+  end
+
+  // The word loads only with second_valid, the one condition under which
+  // write_valid can rise in the next cycle.
+  logic write_data_clk;
+
+  ixr_clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(second_valid),
+    .scan_en(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     if (second_mode == MODE_ESTIMATE) begin
       write_data <= {thresholded[1], thresholded[0]};
     end else if (second_odd) begin
@@ -209,7 +236,6 @@ module ixr_lane_results (
     end else begin
       write_data <= {second_value[3], second_value[2], second_value[1], second_value[0]};
     end
-    push_data <= {magnitude[1], magnitude[0]};
   end
 
   assign busy = first_valid | second_valid | write_valid | push_valid;
