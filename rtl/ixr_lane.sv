@@ -263,6 +263,7 @@ module ixr_lane #(
   ixr_lane_results u_results (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .drain_valid(drain_valid),
     .drain_mode(drain_mode),
     .drain_base(drain_base),
@@ -296,6 +297,7 @@ module ixr_lane #(
   ixr_lane_output u_output (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_entry(push_entry),
     .reserve(reserve),
@@ -378,9 +380,43 @@ module ixr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each din loads only in a cycle that requests a write of its macro. The
+  // macro reads din only when writing, and its enable and write registers
+  // make that the next cycle.
+  logic measured_din_clk;
+  logic refill_din_clk;
+  logic estimate_din_clk;
+
+  ixr_clock_gate u_measured_din_gate (
+    .clk(clk),
+    .enable(measured_write),
+    .scan_en(scan_en),
+    .gated_clk(measured_din_clk)
+  );
+
+  ixr_clock_gate u_refill_din_gate (
+    .clk(clk),
+    .enable(result_write & result_write_refill),
+    .scan_en(scan_en),
+    .gated_clk(refill_din_clk)
+  );
+
+  ixr_clock_gate u_estimate_din_gate (
+    .clk(clk),
+    .enable(result_write & !result_write_refill),
+    .scan_en(scan_en),
+    .gated_clk(estimate_din_clk)
+  );
+
+  always_ff @(posedge measured_din_clk) begin
     measured_din <= measured_write_data;
+  end
+
+  always_ff @(posedge refill_din_clk) begin
     refill_din <= result_data;
+  end
+
+  always_ff @(posedge estimate_din_clk) begin
     estimate_din <= result_data;
   end
 
@@ -463,16 +499,41 @@ module ixr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (measured_pending) begin
-      measured_data <= measured_dout;
-    end
-    if (refill_pending) begin
-      refill_data <= refill_dout;
-    end
-    if (estimate_pending) begin
-      estimate_data <= estimate_dout;
-    end
+  logic measured_data_clk;
+  logic refill_data_clk;
+  logic estimate_data_clk;
+
+  ixr_clock_gate u_measured_data_gate (
+    .clk(clk),
+    .enable(measured_pending),
+    .scan_en(scan_en),
+    .gated_clk(measured_data_clk)
+  );
+
+  ixr_clock_gate u_refill_data_gate (
+    .clk(clk),
+    .enable(refill_pending),
+    .scan_en(scan_en),
+    .gated_clk(refill_data_clk)
+  );
+
+  ixr_clock_gate u_estimate_data_gate (
+    .clk(clk),
+    .enable(estimate_pending),
+    .scan_en(scan_en),
+    .gated_clk(estimate_data_clk)
+  );
+
+  always_ff @(posedge measured_data_clk) begin
+    measured_data <= measured_dout;
+  end
+
+  always_ff @(posedge refill_data_clk) begin
+    refill_data <= refill_dout;
+  end
+
+  always_ff @(posedge estimate_data_clk) begin
+    estimate_data <= estimate_dout;
   end
 
   // STATUS
