@@ -52,7 +52,6 @@ module ixr_lane_output (
   end
 
   // POINTERS AND PORT REGISTERS
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
