@@ -932,3 +932,225 @@ commit. What else changed, and why:
   nothing else, so those diodes leave the clock nets for the tree and join their lanes' clk
   nets after it.
 - No spare cell is added, since every cell must serve the function.
+
+Release 2.1
+-----------
+
+Release 2.1 recovers clock power. In release 2.0 a flop on the free-running clock drew
+about 4.9 uW at the composed peak whether it changed or not, and flops took 55% of a lane's
+31.05 mW and 62% of the top's own 22.91 mW. The goals at the same peak and on the same
+workload are a lane at most 26.0 mW and the block at most 122 mW. The function, the lanes'
+ports, P = 12, the outlines, the floorplan, the pins, the grid and every target of release
+2.0 stay as they were. Release 2.0 is rebuilt from its own commit.
+
+Clock gating
+~~~~~~~~~~~~
+
+The held banks of both levels sit behind ``ixr_clock_gate``, the kit's latch-based gate, so
+that a bank is clocked only in the cycles whose load is used. The link FIFO's entries, in
+each lane's down FIFO and in the hub's four receivers, have one gate an entry that opens
+in the cycle that writes the entry.
+
+Every gate is a ``sg13g2_slgcp_1``. Its SCE pin takes the lane's scan_en, so every gated
+register shifts in scan. A gate drives at least 8 flops. Registers that had an
+asynchronous reset keep it on the gated clock.
+
+Lane banks
+^^^^^^^^^^
+
+The first group keeps the load condition that the register had as an enable in 2.0, so
+every loaded value and its cycle are unchanged and the enable muxes go away.
+
+=======================================  =====  =====  ==========================================  ========
+Register                                 Flops  Gates  Enable                                      Per gate
+=======================================  =====  =====  ==========================================  ========
+u_output.entries (one gate per entry)    560    16     push_valid and write_pointer == entry       35
+measured_data                            64     1      measured_pending                            64
+refill_data                              64     1      refill_pending                              64
+estimate_data                            64     1      estimate_pending                            64
+u_sequencer.push_data                    32     1      echo_pending, output word fetched, or       32
+                                                       split_pending
+u_sequencer.split_sample                 32     1      output word fetched                         32
+=======================================  =====  =====  ==========================================  ========
+
+The pending flags of the read data registers include the BIST read, as before. The up
+queue's entries keep the name ``entries`` in a generate loop, as the link FIFO does, and keep
+their reset.
+
+The second group loaded in every cycle in 2.0. Each now has a new enable, argued below.
+
+=======================================  =====  =====  ==========================================  ========
+Register                                 Flops  Gates  Enable                                      Per gate
+=======================================  =====  =====  ==========================================  ========
+measured_din                             32     1      measured_write                              32
+refill_din                               64     1      result_write and result_write_refill        64
+estimate_din                             64     1      result_write and not result_write_refill    64
+u_results.write_data                     64     1      second_valid                                64
+u_results.first_value                    88     1      drain_valid                                 88
+=======================================  =====  =====  ==========================================  ========
+
+In all, 1,128 flops move onto 26 new gates, and the lane has 41 gates. In synthesis at
+P = 12 the flop count is unchanged at 4,312, the flops with an enable mux fall from 1,498 to
+682, and the logic cells from 18,128 to 16,421.
+
+In the bench's workload run, over each lane's first refill stretch (the lane's peak window,
+about 98,000 cycles), the up queue and the sequencer's push words never load and the measured
+SRAM is never written. The read data registers load in 45% (measured), 43% (reconstructed)
+and 21% (estimate) of the cycles, and first_value, write_data and the two result din
+registers in about 19%. No gated bank loads in most cycles of the window.
+
+Each enable is timed to the gate's clock pin, not to the flops' clock. The gate's branch
+of the tree puts its clock pin ahead of the registers it drives, so an enable has less time
+than a data path between the same registers. In synthesis the worst enable slack is
+5.1 ns (measured_din's gate, from the sequencer's phase), on ideal clocks.
+
+Lane registers left on the free clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- down_entry and u_output.up_data, with the other port registers. The top's clock step
+  aligns their clock arrival against the hub's link registers, so they stay on the lane's
+  clk with no gate in front of them.
+- Groups of fewer than 8 flops (the SRAM masks, valid and pointer registers).
+- Registers outside the table, such as u_results.push_data, u_results.carried and the
+  sequencer's fetched word, are left as they were in 2.0.
+
+New enables in the lane
+^^^^^^^^^^^^^^^^^^^^^^^
+
+For each new enable we show that every value that reaches a lane port, or that an SRAM
+takes, is the value that release 2.0 gave in the same cycle. Between the uses the gated
+register can hold an older value than in 2.0, and nothing reads it then.
+
+- SRAM din. A macro takes A_DIN only in a write, that is with A_MEN and A_WEN high at the
+  clock edge. In BIST mode it takes A_BIST_DIN instead. For the measured SRAM, A_MEN and
+  A_WEN come from measured_enable and measured_write_reg, which load
+  measured_write or measured_read and measured_write. A write at an edge therefore means
+  measured_write was high in the cycle before, and in that cycle measured_din loaded
+  measured_write_data, as in 2.0. The reconstructed and estimate SRAMs are the same with
+  result_write and result_write_refill (refill_enable, refill_write) or result_write and
+  not result_write_refill (estimate_enable, estimate_write). Write data, address, mask and
+  cycle of every SRAM write are unchanged.
+- u_results.write_data. Its only reader is the pair of din registers, which now load only
+  in a cycle with write_valid (result_write). write_valid is cleared in every cycle and set
+  only in a cycle after second_valid. The gate opens on second_valid, so in that cycle
+  write_data loads the same word as in 2.0, and that word is the one a din register takes.
+- u_results.first_value. Its readers are second_value and second_sum, which load in every
+  cycle. Their own readers use them only under second_valid: carried and write_data load
+  only on second_valid, and u_results.push_data reaches the up queue only with push_valid,
+  which is set only in a cycle after second_valid. second_valid in a cycle means
+  first_valid in the cycle before and drain_valid in the cycle before that, the cycle in
+  which first_value now loads. The stage 2 values in a cycle with second_valid, and so every
+  word written or pushed, are those of 2.0.
+
+The lane's ports, P and the function are unchanged. The lane test at P = 12 and 16 and the
+bench runs pass with the gates in place. We also logged every change at the four lanes'
+ports and every SRAM write (address, data, mask and edge) in the workload, backpressure,
+bist_traffic, commit_header and ridges runs, and the logs of 2.0 and 2.1 are identical.
+
+In four-state simulation a bank with a new enable stays X after reset until its first load,
+where in 2.0 it followed its source in every cycle. No bank is read before its first
+load, so no X reaches an SRAM write or a port.
+
+The top's own register banks that hold for most of the hub's peak window run on gated
+clocks. Each bank has an ``ixr_clock_gate``, the kit's latch-based gate, placed in the
+module that owns the bank. The gate opens in the cycle in which the bank loads and stays
+closed otherwise. scan_en opens every gate during shift. The gated banks keep their names,
+their widths and their asynchronous resets, so the crossing rules and the scan chains find
+them as before.
+
+We gate a bank under three rules:
+
+- The gate's enable is exactly the bank's load condition before gating. Every value the bank
+  loads, and the cycle in which it loads it, is unchanged.
+- A bank that loaded in every cycle is gated only with a new enable and the argument below
+  that the values seen at the ports are unchanged.
+- A gate drives at least 8 flops. A bank that loads in most cycles of the peak window stays
+  on the free-running clock.
+
+The link receivers' FIFO entries were gated one gate an entry before this change and are
+not repeated here.
+
+Top banks
+^^^^^^^^^
+
+The load fractions were measured in the workload run's hub peak window (115841 to
+124541 ns, 1001 cycles). Banks marked *new* loaded in every cycle before gating.
+
+==========================================  =====  =====  ===================================================  ==========  ======
+Register                                    Flops  Gates  Enable                                               Flops/gate  Loads
+==========================================  =====  =====  ===================================================  ==========  ======
+**Core clock**
+u_monitor.sweeps                            16     1      sweep_sent                                           16          0%
+u_monitor.cap_count (*new*)                 16     1      any beyond_cap pulse (cap_new != 0)                  16          0%
+u_monitor.iteration_count                   64     4      refill start, iteration pulse, or refill below max   16          0%
+u_monitor.iteration_number                  32     4      refill start or iteration pulse                      8           0%
+u_monitor.window_result                     80     4      window_end of the lane                               20          0%
+u_monitor.iteration_result                  64     4      iteration pulse of the lane                          16          0%
+u_monitor.window_max                        20     1      scanned lane ready and above the maximum             20          0%
+u_monitor.iteration_max                     16     1      scanned lane ready and above the maximum             16          0%
+u_monitor.iterations_last                   8      1      end of refill on any lane                            8           0%
+u_detect.ridge_threshold                    16     1      header_pop and head_sof                              16          0%
+u_detect.memory_address, memory_write_data  41     1      accept                                               41          12%
+u_detect.history_read                       128    4      read_pending of the macro                            32          0-12%
+u_detect.word_at_read                       32     1      memory_enable[0]                                     32          12%
+u_detect.word_at_cell                       32     1      word_valid                                           32          12%
+u_detect.order_low, high, third, magnitude  64     1      read_valid or cell_high (*new*)                      64          25%
+u_detect.median, median_magnitude           32     1      order_valid (*new*)                                  32          25%
+u_detect.new_start                          10     1      run_begin with the interval list full                10          0%
+u_detect.gap                                80     1      merge_step == 1                                      80          0%
+u_detect.pair_gap_low/high, pair_index_*    26     1      merge_step == 2                                      26          0%
+u_collect.skid_data, skid_sof, skid_last    34     1      pop while the output register is full                34          0%
+u_mbist.bist_write_data (*new*)             32     1      bist_write_data[0] != write_value                    32          0%
+u_mbist.fail                                16     1      clear, check[2] or lane results                      16          0%
+**AHB clock**
+u_regs.code_lo                              32     1      AHB write to CODE_LO                                 32          n/a
+u_regs.code_hi                              32     1      AHB write to CODE_HI                                 32          n/a
+u_regs.thresholds                           32     1      AHB write to THRESHOLDS                              32          n/a
+==========================================  =====  =====  ===================================================  ==========  ======
+
+That adds 37 gates on the core clock with 859 flops behind them, and 3 gates on hclk with
+96 flops. The register count of the top in synthesis is unchanged at 3586.
+
+Top registers left on the free clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================================================  =====  ==================================================================
+Register                                           Flops  Reason
+=================================================  =====  ==================================================================
+lane link and port registers in ``ixr``            n/a    lane_down_data, up_data_q, up_*_q, status_q, bist_done_q,
+                                                          bist_fail_q, down_ready_q and lane_up_ready. The skew step aligns
+                                                          their clock arrival with the lanes'.
+u_monitor.window_count                             80     Counts in every cycle of a lane's window. Three of the four lanes
+                                                          count through the whole peak window.
+u_dispatch.rx_data_q, rx_sof_q                     33     Input register at rx. A word is taken in 994 of the 1001 cycles.
+u_collect.vid_data, vid_sof, vid_last              34     Output register at vid. It loads in every cycle of the window.
+u_mbist.bist_address                               9      Loads in every cycle. A new enable would need a 9-bit compare for
+                                                          fewer than 10 flops.
+u_regs.hrdata                                      32     Read data port. It loads a value or zero in every AHB cycle.
+Valid, pointer, state and small flag registers     <8     Below the 8 flops that a gate must drive.
+=================================================  =====  ==================================================================
+
+The TAP's registers on tck are outside this change and are not gated.
+
+New enables in the top
+^^^^^^^^^^^^^^^^^^^^^^
+
+**u_monitor.cap_count.** The count loaded its saturating sum of cap_count and cap_new in
+every cycle. With cap_new at zero that sum is cap_count itself and cannot saturate, so a load
+leaves the count as it was. Loading only when cap_new is not zero gives the same value in
+every cycle.
+
+**u_mbist.bist_write_data.** The 32 bits reset to zero together and every load writes
+write_value into all of them, so the bits are always equal. When bit 0 equals write_value a
+load would store the value already held. Loading only when bit 0 differs gives the same word
+at the history SRAMs' BIST data pins in every cycle.
+
+**u_detect order and median stages.** The order stage now loads when read_valid or
+cell_high is high, which is the condition that sets order_valid in the next cycle. The median
+stage loads when order_valid is high, which sets median_valid in the next cycle. The only
+reader of median and median_magnitude is the flag, and the flag queue takes it only in a
+cycle with median_valid high. In such a cycle the median stage was loaded in the cycle before
+from an order stage that was itself loaded in the cycle before that, from the same history
+words and cell as without the gates. Every flag that enters the queue is therefore
+unchanged, and so are the queue, the run builder and the interval lists at the lane ports.
+Between cells the two stages now hold instead of following the history read registers.
