@@ -16,15 +16,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # CLOCK TREE
-# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stop
-# at 8 sinks. The SRAMs' clock pins sit on leaves of the register tree.
-# CTS_ARGS, when given, replaces the arguments as a whole.
+# The nets behind the clock gates get their trees first, so that each gate is a sink with
+# the delay of its own tree when the root's tree is built, as at the top. The Liberty
+# fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. The SRAMs'
+# clock pins sit on leaves of the register tree.
+# CTS_ARGS, when given, replaces the arguments after the nets as a whole.
 set cts_args {-sink_clustering_size 8}
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set cts_args $::env(CTS_ARGS)
 }
+source $::env(FLOW_DIR)/common/clock_gates.tcl
+set gated_nets [gated_clock_nets]
+set root_net [[[ord::get_db_block] findBTerm clk] getNet]
 estimate_parasitics -placement
-clock_tree_synthesis {*}$cts_args
+clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$root_net getName]] {*}$cts_args
 
 # Port budgets count from the mean clock arrival, which only exists now.
 set ::clock_tree_built 1

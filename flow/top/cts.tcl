@@ -29,12 +29,8 @@ set clock_nets [list [$root_net getName]]
 foreach port {hclk tck} {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
+source $::env(FLOW_DIR)/common/clock_gates.tcl
+set gated_nets [gated_clock_nets]
 set cts_args {-sink_clustering_size 8 -apply_ndr none}
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set cts_args $::env(CTS_ARGS)
