@@ -7,8 +7,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set mode_held [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair too. Sign-off holds them for each mode.
+# Sign-off and the back end of the flow time func and shift apart, each with
+# scan_en and test_mode held. Read without a mode, as placement and the timing
+# views read it, both stay free, so shift paths are timed beside func ones.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]

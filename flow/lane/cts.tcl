@@ -1,7 +1,8 @@
 set results $::env(RESULTS_DIR)
 read_db $results/4_place.odb
 source $::env(FLOW_DIR)/lane/corners.tcl
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # DIODE NAMES
@@ -35,14 +36,17 @@ clock_tree_synthesis -clk_nets [list [$root_net getName]] {*}$cts_args
 
 # Port budgets count from the mean clock arrival, which only exists now.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_mode_sdc func $::env(SDC_FILE)
 
 # TIMING REPAIR
 # The SRAMs' hold times at the fast corner (0.29 ns) leave little room once
-# routed, so hold is padded to 0.1 ns.
+# routed, so hold is padded to 0.1 ns, in func and shift.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.4
+
+add_shift_mode $::env(SDC_FILE)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
@@ -51,6 +55,7 @@ check_placement -verbose
 estimate_parasitics -placement
 set timing_report $results/cts_timing.rpt
 source $::env(FLOW_DIR)/lane/report.tcl
+report_shift_hold $timing_report
 report_design_area > $results/cts_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/cts_electrical.rpt
 

@@ -2,7 +2,8 @@ set results $::env(RESULTS_DIR)
 read_db $results/6_cts.odb
 source $::env(FLOW_DIR)/lane/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # GLOBAL ROUTE
@@ -10,14 +11,20 @@ global_route -congestion_report_file $results/grt_congestion.rpt -verbose
 
 # TIMING REPAIR
 # Setup reads worse on global routes than on the placement, so only real
-# misses are repaired here. Hold is padded to 0.15 ns, because extraction
-# of the detailed routes takes about 0.09 ns off the hold slack into the
-# SRAMs' data pins at the fast corner. A second round restores the margin
-# where the rerouted wires moved a slew.
+# misses are repaired here, in func. Hold is padded to 0.15 ns in func and
+# shift, because extraction of the detailed routes takes about 0.09 ns off
+# the hold slack into the SRAMs' data pins at the fast corner. A second
+# round restores the margin where the rerouted wires moved a slew.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.4
+detailed_placement
+global_route -end_incremental
+
+add_shift_mode $::env(SDC_FILE)
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
@@ -40,6 +47,7 @@ global_connect
 estimate_parasitics -global_routing
 set timing_report $results/grt_timing.rpt
 source $::env(FLOW_DIR)/lane/report.tcl
+report_shift_hold $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/grt_electrical.rpt
 
 write_db $results/7_grt.odb

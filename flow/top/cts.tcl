@@ -2,7 +2,8 @@ set results $::env(RESULTS_DIR)
 read_db $results/4_place.odb
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/margins.tcl
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -214,15 +215,18 @@ puts "clock trunk nets: [dict size $trunks]"
 
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_mode_sdc func $::env(SDC_FILE)
 
 # TIMING REPAIR
 # Hold into the SRAMs' pins at the fast corner leaves little once routed, so hold is
-# padded to 0.1 ns, with delay cells alone. With small buffers among them the global route
-# stage added another 439 hold cells, against 290 without (run T15).
+# padded to 0.1 ns in func and shift, with delay cells alone. With small buffers among
+# them the global route stage added another 439 hold cells, against 290 without (run T15).
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
+
+add_shift_mode $::env(SDC_FILE)
+estimate_parasitics -placement
 set buffers [get_lib_cells {*/sg13g2_buf_*}]
 set_dont_use $buffers
 repair_timing -hold -hold_margin 0.1
@@ -234,6 +238,7 @@ check_placement -verbose
 estimate_parasitics -placement
 set timing_report $results/cts_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
+report_shift_hold $timing_report
 source $::env(FLOW_DIR)/top/trunks.tcl
 report_design_area > $results/cts_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/cts_electrical.rpt

@@ -3,7 +3,8 @@ read_db $results/6_cts.odb
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/margins.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 
 # GLOBAL ROUTE
@@ -16,12 +17,19 @@ write_gcells $results/grt_gcells.csv
 
 # TIMING REPAIR
 # Detours of the detailed route took one buffer 9% over its 600 fF limit, so loads are
-# repaired with a fifth of each limit in hand. The buffers that the timing repair adds
-# are held to the same limits by a second pass.
+# repaired with a fifth of each limit in hand. Setup is repaired in func, hold in func and
+# shift. The buffers that the timing repair adds are held to the same limits by a second
+# pass.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 20
 repair_timing -setup -setup_margin 0.0
+detailed_placement
+global_route -end_incremental
+
+add_shift_mode $::env(SDC_FILE)
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 repair_design -cap_margin 20
 detailed_placement
@@ -38,6 +46,7 @@ global_connect
 estimate_parasitics -global_routing
 set timing_report $results/grt_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
+report_shift_hold $timing_report
 source $::env(FLOW_DIR)/top/trunks.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/grt_electrical.rpt
 
