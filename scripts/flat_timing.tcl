@@ -26,9 +26,9 @@ set failures 0
 set summary {}
 
 # BARS
-# Every lane's mean link skew in either direction at both corners, and each clock gate's
-# branch against the ungated registers of its clock at the fast corner. FLAT_SKEW_BAR and
-# FLAT_GATED_BAR can tighten a bar for a trial run, never loosen it.
+# Every lane's mean link skew in either direction, and each clock gate's branch against the
+# ungated registers of its clock, at both corners. FLAT_SKEW_BAR and FLAT_GATED_BAR can
+# tighten a bar for a trial run, never loosen it.
 set skew_bar 0.10
 set gated_bar 0.15
 foreach {name variable} {FLAT_SKEW_BAR skew_bar FLAT_GATED_BAR gated_bar} {
@@ -111,8 +111,9 @@ proc link_skew {lane corner} {
 }
 
 # CLOCK GATES
-# A register of the hub is behind a gate when its clock reaches it from the gate's output
-# through buffers and inverters alone. The lanes' own gates belong to the lanes' trees.
+# A register is behind a gate when its clock reaches it from the gate's output through
+# buffers and inverters alone. The hub and every lane instance are judged apart, each gate
+# against the ungated registers of its clock in its own instance.
 proc clock_gate_of {pin} {
   while {1} {
     set net [get_nets -of_objects $pin]
@@ -136,38 +137,44 @@ proc clock_gate_of {pin} {
 }
 
 # Mean arrival of each gate's registers less that of the ungated registers of its clock.
-proc gated_branches {corner} {
+proc gated_branches {corner lanes} {
   set groups [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set instance [get_property $pin instance]
-    if {[regexp {^u_lane\d/} [get_full_name $pin]] || [get_property $instance is_macro]} {
+    if {[get_property $instance is_macro]} {
       continue
     }
+    set level hub
+    regexp {^(u_lane\d)/} [get_full_name $pin] -> level
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       continue
     }
     set gate [clock_gate_of $pin]
-    dict lappend groups [list [get_property $clocks name] $gate] $pin
+    dict lappend groups [list $level [get_property $clocks name] $gate] $pin
   }
   set lines {}
   set ::gated_offsets {}
-  dict for {key pins} $groups {
-    lassign $key clock gate
-    if {$gate eq ""} {
-      continue
+  foreach level [list hub {*}$lanes] {
+    set gates 0
+    dict for {key pins} $groups {
+      lassign $key group_level clock gate
+      if {$group_level ne $level || $gate eq ""} {
+        continue
+      }
+      if {![dict exists $groups [list $level $clock ""]]} {
+        error "flat timing: no ungated registers of $clock in $level beside $gate"
+      }
+      lassign [arrival_range [dict get $groups [list $level $clock ""]] $clock] free_mean
+      lassign [arrival_range $pins $clock] gated_mean gated_min gated_max count
+      lappend ::gated_offsets [expr {$gated_mean - $free_mean}]
+      lappend lines [format "%-5s %-7s %-4s %-44s %3d registers at %5.3f ns, ungated %5.3f ns, offset %+6.3f ns" \
+        $corner $level $clock $gate $count $gated_mean $free_mean [expr {$gated_mean - $free_mean}]]
+      incr gates
     }
-    if {![dict exists $groups [list $clock ""]]} {
-      error "flat timing: no ungated registers of $clock beside $gate"
+    if {!$gates} {
+      error "flat timing: no register of $level behind a clock gate"
     }
-    lassign [arrival_range [dict get $groups [list $clock ""]] $clock] free_mean
-    lassign [arrival_range $pins $clock] gated_mean gated_min gated_max count
-    lappend ::gated_offsets [expr {$gated_mean - $free_mean}]
-    lappend lines [format "%-5s %-4s %-32s %3d registers at %5.3f ns, ungated %5.3f ns, offset %+6.3f ns" \
-      $corner $clock $gate $count $gated_mean $free_mean [expr {$gated_mean - $free_mean}]]
-  }
-  if {![llength $lines]} {
-    error "flat timing: no register of the hub behind a clock gate"
   }
   return $lines
 }
@@ -220,7 +227,7 @@ foreach mode {func shift} {
     foreach lane $lanes {
       lappend skew {*}[link_skew $lane $corner]
     }
-    set gated [gated_branches $corner]
+    set gated [gated_branches $corner $lanes]
   }
 }
 
@@ -247,13 +254,9 @@ set worst_skew [worst $::link_skews]
 set skew_state [expr {$worst_skew > $skew_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
 lappend bars [format "%-5s link skew %s, worst %.3f ns of %.2f%s" $corner $skew_state $worst_skew $skew_bar $unjudged]
 set worst_gated [worst $::gated_offsets]
-if {$corner eq "fast"} {
-  set gated_state [expr {$worst_gated > $gated_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
-  lappend bars [format "%-5s gated branches %s, worst %.3f ns of %.2f%s" $corner $gated_state $worst_gated $gated_bar $unjudged]
-} else {
-  set gated_state pass
-  lappend bars [format "%-5s gated branches worst %.3f ns, judged at the fast corner" $corner $worst_gated]
-}
+set gated_state [expr {$worst_gated > $gated_bar || !$::clock_tree_built ? "FAIL" : "pass"}]
+lappend bars [format "%-5s gated branches %s, worst %.3f ns of %.2f over %d gates%s" $corner $gated_state $worst_gated \
+  $gated_bar [llength $::gated_offsets] $unjudged]
 if {$skew_state eq "FAIL" || $gated_state eq "FAIL"} {
   incr failures
 }
