@@ -613,6 +613,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table, pending)
      - 0 (sign-off, both levels; extra rules 0 on both)
      - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.0; 80 min 6 s
+   * - T20
+     - (40efe9c)
+     - lane, tree stage with the gates' trees first; lane and top, tree and global route stages timing func and shift apart; flat report on placement estimates
+     - lane func +0.643 (flow's extraction, routed; +0.162 before); scan_en -2.146 in the merged timing, held in both modes
+     - 0 (func)
+     - lane +0.081 func and shift (flow, routed); top +0.087 func, +0.100 shift after global route
+     - top 9 (global route)
+     - 0 (router)
+     - flat gated branches pass at both corners (0.069 / 0.043 ns of 0.15, 98 gates), link skew FAIL (0.131 / 0.122 ns of 0.10); not signed off
 
 Records:
 
@@ -642,3 +651,4 @@ Records:
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
 - r6_record20.rst: the record run of release 2.0 after the lane latency change
 - r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels
+- t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
