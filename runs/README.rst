@@ -621,7 +621,7 @@ working tree that this commit then took in.
      - lane +0.081 func and shift (flow, routed); top +0.087 func, +0.100 shift after global route
      - top 9 (global route)
      - 0 (router)
-     - flat gated branches pass at both corners (0.069 / 0.043 ns of 0.15, 98 gates), link skew FAIL (0.131 / 0.122 ns of 0.10); not signed off
+     - flat on the route stage's extraction: gated branches 0.065 / 0.029 ns of 0.15 (98 gates), link skew 0.044 / 0.030 ns of 0.10, pass; on placement estimates link skew FAIL (0.131 / 0.122 ns); not signed off
 
 Records:
 

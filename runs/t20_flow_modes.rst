@@ -62,15 +62,20 @@ Hold cells inserted, tree / global route   740 / 1506  1281 / 1249  1294 / 1191
 Setup repair at the tree, in / out         857 / 744   642 / 536    635 / 1473
 =========================================  ==========  ===========  ============
 
+The sign-off command's timing of the third lane (``--only timing``) read setup 0.724 ns
+in func at slow, and hold 0.096 ns at fast in both func and shift, so the flow's figures
+lie 0.08 and 0.015 ns under sign-off's.
+
 With func timed alone, the worst setup endpoints of the merged timing, the SE and SCE pins
-behind scan_en, leave the repair. The tree stage's setup repair then took out the 1,473
-buffers that the placement's repair had put on the scan_en tree, since they no longer
-serve any timed path. The tree stage's own figure is that of the merged timing in the
-first two builds and of func in the third. scan_en is held in both modes, in the flow as at sign-off, and is not
-timed. In the merged timing it misses by 2.15 ns, the route stage's report reads setup
--2.049 ns (TNS -2,133 ns) at slow, and the lane's slow view asks 2.42 to 2.92 ns of setup
-at scan_en, against 0.02 to 0.53 ns before. Hold cells fell by 45 only, since the scan
-paths into SCD are timed in func too.
+behind scan_en, leave the repair. The tree stage's setup repair then took out 1,473
+buffers, 1,258 of them from the scan_en buffer tree, which no longer serves a timed path.
+That tree had 1,766 buffers after placement and 850 after the tree stage, against 1,966 in
+the stock build. The tree stage's own figure is that of the merged timing in the first two
+builds and of func in the third. scan_en is held in both modes, in the flow as at
+sign-off, and is not timed. In the merged timing it misses by 2.15 ns, the route stage's
+report reads setup -2.049 ns (TNS -2,133 ns) at slow, and the lane's slow view asks 2.42
+to 2.92 ns of setup at scan_en, against 0.02 to 0.53 ns before. Hold cells fell by 45
+only, since the scan paths into SCD are timed in func too.
 
 Top
 ---
@@ -78,9 +83,10 @@ Top
 The top's tree and global route stages time the same two modes. On the new lane the top
 built to GDS, with setup at slow 0.979 ns after the tree and 0.992 ns after global route.
 Hold at fast was 0.100 ns in both modes after the tree, and 0.087 ns in func and 0.100 ns
-in shift after global route. The base top at d923bdd stopped after
-its tree stage on a loadless ``rebuffer7780`` left by the setup repair, so there is no top
-to compare with. Hold cells by region (``make hold-cells``):
+in shift after global route. The base top at d923bdd stopped after its tree stage on a
+loadless ``rebuffer7780`` left by the setup repair, so there is no top of the merged
+timing to compare with. The new stages built the top on the stock lane too (below). Hold
+cells by region (``make hold-cells``):
 
 ====================  ====  =====  ========  ====  =========
 Top database          All   Strip  Corridor  Hub   Elsewhere
@@ -97,21 +103,42 @@ Flat timing
 -----------
 
 The flat report now takes the gated branches of the hub and of every lane instance, each
-gate against the ungated registers of its clock in its own instance, at both corners. On
-this build, on placement estimates for both levels::
+gate against the ungated registers of its clock in its own instance, at both corners. There
+is no sign-off extraction of this build, so the report ran on placement estimates of both
+levels, and once more on the route stage's extraction of both levels, linked in under the
+names of the sign-off files (the report then calls it sign-off extraction). On the
+route stage's extraction::
 
-    flat timing: slow  gated branches pass, worst 0.069 ns of 0.15 over 98 gates
-    flat timing: fast  gated branches pass, worst 0.043 ns of 0.15 over 98 gates
+    flat timing: slow  link skew pass, worst 0.044 ns of 0.10
+    flat timing: slow  gated branches pass, worst 0.065 ns of 0.15 over 98 gates
+    flat timing: fast  link skew pass, worst 0.030 ns of 0.10
+    flat timing: fast  gated branches pass, worst 0.029 ns of 0.15 over 98 gates
 
 With ``FLAT_GATED_BAR=0.02`` both corners fail (``worst 0.069 ns of 0.02``, ``worst 0.043
-ns of 0.02``). The link skew fails on the same build at both corners::
+ns of 0.02``, on estimates). On the estimates the link skew fails at both corners::
 
     flat timing: slow  link skew FAIL, worst 0.131 ns of 0.10
     flat timing: fast  link skew FAIL, worst 0.122 ns of 0.10
 
-Lanes 2 and 3 capture 0.11 ns after the hub launches and launch 0.12 to 0.13 ns after it
-captures. The lanes' trees are 0.09 ns longer, and the top's lane latency step already gave
-each lane its smallest buffer. This is a miss of this build.
+There lanes 2 and 3 capture 0.11 ns after the hub launches. The route stage's lane
+latency step, on its own extraction, put every lane's lead within -0.022 to +0.032 ns, and
+the flat report agrees on that extraction. As in run P7, the estimates put the clock nets'
+load wrong, so the estimated figure is not taken as a miss of the layout, but only
+sign-off's extraction can settle it.
+
+For comparison, the top was built once more with the same stages on the lane of the stock
+tree and merged timing. On the route stage's extraction:
+
+=================================  ===============  ===============
+Flat, route stage's extraction     Stock lane       Lane of T20
+=================================  ===============  ===============
+Link skew, slow / fast (ns)        0.089 / 0.056    0.044 / 0.030
+Gated branches, slow / fast (ns)   0.092 / 0.030    0.065 / 0.029
+Setup, func, slow (ns)             0.162            0.643
+Hold, func and shift, fast (ns)    0.060            0.081
+Top hold cells, tree /             562 / 741 /      742 / 941 /
+global route / route               1599             1842
+=================================  ===============  ===============
 
 Release 2.0 repair cells
 ------------------------
@@ -148,5 +175,7 @@ Open
   placement (run T14).
 - The stage stamps do not list the two new shared scripts, so a change to them alone
   does not rebuild a stage.
-- Link skew misses the 0.10 ns bar at both corners on this build.
-- No sign-off run, and no flat timing on sign-off parasitics.
+- On placement estimates the link skew misses the 0.10 ns bar at both corners. It passes
+  on the route stage's extraction.
+- No sign-off run but the lane's timing of the third build, and no flat timing on sign-off
+  parasitics.
