@@ -631,6 +631,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table)
      - 0 (router)
      - kept: sign-off over flow capacitance, clock nets 0.926 to 0.994, signal nets 0.973 to 0.992, trunks 0.860 to 0.875 (rules of one width); the flow's slow leads 0.002 to 0.019 ns above sign-off's, was 0.026 to 0.044
+   * - T20
+     - (40efe9c)
+     - lane, tree stage with the gates' trees first; lane and top, tree and global route stages timing func and shift apart; flat report on placement estimates
+     - lane func +0.643 (flow's extraction, routed; +0.162 before); scan_en -2.146 in the merged timing, held in both modes
+     - 0 (func)
+     - lane +0.081 func and shift (flow, routed); top +0.087 func, +0.100 shift after global route
+     - top 9 (global route)
+     - 0 (router)
+     - flat on the route stage's extraction: gated branches 0.065 / 0.029 ns of 0.15 (98 gates), link skew 0.044 / 0.030 ns of 0.10, pass; on placement estimates link skew FAIL (0.131 / 0.122 ns); not signed off
 
 Records:
 
@@ -662,3 +671,4 @@ Records:
 - r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels
 - w1_power_census.rst: power by class and the idle free-running flops of release 2.0, by register group
 - c2_extraction_correlation.rst: why the flow's extraction gave more capacitance than sign-off's, the engine that follows sign-off, and the lanes' leads on both
+- t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
