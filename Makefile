@@ -23,7 +23,7 @@ LANE_TEST ?= sh tb/run_lane.sh 12 && sh tb/run_lane.sh 16
 # command changes, whatever the files' dates.
 STAMP = $(PYTHON) flow/common/stamp.py
 LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/vias.tcl flow/common/tracks.tcl \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(LANE_SDC) $(TOOL_FILES)
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \

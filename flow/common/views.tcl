@@ -2,6 +2,8 @@
 # One corner a session, because a session with several corners writes the
 # slow clock-to-output into every view. The SDC is read without its driving
 # cells, which the model would otherwise count into every arc.
+# scan_en and test_mode are left free, unlike the stages, so that the views carry the
+# arcs of both modes for the top's shift timing.
 set ::env(SDC_NO_DRIVING_CELL) 1
 set results $::env(RESULTS_DIR)
 read_db $results/4_place.odb

@@ -1,7 +1,8 @@
 set results $::env(RESULTS_DIR)
 read_db $results/3_gpl.odb
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 set block [ord::get_db_block]
 

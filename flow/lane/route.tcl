@@ -2,7 +2,9 @@ set results $::env(RESULTS_DIR)
 read_db $results/7_grt.odb
 source $::env(FLOW_DIR)/lane/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
+add_shift_mode $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # DETAILED ROUTE
@@ -32,5 +34,6 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 set timing_report $results/route_timing.rpt
 source $::env(FLOW_DIR)/lane/report.tcl
+report_shift_hold $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/route_electrical.rpt
 report_design_area > $results/route_area.rpt

@@ -1,7 +1,8 @@
 set results $::env(RESULTS_DIR)
 read_db $results/3_gpl.odb
 source $::env(FLOW_DIR)/top/libraries.tcl
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]

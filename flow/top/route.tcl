@@ -3,7 +3,9 @@ read_db $results/7_grt.odb
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/margins.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/modes.tcl
+read_mode_sdc func $::env(SDC_FILE)
+add_shift_mode $::env(SDC_FILE)
 source $::env(FLOW_DIR)/top/parasitics.tcl
 source $::env(FLOW_DIR)/top/lane_latency.tcl
 read_lane_ports $results
@@ -74,6 +76,7 @@ if {$violations > 0} {
   foreach corner {slow fast} {
     write_corner_spef $results/route_hold.spef $corner $results/route_hold_$corner.spef
     read_spef -corner $corner $results/route_hold_$corner.spef
+    read_spef -corner shift_$corner $results/route_hold_$corner.spef
   }
   global_route -start_incremental
 
@@ -136,6 +139,7 @@ write_spef $results/final.spef
 foreach corner {slow fast} {
   write_corner_spef $results/final.spef $corner $results/final_$corner.spef
   read_spef -corner $corner $results/final_$corner.spef
+  read_spef -corner shift_$corner $results/final_$corner.spef
 }
 set output [open $results/lane_latency_routed.rpt a]
 puts $output "\nLeads on the final extraction"
@@ -143,6 +147,7 @@ report_lane_leads $output
 close $output
 set timing_report $results/route_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
+report_shift_hold $timing_report
 source $::env(FLOW_DIR)/top/trunks.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/route_electrical.rpt
 report_design_area > $results/route_area.rpt

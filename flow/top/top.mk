@@ -9,7 +9,7 @@ TOP_RTL = rtl/ixr_pkg.sv $(filter-out rtl/ixr_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TOP_SDC = constraints/ixr.sdc
 TOP_STAMP = $(PYTHON) flow/common/stamp.py
 TOP_FLOW = flow/top/libraries.tcl flow/top/parasitics.tcl flow/common/vias.tcl flow/common/libraries.tcl \
-  flow/common/tracks.tcl $(TOP_SDC) $(TOOL_FILES)
+  flow/common/tracks.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(TOP_SDC) $(TOOL_FILES)
 TOP_LANE_VIEWS = $(LANE)/ixr_lane.lef $(LANE)/ixr_lane_slow.lib
 TOP_ENV = FLOW_DIR=flow RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_RESULTS)/ixr.v \
   SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE) LEVEL=ixr
