@@ -11,3 +11,10 @@ gds = "build/ixr/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 122.0
+
+# MEETING RUNS
+# Requests that meet at the registers and the sweep starts, judged from the interface.
+[[extra_bench]]
+top = "ixr_meet_tb"
+files = ["tb/ixr_meet_tb.sv"]
+plusargs = ["+test=hresetn_commits", "+test=code_meetings", "+test=status_meeting"]

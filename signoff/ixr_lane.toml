@@ -82,3 +82,12 @@ to_ns = "lane_peak_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 26.0
+
+# MEETING RUNS
+# Requests that meet at the registers and the sweep starts, judged from the interface.
+[[extra_bench]]
+top = "ixr_meet_tb"
+files = ["rtl/ixr.sv", "rtl/ixr_collect.sv", "rtl/ixr_core_config.sv", "rtl/ixr_detect.sv", "rtl/ixr_dispatch.sv",
+         "rtl/ixr_mbist.sv", "rtl/ixr_monitor.sv", "rtl/ixr_regs.sv", "rtl/ixr_sram_512x32.sv", "rtl/ixr_sync.sv",
+         "rtl/ixr_tap.sv", "tb/ixr_meet_tb.sv"]
+plusargs = ["+test=hresetn_commits", "+test=code_meetings", "+test=status_meeting"]
