@@ -124,13 +124,13 @@ def benches(config):
     return rtl, found
 
 
-def build(folder, rtl_folder, rtl, top, files):
+def build(folder, rtl_folder, rtl, top, files, digest):
     folder.mkdir(parents=True, exist_ok=True)
     sources = [str(rtl_folder / Path(name).name) for name in rtl] + [str(ROOT / name) for name in files]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
                "-DFUNCTIONAL", "--Mdir", str(folder), "-o", top, "--top-module", top,
                str(KIT / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"), str(ROOT / "tb/ixr_sram_models.sv"),
-               str(ROOT / "tb/cells/sg13g2_slgcp_1.v")] + sources
+               str(ROOT / "tb/cells/sg13g2_slgcp_1.v")] + sources + ([str(ROOT / "tests/port_digest.sv")] if digest else [])
     with open(folder / "build.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             raise SystemExit(f"build of {top} failed, see {folder / 'build.log'}")
@@ -151,7 +151,8 @@ def run(binary, plusargs, survivor, log):
     text = Path(log).read_text()
     passed = (code == 0 and "BENCH PASS" in text.splitlines()
               and not any(word in text for word in ("BENCH FAIL", "$error", "Assertion failed", "%Error")))
-    return passed, time.monotonic() - start
+    digest = re.search(r"PORT DIGEST (\w+)", text)
+    return passed, time.monotonic() - start, digest.group(1) if digest else None
 
 
 def main():
@@ -160,6 +161,8 @@ def main():
     parser.add_argument("--only", nargs="*", help="survivors to run (default: those of the configuration)")
     parser.add_argument("--clean", action="store_true", help="also run every bench with no survivor on")
     parser.add_argument("--top", help="only the bench of this top")
+    parser.add_argument("--digest", action="store_true",
+                        help="compare each survivor's outputs with the clean run's, edge by edge")
     parser.add_argument("--out", default="build/hand_mutants")
     parser.add_argument("-j", type=int, default=4)
     arguments = parser.parse_args()
@@ -177,7 +180,7 @@ def main():
     for top, files, runs in found:
         if arguments.top and top != arguments.top:
             continue
-        binary = build(out / top, out / "rtl", rtl, top, files)
+        binary = build(out / top, out / "rtl", rtl, top, files, arguments.digest)
         for survivor in survivors:
             for plusargs in runs:
                 jobs.append((survivor, top, plusargs, binary))
@@ -193,17 +196,20 @@ def main():
             results[futures[future]] = future.result()
 
     failed_clean = False
+    clean = {(top, plusargs): result[2] for (name, top, plusargs, _), result in results.items() if not name}
     for survivor in survivors:
-        caught = [(top, plusargs) for (name, top, plusargs, _), (passed, _) in results.items()
-                  if name == survivor and not passed]
-        seconds = sum(elapsed for (name, _, _, _), (_, elapsed) in results.items() if name == survivor)
+        mine = {key: value for key, value in results.items() if key[0] == survivor}
+        caught = [f"{top}:{plusargs}" for (_, top, plusargs, _), (passed, _, _) in mine.items() if not passed]
+        seconds = sum(elapsed for _, elapsed, _ in mine.values())
         if not survivor:
             failed_clean = bool(caught)
-            verdict = "clean: " + ("FAIL " + " ".join(f"{top}:{plusargs}" for top, plusargs in caught)
-                                   if caught else "every run passes")
+            verdict = "clean: " + ("FAIL " + " ".join(caught) if caught else "every run passes")
         else:
-            verdict = f"{survivor}: " + ("fails in " + " ".join(f"{top}:{plusargs}" for top, plusargs in caught)
-                                         if caught else "survives every run")
+            verdict = f"{survivor}: " + ("fails in " + " ".join(caught) if caught else "survives every run")
+            if arguments.digest and clean:
+                differ = [f"{top}:{plusargs}" for (_, top, plusargs, _), (_, _, digest) in mine.items()
+                          if digest is None or digest != clean.get((top, plusargs))]
+                verdict += ", outputs differ in " + " ".join(differ) if differ else ", same outputs at every edge"
         print(f"{verdict}  ({seconds:.0f} s of runs)")
     return 1 if failed_clean else 0
 
