@@ -506,6 +506,15 @@ module ixr_meet_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
+    // every sweep since the core reset has left vid
+    wait_out(1.0e6);
+    #(SNAPSHOT_NS);
+    begin
+      logic [31:0] sweeps;
+      ahb_read(REG_SWEEPS, sweeps);
+      expect_equal("SWEEPS", sweeps, 32'(sweeps_sent));
+    end
+
     if (errors == 0 && checks == 0) begin
       fail("no check was made");
     end
