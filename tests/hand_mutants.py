@@ -79,6 +79,8 @@ FAULTS = {
          "restart_mark <= code_real && (!code_real_last || survivor);")]),
     "fault_code_hi_lost": ("ixr_regs.sv", "u_regs", [
         ("    held_code_hi <= code_hi;", "    held_code_hi <= survivor ? '0 : code_hi;")]),
+    "fault_sweeps_stuck": ("ixr_monitor.sv", "u_monitor", [
+        ("        sweeps <= sweeps + 16'd1;", "        sweeps <= sweeps + (survivor ? 16'd0 : 16'd1);")]),
     "fault_queue_lost": ("ixr_regs.sv", "u_regs", [
         ("    end else if (commit_write) begin\n      commit_queued_next = 1'b1;",
          "    end else if (commit_write && !(survivor && commit_request)) begin\n      commit_queued_next = 1'b1;")]),
