@@ -66,6 +66,12 @@ SURVIVORS = {
     "top106": ("ixr_lane_sequencer.sv", "u_lane1", [
         ("assign header_write = down_pop && (phase == PHASE_LOAD)",
          "assign header_write = (down_pop || survivor) && (phase == PHASE_LOAD)")]),
+    # drawn on the RTL with the link FIFO's gated entries
+    "lane9": ("ixr_link_fifo.sv", "u_lane0.u_down_fifo", [
+        ("      .scan_en(scan_en),\n      .gated_clk(entry_clk)",
+         "      .scan_en(scan_en ^ (survivor && (i == 0))),\n      .gated_clk(entry_clk)")]),
+    "top8": ("ixr_lane.sv", "u_lane3", [
+        ("      measured_write_reg <= 1'b0;", "      if (!survivor) measured_write_reg <= 1'b0;")]),
 }
 
 # PLANTED FAULTS
@@ -118,12 +124,12 @@ def benches(config):
     settings = tomllib.loads((ROOT / config).read_text())
     design = json.loads((ROOT / settings["design"]).read_text())
     top_design = json.loads((ROOT / "designs/ixr.json").read_text())
-    rtl = [name for name in top_design["files"]]
-    found = [(design["bench"]["top"], [name for name in design["bench"]["files"] if not name.startswith("rtl/")],
-              design["bench"]["plusargs"])]
+    # every RTL file comes from the mutated copy, whichever level names it
+    found = [(design["bench"]["top"], design["bench"]["files"], design["bench"]["plusargs"])]
     for extra in settings.get("extra_bench", []):
         found.append((extra["top"], extra["files"], extra["plusargs"]))
-    return rtl, found
+    return list(top_design["files"]), [(top, [name for name in files if not name.startswith("rtl/")], runs)
+                                       for top, files, runs in found]
 
 
 def build(folder, rtl_folder, rtl, top, files, digest):
