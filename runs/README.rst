@@ -613,6 +613,15 @@ working tree that this commit then took in.
      - 4 (router and gcell table, pending)
      - 0 (sign-off, both levels; extra rules 0 on both)
      - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.0; 80 min 6 s
+   * - B7
+     - (2998144)
+     - unit, the eleven survivors of release 2.0 planted by hand with an output digest, the three meeting runs of ixr_meet_tb, and the sign-off's mutant check of both levels
+     - every survivor passes all 15 runs with the same outputs at every clock edge; queued and own commits after hresetn, real-to-real and thresholds-only meetings and a STATUS event in a W1C's cycle pass
+     - 
+     - 
+     - 
+     - 
+     - 3 meeting runs in 2.0 s, each failing on its planted wrong answer; lane mutants pass with 6 survivors (one new, FIFO entry 0's gate)
 
 Records:
 
@@ -642,3 +651,4 @@ Records:
 - p7_lane_latency.rst: why the lanes' clock latency missed at the slow corner, and its sizing on extracted wires
 - r6_record20.rst: the record run of release 2.0 after the lane latency change
 - r7_release20.rst: the release run of release 2.0 and the extra DRC rules on both levels
+- b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
