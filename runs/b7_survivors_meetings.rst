@@ -3,7 +3,7 @@ B7: the survivors of release 2.0 and the meeting runs
 
 The mutant check of release 2.0 left five survivors in the lane configuration and six in
 the top's. We planted each of them by hand in a copy of the RTL, in the lane instance that
-the sign-off had mutated, and ran the twelve runs with it. A digest of every output of
+the sign-off had mutated, and ran the twelve runs and the three meeting runs with it. A digest of every output of
 ``ixr`` at every clock edge was compared with the run on the unchanged RTL. No survivor
 changes a single output in any run, and by reading none can change one with a stream that
 the interface allows, so none of them got a new check. The reasons are given below for
@@ -98,7 +98,7 @@ number.
 Four of them show at the lane's own ports: lane111 on status[0] in every sweep, and
 lane25, lane103 and top106 with a down stream that the hub never sends. A check at the
 lane ports would have to reach inside ``dut``, which the sign-off's bench rule forbids
-(its design check ``bench/inside``), so they stay survivors of the lane configuration.
+(its design check ``bench/inside``), so they stay survivors.
 
 Runs on the hand-planted survivors
 ----------------------------------
