@@ -640,6 +640,15 @@ working tree that this commit then took in.
      - top 9 (global route)
      - 0 (router)
      - flat on the route stage's extraction: gated branches 0.065 / 0.029 ns of 0.15 (98 gates), link skew 0.044 / 0.030 ns of 0.10, pass; on placement estimates link skew FAIL (0.131 / 0.122 ns); not signed off
+   * - B7
+     - (2998144)
+     - unit, the eleven survivors of release 2.0 planted by hand with an output digest, the three meeting runs of ixr_meet_tb, and the sign-off's mutant check of both levels
+     - every survivor passes all 15 runs with the same outputs at every clock edge; queued and own commits after hresetn, real-to-real and thresholds-only meetings and a STATUS event in a W1C's cycle pass
+     - 
+     - 
+     - 
+     - 
+     - 3 meeting runs in 2.0 s, each failing on its planted wrong answer; lane mutants pass with 6 survivors (one new, FIFO entry 0's gate)
 
 Records:
 
@@ -672,3 +681,4 @@ Records:
 - w1_power_census.rst: power by class and the idle free-running flops of release 2.0, by register group
 - c2_extraction_correlation.rst: why the flow's extraction gave more capacitance than sign-off's, the engine that follows sign-off, and the lanes' leads on both
 - t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
+- b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
