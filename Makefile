@@ -81,7 +81,7 @@ do-lane-p12:
 
 # LANE LAYOUT
 floorplan-lane: synth-lane
-	$(STAMP) $(LANE)/1_floorplan.stamp $(LANE)/synth/stamp flow/lane/floorplan.tcl $(LANE_FLOW) \
+	$(STAMP) $(LANE)/1_floorplan.stamp $(LANE)/synth/stamp flow/lane/floorplan.tcl flow/lane/pin_positions.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-floorplan-lane
 
 pdn-lane: floorplan-lane

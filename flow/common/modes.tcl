@@ -39,3 +39,47 @@ proc report_shift_hold {report_file} {
   }
   close $output
 }
+
+# TEST NETS IN FUNC
+# scan_en and test_mode are constants in func, and setup repair took their buffer trees
+# apart there: at the top it left a buffer of the scan_en tree driving nothing. Their nets
+# and buffers are kept out of setup repair; repair_design still sizes the trees.
+proc test_tree {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  set queue {}
+  foreach name {scan_en test_mode} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      lappend insts $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+proc keep_test_tree {keep} {
+  lassign [test_tree] nets insts
+  foreach net $nets {
+    $net setDoNotTouch $keep
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch $keep
+  }
+  puts "test nets: [llength $nets] nets and [llength $insts] buffers [expr {$keep ? {kept out of} : {back in}}] repair"
+}

@@ -43,7 +43,9 @@ read_mode_sdc func $::env(SDC_FILE)
 # routed, so hold is padded to 0.1 ns, in func and shift.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.4
+keep_test_tree 0
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -80,15 +80,16 @@ $channel setSoft
 
 # PINS
 # Port pins gather at the southeast corner: the streams on the east edge,
-# clock, reset, test, status and BIST on the south edge.
-set stream_ports [get_ports {down_* up_*}]
-set south_ports [get_ports {clk rst_n scan_en test_mode scan_in[*] scan_out[*] status[*] bist_*}]
-if {[llength $stream_ports] + [llength $south_ports] != [llength [get_ports *]]} {
-  error "floorplan: ports without a side"
+# clock, reset, test, status and BIST on the south edge. Every pin stands where release
+# 2.0 had it, since the top's channels, link routes and overflow were worked out on those
+# places. The pin placer orders pins by the netlist, so a change of the lane's logic would
+# otherwise move them along their edge.
+source $::env(FLOW_DIR)/lane/pin_positions.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] ne "FIRM"} {
+    error "floorplan: [$bterm getName] has no place"
+  }
 }
-set_io_pin_constraint -pin_names $stream_ports -region right:10-250
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$die_width - 400}] [expr {$die_width - 10}]]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
 
 # SCAN FLOPS
 source $::env(FLOW_DIR)/common/scan_swap.tcl

@@ -18,7 +18,9 @@ global_route -congestion_report_file $results/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.4
+keep_test_tree 0
 detailed_placement
 global_route -end_incremental
 

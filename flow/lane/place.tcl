@@ -39,7 +39,9 @@ detailed_placement
 # capacitance raised 12%, read the worst register path 0.44 ns worse than sign-off, and the
 # top takes the view's minimum period (8.79 ns against 8.695 with no margin).
 estimate_parasitics -placement
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.4
+keep_test_tree 0
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -223,7 +223,9 @@ read_mode_sdc func $::env(SDC_FILE)
 # them the global route stage added another 439 hold cells, against 290 without (run T15).
 estimate_parasitics -placement
 repair_design
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.05
+keep_test_tree 0
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -placement

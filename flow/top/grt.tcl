@@ -23,7 +23,9 @@ write_gcells $results/grt_gcells.csv
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 20
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.0
+keep_test_tree 0
 detailed_placement
 global_route -end_incremental
 

@@ -34,7 +34,9 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 detailed_placement
 estimate_parasitics -placement
+keep_test_tree 1
 repair_timing -setup -setup_margin 0.05
+keep_test_tree 0
 detailed_placement
 
 # ANTENNA DIODES
