@@ -855,17 +855,24 @@ the ratio of the corners' scaling of extraction, though the layout tool's estima
 that value at the slow corner too, so the step's slow estimates come out light. And the
 repairs, hold cells and routes after
 the tree moved the leads by a further 0.02 to 0.07 ns at the slow corner. The route stage
-corrects both on extracted wires. Its target at the slow corner is a lead of 0.03 ns, not
-zero: sign-off's extraction gives the top's clock nets less capacitance than the flow's
-(median 7% over the clock nets of 5 fF or more, 16% on the trunks), which puts the hub's link registers 0.03 ns
-earlier against the lanes' port registers at the slow corner and 0.003 ns at the fast one.
+corrects both on extracted wires. Its target at the slow corner is a lead of 0.01 ns. In
+release 2.0 it was 0.03 ns, because the flow's extraction then gave the top's clock nets
+7% more capacitance than sign-off's (16% on the trunks). The cause was the router's
+default extraction engine, which keeps coupling to neighbours beyond the kit's minimum
+spacing where the kit's tables give none, and the clock nets run at double spacing. From
+release 2.1 the flow extracts with the engine that reads the tables as sign-off's
+extractor does, and the clock nets then agree within 1% (run C2). What is left is on the
+trunks, whose double width the kit's rules of one width per layer do not know: sign-off
+gives them 0.875 of the flow's capacitance and 1.48 times its resistance, which reads the
+leads 0.011 ns lower at the slow corner on average.
 Release 1.1's and run R5's lane buffers, sized at the tree stage alone, left lane 0's port
 registers 0.114 ns late at the slow corner.
 
 Flat timing reports, for each lane and direction, the mean skew between the hub's link
 registers and the lane's port registers, and for each clock gate the mean arrival of its
-registers against the ungated registers of its clock. Each link skew must be within
-0.10 ns at both corners, and each gated branch within 0.15 ns at the fast corner.
+registers against the ungated registers of its clock in the same level and lane. Each link
+skew must be within 0.10 ns at both corners, and each gated branch, the lanes' included,
+within 0.15 ns at both corners.
 
 I/O budgets
 ~~~~~~~~~~~
@@ -1154,3 +1161,37 @@ from an order stage that was itself loaded in the cycle before that, from the sa
 words and cell as without the gates. Every flag that enters the queue is therefore
 unchanged, and so are the queue, the run builder and the interval lists at the lane ports.
 Between cells the two stages now hold instead of following the history read registers.
+
+Timing modes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.0 the flow left scan_en and test_mode free and timed them at the core
+clock, so that the shift paths got hold repair in the same pass. The new gates' SCE pins
+are reached by scan_en a gate and a buffer level before the flops' SE pins, and the
+merged timing would have asked 2.4 to 2.9 ns of setup at the lane's scan_en pin (run T20).
+From release 2.1 the flow times the two modes that sign-off times:
+
+- func, with scan_en and test_mode at 0, is read in every stage that places or repairs,
+  and setup is repaired in func alone.
+- shift, with both at 1 and every clock at 40 ns, gets scenes of its own on the same
+  libraries after the setup repair, and hold is repaired in both modes at the tree and
+  global route stages and on the extracted wires of the top's route stage. The stage
+  reports give the hold slack of shift at both corners.
+- scan_en and test_mode are constants in both modes, so no setup is asked of them. Their
+  buffer trees are kept out of setup repair, which had taken the scan_en tree apart in
+  func and left a buffer of it driving nothing at the top. repair_design still sizes them.
+- The lane's timing views are written with both pins free, so that they carry the arcs of
+  both modes for the top's shift timing.
+
+Trees and lane pins
+~~~~~~~~~~~~~~~~~~~
+
+The lane builds its gated trees ahead of the root's, as the top does, so that the root's
+tree takes each gate with the delay of its own tree. The flat timing judges the gated
+branches of both levels, every lane instance included, at both corners.
+
+The lane's pins stand where release 2.0 had them. The pin placer orders the pins of an edge
+by the netlist, and the gated lane moved 67 of them along the east and south edges, which
+crossed the links in the corridor beside lane 0. The places are a generated list
+(``flow/lane/pin_positions.tcl``, from release 2.0's lane abstract), and the floorplan
+fails on a signal pin without a place.
