@@ -104,6 +104,34 @@ if {$violations > 0} {
   incr calls
 }
 
+# CAPACITANCE AND SLEW ON THE ROUTED WIRES
+# The repair above sizes its buffers on the incremental global route. One of them, a
+# buf_1 on a 460 um net in the corridor, met its 300 fF limit there and missed it by 3% on
+# the detailed wires (run R8). The routed wires are extracted once more, and a pin over its
+# capacitance or slew limit gets another repair and routing call.
+if {[router_violations $results/route_drc.rpt] > 0} {
+  puts "routed wires not checked for capacitance and slew: the route has violations"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/route_check.spef
+  foreach corner {slow fast} {
+    write_corner_spef $results/route_check.spef $corner $results/route_check_$corner.spef
+    read_spef -corner $corner $results/route_check_$corner.spef
+    read_spef -corner shift_$corner $results/route_check_$corner.spef
+  }
+  set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  puts "pins over their capacitance or slew limit on the routed wires: $electrical"
+  if {$electrical > 0} {
+    global_route -start_incremental
+    repair_design -cap_margin 10
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+      -output_drc $results/route_drc.rpt -droute_time_limit 600 -verbose 1
+    incr calls
+  }
+}
+
 # Later calls reroute nets after the antenna repair, so a net can break a ratio again, as
 # net7346 on Metal5 did. Such nets get their diodes and one more call.
 if {[check_antennas] > 0} {
