@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before the design work, each time on the requirements and the
 plan alone. Each review worked concrete cases through the plan and reported only faults
 that it could show with a failing case. The first review gave findings R1 to R15 and the
-second S1 to S5; the reviews of the respin and power recovery plans follow. The plan and the specification carry every fix below.
+second S1 to S5; the reviews of the respin and power recovery plans follow. The plan and
+the specification carry every fix below.
 
 A finding is serious when it loses or corrupts data, hangs the unit or misses a target of
 the specification, and minor when it fails only in a corner case or in the plan's own
