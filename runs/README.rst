@@ -649,6 +649,24 @@ working tree that this commit then took in.
      - 
      - 
      - 3 meeting runs in 2.0 s, each failing on its planted wrong answer; lane mutants pass with 6 survivors (one new, FIFO entry 0's gate)
+   * - P8
+     - (c9a806d)
+     - lane and top, first layouts of the gated RTL with timing modes in every stage; then the lane's pins at 2.0's places and the test nets kept out of setup repair (d9b3807)
+     - lane power 25.357 mW (sign-off power check)
+     - 
+     - 
+     - top 176 by the router, 578 gcell table (pins moved); 31 and 111 with 2.0's pins
+     - 0 (router)
+     - kept: pins from 2.0's abstract; the tree stage stopped once on a loadless scan_en buffer, fixed by keeping the scan_en and test_mode trees out of setup repair
+   * - R8
+     - d9b3807
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone
+     - lane +1.106, top +1.211, flat +1.065 (sign-off extraction)
+     - 0
+     - lane +0.076, top +0.135, flat +0.061
+     - 31 by the router, 111 gcell table (pending)
+     - 0 (sign-off, both levels)
+     - lane SIGNOFF PASS (29 checks), top FAIL on electrical (max_cap8688/X 310.5 fF against 300); lane 25.46 mW, block 114.23 mW; every project check passed; 74 min 40 s
 
 Records:
 
@@ -682,3 +700,4 @@ Records:
 - c2_extraction_correlation.rst: why the flow's extraction gave more capacitance than sign-off's, the engine that follows sign-off, and the lanes' leads on both
 - t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
+- r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
