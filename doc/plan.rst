@@ -1162,6 +1162,28 @@ words and cell as without the gates. Every flag that enters the queue is therefo
 unchanged, and so are the queue, the run builder and the interval lists at the lane ports.
 Between cells the two stages now hold instead of following the history read registers.
 
+Power at the composed peak
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the same workload and windows as release 2.0, the record run of release 2.1 (run R8)
+gives:
+
+=============================  ===================  ===================
+Class                          Lane, 2.0 / 2.1      Top's own, 2.0 / 2.1
+=============================  ===================  ===================
+Flops                          17.19 / 10.98 mW     14.17 / 6.02 mW
+Clock buffers                  5.96 / 6.40 mW       6.32 / 3.82 mW
+Clock gates                    0.03 / 0.10 mW       0.01 / 0.16 mW
+SRAMs                          4.53 / 4.52 mW       0.33 / 0.33 mW
+Hold cells and other logic     3.34 / 3.45 mW       2.09 / 2.06 mW
+Total                          31.05 / 25.46 mW     22.91 / 12.38 mW
+=============================  ===================  ===================
+
+The block draws 114.23 mW (147.11 mW in 2.0). The lane's clock buffers rose because its
+gated trees are now built ahead of the root's, each with buffers of its own. The idle
+flops on the free clock fell from 1,615 to 402 in a lane and from 2,250 to 636 in the top,
+most of them link and port registers that stay on the free clock.
+
 Timing modes in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
