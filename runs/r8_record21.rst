@@ -95,6 +95,21 @@ Top's global route, router / gcell table           4 / 4                   31 / 
 Mutants, lane all / control; top all / control     96.7 / 80; 93.3 / 80%   96.7 / 85; 96.7 / 75%
 =================================================  ======================  ======================
 
+Repair cells standing in each stage's database (instances named by the setup repair,
+``rebuffer``, and by the hold repair, ``hold``), counted on R8's build and on release
+2.0's (run R7's build, the same layout as R6); run T20 gives 2.0's insertions by stage
+from the logs::
+
+    level  stage        2.0 rebuffer  2.0 hold   2.1 rebuffer  2.1 hold
+    lane   placement        4,594          2        3,310          4
+    lane   tree             4,678        613        3,304      1,228
+    lane   global route     4,704      1,755        3,304      2,987
+    lane   route            4,704      1,755        3,304      2,987
+    top    placement        3,294          6        2,656          5
+    top    tree             3,134        294        2,526        596
+    top    global route     3,134        385        2,526        731
+    top    route            3,134        910        2,526      1,775
+
 The hold cells roughly doubled at both levels. The gated flops' branches end later than
 the free registers beside them, and the route stage's hold repair now covers shift's
 scenes too; at the top 1,044 of them came in that repair, the last endpoint padded being
