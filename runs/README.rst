@@ -668,6 +668,16 @@ working tree that this commit then took in.
      - 0 (sign-off, both levels)
      - lane SIGNOFF PASS (29 checks), top FAIL on electrical (max_cap8688/X 310.5 fF against 300); lane 25.46 mW, block 114.23 mW; every project check passed; 74 min 40 s
 
+   * - R9
+     - 0917c9f
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone
+     - lane +1.106, top +1.211, flat +1.065 (sign-off extraction)
+     - 0
+     - lane +0.076, top +0.135, flat +0.061
+     - 31 by the router, 111 gcell table (pending)
+     - 0 (sign-off, both levels)
+     - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.1; 73 min 59 s
+
 Records:
 
 - l1_choice_of_p.rst: the value of P from the first synthesis
@@ -701,3 +711,4 @@ Records:
 - t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
+- r9_release21.rst: the release run of release 2.1 and the extra DRC rules on both levels
