@@ -208,9 +208,13 @@ signoff:
 
 # The top's DRC with the kit's extra rules, which the routine and release runs leave out
 # for time, on the GDS that make gds-top wrote. The configuration is the committed one
-# with the extra rules turned on.
+# with the extra rules turned on. It runs after make signoff on the same build: the
+# sign-off command takes a lane whose own run passed DRC and LVS on the same GDS as a
+# black box, and without that run it checks the lanes flat, with the kit's SRAMs inside
+# them (run R9D).
 DRC_EXTRA_CONFIG ?= signoff/ixr.toml
 drc-extra:
+	@test -s build/signoff/ixr_lane/report.json || { echo "drc-extra: no sign-off run of the lane in build/signoff/ixr_lane; run make signoff first"; exit 1; }
 	mkdir -p build/signoff/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/ixr_top.toml > build/signoff/config/ixr_top_extra.toml
 	grep -qx "extra_rules = true" build/signoff/config/ixr_top_extra.toml
