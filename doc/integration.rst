@@ -5,10 +5,12 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts in the runs table. Release 2.0 rebuilt both levels
-from RTL; its record run R6 (``make signoff`` at commit 75a8614) gave the grid, power, tap
-and scan figures below. Outline and pin figures are release 1.0's (runs R1T and R1L), which
-release 2.0 keeps: the outlines, the partitions and the top's pins did not move.
+Figures come from the routed layouts in the runs table. Release 2.1 (commit 0917c9f)
+rebuilt both levels from RTL; its release run R9 and run R10, which repeated R9 on a
+rebuild of the same commit with the same figures, gave the grid, power, tap and scan
+figures below (R10's peak report). Outline and pin figures are release 1.0's (runs R1T
+and R1L), which releases 2.0 and 2.1 keep: the outlines, the partitions and the top's pins
+did not move.
 The peak-load figures are printed by ``make peak-report``.
 
 Outline
@@ -142,7 +144,7 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R6.
+R10.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
@@ -173,52 +175,53 @@ each 10 um tap.
 =====  =====================  ===============  =======================
 Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
 =====  =====================  ===============  =======================
-VDD    west (1, 662)          32.2 mA          40.3 mA
-VDD    west (1, 1,742)        32.6 mA          40.7 mA
-VDD    west (1, 2,882)        26.8 mA          33.4 mA
-VDD    south (2,293.65, 62)   16.9 mA          21.1 mA
-VDD    south (2,867.07, 62)   14.1 mA          17.7 mA
-VSS    west (1, 642)          32.9 mA          41.2 mA
-VSS    west (1, 1,782)        34.2 mA          42.8 mA
-VSS    west (1, 2,862)        27.4 mA          34.3 mA
-VSS    south (2,293.65, 42)   15.5 mA          19.4 mA
-VSS    south (2,867.07, 42)   12.5 mA          15.7 mA
+VDD    west (1, 662)          25.5 mA          31.9 mA
+VDD    west (1, 1,742)        26.6 mA          33.2 mA
+VDD    west (1, 2,882)        21.9 mA          27.4 mA
+VDD    south (2,293.65, 62)   11.5 mA          14.4 mA
+VDD    south (2,867.07, 62)    9.7 mA          12.1 mA
+VSS    west (1, 642)          25.8 mA          32.3 mA
+VSS    west (1, 1,782)        27.8 mA          34.8 mA
+VSS    west (1, 2,862)        22.5 mA          28.1 mA
+VSS    south (2,293.65, 42)   10.6 mA          13.2 mA
+VSS    south (2,867.07, 42)    8.5 mA          10.6 mA
 =====  =====================  ===============  =======================
 
-Run R6, from ``make peak-report`` on that run's current tables: the current in the grid's
-TopMetal2 node nearest each tap, for the 147.11 mW drawn at 1.20 V.
+Run R10, from ``make peak-report`` on that run's current tables: the current in the grid's
+TopMetal2 node nearest each tap, for the 114.23 mW drawn at 1.20 V.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
 runs. The drops are static, with ideal supplies at the taps.
 
-==========================================  =================  =================  =======
-Figure                                      VDD                VSS                Run
-==========================================  =================  =================  =======
-Power of one lane                           31.05 mW                              R6
-Power of the block, lanes included          147.11 mW                             R6
-Hub's window in the workload                115.84 to 124.54 us                   R6
-Drop inside a lane (limit 0.6%)             0.98 mV (0.08%)    0.99 mV (0.08%)    R6
-Drop at the top (limit 1.0%)                7.70 mV (0.64%)    6.91 mV (0.58%)    R6
-Worst summed drop, tap to a lane's cells    8.24 mV (0.69%),   7.28 mV (0.61%),   R6
-(bar 1.6%, 19.2 mV)                         lane 1             lane 1
-Drop left to the chip before the taps       10.96 mV           11.92 mV           R6
-==========================================  =================  =================  =======
+==========================================  =====================  =====================  =======
+Figure                                      VDD                    VSS                    Run
+==========================================  =====================  =====================  =======
+Power of one lane                           25.46 mW                                      R10
+Power of the block, lanes included          114.23 mW                                     R10
+Hub's window in the workload                115.84 to 124.54 us                           R10
+Drop inside a lane (limit 0.6%)             0.96 mV (0.08%)        1.12 mV (0.09%)        R10
+Drop at the top (limit 1.0%)                7.11 mV (0.59%)        6.80 mV (0.57%)        R10
+Worst summed drop, tap to a lane's cells    6.83 mV (0.57%),       6.19 mV (0.52%),       R10
+(bar 1.6%, 19.2 mV)                         lane 1                 lane 1
+Drop left to the chip before the taps       12.37 mV               13.01 mV               R10
+==========================================  =====================  =====================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
 measured peak because the drop scales with current. The last row is what remains of that
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-The lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries 75.7% of
-the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) in run R6, and the widest
-TopMetal2 strap 52.0%, so the chip's connection to each west tap must cover the full width
-of its strap.
+In run R10 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742)
+carries 61.8% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) and the widest
+TopMetal2 strap 42.3%, so the chip's connection to each west tap must cover the full width
+of its strap. The block's worst item is a Metal1 rail of the top in the corridor beside
+lane 0, at (1,705, 1,270), with 80.0% of the bar.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R6 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R9 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------
@@ -229,6 +232,11 @@ What the chip adds
 - The seal ring, which belongs to the chip's outline.
 - The front end in the notch. Its wires may meet the rx pins only from the notch.
 - The IDCODE manufacturer field, if the chip's TAP chain needs it.
+- A chip-level DRC with the kit's extra rules that reads the block flat sees the kit's
+  512x64 SRAM GDS inside the lanes: it draws 256 Metal1 pin shapes off the 5 nm grid, 3,072
+  over the twelve lane SRAMs, which rule 3.1 metal1_pin_Offgrid flags (run R9D). The lanes'
+  and the top's sign-off DRC take the kit's SRAMs, and at the top the lanes, as black
+  boxes, and find nothing.
 
 Hand-off views
 --------------

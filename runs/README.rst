@@ -678,6 +678,34 @@ working tree that this commit then took in.
      - 0 (sign-off, both levels)
      - SIGNED OFF at the release bars (lane 30, top 31 checks, record 37/37 and 38/38) with top-overflow pending; release 2.1; 73 min 59 s
 
+   * - R9D
+     - 0917c9f
+     - lane and top, the extra DRC rules on GDS rebuilt by make views from a fresh clone (4 layout threads), before any sign-off run on that build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 0 (862 rules); top 12,288 markers of metal1_pin_Offgrid
+     - lane PASS in 891 s at -j 6; top FAIL in 10,157 s at -j 8: with no lane run in the build the command checked the lanes flat, and every marker is a vertex of the 256 Metal1 pin shapes that the kit's 512x64 SRAM draws off the 5 nm grid, in each of the 12 lane SRAMs
+   * - R10
+     - 0917c9f
+     - lane and top, make signoff SIGNOFF_RELEASE=1 on R9D's build (the layouts kept by their stamps)
+     - lane +1.106, top +1.211, flat +1.065 (sign-off extraction)
+     - 0
+     - lane +0.076, top +0.135, flat +0.061
+     - 31 by the router, 111 gcell table (pending)
+     - 0 (sign-off, both levels)
+     - SIGNED OFF at the release bars, every figure R9's (lane 30, top 31 checks); the peak report's drop, EM and tap tables for the integration notes; 49 min 5 s
+   * - R10D
+     - 0917c9f
+     - top, make drc-extra SIGNOFF_JOBS=12 after R10 on the same build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules)
+     - PASS in 837 s (13 min 58 s wall); the lanes black boxes by their passing run of R10, the history SRAMs the kit's
+
 Records:
 
 - l1_choice_of_p.rst: the value of P from the first synthesis
@@ -711,4 +739,4 @@ Records:
 - t20_flow_modes.rst: the lane's gated trees first, func and shift in the back end, the gated branches of both levels in flat timing, and release 2.0's repair cells
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
-- r9_release21.rst: the release run of release 2.1 and the extra DRC rules on both levels
+- r9_release21.rst: the release run of release 2.1 (R9), the extra DRC rules on both levels (R9D, R10D) and the release run repeated on the rebuilt layout (R10)

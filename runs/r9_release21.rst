@@ -47,4 +47,60 @@ Tap currents at the composed peak (mA, at peak and at 1.25 times)::
          (2293.65, 42) 10.6 / 13.2                          (2867.07, 42) 8.5 / 10.6
 
 The run printed SIGNED OFF with the project item top-overflow open, as ``signoff/pending``
-lists it. The kit's extra DRC rules were run afterwards on this run's GDS (run R9D).
+lists it. R9's build folder did not outlive its session, so the extra DRC rules ran on a
+rebuild of the same commit (runs R9D and R10D below).
+
+R9D: the extra DRC rules before any sign-off run
+------------------------------------------------
+
+A fresh clone of 0917c9f with an empty build folder, ``make views`` at 4 layout threads,
+then ``make drc-extra-lane SIGNOFF_JOBS=6`` and ``make drc-extra SIGNOFF_JOBS=8`` side by
+side. The lane passed: 862 rules, 0 markers, 891 s. The top failed::
+
+    FAIL  drc          3 of 4 items passed, 10157 s
+            fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1651.13, 3229.56) in ixr, ...
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+
+With no run of the lane under ``build/signoff``, the sign-off command took the lanes' GDS
+as part of the top and checked it flat, the kit's 512x64 SRAMs inside them included; at
+the lane's own level the same SRAM is a black box. The markers are the 4 vertices of each
+of the 256 Metal1 pin shapes, 0.6 um square, that the kit's GDS of
+RM_IHPSG13_1P_512x64_c2_bm_bist draws off the 5 nm grid (the first at x = 1.471 um in the
+macro, which is x = 36.511 um in lane 0's estimate SRAM at the top), in each of the 12
+lane SRAMs: 256 x 4 x 12 = 12,288. They were counted with the layout library's Python
+module on the kit's GDS, and their eight rows of y match the SRAMs' places in the four
+lanes. None is a shape of the design. Release 2.0's R7D ran after its release run on the
+same build, which is why it did not meet this. ``make drc-extra`` now stops with a
+message when the lane's sign-off run is missing from the build (seen to fail in a clean
+checkout).
+
+R10: the release run again on R9D's build
+-----------------------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` in the same checkout. The stamps kept every layout
+stage, so the run judged R9D's layouts; wall time 49 min 5 s. It printed the summary of R9
+line for line (lane 30 and top 31 checks, slack, flat timing, EM 73.6% and 80.0%, summed
+drop 6.83 mV, power census, scan, BIST, reset, floorplan, overflow 31 and 111, hold cells)
+and ``make signoff: SIGNED OFF, open in signoff/pending: top-overflow``. Its peak report
+gives the tables that the integration notes take::
+
+    STATIC DROP (supply 1.20 V)
+    ixr_lane  VDD    0.96 mV  0.080%   0.6%
+    ixr_lane  VSS    1.12 mV  0.093%   0.6%
+    ixr       VDD    7.11 mV  0.592%     1%   diode_302 (1686, 1266.3)
+    ixr       VSS    6.80 mV  0.566%     1%   diode_302 (1686, 1270.08)
+    SUMMED DROP, worst: u_lane1 VDD 6.83 mV (35.6% of 19.20 mV), u_lane1 VSS 6.19 mV
+    EM, top: Metal1 80.0% (VSS rail at 1705.005, 1270.080), TopMetal1 61.8% (VDD 10 um
+    strap at 69.040, 1743.960), TopMetal2 42.3% (VSS 20 um strap at the west tap, 1777)
+
+R10D: the extra DRC rules after the release run
+-----------------------------------------------
+
+``make drc-extra SIGNOFF_JOBS=12`` after R10 on the same build::
+
+    PASS  drc          3 of 3 items passed, 837 s
+            note: black boxes, not checked inside: ixr_lane (passed in .../signoff/ixr_lane/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+
+862 rules, 0 markers, 13 min 58 s. With R9D's lane result (862 rules, 0 markers) the
+kit's extra rules find nothing on either level's release GDS of 2.1.

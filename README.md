@@ -11,8 +11,8 @@ BIST through an IEEE 1149.1 TAP.
 
 ![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The routed top of release 2.0 (the build of commit 75a8614, which run R6 rebuilt exactly,
-drawn from the routed DEF by `make routed-pictures`). The routed lane is
+The routed top of release 2.1 (the build of commit 0917c9f in run R9, drawn from the
+routed DEF by `make routed-pictures`). The routed lane is
 `doc/images/ixr_lane_routed.png`, the congestion map of the top's final global route
 `doc/images/ixr_congestion.png`, and the drop maps `doc/images/ixr_drop.png` and
 `doc/images/ixr_lane_drop.png`.
@@ -59,9 +59,23 @@ What changed, and why:
 From a fresh clone of d9b3807, `make signoff SIGNOFF_RECORD=1` (run R8) gave SIGNOFF PASS
 for the lane (29 checks) and failed the top on one pin's capacitance (310.5 fF against
 300 fF); every project check passed, and the figures went into `runs/signoff.csv`. The fix
-is the routed-wire check above (9af12f4). RELEASE_RUN_TEXT
+is the routed-wire check above (9af12f4).
 
-| Figure | Release 2.0 (R6, R7) | Release 2.1 (R8) |
+From a fresh clone of 0917c9f, `make signoff SIGNOFF_RELEASE=1` (run R9) gave SIGNOFF PASS
+at the release bars for the lane (30 checks) and the top (31 checks), with both power goals
+met, the record check 37 of 37 at the lane and 38 of 38 at the top, and every project check
+passing; top-overflow stays pending. The routed-wire check repaired R8's one pin, which
+moved the top's worst EM item, a Metal1 rail in the corridor beside lane 0, from 79.5% to
+80.0% of the bar; every other figure is R8's. The kit's extra DRC rules found nothing on
+either level's GDS of 0917c9f, rebuilt from a fresh clone (lane, run R9D; top after the
+release run on the same build, run R10D, which also repeated R9 exactly as run R10). The
+first try of the top's extra rules, before any sign-off run on the build, failed on 12,288
+off-grid markers of the kit's own SRAM pins inside the lanes, which the command checks
+flat when the lane has no run of its own (R9D); `make drc-extra` now stops without it.
+Release 2.1 is commit 0917c9f. Commits after it change documents, records, pictures and
+the extra-DRC target; the layout is the same.
+
+| Figure | Release 2.0 (R6, R7) | Release 2.1 (R8, R9) |
 |---|---|---|
 | Power at the composed peak, lane / block | 31.05 / 147.11 mW | 25.46 / 114.23 mW (goals 26.0 / 122) |
 | Top's own cells | 22.91 mW | 12.38 mW |
@@ -78,7 +92,7 @@ is the routed-wire check above (9af12f4). RELEASE_RUN_TEXT
 | Setup repair buffers standing, lane / top | 4,704 / 3,134 | 3,304 / 2,526 |
 | Synthesized cells (sign-off's count), lane / top | 19,761 / 15,311 | 17,244 / 10,827 |
 | Lane utilization, routed | 53.6% | 53.9% |
-| EM worst, lane / top | 59.3% / 75.7% | 73.6% (Metal1) / 79.5% (Metal1 in the corridor) |
+| EM worst, lane / top | 59.3% / 75.7% | 73.6% (Metal1) / 80.0% (Metal1 in the corridor; R8 79.5%) |
 | Static drop, worst sum | 8.24 mV | 6.83 mV |
 | Top's global route, router's total / gcell table | 4 / 4 | 31 / 111 |
 
@@ -214,51 +228,53 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 ## Targets and measured results
 
-Figures are those of run R8, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
-d9b3807 (`runs/README.rst`, recorded in `runs/signoff.csv`; record `runs/r8_record21.rst`),
-except the top's electrical check, which R8 failed and which is the release run's (RUN_R9).
-Testbench figures are the sign-off command's bench in the same runs. Release 2.0's figures
-are in that release's commit.
+Figures are those of run R9, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit
+0917c9f, release 2.1 (`runs/README.rst`; record `runs/r9_release21.rst`), which judged them
+at the release bars against the figures that run R8 (`make signoff SIGNOFF_RECORD=1` from a
+fresh clone of d9b3807; record `runs/r8_record21.rst`) wrote into `runs/signoff.csv`. R9's
+figures are R8's except the top's EM worst and its electrical check, which R8 failed.
+Testbench figures are the sign-off command's bench in the same run, the design's own bench
+at the release bars. Release 2.0's figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Power at the composed peak on the locked workload (release 2.1) | lane at most 26.0 mW, block at most 122 mW | lane 25.46 mW, block 114.23 mW (sign-off power_mw, goals of both configurations) | d9b3807 R8 |
-| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns, and (2.1) at least +0.35 ns | lane +1.106 ns, top +1.211 ns (sign-off, extracted); both levels flat +1.065 ns | d9b3807 R8 |
-| Hold at the fast corner, 50 ps | 0 ns, and (2.1) at least +0.03 ns | lane +0.076 ns, top +0.135 ns, in func and in shift; both levels flat +0.061 ns | d9b3807 R8 |
-| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | d9b3807 R8 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | d9b3807 R8 |
-| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run, run B6) | d9b3807 R8 |
-| Sweep interval, back to back | at most 28,750 cycles | 26,085 | d9b3807 R8 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | d9b3807 R8 |
-| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 114,059 cycles, interval 27,942 at that pace | d9b3807 R8 |
-| History restart after the reset code | as the interface states | history_restart and the cases of resets and commit_header pass on the RTL and on both final netlists (sign-off gatesim); the meeting runs of `tb/ixr_meet_tb.sv` pass on the RTL | d9b3807 R8, B7 |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | d9b3807 R8 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | d9b3807 R8 |
-| Partition utilization | 53% | 53.9% routed (floorplan check); 50.3% after detailed placement | d9b3807 R8 |
-| Channels between partitions | at most 40 um | 40 um | d9b3807 R8 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | d9b3807 R8 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | d9b3807 R8 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 8.5 to 27.8 mA each at peak | d9b3807 R8 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.09%, top 0.59% (114.23 mW), worst sum 0.57% (lane 1, VDD, 6.83 mV) | d9b3807 R8 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 73.6% of that bar (Metal1), top 79.5% (Metal1 rail in the corridor beside lane 0) | d9b3807 R8 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | d9b3807 R8 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.037 ns, fast 0.033 ns | d9b3807 R8 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels (2.1) | 242 gates: slow 0.089 ns, fast 0.053 ns | d9b3807 R8 |
-| DRC, LVS | clean | both levels clean in sign-off; EXTRA_DRC | d9b3807 R8 |
-| Global route of the top (plan) | no overflow | 31 tracks over by the router's total, 111 in the gcell table, detailed route clean; open in `signoff/pending` | d9b3807 R8 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | d9b3807 R8 |
-| Lane size (estimate) | about 17,000 cells | 17,244 cells at synthesis (sign-off's count) at P = 12 | d9b3807 R8 |
-| Top's own size (estimate) | about 10,000 cells | 10,827 cells at synthesis (sign-off's count) | d9b3807 R8 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | d9b3807 R8 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | d9b3807 R8 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 85% (lane) | d9b3807 R8 |
+| Power at the composed peak on the locked workload (release 2.1) | lane at most 26.0 mW, block at most 122 mW | lane 25.46 mW, block 114.23 mW (sign-off power_mw, goals of both configurations) | 0917c9f R9 |
+| Core clock, setup at slow 1.08 V 125 C, OCV 5%, 260 ps | 8.695 ns, and (2.1) at least +0.35 ns | lane +1.106 ns, top +1.211 ns (sign-off, extracted); both levels flat +1.065 ns | 0917c9f R9 |
+| Hold at the fast corner, 50 ps | 0 ns, and (2.1) at least +0.03 ns | lane +0.076 ns, top +0.135 ns, in func and in shift; both levels flat +0.061 ns | 0917c9f R9 |
+| hclk 50 MHz, tck 20 MHz | 20 ns, 50 ns | met in both modes (sign-off slack check) | 0917c9f R9 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 0917c9f R9 |
+| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run, run B6) | 0917c9f R9 |
+| Sweep interval, back to back | at most 28,750 cycles | 26,085 | 0917c9f R9 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 0917c9f R9 |
+| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (67.0 us) | window 114,059 cycles, interval 27,942 at that pace | 0917c9f R9 |
+| History restart after the reset code | as the interface states | history_restart and the cases of resets and commit_header pass on the RTL and on both final netlists (sign-off gatesim); the meeting runs of `tb/ixr_meet_tb.sv` pass on the RTL | 0917c9f R9, B7 |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,600 um2 (1,650.24 x 1,058.40 um) | 0917c9f R9 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 0917c9f R9 |
+| Partition utilization | 53% | 53.9% routed (floorplan check); 50.3% after detailed placement | 0917c9f R9 |
+| Channels between partitions | at most 40 um | 40 um | 0917c9f R9 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 0917c9f R9 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 0917c9f R9 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 8.5 to 27.8 mA each at peak | 0917c9f R9 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.09%, top 0.59% (114.23 mW), worst sum 0.57% (lane 1, VDD, 6.83 mV) | 0917c9f R9 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 73.6% of that bar (Metal1), top 80.0% (Metal1 rail in the corridor beside lane 0) | 0917c9f R9 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 0917c9f R9 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.037 ns, fast 0.033 ns | 0917c9f R9 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels (2.1) | 242 gates: slow 0.089 ns, fast 0.053 ns | 0917c9f R9 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on both levels' GDS (862 rules) | 0917c9f R9; R9D lane, R10D top |
+| Global route of the top (plan) | no overflow | 31 tracks over by the router's total, 111 in the gcell table, detailed route clean; open in `signoff/pending` | 0917c9f R9 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 0917c9f R9 |
+| Lane size (estimate) | about 17,000 cells | 17,244 cells at synthesis (sign-off's count) at P = 12 | 0917c9f R9 |
+| Top's own size (estimate) | about 10,000 cells | 10,827 cells at synthesis (sign-off's count) | 0917c9f R9 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 480 a lane, 10 of at most 450 at the top; all 46 shift on the routed netlists | 0917c9f R9 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 0917c9f R9 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 85% (lane) | 0917c9f R9 |
 
 ## Open work
 
 - The top's full global route ends 31 tracks over by the router's total (Metal2 6, Metal3 2,
   Metal4 7, Metal5 16) and 111 in the gcell table (80 of them on TopMetal1 over the lanes
   at the corridor beside lane 0), against the plan's zero; the detailed route is clean
-  (run R8). Release 2.0's layout ended with 4. The gated lane first moved its pins, which
+  (runs R8 to R10). Release 2.0's layout ended with 4. The gated lane first moved its pins, which
   gave 176; with 2.0's pin places the figure came back to 31 but not to 4, and no further
   attempt was made in release 2.1. It stands in `signoff/pending`; attempts P2 to P6 and the
   trials not kept are in runs/p1_respin_routing.rst, the 2.1 layouts in run P8.
@@ -339,7 +355,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
 | `make power-census` | power by class (flops, clock buffers, clock gates, SRAMs, hold cells, other logic) and the free-running flops whose Q changes in under 1% of their clock's cycles, by register group, from one level's sign-off run (`POWER_CENSUS_RUN`, the lane's by default) into `build/checks/power/<level>.txt`; it fails on an unreadable input or a clock it cannot trace |
-| `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (25 and 27 minutes at -j 12, run R7D) |
+| `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (14 minutes at -j 12 and 15 minutes at -j 6, runs R10D and R9D); the top's runs after `make signoff` on the same build, whose lane run lets the command take the lanes as black boxes |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer for its first global route and for the full route of the repaired netlist, with the latter's map and its guides counted across the specification's routes, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
