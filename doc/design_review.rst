@@ -427,28 +427,28 @@ fixed before the work.
      - serious
      - Targets from the measured population: a lane at most 26.0 mW and the block at most 122 mW, goals of the sign-off configurations set before the first sign-off run of the change.
      - sign-off power_mw at both levels as goals; make power-census before and after
-     - passed (run R8): lane 25.46 mW (31.05 in 2.0), block 114.23 mW (147.11); the lane's flops 10.98 mW (17.19), the top's own 6.02 mW (14.17); idle free-running flops 402 a lane (1,615) and 636 at the top (2,250 on all clocks), census runs W1 and R8
+     - passed (runs R8, R9): lane 25.46 mW (31.05 in 2.0), block 114.23 mW (147.11); the lane's flops 10.98 mW (17.19), the top's own 6.02 mW (14.17); idle free-running flops 402 a lane (1,615) and 636 at the top (2,250 on all clocks), census runs W1 and R8
    * - G2
      - The SRAM wrappers' din registers and the results block's values load in every cycle, and the top's receivers hold 1,120 entry flops, so part of the idle population cannot be gated on a present load condition.
      - serious
      - Banks with an enable are gated on it; a bank that loads in every cycle gets a new enable only with an argument at the ports in the specification (Release 2.1, Clock gating), judged by the locked testbench.
      - make power-census by register group, 2.0 and 2.1; the locked testbench on the RTL and both final netlists
-     - passed (run R8): every run of the locked bench on the RTL and, in sign-off's gatesim, on both final netlists; equivalence of both levels' netlists to their RTL; the lane's port and SRAM-write traces of five runs equal to 2.0's
+     - passed (runs R8, R9): every run of the locked bench on the RTL and, in sign-off's gatesim, on both final netlists; equivalence of both levels' netlists to their RTL; the lane's port and SRAM-write traces of five runs equal to 2.0's
    * - G3
      - Repair margins set to the flow-to-sign-off difference (0.013 ns of setup in the lane, 0.001 ns of hold at the top) drop the repair that the flat figures rest on.
      - serious
      - The margins stay as in 2.0 (lane setup 0.4 ns, hold 0.1 to 0.15 ns); repair cells are recorded by level and stage, not targeted.
      - flat timing at both corners in both modes; make hold-cells
-     - passed (run R8): margins unchanged; flat setup +1.065 ns, hold +0.061 ns in both modes; the top's hold cells 596 / 731 / 1,775 after tree, global route and route (294 / 385 / 910 in 2.0), the lane's 1,228 / 2,987 / 2,987 (613 / 1,755 / 1,755); tables in runs T20 and R8
+     - passed (runs R8, R9): margins unchanged; flat setup +1.065 ns, hold +0.061 ns in both modes; the top's hold cells 596 / 731 / 1,775 after tree, global route and route (294 / 385 / 910 in 2.0), the lane's 1,228 / 2,987 / 2,987 (613 / 1,755 / 1,755); tables in runs T20 and R8
    * - G4
      - The new gates' SCE pins are reached by scan_en before the flops' SE pins, so the merged timing of the flow would ask more of the lane's scan_en; holding it at 0 instead would leave shift paths without hold repair.
      - serious
      - Shift is a mode of its own in the flow for hold repair and func is timed with scan_en and test_mode at 0 (specification, Timing modes in the flow).
      - scan shift through every chain on the final netlists; sign-off hold in mode shift at both corners; the lane's scan_en slack in the flow
-     - passed (runs T20, R8): the router holds both modes in one session; scan_en is a constant in both, so no setup is asked of it (the merged timing would have asked 2.42 to 2.92 ns at the lane's pin); 46 chains shift on the final netlists; sign-off hold in shift at fast +0.076 ns (lane) and +0.135 ns (top)
+     - passed (runs T20, R8, R9): the router holds both modes in one session; scan_en is a constant in both, so no setup is asked of it (the merged timing would have asked 2.42 to 2.92 ns at the lane's pin); 46 chains shift on the final netlists; sign-off hold in shift at fast +0.076 ns (lane) and +0.135 ns (top)
    * - G5
      - The skew report judged gated branches only at the top and at fast, and skipped every register under a lane, while most new gates are in the lanes.
      - minor
      - The lane builds its gated trees first, and flat timing judges the gated branches of both levels and every lane at both corners within 0.15 ns.
      - the project's skew report on both levels
-     - passed (run R8): 242 gates, worst 0.089 ns at slow and 0.053 ns at fast; link skew 0.037 / 0.033 ns; fails with a bar of 0.02 ns (run T20)
+     - passed (runs R8, R9): 242 gates, worst 0.089 ns at slow and 0.053 ns at fast; link skew 0.037 / 0.033 ns; fails with a bar of 0.02 ns (run T20)
