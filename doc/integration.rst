@@ -215,8 +215,8 @@ taps at peak if the whole path from a bump to a lane's cells is held to the same
 In run R10 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742)
 carries 61.8% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) and the widest
 TopMetal2 strap 42.3%, so the chip's connection to each west tap must cover the full width
-of its strap. The block's worst item is a Metal1 rail of the top in the corridor beside
-lane 0, at (1,705, 1,270), with 80.0% of the bar.
+of its strap. The block's worst item is a Metal1 rail of the top in the corridor between
+lane 2 and lane 1, at (1,705, 1,270), with 80.0% of the bar.
 
 .. figure:: images/ixr_drop.png
    :width: 100%

@@ -30,10 +30,11 @@ Both levels passed at the release bars, the lane with 30 checks and the top with
 among them the power goals (lane 25.46 mW of 26.0, block 114.23 mW of 122) and the record
 check against R8's figures (37 of 37 at the lane, 38 of 38 at the top, all within 2%).
 The top's electrical check, which failed in R8, passed: no pin over its capacitance limit,
-the worst a history SRAM's output at 18.47 fF of 64. The route stage's recheck found the
-one pin of R8 and repaired it, which moved the top's worst EM item, a Metal1 rail in the
-corridor beside lane 0 at (1,705, 1,270) um, from 79.5% to 80.0% of the bar; every other
-figure is R8's. The bench figures are those of 2.0, as the function is.
+the worst a history SRAM's output at 18.47 fF of 64. The route stage's recheck found one
+pin over its limit on the routed wires and resized two cells (route log of run R10's
+rebuild). The top's worst EM item reads 80.0% of the bar against R8's 79.5%, on Metal1 in
+both; in R10 it is a VSS rail in the corridor between lane 2 and lane 1 at (1,705,
+1,270) um (R8's place was not recorded). Every other figure is R8's. The bench figures are those of 2.0, as the function is.
 
 At the release bars only the design's own bench counts for coverage and mutants, so the
 meeting runs of run B7 are not in this run's figures: top lines 99.6%, branches 96.9%,
@@ -70,7 +71,7 @@ macro, which is x = 36.511 um in lane 0's estimate SRAM at the top), in each of 
 lane SRAMs: 256 x 4 x 12 = 12,288. They were counted with the layout library's Python
 module on the kit's GDS, and their eight rows of y match the SRAMs' places in the four
 lanes. None is a shape of the design. Release 2.0's R7D ran after its release run on the
-same build, which is why it did not meet this. ``make drc-extra`` now stops with a
+same build, as R10D below did. ``make drc-extra`` now stops with a
 message when the lane's sign-off run is missing from the build (seen to fail in a clean
 checkout).
 

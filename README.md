@@ -64,11 +64,13 @@ is the routed-wire check above (9af12f4).
 From a fresh clone of 0917c9f, `make signoff SIGNOFF_RELEASE=1` (run R9) gave SIGNOFF PASS
 at the release bars for the lane (30 checks) and the top (31 checks), with both power goals
 met, the record check 37 of 37 at the lane and 38 of 38 at the top, and every project check
-passing; top-overflow stays pending. The routed-wire check repaired R8's one pin, which
-moved the top's worst EM item, a Metal1 rail in the corridor beside lane 0, from 79.5% to
-80.0% of the bar; every other figure is R8's. The kit's extra DRC rules found nothing on
-either level's GDS of 0917c9f, rebuilt from a fresh clone (lane, run R9D; top after the
-release run on the same build, run R10D, which also repeated R9 exactly as run R10). The
+passing; top-overflow stays pending. The routed-wire check found R8's one pin over its
+limit and resized two cells; the top's worst EM item, on Metal1 in both runs, reads 80.0%
+of the bar against R8's 79.5%, a rail in the corridor between lane 2 and lane 1 at
+(1,705, 1,270) um, and every other figure is R8's. The kit's extra DRC rules found nothing
+on either level's GDS of 0917c9f, rebuilt from a fresh clone (lane, run R9D; top after a
+second release run on the same build, run R10, which printed every summary line of R9,
+run R10D). The
 first try of the top's extra rules, before any sign-off run on the build, failed on 12,288
 off-grid markers of the kit's own SRAM pins inside the lanes, which the command checks
 flat when the lane has no run of its own (R9D); `make drc-extra` now stops without it.
@@ -256,7 +258,7 @@ at the release bars. Release 2.0's figures are in that release's commit.
 | Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 0917c9f R9 |
 | Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 8.5 to 27.8 mA each at peak | 0917c9f R9 |
 | Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.09%, top 0.59% (114.23 mW), worst sum 0.57% (lane 1, VDD, 6.83 mV) | 0917c9f R9 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 73.6% of that bar (Metal1), top 80.0% (Metal1 rail in the corridor beside lane 0) | 0917c9f R9 (`make em`) |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (plan) at most 90% of that bar | lane 73.6% of that bar (Metal1), top 80.0% (Metal1 rail in the corridor between lane 2 and lane 1) | 0917c9f R9 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 0917c9f R9 |
 | Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.037 ns, fast 0.033 ns | 0917c9f R9 |
 | Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels (2.1) | 242 gates: slow 0.089 ns, fast 0.053 ns | 0917c9f R9 |
