@@ -50,9 +50,12 @@ module ixr_engine #(
   logic [4:0] chip_index;
   logic [1:0] chip;
   logic [1:0] rotation_next;
-  logic       swap;
-  logic       negate_i;
-  logic       negate_q;
+
+  // Each accumulator has its own copy of the rotation flops, so that no one
+  // flop drives every accumulator and result word.
+  logic [P-1:0] swap;
+  logic [P-1:0] negate_i;
+  logic [P-1:0] negate_q;
 
   assign next_cycle = slot_cycle + 5'd1;
   assign chip_index = reverse ? ~next_cycle : next_cycle;
@@ -61,13 +64,13 @@ module ixr_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap <= 1'b0;
-      negate_i <= 1'b0;
-      negate_q <= 1'b0;
+      swap <= '0;
+      negate_i <= '0;
+      negate_q <= '0;
     end else begin
-      swap <= rotation_next[0];
-      negate_i <= rotation_next[0] ^ rotation_next[1];
-      negate_q <= rotation_next[1];
+      swap <= {P{rotation_next[0]}};
+      negate_i <= {P{rotation_next[0] ^ rotation_next[1]}};
+      negate_q <= {P{rotation_next[1]}};
     end
   end
 
@@ -149,14 +152,14 @@ module ixr_engine #(
       logic [15:0] term_q;
       logic [W-1:0] base_i;
       logic [W-1:0] base_q;
-      part_i = swap ? window[j][31:16] : window[j][15:0];
-      part_q = swap ? window[j][15:0] : window[j][31:16];
-      term_i = negate_i ? ~part_i : part_i;
-      term_q = negate_q ? ~part_q : part_q;
+      part_i = swap[j] ? window[j][31:16] : window[j][15:0];
+      part_q = swap[j] ? window[j][15:0] : window[j][31:16];
+      term_i = negate_i[j] ? ~part_i : part_i;
+      term_q = negate_q[j] ? ~part_q : part_q;
       base_i = first_cycle ? '0 : acc_i[j];
       base_q = first_cycle ? '0 : acc_q[j];
-      sum_i[j] = base_i + {{(W-16){term_i[15]}}, term_i} + {{(W-1){1'b0}}, negate_i};
-      sum_q[j] = base_q + {{(W-16){term_q[15]}}, term_q} + {{(W-1){1'b0}}, negate_q};
+      sum_i[j] = base_i + {{(W-16){term_i[15]}}, term_i} + {{(W-1){1'b0}}, negate_i[j]};
+      sum_q[j] = base_q + {{(W-16){term_q[15]}}, term_q} + {{(W-1){1'b0}}, negate_q[j]};
     end
   end
 

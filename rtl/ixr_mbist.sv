@@ -272,14 +272,14 @@ module ixr_mbist (
     end
   end
 
-  // The data bits reset alike and always load alike, so bit 0 stands for the
-  // word. The word loads only when write_value differs from it, and in every
-  // other cycle a load would store the value already held.
+  // The word loads only when it differs from write_value, since in every other
+  // cycle a load would store the value already held. The whole word is compared,
+  // because a scan shift can leave its bits unequal.
   logic write_data_clk;
 
   ixr_clock_gate u_write_data_gate (
     .clk(clk),
-    .enable(bist_write_data[0] != write_value),
+    .enable(bist_write_data != {32{write_value}}),
     .scan_en(scan_en),
     .gated_clk(write_data_clk)
   );
