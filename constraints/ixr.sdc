@@ -24,7 +24,7 @@ if {$mode eq "shift"} {
   set hclk_period 40.0
   set tck_period 40.0
 } else {
-  set clk_period 8.695
+  set clk_period 7.143
   set hclk_period 20.0
   set tck_period 50.0
 }

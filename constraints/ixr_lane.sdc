@@ -22,7 +22,7 @@ if {$mode eq "shift"} {
 if {$mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 8.695
+  set clk_period 7.143
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]

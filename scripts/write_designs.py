@@ -29,6 +29,9 @@ BENCH_SECONDS = 40
 
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
+# core clock of the 140 MHz grade
+CORE_PERIOD_NS = 7.143
+
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -107,7 +110,7 @@ def designs():
 
     top = common("ixr", every)
     top["clocks"] = [
-        {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+        {"port": "clk", "period_ns": CORE_PERIOD_NS, "target_ns": CORE_PERIOD_NS},
         {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
         {"port": "tck", "period_ns": 50.0, "target_ns": 50.0},
     ]
@@ -121,7 +124,7 @@ def designs():
     top["flow"] = {"config": "Makefile", "sdc": ["constraints/ixr.sdc"]}
 
     lane_design = common("ixr_lane", lane)
-    lane_design["clocks"] = [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}]
+    lane_design["clocks"] = [{"port": "clk", "period_ns": CORE_PERIOD_NS, "target_ns": CORE_PERIOD_NS}]
     lane_design["bench"] = {"top": BENCH_TOP, "files": bench_files(rest), "inc": [], "data": ["tests/cases"],
                             "seconds": BENCH_SECONDS, "instance": "dut.u_lane0", "plusargs": RUNS}
     lane_design["macros"] = SRAMS[:1]

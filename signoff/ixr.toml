@@ -6,11 +6,16 @@ synth = "build/ixr/ixr.v"
 def = "build/ixr/final.def"
 gds = "build/ixr/final.gds"
 
-# POWER GOAL
-# The block at the composed peak with release 2.1's clock gating. 2.0 drew 147.11 mW.
+# GOALS
+# The 140 MHz grade of release 3.0. The block's power follows the clock from 2.1's
+# goal of 122 mW (2.1 drew 114.23 mW at the composed peak).
+[[goal]]
+figure = "period_ns"
+max = 7.143
+
 [[goal]]
 figure = "power_mw"
-max = 122.0
+max = 148.0
 
 # MEETING RUNS
 # Requests that meet at the registers and the sweep starts, judged from the interface.

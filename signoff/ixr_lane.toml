@@ -76,12 +76,16 @@ mode = "func"
 from_ns = "lane_peak_start_ns"
 to_ns = "lane_peak_end_ns"
 
-# POWER GOAL
-# Release 2.1 recovers clock power by gating banks that hold. 2.0 drew 31.05 mW
-# a lane at the composed peak.
+# GOALS
+# The 140 MHz grade of release 3.0. Power follows the clock from 2.1's goal of
+# 26.0 mW (2.1 drew 25.46 mW a lane at the composed peak).
+[[goal]]
+figure = "period_ns"
+max = 7.143
+
 [[goal]]
 figure = "power_mw"
-max = 26.0
+max = 31.6
 
 # MEETING RUNS
 # Requests that meet at the registers and the sweep starts, judged from the interface.
