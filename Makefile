@@ -16,6 +16,8 @@ LANE_SDC = constraints/ixr_lane.sdc
 # Testbench runs in Verilator: the unit's runs, then the lane-level test at
 # P = 12 and at a second value, 16.
 BENCH_RUNS ?= sh tb/run_bench.sh
+# The four-state runs take the core clock of the design files.
+CORE_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/ixr.json'))['clocks'][0]['period_ns'])")
 LANE_TEST ?= sh tb/run_lane.sh 12 && sh tb/run_lane.sh 16
 
 # STAGES
