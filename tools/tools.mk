@@ -43,13 +43,13 @@ equivalence_job = sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' $(1) > $(2)
 # $(call four_state_run,FILELIST,RUN,LOG)
 # One testbench run in the four-state simulator, from X with the kit's SRAM
 # models; it exits 1 on an error or a failed assertion.
-four_state_run = $(SIM) sim -f $(1) --top ixr_tb +test=$(2) +period_ns=8.695 > $(3) 2>&1 \
+four_state_run = $(SIM) sim -f $(1) --top ixr_tb +test=$(2) +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1 \
   && grep -qx "BENCH PASS" $(3)
 
 # $(call four_state_run_at,FILELIST,RUN,LOG,THREADS)
 # The same run with a cap on the simulator's threads, which otherwise take
 # every core of the machine.
-four_state_run_at = $(SIM) sim -f $(1) --top ixr_tb --threads $(4) +test=$(2) +period_ns=8.695 > $(3) 2>&1 \
+four_state_run_at = $(SIM) sim -f $(1) --top ixr_tb --threads $(4) +test=$(2) +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1 \
   && grep -qx "BENCH PASS" $(3)
 
 # PROJECT CHECKS
