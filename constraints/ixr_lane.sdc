@@ -56,33 +56,35 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # INPUTS AND OUTPUTS
-# Every lane port is registered inside the lane and again in the hub, so
-# the period is split in halves: 4.0 ns outside, the rest for the pin
-# buffer, antenna diode and port register inside.
-set port_budget 4.0
+# Every lane port is registered inside the lane and again in the hub. The split
+# follows the flat link paths at 7.143 ns: the hub's side took up to 4.04 ns into a
+# lane and 4.58 ns out of it, the lane's side 1.46 and 1.37 ns, and the rest is
+# shared between the two.
+set input_budget 4.6
+set output_budget 4.9
 
 # Down stream
 set down_in [get_ports {down_data[*] down_valid down_sof down_kind down_last}]
 set down_out [get_ports down_ready]
-set_input_delay {*}$outside -max $port_budget $down_in
+set_input_delay {*}$outside -max $input_budget $down_in
 set_input_delay {*}$outside -min 0.0 $down_in
-set_output_delay {*}$outside -max $port_budget $down_out
+set_output_delay {*}$outside -max $output_budget $down_out
 set_output_delay {*}$outside -min 0.0 $down_out
 
 # Up stream
 set up_in [get_ports up_ready]
 set up_out [get_ports {up_data[*] up_valid up_sof up_kind up_last}]
-set_input_delay {*}$outside -max $port_budget $up_in
+set_input_delay {*}$outside -max $input_budget $up_in
 set_input_delay {*}$outside -min 0.0 $up_in
-set_output_delay {*}$outside -max $port_budget $up_out
+set_output_delay {*}$outside -max $output_budget $up_out
 set_output_delay {*}$outside -min 0.0 $up_out
 
 # Status and BIST
 set control_in [get_ports bist_start]
 set control_out [get_ports {status[*] bist_done bist_fail[*]}]
-set_input_delay {*}$outside -max $port_budget $control_in
+set_input_delay {*}$outside -max $input_budget $control_in
 set_input_delay {*}$outside -min 0.0 $control_in
-set_output_delay {*}$outside -max $port_budget $control_out
+set_output_delay {*}$outside -max $output_budget $control_out
 set_output_delay {*}$outside -min 0.0 $control_out
 
 # TEST

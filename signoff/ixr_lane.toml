@@ -26,11 +26,11 @@ output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# every lane port is registered at both ends: half the period outside
+# every lane port is registered at both ends, with the split of the flat link paths
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
