@@ -124,16 +124,18 @@ flat-timing:
 	done; exit $$status
 
 # HOLD CELLS
-# The top's hold cells by region, after the clock tree, global route and detailed route. The strip's
-# east end is its last 520 um before lane 1, as run T15 counted it.
-HOLD_CELL_DBS ?= $(TOP_RESULTS)/6_cts.odb $(TOP_RESULTS)/7_grt.odb $(TOP_RESULTS)/8_route.odb
+# Both levels' hold cells by region, after the clock tree, global route and detailed route. The top's
+# strip's east end is its last 520 um before lane 1, as run T15 counted it. After route a level may
+# keep at most release 2.1's count, since hold does not depend on the core clock.
+HOLD_CELL_DBS ?= $(foreach level,$(LANE) $(TOP_RESULTS),$(level)/6_cts.odb $(level)/7_grt.odb $(level)/8_route.odb)
 HOLD_CELLS = $(CHECKS)/hold_cells
 
 hold-cells:
 	mkdir -p $(HOLD_CELLS)
 	for db in $(HOLD_CELL_DBS); do \
-	  name=$$(basename $$db .odb); \
-	  DB_FILE=$$db REPORT_FILE=$(HOLD_CELLS)/$$name.txt EAST_END=520 \
+	  name=$$(basename $$(dirname $$db))_$$(basename $$db .odb); \
+	  case $$name in *_8_route) bar=$$(case $$name in ixr_lane_*) echo 2987;; *) echo 1775;; esac);; *) bar=;; esac; \
+	  DB_FILE=$$db REPORT_FILE=$(HOLD_CELLS)/$$name.txt EAST_END=520 HOLD_CELL_BAR=$$bar \
 	    $(call timing_session,scripts/hold_cells.tcl,$(HOLD_CELLS)/$$name.log) || exit 1; \
 	  cat $(HOLD_CELLS)/$$name.txt; \
 	done
