@@ -147,7 +147,7 @@ else
 fi
 
 step hold-cells submake hold-cells
-figure=$(awk '/^hold cells of/ { db = $4; total = $5 } /^strip under/ { strip = $NF } /^corridor/ { corridor = $NF } /^hub/ { printf "%s %s (strip %s, corridor %s, hub %s); ", db, total, strip, corridor, $NF }' "$log")
+figure=$(awk '/^hold cells of/ { sub(/\.odb:$/, "", $5); printf "%s%s %s %s", (n++ ? "; " : ""), $4, $5, $6 } /^strip under/ { printf " (strip %s", $NF } /^corridor/ { printf ", corridor %s", $NF } /^hub/ { printf ", hub %s)", $NF }' "$log")
 record hold-cells "$(verdict)" "${figure:-no count}" "$log" "$seconds"
 
 # SUMMARY
