@@ -26,7 +26,8 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
+.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state \
+  lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
@@ -64,6 +65,26 @@ bench-4state:
 
 designs-check:
 	$(PYTHON) scripts/write_designs.py --check
+
+# MONITOR REGISTERS
+# WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST read over AHB against their definitions,
+# on the RTL and on a copy with wrong gate enables in the monitor, each of which must fail.
+MONITOR_PERIOD_NS ?= 7.143
+monitor-bench:
+	$(PYTHON) tests/monitor_mutants.py --period-ns $(MONITOR_PERIOD_NS)
+
+# The same runs on the RTL in the four-state simulator, from X.
+MONITOR_4STATE = build/tb/monitor_4state
+MONITOR_FILES = tb/cells/sg13g2_slgcp_1.v rtl/ixr_pkg.sv rtl/ixr_clock_gate.sv rtl/ixr_sync.sv rtl/ixr_monitor.sv \
+  rtl/ixr_regs.sv tests/ixr_monitor_tb.sv
+monitor-bench-4state:
+	mkdir -p $(MONITOR_4STATE)
+	printf '%s\n' $(MONITOR_FILES) > $(MONITOR_4STATE)/files.f
+	for run in window iteration mixed; do \
+	  $(call netlist_sim,$(MONITOR_4STATE)/files.f,ixr_monitor_tb,$(MONITOR_4STATE)/$$run.log,\
+	    +test=$$run +period_ns=$(MONITOR_PERIOD_NS),BENCH PASS); \
+	  grep -h "checks" $(MONITOR_4STATE)/$$run.log; \
+	done
 
 # LANE SYNTHESIS
 synth-lane:
