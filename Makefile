@@ -26,7 +26,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state \
+.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state slow-source \
   lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
@@ -85,6 +85,23 @@ monitor-bench-4state:
 	    +test=$$run +period_ns=$(MONITOR_PERIOD_NS),BENCH PASS); \
 	  grep -h "checks" $(MONITOR_4STATE)/$$run.log; \
 	done
+
+# SLOW SOURCE AT THE CORE CLOCK
+# The slow_source run of the testbench at 7.143 ns with the longest offering time of
+# 7,705 cycles, then with 9,380 cycles (67.0 us at 7.143 ns), which must fail on the lane
+# window. The bench is built apart from make bench, which runs at 8.695 ns.
+SLOW_SOURCE = build/tb/slow_source
+SLOW_SOURCE_PERIOD_NS = 7.143
+SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))") tb/ixr_sram_models.sv tb/cells/sg13g2_slgcp_1.v \
+  tb/ixr_link_monitor.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+slow-source:
+	$(STAMP) $(SLOW_SOURCE)/stamp $(SLOW_SOURCE_INPUTS) tests/slow_source.sh -- sh tests/slow_source.sh build
+	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 7705 $(SLOW_SOURCE)/offer_7705.log
+	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 9380 $(SLOW_SOURCE)/offer_9380.log; then \
+	  echo "slow-source: an offering of 9,380 cycles passed the window check"; exit 1; fi
+	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_9380.log
+	@echo "slow-source: 7,705 cycles pass, 9,380 cycles fail on the window"
 
 # LANE SYNTHESIS
 synth-lane:
