@@ -705,6 +705,33 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 837 s (13 min 58 s wall); the lanes black boxes by their passing run of R10, the history SRAMs the kit's
+   * - V1
+     - baa3df8
+     - top's monitor and register slave, make monitor-bench (runs window, iteration and mixed at 7.143 ns, seed 1; again at 8.695 ns, seed 7) and make monitor-bench-4state
+     - WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST over AHB equal their definitions in 456 checks; window_result loaded at window_start reads 0 after a lane's first window; iteration_result loaded in the refill reads 3 against 400
+     - 
+     - 
+     - 
+     - 
+     - RTL passes all three runs in both simulators; the three planted gate enables each fail two of the three runs
+   * - V2
+     - (baa3df8)
+     - unit, the locked testbench's twelve runs at 8.695 ns on the monitor copy of V1, each mutant on
+     - every run passes with every mutant; only slow_source's WINDOW_MAX differs (112,524 against 114,059 with window_result at window_start)
+     - 
+     - 
+     - 
+     - 
+     - 36 of 36 mutant runs pass, as the open items say of release 2.1's bench
+   * - V3
+     - bd52fa6
+     - unit, make slow-source: the slow_source run at 7.143 ns, offered over 7,705 and 9,380 cycles
+     - WINDOW_MAX 114,059 (R 106,351, bound 107,171), interval 27,942, as run B4 at 8.695 ns; at 9,380 cycles WINDOW_MAX 115,732 over 115,000, interval 28,361
+     - 
+     - 
+     - 
+     - 
+     - 7,705 cycles pass; 9,380 cycles fail on the window check, as they must
 
 Records:
 
@@ -740,3 +767,4 @@ Records:
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
 - r9_release21.rst: the release run of release 2.1 (R9), the extra DRC rules on both levels (R9D, R10D) and the release run repeated on the rebuilt layout (R10)
+- t5_tests.rst: the monitor's registers against planted wrong gate enables (V1, V2), and the slow source at 7.143 ns (V3)

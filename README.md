@@ -305,7 +305,9 @@ at the release bars. Release 2.0's figures are in that release's commit.
   rule does not allow.
 - Two wrong gate enables in the top's monitor pass the locked testbench: window_result
   loading at window_start instead of window_end, and iteration_result loading during the
-  refill. The testbench checks WINDOW_MAX and ITERATION_MAX only against a range.
+  refill. The testbench checks WINDOW_MAX and ITERATION_MAX only against a range. A bench
+  of the monitor and the register slave, `make monitor-bench`, fails on both and passes
+  on the RTL (run V1); the sign-off command does not run it.
 - The memory BIST's bist_write_data gate compares the word's bit 0 with the value to write.
   The bits are equal after reset and after every load; after a scan shift that leaves them
   unequal, the word is loaded only when bit 0 differs, which matters only before a reset.
