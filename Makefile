@@ -28,7 +28,8 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
+.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state slow-source \
+  lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
@@ -66,6 +67,43 @@ bench-4state:
 
 designs-check:
 	$(PYTHON) scripts/write_designs.py --check
+
+# MONITOR REGISTERS
+# WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST read over AHB against their definitions,
+# on the RTL and on a copy with wrong gate enables in the monitor, each of which must fail.
+MONITOR_PERIOD_NS ?= 7.143
+monitor-bench:
+	$(PYTHON) tests/monitor_mutants.py --period-ns $(MONITOR_PERIOD_NS)
+
+# The same runs on the RTL in the four-state simulator, from X.
+MONITOR_4STATE = build/tb/monitor_4state
+MONITOR_FILES = tb/cells/sg13g2_slgcp_1.v rtl/ixr_pkg.sv rtl/ixr_clock_gate.sv rtl/ixr_sync.sv rtl/ixr_monitor.sv \
+  rtl/ixr_regs.sv tests/ixr_monitor_tb.sv
+monitor-bench-4state:
+	mkdir -p $(MONITOR_4STATE)
+	printf '%s\n' $(MONITOR_FILES) > $(MONITOR_4STATE)/files.f
+	for run in window iteration mixed; do \
+	  $(call netlist_sim,$(MONITOR_4STATE)/files.f,ixr_monitor_tb,$(MONITOR_4STATE)/$$run.log,\
+	    +test=$$run +period_ns=$(MONITOR_PERIOD_NS),BENCH PASS); \
+	  grep -h "checks" $(MONITOR_4STATE)/$$run.log; \
+	done
+
+# SLOW SOURCE AT THE CORE CLOCK
+# The slow_source run of the testbench at 7.143 ns with the longest offering time of
+# 7,705 cycles, then with 9,380 cycles (67.0 us at 7.143 ns), which must fail on the lane
+# window. The bench is built apart from make bench, which runs at 8.695 ns.
+SLOW_SOURCE = build/tb/slow_source
+SLOW_SOURCE_PERIOD_NS = 7.143
+SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))") tb/ixr_sram_models.sv tb/cells/sg13g2_slgcp_1.v \
+  tb/ixr_link_monitor.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+slow-source:
+	$(STAMP) $(SLOW_SOURCE)/stamp $(SLOW_SOURCE_INPUTS) tests/slow_source.sh -- sh tests/slow_source.sh build
+	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 7705 $(SLOW_SOURCE)/offer_7705.log
+	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 9380 $(SLOW_SOURCE)/offer_9380.log; then \
+	  echo "slow-source: an offering of 9,380 cycles passed the window check"; exit 1; fi
+	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_9380.log
+	@echo "slow-source: 7,705 cycles pass, 9,380 cycles fail on the window"
 
 # LANE SYNTHESIS
 synth-lane:
