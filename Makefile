@@ -71,7 +71,7 @@ designs-check:
 # MONITOR REGISTERS
 # WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST read over AHB against their definitions,
 # on the RTL and on a copy with wrong gate enables in the monitor, each of which must fail.
-MONITOR_PERIOD_NS ?= 7.143
+MONITOR_PERIOD_NS ?= $(CORE_PERIOD_NS)
 monitor-bench:
 	$(PYTHON) tests/monitor_mutants.py --period-ns $(MONITOR_PERIOD_NS)
 
@@ -93,7 +93,7 @@ monitor-bench-4state:
 # 7,705 cycles, then with 9,380 cycles (67.0 us at 7.143 ns), which must fail on the lane
 # window. The bench is built apart from make bench, which runs at 8.695 ns.
 SLOW_SOURCE = build/tb/slow_source
-SLOW_SOURCE_PERIOD_NS = 7.143
+SLOW_SOURCE_PERIOD_NS = $(CORE_PERIOD_NS)
 SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); \
   print(' '.join(d['files'] + d['bench']['files']))") tb/ixr_sram_models.sv tb/cells/sg13g2_slgcp_1.v \
   tb/ixr_link_monitor.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
