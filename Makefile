@@ -201,7 +201,7 @@ SIGNOFF_CORES ?= 12
 # Model, bench and lock at both levels, the lane through
 # detailed placement with its checks, the equivalence of the placed netlist, the early sign-off
 # of both levels, the floorplan check and the no-load check on a planted buffer.
-ci: model-test tests designs-check lane-test gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
+ci: model-test tests designs-check lane-test monitor-bench slow-source gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def

@@ -124,6 +124,14 @@ record bist-sim "$(verdict)" "$(grep -h "^BIST" "$log" | sed 's/^BIST [A-Z]*: fa
 step xcheck submake xcheck CHECK_TOP_NETLIST="$TOP/final.v"
 record xcheck "$(verdict)" "$(grep -ch "^XCHECK PASS" "$log") of 2 levels known after reset" "$log" "$seconds"
 
+step monitor-bench submake monitor-bench
+figure="$(grep -c ": killed in " "$log") of 3 wrong enables killed; rtl $(grep -h "^rtl: " "$log" | sed 's/^rtl: //')"
+record monitor-bench "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+
+step slow-source submake slow-source
+figure=$(grep -ho "FIGURE slow_window_cycles [0-9]*" build/tb/slow_source/offer_7705.log 2>/dev/null | awk '{print "window " $3 " cycles at 7,705, 9,380 fails"}')
+record slow-source "$(verdict)" "${figure:-no window figure}" "$log" "$seconds"
+
 step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final.def TOP_CHECK_DEF="$TOP/final.def"
 figure=$(grep -h "utilization" "$log" | sed 's/^[a-zA-Z]* *utilization: //; s/ (target.*//' | paste -sd ';' -)
 record check-floorplan "$(verdict)" "${figure:-no utilization line}" "$log" "$seconds"
