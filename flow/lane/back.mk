@@ -3,7 +3,7 @@
 # Each stage's input is the stamp of the stage before it. The routed views
 # replace the placed ones under the same names.
 
-LANE_BACK_FLOW = flow/lane/corners.tcl flow/lane/report.tcl flow/common/loads.tcl $(LANE_FLOW)
+LANE_BACK_FLOW = flow/lane/corners.tcl flow/lane/report.tcl flow/common/loads.tcl flow/common/sram_lead.tcl $(LANE_FLOW)
 PYTHON_EXE ?= python3
 
 .PHONY: cts-lane grt-lane route-lane gds-lane views-lane lane-final

@@ -38,6 +38,13 @@ clock_tree_synthesis -clk_nets [list [$root_net getName]] {*}$cts_args
 set ::clock_tree_built 1
 read_mode_sdc func $::env(SDC_FILE)
 
+# SRAM CLOCK LEAD
+# The reads of the three SRAMs missed setup by up to 0.45 ns at 140 MHz with the SRAMs on
+# leaves of the tree. Their clocks are fed from higher up, before timing repair, so that hold
+# repair sees the new clocking.
+source $::env(FLOW_DIR)/common/sram_lead.tcl
+lead_sram_clocks 0.65 0.55 0.15 $results/sram_lead.rpt
+
 # TIMING REPAIR
 # The SRAMs' hold times at the fast corner (0.29 ns) leave little room once
 # routed, so hold is padded to 0.1 ns, in func and shift.

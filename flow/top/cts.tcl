@@ -217,6 +217,13 @@ puts "clock trunk nets: [dict size $trunks]"
 set ::clock_tree_built 1
 read_mode_sdc func $::env(SDC_FILE)
 
+# SRAM CLOCK LEAD
+# The history reads of the detector missed setup by 0.34 ns at 140 MHz with the four SRAMs
+# on leaves of the tree. Their clocks are fed from higher up, before timing repair, so that
+# hold repair sees the new clocking.
+source $::env(FLOW_DIR)/common/sram_lead.tcl
+lead_sram_clocks 0.65 0.55 0.15 $results/sram_lead.rpt
+
 # TIMING REPAIR
 # Hold into the SRAMs' pins at the fast corner leaves little once routed, so hold is
 # padded to 0.1 ns in func and shift, with delay cells alone. With small buffers among

@@ -16,7 +16,8 @@ TOP_ENV = FLOW_DIR=flow RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_RESULTS)/ixr.v 
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE) \
   openroad -no_init -no_splash -exit flow/top/picture.tcl
 
-TOP_BACK_FLOW = flow/top/corners.tcl flow/top/margins.tcl flow/top/report.tcl flow/common/loads.tcl flow/top/trunks.tcl $(TOP_FLOW)
+TOP_BACK_FLOW = flow/top/corners.tcl flow/top/margins.tcl flow/top/report.tcl flow/common/loads.tcl flow/top/trunks.tcl \
+  flow/common/sram_lead.tcl $(TOP_FLOW)
 PYTHON_EXE ?= python3
 
 .PHONY: synth-top floorplan-top place-top readme-picture cts-top grt-top route-top gds-top congestion-map \
