@@ -705,6 +705,24 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 837 s (13 min 58 s wall); the lanes black boxes by their passing run of R10, the history SRAMs the kit's
+   * - L1
+     - b688c4d
+     - lane and top, each SRAM's clock led by the tree stage (target 0.65 ns at slow), routed; sign-off slack and clocks, flat timing
+     - lane +0.439, top +0.132, flat +0.052 (sign-off extraction)
+     - 0
+     - lane +0.125, top +0.144, flat +0.110
+     - 127 by the router, 545 gcell table
+     - not run
+     - kept: reads lane +0.416 to +0.555, top +0.469 to +0.594 (were -0.306 to -0.341 at 64a0273); leads 0.66 to 0.80 ns at slow, 0.35 to 0.41 ns at fast; gated branches 0.136 ns at slow; flat setup under the +0.10 ns target on rx_data[16], not an SRAM path
+   * - L2
+     - (b688c4d)
+     - lane and top, as L1 with the SRAM buffers placed to delay the chosen net's other loads least
+     - lane +0.443, top -0.046, flat -0.166 (sign-off extraction)
+     - top -0.046
+     - lane +0.127, top +0.144, flat +0.111
+     - 114 by the router
+     - not run
+     - not kept: gated branches 0.102 ns at slow, but the top failed setup from scan_in[38] to u_lane3/scan_in[1], a port path that moves from build to build
 
 Records:
 
@@ -740,3 +758,4 @@ Records:
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
 - r9_release21.rst: the release run of release 2.1 (R9), the extra DRC rules on both levels (R9D, R10D) and the release run repeated on the rebuilt layout (R10)
+- t2_sram_lead.rst: the SRAMs clocked ahead of their read data registers at both levels at 140 MHz, with the leads, slacks and the placement trial (L1, L2)
