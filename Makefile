@@ -93,7 +93,8 @@ gpl-lane: pdn-lane
 	  -- $(MAKE) --no-print-directory do-gpl-lane
 
 place-lane: gpl-lane
-	$(STAMP) $(LANE)/4_place.stamp $(LANE)/3_gpl.stamp flow/lane/place.tcl flow/common/picture.tcl $(LANE_FLOW) \
+	$(STAMP) $(LANE)/4_place.stamp $(LANE)/3_gpl.stamp flow/lane/place.tcl flow/common/reset_tree.tcl \
+	  flow/common/reset_report.tcl flow/lane/corners.tcl flow/common/picture.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-place-lane
 	$(STAMP) $(LANE)/5_views.stamp $(LANE)/4_place.stamp flow/common/views.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-views-lane
@@ -109,6 +110,8 @@ do-gpl-lane:
 
 do-place-lane:
 	$(LANE_ENV) $(call place_and_route,flow/lane/place.tcl,$(LANE)/4_place.log)
+	STAGE=place $(LANE_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(LANE)/4_reset.log)
+	cat $(LANE)/place_reset.rpt
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LANE)/placed.def IMAGE_FILE=$(CURDIR)/$(LANE)/placed.png \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LANE)/placed_picture.log 2>&1
 	test -s $(LANE)/placed.png

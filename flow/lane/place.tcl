@@ -29,6 +29,12 @@ foreach bterm [$block getBTerms] {
 puts "antenna diodes: $diodes"
 global_connect
 
+# RESET TREE
+source $::env(FLOW_DIR)/common/reset_tree.tcl
+set reset_net [reset_root_net u_reset_sync]
+build_reset_tree $reset_net 8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+detailed_placement
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
