@@ -26,6 +26,12 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers kept: $port_buffers"
 
+# RESET TREE
+source $::env(FLOW_DIR)/common/reset_tree.tcl
+set reset_net [reset_root_net u_core_reset]
+build_reset_tree $reset_net 8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+detailed_placement
+
 # REPAIR
 # The fanout limit of 8 also gives scan_en its buffer tree.
 estimate_parasitics -placement

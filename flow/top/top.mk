@@ -41,7 +41,8 @@ place-top: floorplan-top
 	  flow/top/gpl.tcl flow/common/scan_stitch.tcl $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-gpl-top
 	$(TOP_STAMP) $(TOP_RESULTS)/4_place.stamp $(TOP_RESULTS)/3_gpl.stamp flow/top/place.tcl \
-	  flow/top/congestion.tcl flow/top/routing.tcl flow/top/picture.tcl $(TOP_FLOW) \
+	  flow/top/congestion.tcl flow/top/routing.tcl flow/top/picture.tcl flow/common/reset_tree.tcl \
+	  flow/common/reset_report.tcl flow/top/corners.tcl $(LANE)/ixr_lane_fast.lib $(TOP_FLOW) \
 	  -- $(MAKE) --no-print-directory do-place-top
 
 # The back end continues from the placed top. The lane's routed views and GDS come from
@@ -94,6 +95,8 @@ do-gpl-top:
 do-place-top:
 	$(TOP_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_RESULTS)/4_place.log)
 	$(TOP_ENV) $(call place_and_route,flow/top/congestion.tcl,$(TOP_RESULTS)/4_congestion.log)
+	STAGE=place $(TOP_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(TOP_RESULTS)/4_reset.log)
+	cat $(TOP_RESULTS)/place_reset.rpt
 	DEF_FILE=$(TOP_RESULTS)/placed.def IMAGE_FILE=$(abspath $(TOP_RESULTS))/placed.png \
 	  $(TOP_PICTURE) > $(TOP_RESULTS)/placed_png.log 2>&1
 	test -s $(TOP_RESULTS)/placed.png
