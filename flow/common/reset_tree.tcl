@@ -5,7 +5,8 @@
 # up to a single root buffer, and its nets and buffers are kept out of every later repair.
 
 # The net behind the synchronizer's test_mode mux, which drives the flops' resets. The scan
-# chain also leaves the flop, so loads with a clock pin are passed over.
+# chain also leaves the flop, so loads with a clock pin are passed over, and buffers that
+# repair put before the mux are followed.
 proc reset_root_net {synchronizer} {
   set block [ord::get_db_block]
   set flop NULL
@@ -19,14 +20,23 @@ proc reset_root_net {synchronizer} {
   }
   set root NULL
   set widest 0
-  foreach load [[[$flop findITerm Q] getNet] getITerms] {
-    if {![$load isInputSignal] || [[$load getInst] findITerm CLK] ne "NULL"} continue
-    foreach output [[$load getInst] getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      set count [llength [[$output getNet] getITerms]]
-      if {$count > $widest} {
-        set widest $count
-        set root [$output getNet]
+  set queue [list [[$flop findITerm Q] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] findITerm CLK] ne "NULL"} continue
+      set buffer [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]
+      foreach output [[$load getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {$buffer} {
+          lappend queue [$output getNet]
+          continue
+        }
+        set count [llength [[$output getNet] getITerms]]
+        if {$count > $widest} {
+          set widest $count
+          set root [$output getNet]
+        }
       }
     }
   }
@@ -91,7 +101,22 @@ proc build_reset_tree {root_net fanout leaf_cell middle_cell root_cell} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
+  if {[llength $loads] <= $fanout} {
+    error "reset tree: [$root_net getName] has [llength $loads] loads, too few for a reset net"
+  }
   puts "reset tree: [llength $loads] loads, [llength $old_buffers] buffers taken out"
+
+  # The root buffer stands beside the net's driver. At the loads' centroid it left a long
+  # wire from the driver that later repairs buffered again, four buffers in a row.
+  set driver NULL
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "reset tree: [$root_net getName] has no driver"
+  }
 
   set level 0
   set buffers {}
@@ -127,8 +152,13 @@ proc build_reset_tree {root_net fanout leaf_cell middle_cell root_cell} {
         incr y_sum $y
       }
       [$buffer findITerm X] connect $net
-      set x [expr {$x_sum / [llength $cluster] - [$master getWidth] / 2}]
-      set y [expr {$y_sum / [llength $cluster] - [$master getHeight] / 2}]
+      set x [expr {$x_sum / [llength $cluster]}]
+      set y [expr {$y_sum / [llength $cluster]}]
+      if {$clusters == 1} {
+        lassign [$driver getAvgXY] found x y
+      }
+      set x [expr {$x - [$master getWidth] / 2}]
+      set y [expr {$y - [$master getHeight] / 2}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend buffers $buffer
@@ -144,7 +174,7 @@ proc build_reset_tree {root_net fanout leaf_cell middle_cell root_cell} {
   foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }
-  foreach net $nets {
+  foreach net [concat $nets [list $root_net]] {
     $net setDoNotTouch 1
   }
   return $level
