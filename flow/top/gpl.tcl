@@ -59,6 +59,95 @@ dict for {name inst} $link_cells {
 }
 puts "lane 3 link cells held under lane 1: [dict size $link_cells]"
 
+# PORT REGISTERS
+# The floorplan's port regions take the dispatcher's rx registers and the collector's output
+# stage with its skid entry and gate, and the logic between their ports and those registers.
+# Without that logic the placer left rx_ready's input cone in the hub, and the routed path
+# from rx_valid ran down to the hub and back, 1.08 ns short at sign-off. The groups are made
+# here, because the floorplan's scan swap replaces the flops.
+proc hold_by_pins {name ports patterns} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "port registers: the floorplan has no region $name"
+  }
+  set group [odb::dbGroup_create $region $name]
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {![llength $registers]} {
+    error "port registers: no cell matches $patterns"
+  }
+
+  # Cells reached from the ports without passing a register
+  set reached [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    foreach port $ports {
+      if {[string match $port [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+        break
+      }
+    }
+  }
+  if {![llength $queue]} {
+    error "port registers: no port matches $ports"
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst findITerm CLK] ne "NULL" || [dict exists $reached [$inst getName]]} continue
+      dict set reached [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Of those, the cells that reach the registers' data and enable pins
+  set cone [dict create]
+  set queue {}
+  foreach inst $registers {
+    foreach pin {D GATE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![dict exists $reached [$inst getName]] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+
+  foreach inst [concat $registers [dict values $cone]] {
+    $group addInst $inst
+  }
+  puts "port registers: [llength $registers] registers and [dict size $cone] cells of their input logic held in $name"
+}
+hold_by_pins sample_registers {rx_valid rx_sof rx_data\[*\]} \
+  {u_dispatch.rx_data_q* u_dispatch.rx_sof_q* u_dispatch.rx_taken_q* u_dispatch.rx_ready*}
+hold_by_pins video_registers {vid_ready} \
+  {u_collect.vid_* u_collect.skid_* u_collect.sweep_sent* u_collect.u_skid_gate*}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
