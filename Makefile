@@ -27,7 +27,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
-  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
+  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views reset-report
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
 
@@ -136,6 +136,14 @@ do-equiv-lane:
 	$(call reference,ixr_lane,$(LANE)/equiv/in/ref.v,$(LANE_RTL)) > $(LANE)/equiv/reference.log 2>&1
 	$(call equivalence_job,$(EQUIV_LANE_JOB),$(LANE)/equiv/job.yaml)
 	$(call equivalence,job.yaml,$(LANE)/equiv)
+
+# RESET TREES
+# Depth and arrival of both levels' core reset trees on the routed layouts, at both corners
+# with the corner parasitics of the routed views.
+reset-report: views
+	STAGE=route $(LANE_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(LANE)/9_reset.log)
+	STAGE=route $(TOP_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(TOP_RESULTS)/9_reset.log)
+	cat $(LANE)/route_reset.rpt $(TOP_RESULTS)/route_reset.rpt
 
 # CHECKS ON THE LAYOUT
 LANE_EARLY_DEF ?= $(LANE)/placed.def

@@ -705,6 +705,24 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 837 s (13 min 58 s wall); the lanes black boxes by their passing run of R10, the history SRAMs the kit's
+   * - P9
+     - (40b391a)
+     - lane at 7.143 ns, core reset built as a tree of buffers at placement (fanout 8, root beside the synchronizer's mux) and kept out of repair; routed, sign-off slack
+     - -0.313 (sign-off; SRAM paths, as before the change); recovery +4.896 (+1.714 before, flow's extraction)
+     - 
+     - +0.084; removal +0.450 at fast
+     - 
+     - not run
+     - kept: depth 4 (180, 23, 3 and a root) where repair left 1 to 15 buffers; reset arrival at slow 2.71 to 3.31 ns (2.19 to 6.34 before); 54% routed, 2,565 hold cells
+   * - P10
+     - (a2599d8)
+     - top at 7.143 ns, the same reset tree, the rx registers held by region at the notch's corner and the collector's output stage at the west end of the south margin, with their input logic; placement estimates and sign-off slack
+     - -0.335 (sign-off; history SRAM reads); port outputs +1.411 to +1.971 (2.1 at 7.143 ns +0.217 to +0.714); inputs rx_data -0.107, rx_sof -0.036, vid_ready -0.033 (2.1 +0.295, +0.311); at placement +0.738 to +2.810; recovery +4.230 (+1.567 before)
+     - 
+     - +0.128; removal +0.452 at fast; inputs padded to +0.26 to +0.74 at fast, mostly by the global route stage
+     - 166 by the router (296 before), 435 gcell table; 746 at placement (899 before)
+     - not run
+     - kept for the reset and the outputs; inputs open on the global route stage's hold padding; reset depth 4 (2 to 20 before), arrival at slow 3.70 to 4.88 ns (up to 7.54); regions 39.3% and 29.0% of their rows, hub 51.5%; 1,710 hold cells
 
 Records:
 
@@ -740,3 +758,4 @@ Records:
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
 - r9_release21.rst: the release run of release 2.1 (R9), the extra DRC rules on both levels (R9D, R10D) and the release run repeated on the rebuilt layout (R10)
+- t3_reset_ports.rst: the core reset trees of both levels, and the top's sample and video registers held by their pins (P9, P10)
