@@ -111,9 +111,12 @@ a register beside its pin the input wire no longer gives the hold delay, and the
 pads rx_data[22] with two delay cells to +0.097 ns of hold at the fast corner. The global
 route stage sizes the smaller one up and adds two more, four of the slowest kind. The
 routed path ends with +0.740 ns of hold against the repair's 0.1 ns and -0.163 ns of setup
-(flow's extraction). The global route stage reads its SDC, and with it the mean clock arrival from
-which the port budgets count, before it estimates any wire. That stage is outside this
-change, and the input paths stay open there.
+(flow's extraction). On the global route's estimates, with the two cells of the tree stage,
+the path reads -0.266 ns of hold at fast, and -0.163 ns with the SDC read again after the
+estimates, since the stage reads its SDC, and with it the clock arrival from which the port
+budgets count, before it estimates any wire. The estimates of that stage read the hold of
+these paths 0.4 ns lower than the tree stage and the final extraction do. The global route
+stage is outside this change, and the input paths stay open there.
 
 Routing and other figures
 -------------------------
