@@ -30,7 +30,7 @@ LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SD
 
 .PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state slow-source \
   lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
-  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views
+  equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views reset-report
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
   do-equiv-lane
 
@@ -133,7 +133,8 @@ gpl-lane: pdn-lane
 	  -- $(MAKE) --no-print-directory do-gpl-lane
 
 place-lane: gpl-lane
-	$(STAMP) $(LANE)/4_place.stamp $(LANE)/3_gpl.stamp flow/lane/place.tcl flow/common/picture.tcl $(LANE_FLOW) \
+	$(STAMP) $(LANE)/4_place.stamp $(LANE)/3_gpl.stamp flow/lane/place.tcl flow/common/reset_tree.tcl \
+	  flow/common/reset_report.tcl flow/lane/corners.tcl flow/common/picture.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-place-lane
 	$(STAMP) $(LANE)/5_views.stamp $(LANE)/4_place.stamp flow/common/views.tcl $(LANE_FLOW) \
 	  -- $(MAKE) --no-print-directory do-views-lane
@@ -149,6 +150,8 @@ do-gpl-lane:
 
 do-place-lane:
 	$(LANE_ENV) $(call place_and_route,flow/lane/place.tcl,$(LANE)/4_place.log)
+	STAGE=place $(LANE_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(LANE)/4_reset.log)
+	cat $(LANE)/place_reset.rpt
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LANE)/placed.def IMAGE_FILE=$(CURDIR)/$(LANE)/placed.png \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LANE)/placed_picture.log 2>&1
 	test -s $(LANE)/placed.png
@@ -173,6 +176,14 @@ do-equiv-lane:
 	$(call reference,ixr_lane,$(LANE)/equiv/in/ref.v,$(LANE_RTL)) > $(LANE)/equiv/reference.log 2>&1
 	$(call equivalence_job,$(EQUIV_LANE_JOB),$(LANE)/equiv/job.yaml)
 	$(call equivalence,job.yaml,$(LANE)/equiv)
+
+# RESET TREES
+# Depth and arrival of both levels' core reset trees on the routed layouts, at both corners
+# with the corner parasitics of the routed views.
+reset-report: views
+	STAGE=route $(LANE_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(LANE)/9_reset.log)
+	STAGE=route $(TOP_ENV) $(call place_and_route,flow/common/reset_report.tcl,$(TOP_RESULTS)/9_reset.log)
+	cat $(LANE)/route_reset.rpt $(TOP_RESULTS)/route_reset.rpt
 
 # CHECKS ON THE LAYOUT
 LANE_EARLY_DEF ?= $(LANE)/placed.def
