@@ -129,42 +129,16 @@ if {[array size lane_inst] != 4} {
 # The south margin stays open for the video bus.
 set lane_east [[$lane_inst(0) getBBox] xMax]
 odb::dbBlockage_create $block [$die xMin] [[$lane_inst(0) getBBox] yMin] $lane_east [$die yMax]
-
-# The dispatcher's sample registers stand in the corridor at the notch's corner, from 60 um
-# below to 140 um above it, and in the strip's first 80 um, where the sample pins are. The
-# soft blockages leave out those boxes, which hold the registers by region.
-set dbu [$block getDbUnitsPerMicron]
-set sample_low [expr {$notch_y - 60 * $dbu}]
-set sample_high [expr {$notch_y + 140 * $dbu}]
-set sample_east [expr {$notch_x + 80 * $dbu}]
-foreach {low high} [list [[$lane_inst(0) getBBox] yMin] $sample_low $sample_high [$die yMax]] {
-  set arm_blockage [odb::dbBlockage_create $block $lane_east $low [[$lane_inst(1) getBBox] xMin] $high]
-  $arm_blockage setSoft
-}
+set arm_blockage [odb::dbBlockage_create $block $lane_east [[$lane_inst(0) getBBox] yMin] \
+  [[$lane_inst(1) getBBox] xMin] [$die yMax]]
+$arm_blockage setSoft
 
 # The margin between lane 1 and the notch is held for wires in the same way. Without it the
 # placer put the dispatcher's lane registers there, next to the sample pins, and the far
 # lanes' buses turned east along it instead of running south to the hub.
-set strip_blockage [odb::dbBlockage_create $block $sample_east [[$lane_inst(1) getBBox] yMax] \
+set strip_blockage [odb::dbBlockage_create $block $notch_x [[$lane_inst(1) getBBox] yMax] \
   [$die xMax] $notch_y]
 $strip_blockage setSoft
-
-# PORT REGIONS
-# The sample and video ports leave 3.5 and 4.3 ns of the period outside. Their registers
-# stood in the hub, 1,100 to 2,000 um from the pins, and the sample and video paths were
-# up to 0.13 ns short at placement at 140 MHz. Global placement holds them in these
-# regions, the collector's output stage at the west end of the south margin beside the
-# video pins.
-set sample_region [odb::dbRegion_create $block sample_registers]
-$sample_region setRegionType INCLUSIVE
-odb::dbBox_create $sample_region $lane_east $sample_low $notch_x $sample_high
-odb::dbBox_create $sample_region $notch_x [[$lane_inst(1) getBBox] yMax] $sample_east $notch_y
-
-set core [$block getCoreArea]
-set video_region [odb::dbRegion_create $block video_registers]
-$video_region setRegionType INCLUSIVE
-odb::dbBox_create $video_region [$core xMin] [$core yMin] [expr {[$core xMin] + 160 * $dbu}] \
-  [[$lane_inst(0) getBBox] yMin]
 
 # The channels between two lanes get no rows at all, corridor included, so that no rail
 # is left there without a strap to feed it.
