@@ -9,6 +9,7 @@ proc read_mode_sdc {mode sdc} {
 }
 
 proc add_shift_mode {sdc} {
+  set ::shift_mode_added 1
   read_mode_sdc shift $sdc
   foreach corner {slow fast} {
     set libraries {}
@@ -24,6 +25,16 @@ proc add_shift_mode {sdc} {
   }
   # A new scene becomes that of commands, so func is made theirs again.
   set_scene slow
+}
+
+# The port budgets' reference register is chosen when the SDC is read, from the arrivals of
+# that moment. A stage reads the SDC again once its parasitics are in, as sign-off reads it
+# after the SPEF, or the inputs get hold repair against a reference of ideal wires.
+proc read_mode_sdcs_again {sdc} {
+  read_mode_sdc func $sdc
+  if {[info exists ::shift_mode_added]} {
+    read_mode_sdc shift $sdc
+  }
 }
 
 # Worst hold slack of shift at both corners, added to a stage's timing report.

@@ -49,6 +49,7 @@ lead_sram_clocks 0.65 0.55 0.15 $results/sram_lead.rpt
 # The SRAMs' hold times at the fast corner (0.29 ns) leave little room once
 # routed, so hold is padded to 0.1 ns, in func and shift.
 estimate_parasitics -placement
+read_mode_sdcs_again $::env(SDC_FILE)
 repair_design -slew_margin 20 -cap_margin 10
 keep_test_tree 1
 repair_timing -setup -setup_margin 0.4
@@ -56,6 +57,7 @@ keep_test_tree 0
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -placement
+read_mode_sdcs_again $::env(SDC_FILE)
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

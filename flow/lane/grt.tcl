@@ -16,6 +16,7 @@ global_route -congestion_report_file $results/grt_congestion.rpt -verbose
 # the hold slack into the SRAMs' data pins at the fast corner. A second
 # round restores the margin where the rerouted wires moved a slew.
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 keep_test_tree 1
@@ -26,12 +27,14 @@ global_route -end_incremental
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.15
 detailed_placement
@@ -47,6 +50,7 @@ global_connect
 
 # REPORTS
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 set timing_report $results/grt_timing.rpt
 source $::env(FLOW_DIR)/lane/report.tcl
 report_shift_hold $timing_report

@@ -229,6 +229,7 @@ lead_sram_clocks 0.65 0.55 0.15 $results/sram_lead.rpt
 # padded to 0.1 ns in func and shift, with delay cells alone. With small buffers among
 # them the global route stage added another 439 hold cells, against 290 without (run T15).
 estimate_parasitics -placement
+read_mode_sdcs_again $::env(SDC_FILE)
 repair_design
 keep_test_tree 1
 repair_timing -setup -setup_margin 0.05
@@ -236,6 +237,7 @@ keep_test_tree 0
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -placement
+read_mode_sdcs_again $::env(SDC_FILE)
 set buffers [get_lib_cells {*/sg13g2_buf_*}]
 set_dont_use $buffers
 repair_timing -hold -hold_margin 0.1

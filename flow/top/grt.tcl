@@ -21,6 +21,7 @@ write_gcells $results/grt_gcells.csv
 # shift. The buffers that the timing repair adds are held to the same limits by a second
 # pass.
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -cap_margin 20
 keep_test_tree 1
@@ -31,6 +32,7 @@ global_route -end_incremental
 
 add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 repair_design -cap_margin 20
@@ -46,6 +48,7 @@ global_connect
 
 # REPORTS
 estimate_parasitics -global_routing
+read_mode_sdcs_again $::env(SDC_FILE)
 set timing_report $results/grt_timing.rpt
 source $::env(FLOW_DIR)/top/report.tcl
 report_shift_hold $timing_report

@@ -114,6 +114,7 @@ if {$violations > 0} {
     read_spef -corner $corner $results/route_hold_$corner.spef
     read_spef -corner shift_$corner $results/route_hold_$corner.spef
   }
+  read_mode_sdcs_again $::env(SDC_FILE)
   global_route -start_incremental
 
   # LANE LATENCY ON EXTRACTED WIRES
