@@ -52,7 +52,7 @@ estimate_parasitics -placement
 read_mode_sdcs_again $::env(SDC_FILE)
 repair_design -slew_margin 20 -cap_margin 10
 keep_test_tree 1
-repair_timing -setup -setup_margin 0.4
+repair_timing -setup -setup_margin 0.1
 keep_test_tree 0
 
 add_shift_mode $::env(SDC_FILE)

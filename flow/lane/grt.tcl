@@ -10,17 +10,17 @@ source $::env(FLOW_DIR)/common/parasitics.tcl
 global_route -congestion_report_file $results/grt_congestion.rpt -verbose
 
 # TIMING REPAIR
-# Setup reads worse on global routes than on the placement, so only real
-# misses are repaired here, in func. Hold is padded to 0.15 ns in func and
-# shift, because extraction of the detailed routes takes about 0.09 ns off
-# the hold slack into the SRAMs' data pins at the fast corner. A second
-# round restores the margin where the rerouted wires moved a slew.
+# The margins cover the target of flat timing (setup +0.10 ns, hold +0.03 ns)
+# and what the figures of this stage gain on the way to flat timing: setup
+# 0.026 ns, hold 0.056 ns, the extraction of the detailed routes taking 0.072 ns
+# off the hold into the SRAMs' data pins at fast. A second hold round restores
+# the margin where the rerouted wires moved a slew.
 estimate_parasitics -global_routing
 read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 keep_test_tree 1
-repair_timing -setup -setup_margin 0.4
+repair_timing -setup -setup_margin 0.15
 keep_test_tree 0
 detailed_placement
 global_route -end_incremental
@@ -29,14 +29,14 @@ add_shift_mode $::env(SDC_FILE)
 estimate_parasitics -global_routing
 read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -41,9 +41,9 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 detailed_placement
-# Setup is repaired to 0.4 ns. The slow timing view, on the flow's parasitics with the
-# capacitance raised 12%, read the worst register path 0.44 ns worse than sign-off, and the
-# top takes the view's minimum period (8.79 ns against 8.695 with no margin).
+# Setup is repaired to 0.4 ns here on ideal clocks. The SRAM reads miss by about 0.45 ns
+# until the tree stage leads the SRAMs' clocks, so this stage's figure is not held against
+# flat timing, and its margin stays as in release 2.1.
 estimate_parasitics -placement
 keep_test_tree 1
 repair_timing -setup -setup_margin 0.4

@@ -25,7 +25,7 @@ read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -cap_margin 20
 keep_test_tree 1
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.2
 keep_test_tree 0
 detailed_placement
 global_route -end_incremental

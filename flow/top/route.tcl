@@ -131,8 +131,10 @@ if {$violations > 0} {
     {0.01 0.0} $output
   close $output
 
+  # The route stage's extraction reads hold within 0.01 ns of flat timing, so the margin
+  # is the target of +0.03 ns with a little in hand.
   repair_design -cap_margin 10
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.05
   repair_design -cap_margin 10
   drop_diode_buffers
   detailed_placement
