@@ -36,12 +36,18 @@ set pairs_count [expr {int(([lindex $band_east 0] - $core_llx - $pairs_offset - 
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-foreach band [list $band_west $band_east] {
+# A 1 um Metal4 link has two cuts a layer, about 30 ohm from rail to Metal5, so the
+# rails east of the last TopMetal1 pair fed the east band's clock drivers from that
+# pair's stacks, at 110% of the EM bar at 140 MHz. The east band's links are 2 um wide
+# (five cuts) at half the pitch, and links also stand halfway between the pairs.
+foreach {band pitch width} [list $band_west $band_pitch 1.0 $band_east [expr {$band_pitch / 2}] 2.0] {
   lassign $band band_low band_high
-  add_pdn_stripe -grid core -layer Metal4 -width 1.0 -pitch $band_pitch -spacing 4.0 \
-    -offset [expr {$band_low - $core_llx + $band_pitch / 2}] \
-    -number_of_straps [expr {int(($band_high - $band_low) / $band_pitch)}]
+  add_pdn_stripe -grid core -layer Metal4 -width $width -pitch $pitch -spacing 4.0 \
+    -offset [expr {$band_low - $core_llx + $pitch / 2}] \
+    -number_of_straps [expr {int(($band_high - $band_low) / $pitch)}]
 }
+add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch $top_pitch -spacing 4.0 \
+  -offset [expr {$pairs_offset + $top_pitch / 2 - 3.0}] -number_of_straps [expr {$pairs_count - 1}]
 # The Metal5 straps lie between rails, 0.79 um clear of each. A rail under a
 # strap gets no stacked via to TopMetal1 and would be fed only from the bands.
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset 9.45 -spacing 1.58
