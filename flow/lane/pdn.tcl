@@ -50,7 +50,11 @@ add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch $top_pitch -spacing 4.
   -offset [expr {$pairs_offset + $top_pitch / 2 - 3.0}] -number_of_straps [expr {$pairs_count - 1}]
 # The Metal5 straps lie between rails, 0.79 um clear of each. A rail under a
 # strap gets no stacked via to TopMetal1 and would be fed only from the bands.
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset 9.45 -spacing 1.58
+# The east band takes its current sideways from the last TopMetal1 pair, and the rails
+# share it with Metal5 by conductance. At a pitch of 30.24 um the rails carried about 38%,
+# and one beside the band's clock drivers stayed over the bar with the links above, so
+# the straps lie at half that pitch (about 23%).
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 15.12 -offset 9.45 -spacing 1.58
 add_pdn_stripe -grid core -layer TopMetal1 -width $edge_width -spacing $top_width -offset $top_offset \
   -pitch $top_pitch -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $pairs_offset \
