@@ -705,6 +705,33 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 837 s (13 min 58 s wall); the lanes black boxes by their passing run of R10, the history SRAMs the kit's
+   * - E1
+     - 64a0273
+     - lane and top at 140 MHz with release 2.1's grid, make views, power and ir at -j 4, make em
+     - lane -0.329, top -0.341 (route stage)
+     - n/a
+     - lane +0.043, top +0.122 (route stage)
+     - 265 by the router, 681 gcell table
+     - not run
+     - EM lane 110.5% of the bar (14 Metal1 items over, FAIL), top 86.2%; 31.31 mW a lane, 139.35 mW the block
+   * - E2
+     - ed3799b
+     - lane, wider and denser Metal4 links in the east band and between the TopMetal1 pairs
+     - lane -0.334 (route stage)
+     - n/a
+     - lane +0.098 (route stage)
+     - lane 3 (Metal2); top not routed
+     - not run
+     - EM lane 103.7% (2 items over, FAIL), drop 0.88 mV; the top's tree stage stopped on a loadless setup repair buffer
+   * - E3
+     - e942a09
+     - lane and top, the lane's Metal5 straps at 15.12 um, make views, power and ir at -j 4, make em
+     - lane -0.325, top -0.337 (route stage)
+     - n/a
+     - lane +0.098, top +0.125 (route stage)
+     - 102 by the router, 481 gcell table
+     - not run
+     - EM lane 87.1%, top 74.5%; 31.03 mW a lane, 138.77 mW the block; top hold cells 2,074 after route
 
 Records:
 
@@ -740,3 +767,4 @@ Records:
 - b7_survivors_meetings.rst: why the survivors of release 2.0 change no output, and the meeting runs
 - r8_record21.rst: the first layouts of release 2.1 (P8) and its record run R8, with the figures against 2.0
 - r9_release21.rst: the release run of release 2.1 (R9), the extra DRC rules on both levels (R9D, R10D) and the release run repeated on the rebuilt layout (R10)
+- t4_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
