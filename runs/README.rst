@@ -768,6 +768,33 @@ working tree that this commit then took in.
      - 166 by the router (296 before), 435 gcell table; 746 at placement (899 before)
      - not run
      - kept for the reset and the outputs; inputs open on the global route stage's hold padding; reset depth 4 (2 to 20 before), arrival at slow 3.70 to 4.88 ns (up to 7.54); regions 39.3% and 29.0% of their rows, hub 51.5%; 1,710 hold cells
+   * - E1
+     - 64a0273
+     - lane and top at 140 MHz with release 2.1's grid, make views, power and ir at -j 4, make em
+     - lane -0.329, top -0.341 (route stage)
+     - n/a
+     - lane +0.043, top +0.122 (route stage)
+     - 265 by the router, 681 gcell table
+     - not run
+     - EM lane 110.5% of the bar (14 Metal1 items over, FAIL), top 86.2%; 31.31 mW a lane, 139.35 mW the block
+   * - E2
+     - ed3799b
+     - lane, wider and denser Metal4 links in the east band and between the TopMetal1 pairs
+     - lane -0.334 (route stage)
+     - n/a
+     - lane +0.098 (route stage)
+     - lane 3 (Metal2); top not routed
+     - not run
+     - EM lane 103.7% (2 items over, FAIL), drop 0.88 mV; the top's tree stage stopped on a loadless setup repair buffer
+   * - E3
+     - e942a09
+     - lane and top, the lane's Metal5 straps at 15.12 um, make views, power and ir at -j 4, make em
+     - lane -0.325, top -0.337 (route stage)
+     - n/a
+     - lane +0.098, top +0.125 (route stage)
+     - 102 by the router, 481 gcell table
+     - not run
+     - EM lane 87.1%, top 74.5%; 31.03 mW a lane, 138.77 mW the block; top hold cells 2,074 after route
 
 Records:
 
@@ -806,3 +833,4 @@ Records:
 - v1_monitor_slow_source.rst: the monitor's registers against planted wrong gate enables (V1, V2), and the slow source at 7.143 ns (V3)
 - s1_sram_lead.rst: the SRAMs clocked ahead of their read data registers at both levels at 140 MHz, with the leads, slacks and the placement trial (S1, S2)
 - t3_reset_ports.rst: the core reset trees of both levels, and the top's sample and video registers held by their pins (P9, P10)
+- t4_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
