@@ -65,3 +65,41 @@ proc check_loads {report_file allowed} {
     error "[llength $failed] drivers without load or stale entries, listed in $report_file"
   }
 }
+
+# LOADLESS REPAIR BUFFERS
+# A repair can split an antenna diode onto a net of its own behind a new buffer, which then
+# drives nothing but the diode (load_slew8259 in run S1), and setup repair at the top's tree
+# stage once left a buffer driving nothing at all. Such a buffer is removed and its diodes
+# go back to its input net, ahead of the stage's legalization.
+proc drop_loadless_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      lappend found $inst $net $diodes
+    }
+  }
+  foreach {inst net diodes} $found {
+    set input [[$inst findITerm A] getNet]
+    foreach diode $diodes {
+      $diode disconnect
+      $diode connect $input
+    }
+    puts "loadless repair buffer: [$inst getName] drove [llength $diodes] antenna diode(s) and no load, and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}

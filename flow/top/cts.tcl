@@ -242,6 +242,8 @@ set buffers [get_lib_cells {*/sg13g2_buf_*}]
 set_dont_use $buffers
 repair_timing -hold -hold_margin 0.1
 unset_dont_use $buffers
+source $::env(FLOW_DIR)/common/loads.tcl
+drop_loadless_buffers
 detailed_placement
 check_placement -verbose
 

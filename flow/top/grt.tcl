@@ -36,6 +36,8 @@ read_mode_sdcs_again $::env(SDC_FILE)
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 repair_design -cap_margin 20
+source $::env(FLOW_DIR)/common/loads.tcl
+drop_loadless_buffers
 detailed_placement
 global_route -end_incremental
 

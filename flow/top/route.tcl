@@ -58,42 +58,8 @@ while {$calls == 0 || ([router_violations $results/route_drc.rpt] > 0 && $calls 
 # buffers that take over the long sample wires are held to the limits by a second pass.
 # Extraction refuses a layout with shorts, so this waits for a clean route.
 source $::env(FLOW_DIR)/common/corner_spef.tcl
+source $::env(FLOW_DIR)/common/loads.tcl
 
-# A repair can split an antenna diode onto a net of its own behind a new buffer, which then
-# drives nothing but the diode (load_slew8259 in run L1). The diode goes back to the
-# buffer's input net and the buffer is removed, before the nets are routed again.
-proc drop_diode_buffers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set diodes {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        lappend diodes $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {!$loads && [llength $diodes]} {
-      lappend found $inst $net $diodes
-    }
-  }
-  foreach {inst net diodes} $found {
-    set input [[$inst findITerm A] getNet]
-    foreach diode $diodes {
-      $diode disconnect
-      $diode connect $input
-    }
-    puts "routed repair: [$inst getName] drove only [llength $diodes] antenna diode(s) and goes"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
 
 # The tool settings name a script that selects the router's extraction engine, because
 # the default one reads the kit's rules otherwise than sign-off's extractor (run C2).
@@ -136,7 +102,7 @@ if {$violations > 0} {
   repair_design -cap_margin 10
   repair_timing -hold -hold_margin 0.05
   repair_design -cap_margin 10
-  drop_diode_buffers
+  drop_loadless_buffers
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
@@ -164,7 +130,7 @@ if {[router_violations $results/route_drc.rpt] > 0} {
   if {$electrical > 0} {
     global_route -start_incremental
     repair_design -cap_margin 10
-    drop_diode_buffers
+    drop_loadless_buffers
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
