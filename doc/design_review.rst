@@ -452,3 +452,40 @@ fixed before the work.
      - The lane builds its gated trees first, and flat timing judges the gated branches of both levels and every lane at both corners within 0.15 ns.
      - the project's skew report on both levels
      - passed (runs R8, R9): 242 gates, worst 0.089 ns at slow and 0.053 ns at fast; link skew 0.037 / 0.033 ns; fails with a bar of 0.02 ns (run T20)
+
+Review of the 140 MHz plan (release 3.0)
+----------------------------------------
+
+The plan for release 3.0, in its first form (a latency target for the SRAM branch at the
+tree stage, and the interface's limits left in microseconds as derived at 8.695 ns), was
+reviewed once by reading against the requirements, the interface and release 2.1's
+sign-off timing. The review also checked, and found sound, the 1.552 ns loss on every path
+class and the 4.87 kHz figure, about 0.55 ns of lead for the 512x64 read with the BIST data
+into the SRAMs keeping about +0.82 ns after it, the absence of a minimum cycle time in the
+SRAM Liberty (only a 0.4 ns pulse width), the swap copies kept one for one by synthesis,
+the reset tree's recovery, the port paths and lane link budgets at 140 MHz, the 50, 20 and
+25 MHz modes and their crossings, power of about 31.0 and 139.0 mW against the goals of
+31.6 and 148 mW, and EM of about 97% at the top and 90% in the lane before the grid change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The interface gave the slowest offering of a sweep as 67.0 us and the vid back-pressure allowance as about 1 us, both derived at 8.695 ns. At 7.143 ns a source that takes 67.0 us uses 9,380 cycles, so the lane window becomes 9,380 + 3 + 107,171 + 4 + 117 = 116,675 cycles, 1,675 over 115,000, and at 4.87 kHz every group of four sweeps slips. The testbench counts the offering in cycles, so it would not see this.
+     - serious
+     - The interface and the specification state the offering limit (7,705 cycles) and the back-pressure allowance (117 cycles) in cycles, with 55.0 us and 0.84 us at 140 MHz beside 67.0 us and 1.02 us at 115 MHz (specification, Slow source and Release 3.0).
+     - the slow-source run at +period_ns=7.143 at 4.87 kHz, window at most 115,000 cycles
+     - @T1@
+   * - T2
+     - A latency target for the SRAM branch at the tree stage is ignored by the tree builder, which takes no latency target on a pin, and a leaf buffer only adds delay, so the SRAMs would stay on leaves of the register tree and the 512x64 read (-0.45 ns) and the history read (-0.34 ns) would fail setup at slow. Delaying the capture registers instead puts their gated branches about 0.55 ns late, over the 0.15 ns bar, moves the loss onto the paths from them into the engine, and worsens shift hold into their scan inputs.
+     - serious
+     - The lead is built by construction after the tree: a scripted step moves each SRAM's clock net to an upper tree net whose arrival gives the lead, checked at both corners, with the gated branches left balanced; the SRAM-pin side is measured and the lead set from both sides; the same for the four history SRAMs (specification, Release 3.0, SRAM clock lead).
+     - sign-off setup at slow on the read paths and the SRAM pins; hold at fast on both; the skew report's gated branches within 0.15 ns
+     - @T2@

@@ -13,7 +13,7 @@ Top ports
 ==============  =====  =====  ======  ===========================================================
 Port            Dir    Width  Clock   Function
 ==============  =====  =====  ======  ===========================================================
-clk             in     1      own     core clock, 115 MHz
+clk             in     1      own     core clock, 140 MHz (115 MHz in the slower grade)
 rst_n           in     1      async   core reset, active low
 rx_data         in     32     clk     sample {Q, I}
 rx_valid        in     1      clk     rx_data holds a word
@@ -98,8 +98,10 @@ sweep short, and the next sweep that reaches a lane is the one begun by the sour
 sof.
 
 The source may spread a sweep's 1,024 samples over a longer time, with rx_valid low between
-them, up to the longest offering time that :doc:`plan` (Slow source) derives from the lane
-window. A slower source makes the lanes' windows longer than four sweep periods at 4 kHz.
+them, up to 7,705 cycles of clk, the longest offering time that :doc:`plan` (Slow source)
+derives from the lane window. That is 55.0 us at 140 MHz and 67.0 us at 115 MHz. A slower
+source makes the lanes' windows longer than four sweep periods at the maximum PRF (4.87 kHz
+at 140 MHz, 4 kHz at 115 MHz).
 
 vid
 ~~~
@@ -108,6 +110,9 @@ Every sweep leaves as exactly 1,024 words, vid_sof on the first, in the order in
 sweeps were accepted on rx. vid_valid may be low between words. Once vid_valid is high,
 vid_data, vid_sof and vid_valid hold until a cycle with vid_ready high. vid_ready may stay
 low for any time. No word is lost, and once every lane holds a sweep rx_ready stays low.
+The lane window allows 117 cycles of clk with vid_ready low while a sweep leaves (0.84 us
+at 140 MHz, 1.02 us at 115 MHz). Longer back-pressure makes a lane's turn longer than four
+sweep periods at the maximum PRF.
 vid_valid is low during a core reset, and a sweep cut by a core reset is not completed.
 
 Because sweeps leave in order, a sweep's first word never leaves before the cycle after the

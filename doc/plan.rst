@@ -6,7 +6,8 @@ refills the samples they spoiled. Sweeps of 1,024 complex cells arrive from the 
 The top (``ixr``) deals them round-robin to four identical hardened lanes (``ixr_lane``,
 instances ``u_lane0`` to ``u_lane3``), collects the cleaned sweeps and sends them on to the
 video processor in arrival order. The unit is built in IHP SG13G2 on one core clock of
-115 MHz, with about 78,000 placed cells and 16 SRAMs in an L-shaped outline.
+140 MHz (115 MHz up to release 2.1), with about 78,000 placed cells and 16 SRAMs in an
+L-shaped outline.
 
 A lane owns a sweep for up to four sweep periods. It compresses the sweep with the 32-chip
 quadriphase code and sends the magnitudes to the detector in the top, which compares every
@@ -283,7 +284,8 @@ Lane window
 ~~~~~~~~~~~
 
 A lane's window runs from its first down word to its last up word. At the 4 kHz maximum
-PRF four sweep periods are 4 x 28,750 = 115,000 cycles at 115 MHz.
+PRF four sweep periods are 4 x 28,750 = 115,000 cycles at 115 MHz, and the same cycles at
+4.87 kHz in the 140 MHz grade (Release 3.0).
 
 The worst window occurs at start-up, when sweeps are offered back to back to four free
 lanes. The detector serves the lanes one at a time and is busy for one first compression
@@ -349,11 +351,12 @@ two of its windows must fit in 115,000 cycles. We keep 121 cycles for the latter
   to vid, and the next sof can be taken once the ownership has cleared and rx_ready has
   risen. In run B4 the window at the ports is WINDOW_MAX + 3 (slow_source and workload),
   and the workload takes the sof four sweeps on in the cycle after the lane's last vid word.
-- Back-pressure on vid, 117 cycles (about 1 us). Every cycle with vid_ready low while a
-  sweep leaves makes its window a cycle longer. The figure rounds the limit to 67.0 us.
+- Back-pressure on vid, 117 cycles (1.02 us at 115 MHz, 0.84 us at 140 MHz). Every cycle
+  with vid_ready low while a sweep leaves makes its window a cycle longer.
 
 T may therefore be at most 115,000 - 3 - 107,171 - 4 - 117 = 7,705 cycles, which is
-67.0 us at 8.695 ns. This is the longest offering time of the interface. A slower source,
+67.0 us at 8.695 ns and 55.0 us at 7.143 ns. This is the longest offering time of the
+interface, and it is stated in cycles, since the window is. A slower source,
 or a video processor that holds vid_ready low for longer while a sweep leaves, can make a
 lane's turn longer than four sweep periods, and a 4 kHz source then falls behind by the
 excess every four sweeps.
@@ -394,7 +397,7 @@ Clocks, modes and crossings
 ======  =====================  =========  ===========  ====================================
 Clock   func period            shift      Domain       Uncertainty (setup / hold)
 ======  =====================  =========  ===========  ====================================
-clk     8.695 ns (115 MHz)     40 ns      core, lanes  0.26 / 0.05 ns
+clk     7.143 ns (140 MHz)     40 ns      core, lanes  0.26 / 0.05 ns
 hclk    20 ns (50 MHz)         40 ns      AHB slave    0.26 / 0.05 ns
 tck     50 ns (20 MHz)         40 ns      TAP          0.26 / 0.05 ns
 ======  =====================  =========  ===========  ====================================
@@ -883,8 +886,8 @@ time left inside is the period less the budget and the setup uncertainty.
 =================================  ======  ===================  ============================
 Interface                          Clock   Budget in / out      Left inside
 =================================  ======  ===================  ============================
-Samples (rx_*)                     clk     3.5 / 3.5 ns         8.695 - 3.5 - 0.26 = 4.94 ns
-Video (vid_*)                      clk     4.3 / 4.3 ns         8.695 - 4.3 - 0.26 = 4.14 ns
+Samples (rx_*)                     clk     3.5 / 3.5 ns         7.143 - 3.5 - 0.26 = 3.38 ns
+Video (vid_*)                      clk     4.3 / 4.3 ns         7.143 - 4.3 - 0.26 = 2.58 ns
 AHB-Lite, hresetn and irq          hclk    9 / 9 ns             20 - 9 - 0.26 = 10.74 ns
 scan_in, scan_out (mode shift)     each    10 / 10 ns           40 - 10 - 0.26 = 29.74 ns
 tdi, tms in, tdo out               tck     10 / 10 ns           tdo launched on the falling
@@ -1217,3 +1220,211 @@ by the netlist, and the gated lane moved 67 of them along the east and south edg
 crossed the links in the corridor beside lane 0. The places are a generated list
 (``flow/lane/pin_positions.tcl``, from release 2.0's lane abstract), and the floorplan
 fails on a signal pin without a place.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 140 MHz grade of the same block for the short-range modes. The lane
+window, the sweep interval and the iteration count are budgets in cycles (115,000, 28,750
+and 24), so at a core clock of 7.143 ns the block keeps every one of them at a maximum PRF
+of 4 kHz x 140 / 115 = 4.87 kHz. The function, the lanes' ports, P = 12, the outlines, the
+partitions, the channels, the pins, the layers, the taps and the trunks stay as in release
+2.1, and so do the fabric, TCK and shift clocks, the port budgets of the top in ns, the
+uncertainty and the OCV. A 115 MHz part is the same layout run slower. Release 2.1 is
+rebuilt from its own commit.
+
+Path classes at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's routed databases were timed again at 7.143 ns (func, slow corner, sign-off
+parasitics of run R10, per level; the placement column on the flow's estimates). Every
+slack falls by 1.552 ns from 2.1's.
+
+=================================================================  ============  ===========
+Path class                                                         Placement     Routed
+=================================================================  ============  ===========
+Lane, 512x64 read, A_DOUT to refill_data                           -0.479 ns     -0.446 ns
+Lane, 512x64 read, A_DOUT to measured_data                         -0.420 ns     -0.430 ns
+Lane, 512x64 read, A_DOUT to estimate_data                         -0.400 ns     -0.359 ns
+Top, 512x32 history read, A_DOUT to history_read                   -0.225 ns     -0.341 ns
+Lane, engine rotation flops to result_q and result_i               -0.072 ns     -0.159 ns
+Lane, engine rotation flops to acc_q and acc_i                     +0.027 ns     +0.048 ns
+Top, collector's vid_data, vid_sof and vid_valid from vid_ready    -0.134 ns     +0.311 ns
+Top, rx_ready out and rx_data in to rx_data_q                      +0.760 ns     +0.217 ns
+Top, vid_data out                                                  +0.214 ns     +0.714 ns
+Lane, into the SRAM pins (A_BIST_DIN the least)                    n/a           +1.369 ns
+Top, into the SRAM pins (A_BIST_REN the least)                     n/a           +4.071 ns
+Lane, reset recovery (rst_n through 15 repair buffers)             n/a           +1.786 ns
+Top, reset recovery (core reset to u_mbist)                        n/a           +1.534 ns
+Flat, both levels, worst register path                             n/a           -0.487 ns
+Flat, link paths hub to lane / lane to hub                         n/a           +1.144 / +0.693 ns
+=================================================================  ============  ===========
+
+Only the two SRAM reads and the engine's rotation paths fail, and the top's port paths and
+the accumulators keep less than the release's +0.10 ns with some margin for the flow. The
+rest meet with room, so only these are changed.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+An SRAM's read data leaves the macro 6.8 ns after its clock at the slow corner and goes
+straight into a read data register at the macro's pin edge, so the read needs the SRAM's
+clock early. The tree builder takes no latency target on a pin and a leaf buffer only adds
+delay, so the lead is built by construction. In the tree stage of both levels, after the
+trees and before any timing repair, each SRAM's A_CLK and A_BIST_CLK get one new buffer of
+their own, fed from a net higher up the tree (``flow/common/sram_lead.tcl``). The step tries
+every net above the old leaf whose clock rises where the leaf's does and that keeps 8 loads
+at most, with buf_2 to buf_16 at three places, and keeps the trial whose lead at slow comes
+nearest at or above 0.65 ns with the SRAM's clock slew within 0.15 ns. The lead is measured
+from the timer's arrivals against the read data registers, after the 5% OCV on the
+branches that no longer share buffers, at both corners. The stage fails on a lead under
+0.55 ns, a slew over 0.15 ns or a net over 8 loads, and writes the leads to
+``sram_lead.rpt``.
+
+The target is set from both sides. The worst read of release 2.1 at 7.143 ns (-0.446 ns)
+needs 0.55 ns to reach +0.10 ns, and 0.10 ns more covers the change from the tree stage's
+estimates to sign-off. The paths into the SRAMs' address, data, enable and BIST pins lose
+the lead. Their least slack at 7.143 ns was +1.37 ns in the lane (A_BIST_DIN) and +4.07 ns
+at the top, so both keep more than +0.8 ns. Hold into the SRAM pins gains the lead, and
+hold of the read has the macro's clock-to-output of about 2.3 ns at fast against a lead of
+under 0.45 ns. The read data registers keep their own gated branches, balanced against the
+free registers within the 0.15 ns bar, so the capture side is not delayed. No register
+stage is added to the read.
+
+Engine rotation
+~~~~~~~~~~~~~~~
+
+swap, negate_i and negate_q were one flop each and drove the rotation muxes, inverters and
+carry inputs of all P accumulators, so every accumulator and result word hung on three
+nets with several hundred loads. Each accumulator now has its own copy of the three flops,
+all loaded with the same value in every cycle, and the accumulate loop stays at one cycle.
+Synthesis keeps the copies, since registers are kept one for one, and equivalence and the
+locked testbench hold unchanged.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lanes' ports are registered at both ends. At 115 MHz each side took 4.0 ns outside,
+about half the period. The flat link paths of release 2.1 at 7.143 ns give the split:
+
+=====================  ================  ================  ==========  ==========
+Direction              Hub's side        Lane's side       Slack       Budget
+=====================  ================  ================  ==========  ==========
+Hub to lane (inputs)   up to 4.04 ns     up to 1.46 ns     +1.144 ns   4.6 ns
+Lane to hub (outputs)  up to 4.58 ns     up to 1.37 ns     +0.693 ns   4.9 ns
+=====================  ================  ================  ==========  ==========
+
+The hub's side counts from the mean clock arrival of the hub's link registers to the lane's
+pin, and includes the capture setup for the outputs. Each budget is the hub's side plus
+about half the slack, so the lane keeps 7.143 - 4.6 - 0.26 = 2.28 ns for an input and
+7.143 - 4.9 - 0.26 = 1.98 ns for an output, and the top's side has the rest. The lane's
+status, BIST and stream ports take the same budgets, and the scan ports keep a quarter of
+the shift period.
+
+Top ports and reset
+~~~~~~~~~~~~~~~~~~~
+
+The top's sample and video registers stand by their pins in two regions of the floorplan,
+which its soft blockages leave out. The sample region covers the corridor at the notch's
+corner and the strip's first 80 um over lane 1, where the rx pins are, and holds the
+dispatcher's rx_data_q, rx_sof_q, rx_taken_q and rx_ready with the logic between the rx
+ports and them. The video region is the west end of the south margin, 160 um wide beside
+the vid pins, and holds the collector's output stage, its skid entry and gate, sweep_sent
+and the logic after vid_ready. The long wires now lie between these registers and the
+hub, inside the core clock's cycle.
+
+Those registers sit at the ends of long clock branches, and on global-route estimates
+their inputs read about 0.4 ns less hold than on the tree stage's estimates or on extracted
+wires. The global route stage therefore leaves the cones of the sample and video inputs
+out of its hold repair, which the tree and route stages do. Every stage that repairs reads
+the SDC again once its parasitics are in, as sign-off reads it after the SPEF, so that the
+port budgets' reference register is chosen on the same wires as the repair.
+
+The core reset of each level reaches its flops through a tree of buffers instead of the
+chain of up to 15 (lane) and 20 (top) repair buffers that the repairs had built. The
+placement stage takes out the buffers that global placement left on the net and clusters
+the loads (1,434 flops in the lane, 2,145 at the top) by halving their bounding box until
+a cluster holds 8 or fewer, with a buffer at each centroid, level by level up to a root
+buffer beside the synchronizer's test-mode mux. The tree is kept out of every later repair.
+Both levels have 4 buffer levels (lane 1, 3, 23 and 180; top 1, 5, 34 and 269).
+``make reset-report`` gives the depth and the arrival at both corners.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each repair margin covers the target of flat timing (setup +0.10 ns at slow, hold
++0.03 ns at fast) plus what the stage's own figure gains on the way to flat timing. The
+differences were measured on the build of run M1 (the SRAM leads, the reset trees and the
+SDC read again after the parasitics, at release 2.1's margins), with sign-off's extraction
+of both levels in the flat session. Each margin is rounded up to 0.05 ns.
+
+======  ==========================  ==========  =============  ==========  ===========
+Level   Stage, repair               Stage (ns)  Flat (ns)      2.1         3.0
+======  ==========================  ==========  =============  ==========  ===========
+Lane    placement, setup            n/a         n/a            0.4         0.4
+Lane    tree, setup                 +0.262      +0.276         0.4         0.1
+Lane    global route, setup         +0.302      +0.276         0.4         0.15
+Lane    tree, hold                  +0.100      +0.094         0.1         0.1
+Lane    global route, hold          +0.150      +0.094         0.15        0.1
+Top     placement, setup            n/a         n/a            0.05        0.05
+Top     tree, setup                 +0.306      +0.318         0.05        0.1
+Top     global route, setup         +0.384      +0.318         0.0         0.2
+Top     tree and global route,      +0.100      n/a            0.1         0.1
+        hold
+Top     route, hold (extracted)     +0.121      +0.118         0.1         0.05
+Top     input hold margin           n/a         n/a            0.2         0.05
+======  ==========================  ==========  =============  ==========  ===========
+
+The flat column is the worst slack of the level's own endpoints in the flat session. The
+lane's setup margin at placement stays, because its clocks are ideal and the reads miss
+by about 0.45 ns until the tree stage leads the SRAMs, and the top's placement margin
+stays for the same reason. The top's hold at the tree and global route stages is repaired
+again on the route stage's extracted wires, so those margins stay too. The input hold
+margin takes the flat design's mean clock arrival against the top's at fast, which stood
+0.134 ns ahead in run T7 and now stands 0.025 ns after it (specification, I/O budgets).
+
+With the new margins the levels read, at sign-off, +0.320 / +0.063 ns (lane) and
++0.264 / +0.116 ns (top), and +0.189 / +0.052 ns flat. Hold is independent of the clock,
+and the smaller hold margins took the hold cells after route from 2,306 to 1,023 in the
+lane and from 1,142 to 502 at the top, against 2,987 and 1,775 in release 2.1.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+Power follows the clock, from 25.46 mW a lane and 114.23 mW for the block at 115 MHz to
+about 31.0 and 139.0 mW at 140 MHz. The summed static drop stays well inside 1.6%, but on
+release 2.1's grid the lane's worst Metal1 rail reached 110.5% of the EM bar at 1.25 times
+the new peak (run E1). It runs from the last TopMetal1 pair into the east band, under three
+16x clock drivers. The band has no TopMetal1, and its rails reached Metal5 only through
+1 um Metal4 links every 40 um (two cuts a layer, about 30 ohm), so they drew the band's
+current sideways from the last pair. The lane's grid therefore changes in three ways:
+
+- The east band's Metal4 links are 2 um wide (five cuts a layer) at a pitch of 20 um.
+- A pair of 2 um links stands halfway between each two TopMetal1 pairs.
+- The Metal5 straps lie at 15.12 um instead of 30.24 um, in the same gaps between the
+  rails, so the rails carry about 23% of the band's sideways current instead of 38%.
+
+The bands keep no TopMetal1, and the taps and trunks stay. The lane's worst item is then
+87.1% of the bar and the top's 74.5% (run E3). The top's grid is unchanged: release 2.1's
+worst top item, the Metal1 rail in the corridor between lane 2 and lane 1, is now under 50%,
+and the top's worst item is a rail under the hub's clock drivers.
+
+Offering limit and back-pressure at each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface states both limits in cycles, because the lane window is a budget in cycles
+(Slow source):
+
+=================================  ============  ===========  ===========
+Limit                              Cycles        At 115 MHz   At 140 MHz
+=================================  ============  ===========  ===========
+Longest offering of a sweep        7,705         67.0 us      55.0 us
+vid back-pressure while a sweep    117           1.02 us      0.84 us
+leaves
+Sweep interval at the maximum PRF  28,750        250 us       205 us
+                                                 (4 kHz)      (4.87 kHz)
+=================================  ============  ===========  ===========
+
+A source that took the 67.0 us of the 115 MHz grade at 140 MHz would use 9,380 cycles, and
+its lane window would be 9,380 + 3 + 107,171 + 4 + 117 = 116,675 cycles, 1,675 over the four
+sweep periods, so a 4.87 kHz source would fall behind every four sweeps.

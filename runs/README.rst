@@ -795,6 +795,42 @@ working tree that this commit then took in.
      - 102 by the router, 481 gcell table
      - not run
      - EM lane 87.1%, top 74.5%; 31.03 mW a lane, 138.77 mW the block; top hold cells 2,074 after route
+   * - F1
+     - (64a0273)
+     - lane and top, release 2.1's routed and placed databases (0917c9f, run R10) timed with the 7.143 ns SDCs
+     - lane -0.446, top -0.341 (sign-off parasitics); placement lane -0.479, top -0.225
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - path classes of the specification's table; flat -0.487, link paths +1.144 / +0.693
+   * - F2
+     - (4c795ad)
+     - lane and top, the SRAM leads, reset trees and port regions merged, make views, sign-off slack and clocks, flat timing
+     - top -0.037 (rx_sof_q to rx_ready), flat -0.211
+     - n/a
+     - top +0.142
+     - 65 by the router, 111 gcell table
+     - not run
+     - FAIL flat link skew 0.106 ns at slow; port regions taken out (e0e7ae7)
+   * - M1
+     - 6af0fa1
+     - lane and top without the port regions, SDC read again after the parasitics, release 2.1's margins
+     - lane +0.311, top +0.462, flat +0.276
+     - n/a
+     - lane +0.110, top +0.136, flat +0.094
+     - 65 by the router, 111 gcell table
+     - not run
+     - hold cells 2,306 / 1,142 after route; the stage figures from which the margins are derived
+   * - M2
+     - eff2767
+     - lane and top with the derived repair margins
+     - lane +0.320, top +0.264, flat +0.189
+     - n/a
+     - lane +0.063, top +0.116, flat +0.052
+     - 101 by the router, 323 gcell table
+     - not run
+     - hold cells 1,023 / 502 after route; link skew 0.053 / 0.024, gated 0.087 / 0.064
 
 Records:
 
@@ -833,4 +869,5 @@ Records:
 - v1_monitor_slow_source.rst: the monitor's registers against planted wrong gate enables (V1, V2), and the slow source at 7.143 ns (V3)
 - s1_sram_lead.rst: the SRAMs clocked ahead of their read data registers at both levels at 140 MHz, with the leads, slacks and the placement trial (S1, S2)
 - t3_reset_ports.rst: the core reset trees of both levels, and the top's sample and video registers held by their pins (P9, P10)
-- t4_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
+- e1_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
+- f1_integration_30.rst: release 2.1 timed at 7.143 ns (F1), the merged changes with and without the port regions (F2, M1), and the derived repair margins (M2)
