@@ -32,6 +32,23 @@ set reset_net [reset_root_net u_core_reset]
 build_reset_tree $reset_net 8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 detailed_placement
 
+# SAMPLE BUS
+# The sample wires run from the notch's pins down over lane 1's west band to the hub's west
+# end, 1.1 mm with no place for a repeater on the way. The first repair cut each at its
+# middle, and the repeaters were legalized into the corridor beside lane 0, which drew the
+# wires into it on Metal2 and Metal4. The port nets are held through the first repair, so
+# that each runs whole from its pin to its cell in the hub, as the plan has it.
+set sample_nets {}
+foreach port [$block getBTerms] {
+  if {[regexp {^rx_(data\[\d+\]|valid|sof|ready)$} [$port getName]]} {
+    lappend sample_nets [[$port getNet] getName]
+  }
+}
+puts "sample nets held through the first repair: [llength $sample_nets]"
+foreach name $sample_nets {
+  set_dont_touch [get_nets $name]
+}
+
 # REPAIR
 # The fanout limit of 8 also gives scan_en its buffer tree.
 estimate_parasitics -placement
@@ -44,6 +61,9 @@ keep_test_tree 1
 repair_timing -setup -setup_margin 0.05
 keep_test_tree 0
 detailed_placement
+foreach name $sample_nets {
+  unset_dont_touch [get_nets $name]
+}
 
 # ANTENNA DIODES
 # The lane abstracts carry no antenna values, so the checker cannot see the gates behind a
