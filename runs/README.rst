@@ -769,6 +769,34 @@ working tree that this commit then took in.
      - not run
      - kept for the reset and the outputs; inputs open on the global route stage's hold padding; reset depth 4 (2 to 20 before), arrival at slow 3.70 to 4.88 ns (up to 7.54); regions 39.3% and 29.0% of their rows, hub 51.5%; 1,710 hold cells
 
+   * - G1
+     - (6af0fa1)
+     - top, the corridor's rows only from lane 2's south edge up; global route and detailed route
+     - +0.089 (flow, routed)
+     - 
+     - +0.124 (flow, routed)
+     - 133 by the router (65 before), 466 gcell table (323)
+     - 0 (router)
+     - not kept: the repeaters left the corridor beside lane 0 for the stretch beside lane 2's stream pins, and the overflow went with them
+   * - G2
+     - 8ccaae0
+     - top, the sample ports' nets held through the placement stage's first repair; global route, detailed route and sign-off slack and clocks
+     - +0.422 (sign-off; +0.462 before), +0.283 (flow, routed)
+     - 0
+     - +0.144 (sign-off; +0.136 before)
+     - 11 by the router (Metal4 4, Metal5 7), 33 gcell table
+     - 0 (router)
+     - kept: sample repeaters in the corridor beside lane 0 25 to 1, lane 1's west band 41 wires (33); hold cells 1,535 after route (1,142); a first try that held the nets behind the port buffers ended at 334
+   * - G3
+     - (6af0fa1)
+     - top, the strip under lane 0 at 0.72 of its Metal3 (0.56); global route and detailed route
+     - +0.273 (flow, routed)
+     - 
+     - +0.118 (flow, routed)
+     - 94 by the router (Metal3 48), 184 gcell table
+     - 0 (router)
+     - not kept: the corridor lost a few tracks and the strip went 41 tracks over on Metal3
+
 Records:
 
 - l1_choice_of_p.rst: the value of P from the first synthesis
@@ -806,3 +834,4 @@ Records:
 - v1_monitor_slow_source.rst: the monitor's registers against planted wrong gate enables (V1, V2), and the slow source at 7.143 ns (V3)
 - s1_sram_lead.rst: the SRAMs clocked ahead of their read data registers at both levels at 140 MHz, with the leads, slacks and the placement trial (S1, S2)
 - t3_reset_ports.rst: the core reset trees of both levels, and the top's sample and video registers held by their pins (P9, P10)
+- g1_top_overflow_30.rst: the top's global-route overflow at 7.143 ns, the cells in the corridor beside lane 0, and the sample bus held whole through the first repair (G1 to G3)
