@@ -84,7 +84,7 @@ Clocks
 ======  ===========  ===========  ===================================================
 Clock   func period  shift        Source and relation
 ======  ===========  ===========  ===================================================
-clk     8.695 ns     40 ns        core and lanes, from the chip's core clock
+clk     7.143 ns     40 ns        core and lanes, from the chip's core clock (8.695 ns in the 115 MHz grade)
 hclk    20 ns        40 ns        AHB-Lite, asynchronous to clk
 tck     50 ns        40 ns        TAP, asynchronous to clk and hclk
 ======  ===========  ===========  ===================================================

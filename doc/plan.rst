@@ -1324,21 +1324,25 @@ the shift period.
 Top ports and reset
 ~~~~~~~~~~~~~~~~~~~
 
-The top's sample and video registers stand by their pins in two regions of the floorplan,
-which its soft blockages leave out. The sample region covers the corridor at the notch's
-corner and the strip's first 80 um over lane 1, where the rx pins are, and holds the
-dispatcher's rx_data_q, rx_sof_q, rx_taken_q and rx_ready with the logic between the rx
-ports and them. The video region is the west end of the south margin, 160 um wide beside
-the vid pins, and holds the collector's output stage, its skid entry and gate, sweep_sent
-and the logic after vid_ready. The long wires now lie between these registers and the
-hub, inside the core clock's cycle.
+The top's port registers stay in the hub, where release 2.1 placed them. Its placement
+left every port path at least +0.2 ns at 7.143 ns (rx_ready out +0.217 ns, rx_data in to
+rx_data_q +0.295 ns, vid_ready to the collector's enables +0.311 ns), so none of them needs
+its register beside the pin. Regions that held the sample registers at the notch and the
+collector's output stage at the west end of the south margin were tried (run F2) and
+taken out again. The sample registers there hung on a long clock branch, 0.43 ns late at
+slow against the hub's link registers, which cost the paths from them into the hub more
+than the outputs gained, and with the registers beside their pins the inputs needed hold
+padding that took their setup below zero.
 
-Those registers sit at the ends of long clock branches, and on global-route estimates
-their inputs read about 0.4 ns less hold than on the tree stage's estimates or on extracted
-wires. The global route stage therefore leaves the cones of the sample and video inputs
-out of its hold repair, which the tree and route stages do. Every stage that repairs reads
-the SDC again once its parasitics are in, as sign-off reads it after the SPEF, so that the
-port budgets' reference register is chosen on the same wires as the repair.
+The sample wires run whole from their pins over lane 1's west band to the hub. The
+placement's first repair had cut each 1.1 mm net at its middle, and the legalizer put the
+25 repeaters into the corridor beside lane 0, which drew the wires into it. The rx port
+nets are therefore held through that repair (run G2), and the top's global route fell from
+65 to 11 tracks over by the router's count on that build.
+
+Every stage that repairs reads the SDC again once its parasitics are in, as sign-off
+reads it after the SPEF, so that the port budgets' reference register is chosen on the
+same wires as the repair.
 
 The core reset of each level reaches its flops through a tree of buffers instead of the
 chain of up to 15 (lane) and 20 (top) repair buffers that the repairs had built. The

@@ -859,6 +859,24 @@ working tree that this commit then took in.
      - 94 by the router (Metal3 48), 184 gcell table
      - 0 (router)
      - not kept: the corridor lost a few tracks and the strip went 41 tracks over on Metal3
+   * - F3
+     - (66a5069)
+     - lane and top with the lane's grid of E3, the loadless-buffer removal and the held sample nets of G2, make views, sign-off slack and clocks, flat timing
+     - lane +0.364, top +0.511, flat +0.332
+     - n/a
+     - lane +0.086, top +0.108, flat +0.069
+     - 16 by the router, 603 gcell table
+     - not run
+     - hold cells 917 / 701 after route; link skew 0.044 / 0.046, gated 0.138 / 0.057
+   * - R11
+     - bce2f64
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone, stopped in the top's sign-off run
+     - lane +0.364
+     - n/a
+     - lane +0.086
+     - n/a
+     - lane clean
+     - lane SIGNOFF PASS, 29 checks; stopped by hand once G2 changed the top, since the release run must repeat the record's figures
 
 Records:
 

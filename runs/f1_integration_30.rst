@@ -69,3 +69,28 @@ M2 has 78 Metal2 and 90 Metal4 wires across the corridor beside lane 0 at 665 um
 
 Not checked in these runs: power, EM, DRC, LVS and the gate-level runs, which the record
 run covers.
+
+F3: the merged build before the record run
+------------------------------------------
+
+The lane's grid of run E3, the removal of loadless repair buffers and the held sample nets
+of run G2 were then merged onto M2 and built at 66a5069. The figures, against M2:
+
+=============================  ==================  ==================
+Figure                         M2                  F3
+=============================  ==================  ==================
+Lane sign-off setup / hold     +0.320 / +0.063 ns  +0.364 / +0.086 ns
+Top sign-off setup / hold      +0.264 / +0.116 ns  +0.511 / +0.108 ns
+Flat setup / hold              +0.189 / +0.052 ns  +0.332 / +0.069 ns
+Link skew slow / fast          0.053 / 0.024 ns    0.044 / 0.046 ns
+Gated branches slow / fast     0.087 / 0.064 ns    0.138 / 0.057 ns
+Hold cells after route         1,023 / 502         917 / 701
+Top overflow, router / table   101 / 323           16 / 603
+=============================  ==================  ==================
+
+The router's count fell to 16 with the sample bus out of the corridor. The gcell table rose,
+and 449 of its tracks are on TopMetal1 in gcells of capacity 2 along lane 1's west edge and
+under the sample bus over lane 1's west band, which the router's own table does not count
+as over. The slowest gated branch, 0.138 ns at slow against the bar of 0.15, is a gate of
+the lane's engine under the tree net that now also feeds the three SRAM clock buffers
+(run S1).
