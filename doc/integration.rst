@@ -5,12 +5,11 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts in the runs table. Release 2.1 (commit 0917c9f)
-rebuilt both levels from RTL; its release run R9 and run R10, which repeated R9 on a
-rebuild of the same commit with the same figures, gave the grid, power, tap and scan
-figures below (R10's peak report). Outline and pin figures are release 1.0's (runs R1T
-and R1L), which releases 2.0 and 2.1 keep: the outlines, the partitions and the top's pins
-did not move.
+Figures come from the routed layouts in the runs table. Release 3.0 closes the same
+design at a core clock of 7.143 ns (140 MHz); a 115 MHz part is the same layout run
+slower. Its record run R12 gave the grid, power, tap and scan figures below (R12's peak
+report). Outline and pin figures are release 1.0's (runs R1T and R1L), which releases 2.0
+to 3.0 keep: the outlines, the partitions and the top's pins did not move.
 The peak-load figures are printed by ``make peak-report``.
 
 Outline
@@ -144,7 +143,7 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R10.
+R12.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
@@ -153,7 +152,7 @@ scan_in/out[6:0]       clk             7, top's own            450
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
-scan_in/out[10+9i+j]   clk             chain j of lane i       480
+scan_in/out[10+9i+j]   clk             chain j of lane i       483
 =====================  ==============  ======================  ===================
 
 ========  =======  =========  ==========================================================
@@ -175,20 +174,20 @@ each 10 um tap.
 =====  =====================  ===============  =======================
 Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
 =====  =====================  ===============  =======================
-VDD    west (1, 662)          25.5 mA          31.9 mA
-VDD    west (1, 1,742)        26.6 mA          33.2 mA
-VDD    west (1, 2,882)        21.9 mA          27.4 mA
-VDD    south (2,293.65, 62)   11.5 mA          14.4 mA
-VDD    south (2,867.07, 62)    9.7 mA          12.1 mA
-VSS    west (1, 642)          25.8 mA          32.3 mA
-VSS    west (1, 1,782)        27.8 mA          34.8 mA
-VSS    west (1, 2,862)        22.5 mA          28.1 mA
-VSS    south (2,293.65, 42)   10.6 mA          13.2 mA
-VSS    south (2,867.07, 42)    8.5 mA          10.6 mA
+VDD    west (1, 662)          31.1 mA          38.8 mA
+VDD    west (1, 1,742)        32.1 mA          40.2 mA
+VDD    west (1, 2,882)        26.6 mA          33.3 mA
+VDD    south (2,293.65, 62)   13.8 mA          17.3 mA
+VDD    south (2,867.07, 62)   11.7 mA          14.6 mA
+VSS    west (1, 642)          31.4 mA          39.3 mA
+VSS    west (1, 1,782)        33.6 mA          42.1 mA
+VSS    west (1, 2,862)        27.3 mA          34.1 mA
+VSS    south (2,293.65, 42)   12.7 mA          15.8 mA
+VSS    south (2,867.07, 42)   10.3 mA          12.8 mA
 =====  =====================  ===============  =======================
 
-Run R10, from ``make peak-report`` on that run's current tables: the current in the grid's
-TopMetal2 node nearest each tap, for the 114.23 mW drawn at 1.20 V.
+Run R12, from ``make peak-report`` on that run's current tables: the current in the grid's
+TopMetal2 node nearest each tap, for the 138.38 mW drawn at 1.20 V and 140 MHz.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -197,14 +196,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =====================  =====================  =======
 Figure                                      VDD                    VSS                    Run
 ==========================================  =====================  =====================  =======
-Power of one lane                           25.46 mW                                      R10
-Power of the block, lanes included          114.23 mW                                     R10
-Hub's window in the workload                115.84 to 124.54 us                           R10
-Drop inside a lane (limit 0.6%)             0.96 mV (0.08%)        1.12 mV (0.09%)        R10
-Drop at the top (limit 1.0%)                7.11 mV (0.59%)        6.80 mV (0.57%)        R10
-Worst summed drop, tap to a lane's cells    6.83 mV (0.57%),       6.19 mV (0.52%),       R10
+Power of one lane                           30.98 mW                                      R12
+Power of the block, lanes included          138.38 mW                                     R12
+Hub's window in the workload                95.16 to 102.46 us                            R12
+Drop inside a lane (limit 0.6%)             0.82 mV (0.07%)        0.79 mV (0.07%)        R12
+Drop at the top (limit 1.0%)                7.72 mV (0.64%)        6.12 mV (0.51%)        R12
+Worst summed drop, tap to a lane's cells    7.89 mV (0.66%),       6.91 mV (0.58%),       R12
 (bar 1.6%, 19.2 mV)                         lane 1                 lane 1
-Drop left to the chip before the taps       12.37 mV               13.01 mV               R10
+Drop left to the chip before the taps       11.31 mV               12.29 mV               R12
 ==========================================  =====================  =====================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -212,16 +211,17 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-In run R10 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742)
-carries 61.8% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) and the widest
-TopMetal2 strap 42.3%, so the chip's connection to each west tap must cover the full width
-of its strap. The block's worst item is a Metal1 rail of the top in the corridor between
-lane 2 and lane 1, at (1,705, 1,270), with 80.0% of the bar.
+In run R12 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742)
+carries 74.8% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) and the widest
+TopMetal2 strap 51.1%, so the chip's connection to each west tap must cover the full width
+of its strap. The block's worst item is a VDD Metal1 rail in a lane, at (1,370.2, 499.0)
+in the lane's frame, with 83.0% of the bar; the top's own worst is a VDD Metal1 rail in
+the hub at (1,993.0, 64.3), with 77.4%.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R9 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R12 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------

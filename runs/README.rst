@@ -877,6 +877,15 @@ working tree that this commit then took in.
      - n/a
      - lane clean
      - lane SIGNOFF PASS, 29 checks; stopped by hand once G2 changed the top, since the release run must repeat the record's figures
+   * - R12
+     - 66a5069
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone, empty HOME, -j 12
+     - lane +0.364, top +0.511, flat +0.332
+     - 0
+     - lane +0.086, top +0.108, flat +0.069
+     - 16 by the router, 257 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF, lane 29 and top 30 checks; 30.98 / 138.38 mW; EM 83.0% / 77.4%; hold cells 917 / 701; 51 min 32 s
 
 Records:
 
@@ -918,3 +927,4 @@ Records:
 - e1_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
 - f1_integration_30.rst: release 2.1 timed at 7.143 ns (F1), the merged changes with and without the port regions (F2, M1), and the derived repair margins (M2)
 - g1_top_overflow_30.rst: the top's global-route overflow at 7.143 ns, the cells in the corridor beside lane 0, and the sample bus held whole through the first repair (G1 to G3)
+- r12_record30.rst: the record run of release 3.0 (R12), with the figures against release 2.1
