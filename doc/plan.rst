@@ -1122,7 +1122,7 @@ That adds 37 gates on the core clock with 859 flops behind them, and 3 gates on 
 96 flops. The register count of the top in synthesis is unchanged at 3586.
 
 Top registers left on the free clock
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 =================================================  =====  ==================================================================
 Register                                           Flops  Reason

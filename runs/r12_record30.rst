@@ -75,4 +75,32 @@ Mutants: lane 96.7% with release 2.1's four survivors; top 100% of the drawn set
 five control mutants surviving, three of them 2.1's and two new to this draw (listed in the
 README's open work). Coverage: top lines 99.6%, branches 96.9%; lane 100%, 99.3%.
 
+Hold cells by level, stage and region, release 2.1 (its build of 0917c9f) against R12,
+from ``make hold-cells``:
+
+=====  ============  ======  ==============================  ====================================
+Level  Stage         Total   Region                          Chain ends on SRAM / data / other /
+                                                             port / scan input
+=====  ============  ======  ==============================  ====================================
+Lane   tree          1,228   SRAM 4, edge 15, core 1,209     298 / 2 / 54 / 0 / 874
+                     608     SRAM 1, edge 9, core 598        80 / 59 / 3 / 3 / 463
+Lane   global route  2,987   SRAM 8, edge 47, core 2,932     360 / 299 / 213 / 6 / 2,109
+       and route     917     SRAM 1, edge 13, core 903       81 / 75 / 3 / 4 / 754
+Top    tree          596     strip 110, corridor 1,          142 / 90 / 105 / 0 / 259
+                             hub 485
+                     490     strip 71, corridor 1, hub 418   0 / 107 / 35 / 0 / 348
+Top    global route  731     strip 155, corridor 1,          164 / 134 / 143 / 0 / 290
+                             hub 570, elsewhere 5
+                     604     strip 106, corridor 1, hub 497  8 / 156 / 45 / 0 / 395
+Top    route         1,775   strip 420, corridor 3,          246 / 327 / 189 / 0 / 1,013
+                             hub 1,347, elsewhere 5
+                     701     strip 128, corridor 2, hub 571  8 / 194 / 53 / 0 / 446
+=====  ============  ======  ==============================  ====================================
+
+In each pair of lines the first is release 2.1 and the second R12. The lane has no hold
+repair after global route. The fall comes from the hold margins of run M1 (lane global
+route 0.15 to 0.1 ns, the top's route stage 0.1 to 0.05 ns, the input margin 0.2 to
+0.05 ns), and the top's tree and global route lost most of their SRAM-pin cells with the
+SRAM clock lead, which gives the pins hold.
+
 Not run here: the kit's extra DRC rules (run after the release run) and CI.
