@@ -1150,10 +1150,14 @@ every cycle. With cap_new at zero that sum is cap_count itself and cannot satura
 leaves the count as it was. Loading only when cap_new is not zero gives the same value in
 every cycle.
 
-**u_mbist.bist_write_data.** The 32 bits reset to zero together and every load writes
-write_value into all of them, so the bits are always equal. When bit 0 equals write_value a
-load would store the value already held. Loading only when bit 0 differs gives the same word
-at the history SRAMs' BIST data pins in every cycle.
+**u_mbist.bist_write_data.** The word loaded {32{write_value}} in every cycle. A load
+changes it only when it differs from that value, so loading only then gives the same word
+at the history SRAMs' BIST data pins in every cycle. Release 2.1 compared bit 0 alone,
+which holds only while the bits are equal: they reset together and every load writes all
+of them alike, but a scan shift can leave them unequal, and the word then loaded only when
+bit 0 differed. From release 3.0 the enable compares the whole word with
+{32{write_value}}, which is exactly the condition under which a load changes it, whatever
+the word holds.
 
 **u_detect order and median stages.** The order stage now loads when read_valid or
 cell_high is high, which is the condition that sets order_valid in the next cycle. The median
