@@ -886,6 +886,24 @@ working tree that this commit then took in.
      - 16 by the router, 257 gcell table (pending)
      - clean (sign-off)
      - SIGNED OFF, lane 29 and top 30 checks; 30.98 / 138.38 mW; EM 83.0% / 77.4%; hold cells 917 / 701; 51 min 32 s
+   * - R13
+     - aae0740
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone, empty HOME, -j 12
+     - lane +0.364, top +0.511, flat +0.332
+     - 0
+     - lane +0.086, top +0.108, flat +0.069
+     - 16 by the router, 257 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF at the release bars, lane 30 and top 31 checks, record 37 of 37 and 38 of 38; every summary line of R12 repeated; 50 min 42 s
+   * - R13D
+     - aae0740
+     - lane and top, the kit's extra DRC rules on R13's GDS (make drc-extra-lane at -j 3, make drc-extra at -j 12)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules) on both levels
+     - PASS in 1,085 s (lane) and 736 s (top); the kit's SRAMs, and at the top the lanes, black boxes
 
 Records:
 
@@ -927,4 +945,4 @@ Records:
 - e1_em_grid.rst: the supply grid's current density at 140 MHz, on 2.1's grid and after the lane's Metal4 links and Metal5 pitch (E1 to E3)
 - f1_integration_30.rst: release 2.1 timed at 7.143 ns (F1), the merged changes with and without the port regions (F2, M1), and the derived repair margins (M2)
 - g1_top_overflow_30.rst: the top's global-route overflow at 7.143 ns, the cells in the corridor beside lane 0, and the sample bus held whole through the first repair (G1 to G3)
-- r12_record30.rst: the record run of release 3.0 (R12), with the figures against release 2.1
+- r12_record30.rst: the record run of release 3.0 (R12) with the figures against release 2.1, its release run (R13) and the extra DRC rules (R13D)

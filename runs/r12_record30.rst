@@ -104,3 +104,28 @@ route 0.15 to 0.1 ns, the top's route stage 0.1 to 0.05 ns, the input margin 0.2
 SRAM clock lead, which gives the pins hold.
 
 Not run here: the kit's extra DRC rules (run after the release run) and CI.
+
+R13: the release run of release 3.0
+-----------------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of aae0740, which adds R12's figures
+in ``runs/signoff.csv``, its pictures and documents to 66a5069, with the build folder
+empty, an empty HOME, 4 layout threads and the sign-off command at -j 12. Wall time
+50 min 42 s. Both levels passed at the release bars, the lane with 30 checks and the top
+with 31, the record check 37 of 37 and 38 of 38 within 2% of R12, and the summary repeated
+R12's line for line (the timing, EM, drop, power census, scan, BIST, reset, monitor bench,
+slow source, floorplan, overflow and hold-cell figures above)::
+
+    signoff-ixr_lane PASS  30 passed; setup_slack_ns=0.36407 hold_slack_ns=0.085532
+    signoff-ixr      PASS  31 passed; setup_slack_ns=0.5111 hold_slack_ns=0.10773
+    global-route     PENDING router's total 16 (Metal1 0, Metal2 0, Metal3 1, Metal4 3, Metal5 12, TopMetal1 0), gcell table 257
+    make signoff: SIGNED OFF, open in signoff/pending: top-overflow
+
+R13D: the kit's extra DRC rules on R13's GDS
+--------------------------------------------
+
+On R13's build, after the release run: ``make drc-extra-lane`` at -j 3 (started while the
+top's sign-off run was on, 18 min 6 s) ran 862 rules on the lane's GDS and found no marker,
+the kit's 512x64 SRAMs black boxes. ``make drc-extra`` at -j 12 (12 min 17 s) then ran the same 862 rules on the
+top's GDS and found no marker, the lanes black boxes by their passing run of R13 and the
+history SRAMs the kit's. Density was not checked by either run, as in every release.

@@ -70,7 +70,13 @@ What changed, and why:
 From a fresh clone of 66a5069, `make signoff SIGNOFF_RECORD=1` (run R12, 51 min 32 s)
 gave SIGNOFF PASS for the lane (29 checks) and the top (30 checks), with both goals on
 period and power met and every project check passing; top-overflow stays pending. Its
-figures went into `runs/signoff.csv`. @RELEASE@
+figures went into `runs/signoff.csv`. From a fresh clone of aae0740, which adds R12's
+figures and documents to 66a5069, `make signoff SIGNOFF_RELEASE=1` (run R13, 50 min 42 s)
+gave SIGNOFF PASS at the release bars for the lane (30 checks) and the top (31 checks),
+with the record check 37 of 37 and 38 of 38 and every summary line of R12 repeated;
+top-overflow stays pending. The kit's extra DRC rules (862) found no marker on either
+level's GDS of that build (run R13D). Release 3.0 is commit aae0740. Commits after it
+change documents and records only.
 
 | Figure | Release 2.1 (R8, R9) at 8.695 ns | Release 3.0 (R12) at 7.143 ns |
 |---|---|---|
@@ -308,43 +314,44 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 Figures are those of run R12, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
 66a5069 (`runs/README.rst`; record `runs/r12_record30.rst`), which wrote them into
-`runs/signoff.csv`. @TARGETRUN@ Testbench figures are the sign-off command's bench in the same
+`runs/signoff.csv`. Run R13, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of aae0740
+(release 3.0), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same
 run. Release 2.1's figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 66a5069 R12 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 30.98 mW, block 138.38 mW (sign-off power_mw, goals of both configurations) | 66a5069 R12 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.364 ns, top +0.511 ns (sign-off, extracted); both levels flat +0.332 ns | 66a5069 R12 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.086 ns, top +0.108 ns in func and in shift; flat +0.069 ns | 66a5069 R12 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 66a5069 R12 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 66a5069 R12 |
-| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run) | 66a5069 R12 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 26,085 | 66a5069 R12 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 66a5069 R12 |
-| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (55.0 us at 140 MHz) | window 114,059 cycles at 7.143 ns; 9,380 cycles fail the window (115,732) | 66a5069 R12 (make slow-source) |
-| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 66a5069 R12 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 66a5069 R12 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 66a5069 R12 |
-| Partition utilization | 53% | 52.9% routed (floorplan check) | 66a5069 R12 |
-| Channels between partitions | at most 40 um | 40 um | 66a5069 R12 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 66a5069 R12 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 66a5069 R12 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 10.3 to 33.6 mA each at peak | 66a5069 R12 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.07%, top 0.64% (138.38 mW), worst sum 0.66% (lane 1, VDD, 7.89 mV) | 66a5069 R12 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 83.0% of that bar (Metal1), top 77.4% (Metal1) | 66a5069 R12 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 66a5069 R12 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.044 ns, fast 0.046 ns | 66a5069 R12 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 242 gates: slow 0.138 ns, fast 0.057 ns | 66a5069 R12 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 917, top 701 | 66a5069 R12 |
-| DRC, LVS | clean | both levels clean in sign-off@DRCEXTRA@ | 66a5069 R12 |
-| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 16 tracks over by the router's total, 257 in the gcell table, detailed route clean; open in `signoff/pending` | 66a5069 R12 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 66a5069 R12 |
-| Lane size (estimate) | about 17,000 cells | 17,460 cells at synthesis (sign-off's count) at P = 12 | 66a5069 R12 |
-| Top's own size (estimate) | about 10,000 cells | 10,885 cells at synthesis (sign-off's count) | 66a5069 R12 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 483 a lane, 10 at the top; all 46 shift on the routed netlists | 66a5069 R12 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 66a5069 R12 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 100%, control mutants 75% (top); 100%, 99.3%, 96.7%, 85% (lane) | 66a5069 R12 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 66a5069 R12, aae0740 R13 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 30.98 mW, block 138.38 mW (sign-off power_mw, goals of both configurations) | 66a5069 R12, aae0740 R13 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.364 ns, top +0.511 ns (sign-off, extracted); both levels flat +0.332 ns | 66a5069 R12, aae0740 R13 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.086 ns, top +0.108 ns in func and in shift; flat +0.069 ns | 66a5069 R12, aae0740 R13 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 66a5069 R12, aae0740 R13 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 66a5069 R12, aae0740 R13 |
+| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run) | 66a5069 R12, aae0740 R13 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 26,085 | 66a5069 R12, aae0740 R13 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 66a5069 R12, aae0740 R13 |
+| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (55.0 us at 140 MHz) | window 114,059 cycles at 7.143 ns; 9,380 cycles fail the window (115,732) | 66a5069 R12, aae0740 R13 (make slow-source) |
+| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 66a5069 R12, aae0740 R13 (make monitor-bench) |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 66a5069 R12, aae0740 R13 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 66a5069 R12, aae0740 R13 |
+| Partition utilization | 53% | 52.9% routed (floorplan check) | 66a5069 R12, aae0740 R13 |
+| Channels between partitions | at most 40 um | 40 um | 66a5069 R12, aae0740 R13 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 10.3 to 33.6 mA each at peak | 66a5069 R12, aae0740 R13 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.07%, top 0.64% (138.38 mW), worst sum 0.66% (lane 1, VDD, 7.89 mV) | 66a5069 R12, aae0740 R13 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 83.0% of that bar (Metal1), top 77.4% (Metal1) | 66a5069 R12, aae0740 R13 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 66a5069 R12, aae0740 R13 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.044 ns, fast 0.046 ns | 66a5069 R12, aae0740 R13 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 242 gates: slow 0.138 ns, fast 0.057 ns | 66a5069 R12, aae0740 R13 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 917, top 701 | 66a5069 R12, aae0740 R13 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on both levels' GDS (862 rules, run R13D) | 66a5069 R12, aae0740 R13 |
+| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 16 tracks over by the router's total, 257 in the gcell table, detailed route clean; open in `signoff/pending` | 66a5069 R12, aae0740 R13 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 66a5069 R12, aae0740 R13 |
+| Lane size (estimate) | about 17,000 cells | 17,460 cells at synthesis (sign-off's count) at P = 12 | 66a5069 R12, aae0740 R13 |
+| Top's own size (estimate) | about 10,000 cells | 10,885 cells at synthesis (sign-off's count) | 66a5069 R12, aae0740 R13 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 483 a lane, 10 at the top; all 46 shift on the routed netlists | 66a5069 R12, aae0740 R13 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 66a5069 R12, aae0740 R13 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 100%, control mutants 75% (top); 100%, 99.3%, 96.7%, 85% (lane) | 66a5069 R12, aae0740 R13 |
 
 ## Open work
 
@@ -450,7 +457,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
 | `make power-census` | power by class (flops, clock buffers, clock gates, SRAMs, hold cells, other logic) and the free-running flops whose Q changes in under 1% of their clock's cycles, by register group, from one level's sign-off run (`POWER_CENSUS_RUN`, the lane's by default) into `build/checks/power/<level>.txt`; it fails on an unreadable input or a clock it cannot trace |
-| `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (14 minutes at -j 12 and 15 minutes at -j 6, runs R10D and R9D); the top's runs after `make signoff` on the same build, whose lane run lets the command take the lanes as black boxes |
+| `make drc-extra`, `make drc-extra-lane` | the top's and the lane's DRC with the kit's extra rules, which the release runs leave out (12 minutes at -j 12 and 18 minutes at -j 3, run R13D); the top's runs after `make signoff` on the same build, whose lane run lets the command take the lanes as black boxes |
 | `make congestion-map`, `make routed-pictures` | the top's overflow by region and layer for its first global route and for the full route of the repaired netlist, with the latter's map and its guides counted across the specification's routes, and the routed pictures of both levels |
 
 Only a `signoff` run that ends in SIGNOFF PASS at every level counts as signed off.
