@@ -910,10 +910,10 @@ Edge   Register loaded                             Where
 =====  ==========================================  =====================
 
 The rx input register sits in the hub's west end, about 1.1 mm from the sample pins, and
-the 4.94 ns left covers that run. The rx_ready register also takes rx_valid and rx_sof,
+the 3.38 ns left at 140 MHz (4.94 ns at 115 MHz) covers that run. The rx_ready register also takes rx_valid and rx_sof,
 four gates deep after synthesis. The video output register is placed at the hub's west end,
-about 1.8 mm from the video pins along the south strip, and the 4.14 ns left covers a
-buffered run of that length.
+about 1.8 mm from the video pins along the south strip, and the 2.58 ns left at 140 MHz
+(4.14 ns at 115 MHz) covers a buffered run of that length.
 
 Release 2.0
 -----------
@@ -1264,9 +1264,11 @@ Flat, both levels, worst register path                             n/a          
 Flat, link paths hub to lane / lane to hub                         n/a           +1.144 / +0.693 ns
 =================================================================  ============  ===========
 
-Only the two SRAM reads and the engine's rotation paths fail, and the top's port paths and
-the accumulators keep less than the release's +0.10 ns with some margin for the flow. The
-rest meet with room, so only these are changed.
+Only the SRAM reads and the engine's rotation paths fail. The accumulators keep +0.048 ns,
+under the release's +0.10 ns, and hang on the same rotation flops. The top's port paths
+keep at least +0.2 ns once routed, although the collector's enables read -0.134 ns on the
+placement's estimates. The rest meet with room, so only the reads and the rotation flops
+are changed, and the port paths are read again after the changes.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
