@@ -76,7 +76,8 @@ gave SIGNOFF PASS at the release bars for the lane (30 checks) and the top (31 c
 with the record check 37 of 37 and 38 of 38 and every summary line of R12 repeated;
 top-overflow stays pending. The kit's extra DRC rules (862) found no marker on either
 level's GDS of that build (run R13D). Release 3.0 is commit aae0740. Commits after it
-change documents and records only.
+change documents and records only. `.ci/run` from a fresh clone of 2cb7bf8, with an empty
+HOME and 12 sign-off cores, passed in 29 min 11 s.
 
 | Figure | Release 2.1 (R8, R9) at 8.695 ns | Release 3.0 (R12) at 7.143 ns |
 |---|---|---|
