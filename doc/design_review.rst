@@ -486,6 +486,6 @@ the reset tree's recovery, the port paths and lane link budgets at 140 MHz, the 
    * - T2
      - A latency target for the SRAM branch at the tree stage is ignored by the tree builder, which takes no latency target on a pin, and a leaf buffer only adds delay, so the SRAMs would stay on leaves of the register tree and the 512x64 read (-0.45 ns) and the history read (-0.34 ns) would fail setup at slow. Delaying the capture registers instead puts their gated branches about 0.55 ns late, over the 0.15 ns bar, moves the loss onto the paths from them into the engine, and worsens shift hold into their scan inputs.
      - serious
-     - The lead is built by construction after the tree: a scripted step moves each SRAM's clock net to an upper tree net whose arrival gives the lead, checked at both corners, with the gated branches left balanced; the SRAM-pin side is measured and the lead set from both sides; the same for the four history SRAMs (specification, Release 3.0, SRAM clock lead).
+     - The SRAMs' early clock is built by construction after the tree: a scripted step moves each SRAM's clock net to an upper tree net whose arrival gives about 0.55 ns, checked at both corners, with the gated branches left balanced; the SRAM-pin side is measured and the clock lead set from both sides; the same for the four history SRAMs (specification, Release 3.0, SRAM clock lead).
      - sign-off setup at slow on the read paths and the SRAM pins; hold at fast on both; the skew report's gated branches within 0.15 ns
-     - passed (runs S1, R12, R13): leads at slow / fast +0.67 to +0.68 / +0.39 to +0.40 ns in the lane and +0.66 to +0.76 / +0.37 to +0.48 ns at the top, as built; every read passes at sign-off within the levels' worst setup (+0.364 and +0.511 ns); setup into the SRAM pins at least +1.52 ns (lane) and +2.68 ns (top) at the tree stage; hold at sign-off at least +0.086 and +0.108 ns on every endpoint, SRAM pins included; gated branches 0.138 / 0.057 ns
+     - passed (runs S1, R12, R13): clock leads at slow / fast +0.67 to +0.68 / +0.39 to +0.40 ns in the lane and +0.66 to +0.76 / +0.37 to +0.48 ns at the top, as built; every read passes at sign-off within the levels' worst setup (+0.364 and +0.511 ns); setup into the SRAM pins at least +1.52 ns (lane) and +2.68 ns (top) at the tree stage; hold at sign-off at least +0.086 and +0.108 ns on every endpoint, SRAM pins included; gated branches 0.138 / 0.057 ns

@@ -844,7 +844,7 @@ repair padded every path into them (run C1). Release 2.0 builds the tree so:
 - The port registers' arrival behind the clk pin is timed in the routed lane at each
   corner over a range of pin slews. At the tree stage every lane gets a buffer at its clk
   pin, sized on placement estimates, and more while its port registers lead the hub's link
-  registers by over 0.03 ns and the lead shrinks.
+  registers by over 0.03 ns and that clock lead shrinks.
 - The tree's skew bound is 0.10 ns.
 - The route stage, once the detailed route is clean, sizes each lane's buffer again on the
   extracted wires at both corners, or removes it, and routes the changed nets again.
@@ -1276,24 +1276,24 @@ SRAM clock lead
 An SRAM's read data leaves the macro 6.8 ns after its clock at the slow corner and goes
 straight into a read data register at the macro's pin edge, so the read needs the SRAM's
 clock early. The tree builder takes no latency target on a pin and a leaf buffer only adds
-delay, so the lead is built by construction. In the tree stage of both levels, after the
+delay, so the early clock is built by construction. In the tree stage of both levels, after the
 trees and before any timing repair, each SRAM's A_CLK and A_BIST_CLK get one new buffer of
 their own, fed from a net higher up the tree (``flow/common/sram_lead.tcl``). The step tries
 every net above the old leaf whose clock rises where the leaf's does and that keeps 8 loads
-at most, with buf_2 to buf_16 at three places, and keeps the trial whose lead at slow comes
-nearest at or above 0.65 ns with the SRAM's clock slew within 0.15 ns. The lead is measured
-from the timer's arrivals against the read data registers, after the 5% OCV on the
-branches that no longer share buffers, at both corners. The stage fails on a lead under
+at most, with buf_2 to buf_16 at three places, and keeps the trial whose clock lead at slow
+comes nearest at or above 0.65 ns with the SRAM's clock slew within 0.15 ns. The clock lead is
+measured from the timer's arrivals against the read data registers, after the 5% OCV on the
+branches that no longer share buffers, at both corners. The stage fails on a clock lead under
 0.55 ns, a slew over 0.15 ns or a net over 8 loads, and writes the leads to
 ``sram_lead.rpt``.
 
 The target is set from both sides. The worst read of release 2.1 at 7.143 ns (-0.446 ns)
 needs 0.55 ns to reach +0.10 ns, and 0.10 ns more covers the change from the tree stage's
 estimates to sign-off. The paths into the SRAMs' address, data, enable and BIST pins lose
-the lead. Their least slack at 7.143 ns was +1.37 ns in the lane (A_BIST_DIN) and +4.07 ns
-at the top, so both keep more than +0.8 ns. Hold into the SRAM pins gains the lead, and
-hold of the read has the macro's clock-to-output of about 2.3 ns at fast against a lead of
-under 0.45 ns. The read data registers keep their own gated branches, balanced against the
+what the read gains. Their least slack at 7.143 ns was +1.37 ns in the lane (A_BIST_DIN) and +4.07 ns
+at the top, so both keep more than +0.8 ns. Hold into the SRAM pins gains as much, and
+hold of the read has the macro's clock-to-output of about 2.3 ns at fast against an early
+clock of under 0.45 ns. The read data registers keep their own gated branches, balanced against the
 free registers within the 0.15 ns bar, so the capture side is not delayed. No register
 stage is added to the read.
 
@@ -1415,7 +1415,8 @@ current sideways from the last pair. The lane's grid therefore changes in three 
   rails, so the rails carry about 23% of the band's sideways current instead of 38%.
 
 The bands keep no TopMetal1, and the taps and trunks stay. The lane's worst item is then
-87.1% of the bar and the top's 74.5% (run E3). The top's grid is unchanged: release 2.1's
+87.1% of the bar and the top's 74.5% (run E3), and 83.0% and 77.4% on the released layout
+(runs R12, R13). The top's grid is unchanged: release 2.1's
 worst top item, the Metal1 rail in the corridor between lane 2 and lane 1, is now under 50%,
 and the top's worst item is a rail under the hub's clock drivers.
 
