@@ -123,6 +123,8 @@ module ixr_tap (
       bist_request <= 1'b0;
     end else begin
       case (state)
+        // Test-Logic-Reset clears the request, whichever way it is reached.
+        TEST_LOGIC_RESET: bist_request <= 1'b0;
         CAPTURE_DR: begin
           case (instruction)
             INSTR_IDCODE:       dr_shift <= IDCODE;
