@@ -27,6 +27,12 @@ module ixr_lane #(
 );
 
   localparam int W = ixr_pkg::ACC_WIDTH;
+  // The first compression reserves a block's magnitude words when it takes
+  // the block, two slots before they are pushed, so three blocks' words are
+  // reserved at once; the up queue holds them and the echoed H0, which keeps
+  // one block every 32 cycles at any P.
+  localparam int UP_DEPTH = 3 * (ACCUMULATORS / 2) + 1;
+  localparam int CREDIT_BITS = $clog2(UP_DEPTH + 1);
 
   // RESET
   logic lane_rst_n;
@@ -122,9 +128,9 @@ module ixr_lane #(
   logic [3:0]  drain_index;
   logic        drain_flush;
   logic        results_busy;
-  logic [4:0]  credits;
+  logic [CREDIT_BITS-1:0] credits;
   logic        queue_empty;
-  logic [4:0]  reserve;
+  logic [CREDIT_BITS-1:0] reserve;
   logic        sequencer_push;
   logic [31:0] sequencer_push_data;
   logic        sequencer_push_sof;
@@ -132,7 +138,8 @@ module ixr_lane #(
   logic        sequencer_push_kind;
 
   ixr_lane_sequencer #(
-    .ACCUMULATORS(ACCUMULATORS)
+    .ACCUMULATORS(ACCUMULATORS),
+    .CREDIT_BITS(CREDIT_BITS)
   ) u_sequencer (
     .clk(clk),
     .rst_n(lane_rst_n),
@@ -294,7 +301,10 @@ module ixr_lane #(
   assign push_entry = result_push ? {ixr_pkg::KIND_MAGNITUDES, result_push_last, 1'b0, result_push_data}
                                   : {sequencer_push_kind, sequencer_push_last, sequencer_push_sof, sequencer_push_data};
 
-  ixr_lane_output u_output (
+  ixr_lane_output #(
+    .DEPTH(UP_DEPTH),
+    .CREDIT_BITS(CREDIT_BITS)
+  ) u_output (
     .clk(clk),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),

@@ -1,12 +1,15 @@
 // Up stream queue and port registers of a lane.
-module ixr_lane_output (
+module ixr_lane_output #(
+  parameter int DEPTH = 19,
+  parameter int CREDIT_BITS = $clog2(DEPTH + 1)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        push_valid,
   input  logic [34:0] push_entry,   // {kind, last, sof, data}
-  input  logic [4:0]  reserve,
-  output logic [4:0]  credits,
+  input  logic [CREDIT_BITS-1:0] reserve,
+  output logic [CREDIT_BITS-1:0] credits,
   output logic        queue_empty,
   input  logic        up_ready_in,
   output logic [31:0] up_data,
@@ -16,12 +19,12 @@ module ixr_lane_output (
   output logic        up_last
 );
 
-  localparam int DEPTH = 16;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [34:0] entries [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [CREDIT_BITS-1:0]  count;
   logic        up_ready_copy;
   logic        pop;
 
@@ -37,7 +40,7 @@ module ixr_lane_output (
 
     ixr_clock_gate u_gate (
       .clk(clk),
-      .enable(push_valid && (write_pointer == 4'(i))),
+      .enable(push_valid && (write_pointer == POINTER_BITS'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -52,12 +55,16 @@ module ixr_lane_output (
   end
 
   // POINTERS AND PORT REGISTERS
+  function automatic logic [POINTER_BITS-1:0] following(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      credits <= 5'(DEPTH);
+      credits <= CREDIT_BITS'(DEPTH);
       up_ready_copy <= 1'b0;
       up_valid <= 1'b0;
       up_data <= '0;
@@ -67,13 +74,13 @@ module ixr_lane_output (
     end else begin
       up_ready_copy <= up_ready_in;
       if (push_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= following(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= following(read_pointer);
       end
-      count <= count + {4'd0, push_valid} - {4'd0, pop};
-      credits <= credits - reserve + {4'd0, pop};
+      count <= count + CREDIT_BITS'(push_valid) - CREDIT_BITS'(pop);
+      credits <= credits - reserve + CREDIT_BITS'(pop);
       up_valid <= pop;
       if (pop) begin
         {up_kind, up_last, up_sof, up_data} <= entries[read_pointer];
@@ -81,7 +88,7 @@ module ixr_lane_output (
     end
   end
 
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (count < 5'(DEPTH)) || pop)
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (count < CREDIT_BITS'(DEPTH)) || pop)
     else $error("up queue overflow");
 
 endmodule

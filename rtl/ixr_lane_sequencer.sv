@@ -1,6 +1,7 @@
 // Lane sequencer: sweep load, engine block schedule, SRAM reads and output.
 module ixr_lane_sequencer #(
-  parameter int ACCUMULATORS = ixr_pkg::ACCUMULATORS
+  parameter int ACCUMULATORS = ixr_pkg::ACCUMULATORS,
+  parameter int CREDIT_BITS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -72,9 +73,9 @@ module ixr_lane_sequencer #(
   input  logic        results_busy,
 
   // UP QUEUE
-  input  logic [4:0]  credits,
+  input  logic [CREDIT_BITS-1:0] credits,
   input  logic        queue_empty,
-  output logic [4:0]  reserve,
+  output logic [CREDIT_BITS-1:0] reserve,
   output logic        push_valid,
   output logic [31:0] push_data,
   output logic        push_sof,
@@ -175,7 +176,7 @@ module ixr_lane_sequencer #(
   assign refilling = (phase == PHASE_REFILL);
   assign boundary = running && (slot_cycle == 5'd31);
   assign block_words = (upcoming.base[10:1] > 10'd512 - 10'(HALF)) ? 5'(10'd512 - upcoming.base[10:1]) : 5'(HALF);
-  assign take = upcoming.valid && ((phase != PHASE_FIRST) || (credits >= block_words));
+  assign take = upcoming.valid && ((phase != PHASE_FIRST) || (credits >= CREDIT_BITS'(block_words)));
   assign next_window_start = window_start(next, refilling);
   assign current_shift_start = window_start(current, refilling) + 11'(P);
   assign next_shift_start = next_window_start + 11'(P);
@@ -215,7 +216,7 @@ module ixr_lane_sequencer #(
   assign prefetch_read = running && next.valid && (slot_cycle >= 5'd26) && (slot_cycle[0] == !next_parity)
                          && (prefetch_step <= 5'd4);
   assign window_read = running && !shift_read && !prefetch_read && (window_left != '0) && (slot_cycle <= 5'd26);
-  assign output_read = (phase == PHASE_OUTPUT) && !output_issued && !output_wait && (credits >= 5'd2);
+  assign output_read = (phase == PHASE_OUTPUT) && !output_issued && !output_wait && (credits >= CREDIT_BITS'(2));
 
   always_comb begin
     request = shift_read || prefetch_read || window_read || output_read;
@@ -679,7 +680,7 @@ module ixr_lane_sequencer #(
     end
   end
 
-  assign reserve = first_entry ? 5'd1 : (output_read ? 5'd2 : reserve_block);
+  assign reserve = first_entry ? CREDIT_BITS'(1) : (output_read ? CREDIT_BITS'(2) : CREDIT_BITS'(reserve_block));
 
   // STATUS
   assign idle = (phase == PHASE_IDLE) && !bist_busy;
