@@ -302,15 +302,20 @@ module ixr_monitor (
   end
 
   // ACTIVITY
+  // A lane outputs from the fall of its refill status, or, without a refill,
+  // from its first output word.
   logic [3:0] outputting;
+  logic [3:0] refill_fall;
   logic [11:0] activity;
+
+  assign refill_fall = refill_last & ~refill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outputting <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        if (up_valid[i] && up_kind[i] && up_sof[i]) begin
+        if ((up_valid[i] && up_kind[i] && up_sof[i]) || refill_fall[i]) begin
           outputting[i] <= 1'b1;
         end else if (released[i]) begin
           outputting[i] <= 1'b0;
@@ -321,7 +326,7 @@ module ixr_monitor (
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      if (outputting[i]) begin
+      if (outputting[i] || refill_fall[i]) begin
         activity[2 * i +: 2] = 2'd3;
       end else if (refill[i]) begin
         activity[2 * i +: 2] = 2'd2;
