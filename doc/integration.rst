@@ -105,9 +105,9 @@ Each reset is asserted asynchronously.
 =========  ===========================  ==========================================================
 Reset      Minimum length               Alone, it does the following
 =========  ===========================  ==========================================================
-rst_n      4 clk cycles (34.8 ns)       Clears the core and all four lanes through their own
-                                        synchronizers. rx_ready and vid_valid are low during the
-                                        reset, and rx_ready stays low until the core has fetched
+rst_n      4 clk cycles (28.6 ns at     Clears the core and all four lanes through their own
+           140 MHz, 34.8 ns at          synchronizers. rx_ready and vid_valid are low during the
+           115 MHz)                     reset, and rx_ready stays low until the core has fetched
                                         its configuration again. AHB registers and the TAP keep
                                         their state.
 hresetn    2 hclk cycles (40 ns)        Resets the AHB slave, irq and STATUS. It must be released

@@ -86,8 +86,9 @@ rx_ready can rise in the next cycle:
 
 - Normally done falls once the core has seen the request low and every lane has dropped its
   own done.
-- When trst_n clears the request during the hold, the run still starts and completes, and
-  done rises and falls again at once. The hold lasts until then.
+- When Test-Logic-Reset (through trst_n or through tms) clears the request during the hold,
+  the run still starts and completes, and done rises and falls again at once. The hold lasts
+  until then.
 - A core reset ends the hold. With MBIST_CTRL still 1 after the reset the core holds
   nothing, since it waits to see the request low, so rx_ready returns as after any core
   reset. The next hold begins when the request has been written 0 and then 1.
@@ -265,14 +266,17 @@ until a snapshot takes them, and each one then sets its STATUS bit.
 - ITERATION_MAX holds the longest time from the rise of a lane's refill status to its first
   iteration_done pulse, or between two iteration_done pulses of one sweep.
 - ITERATIONS_LAST holds the number of iteration_done pulses in the last refill phase that
-  ended.
+  ended. A sweep without an admitted interval has no refill phase and leaves it unchanged.
 - ACTIVITY bits 1:0 give lane 0's phase, 3:2 lane 1, 5:4 lane 2 and 7:6 lane 3 (0 idle,
-  1 load, first compression or waiting for intervals, 2 refill, 3 output). Bit 8 is set
-  while the detector works on a sweep, bit 9 while hist_count is 3, bit 10 while the
-  dispatcher loads a sweep and bit 11 while BIST runs.
+  1 load, first compression or waiting for intervals, 2 refill, 3 output). The output phase
+  begins when the refill ends. A lane without an admitted interval has no refill and reads 1
+  until its first output word reaches the hub. Bit 8 is set while the detector works on a
+  sweep, bit 9 while hist_count is 3, bit 10 while the dispatcher loads a sweep and bit 11
+  from the start of a BIST hold until done rises.
 
 A core reset clears these values in the core, and the registers read 0 after the next
-snapshot. Events that a core reset catches before a snapshot has taken them are lost.
+snapshot. No snapshot is taken during a core reset, so the registers keep their last values
+until the first snapshot after it. Events that a core reset catches before a snapshot has taken them are lost.
 
 TAP
 ---

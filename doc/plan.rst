@@ -496,9 +496,9 @@ minimum, because of the held-register rules above.
 Reset      Minimum           Reason
 =========  ================  ==================================================================
 rst_n      4 clk cycles      at least three rising edges of clk inside any pulse that is
-           (34.8 ns)         asynchronous to clk: every gate latch settles, every SRAM sees an
-                             edge with its enables low, and the reset reaches the five
-                             synchronizers (top and lanes) through its tree before any of
+           (28.6 ns at       asynchronous to clk: every gate latch settles, every SRAM sees an
+           140 MHz, 34.8 ns  edge with its enables low, and the reset reaches the five
+           at 115 MHz)       synchronizers (top and lanes) through its tree before any of
                              them releases
 hresetn    2 hclk cycles     at least one full hclk cycle inside the reset, whatever the phase
            (40 ns)           of its asynchronous assertion, for the gate latches and the
