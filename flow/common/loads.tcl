@@ -67,16 +67,17 @@ proc check_loads {report_file allowed} {
 }
 
 # LOADLESS REPAIR BUFFERS
-# A repair can split an antenna diode onto a net of its own behind a new buffer, which then
-# drives nothing but the diode (load_slew8259 in run S1), and setup repair at the top's tree
-# stage once left a buffer driving nothing at all. Such a buffer is removed and its diodes
-# go back to its input net, ahead of the stage's legalization.
+# A repair can split an antenna diode onto a net of its own behind a new buffer or inverter,
+# which then drives nothing but the diode (load_slew8259 in run S1, the inverter
+# rebuffer7892 of an inverter pair at the top's global route in run F4), and setup repair at
+# the top's tree stage once left a buffer driving nothing at all. Such a cell is removed and
+# its diodes go back to its input net, ahead of the stage's legalization.
 proc drop_loadless_buffers {} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-    set net [[$inst findITerm X] getNet]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} continue
     set diodes {}
     set loads 0
@@ -98,7 +99,7 @@ proc drop_loadless_buffers {} {
       $diode disconnect
       $diode connect $input
     }
-    puts "loadless repair buffer: [$inst getName] drove [llength $diodes] antenna diode(s) and no load, and goes"
+    puts "loadless repair cell: [$inst getName] ([[$inst getMaster] getName]) drove [llength $diodes] antenna diode(s) and no load, and goes"
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
