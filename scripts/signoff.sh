@@ -128,6 +128,13 @@ step monitor-bench submake monitor-bench
 figure="$(grep -c ": killed in " "$log") of 3 wrong enables killed; rtl $(grep -h "^rtl: " "$log" | sed 's/^rtl: //')"
 record monitor-bench "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
+step interface-cases submake interface-cases
+figure=$( { sed -n 's/^tap reset: rx_ready .* \([0-9.]*\) us after .*/TAP reset \1 us;/p' "$log"
+  sed -n 's/^lane rate P = \([0-9]*\): H2 to the 512th magnitude word \([0-9-]*\) cycles.*/P = \1 \2 cycles;/p' "$log"
+  sed -n 's/^activity refill: .* \([0-9]*\) read 1 after the refill$/\1/p' "$log" | awk '{ late += $1 } END { if (NR) print late " late output phases" }'
+} | paste -sd ' ' -)
+record interface-cases "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
+
 step slow-source submake slow-source
 figure=$(grep -ho "FIGURE slow_window_cycles [0-9]*" build/tb/slow_source/offer_7705.log 2>/dev/null | awk '{print "window " $3 " cycles at 7,705, 9,380 fails"}')
 record slow-source "$(verdict)" "${figure:-no window figure}" "$log" "$seconds"

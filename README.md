@@ -441,7 +441,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the monitor bench and the slow-source runs, the lane through detailed placement with its checks, the equivalence of its global placement's netlist with the RTL, the no-load check on a planted buffer (`make loads-planted`), the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
+| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the monitor bench, the interface cases and the slow-source runs, the lane through detailed placement with its checks, the equivalence of its global placement's netlist with the RTL, the no-load check on a planted buffer (`make loads-planted`), the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
 | `make assertion-check` | every assertion of the RTL, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; a patch with a `# bench:` line runs again with the assertions off and must fail on the testbench's own message; one line an assertion and a total, and it fails unless every assertion fires (1 min 36 s in run A2) |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -451,10 +451,11 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers of its clock in the top and in every lane (bar 0.15 ns at both corners) |
 | `make hold-cells` | both levels' hold cells after the tree, global route and detailed route, by region (the top's strip under lane 0, corridor and hub; beside the lane's SRAMs, by its outline and the rest) and by what each chain ends on; it fails after route over release 2.1's counts (lane 2,987, top 1,775) |
 | `make monitor-bench` | the top's monitor and register slave read over AHB against the interface's definitions of WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST, on the RTL and on a copy with three wrong gate enables, each of which must fail (run V1) |
+| `make interface-cases` | three Verilator benches of their own against the interface and the specification, each with one result line: `tap_reset` writes MBIST_CTRL 1, takes the TAP to Test-Logic-Reset with tms and expects the BIST run to complete, rx_ready to return and MBIST_CTRL to read 0; `lane_rate` times the lane's first compression at P = 12 and 16 from H2 to the 512th magnitude word against ceil(1024/P) x 32 + 24 cycles plus 32 (`LANE_RATE_P` sets other values of P) and fails a gap of more than a block slot between magnitude words; `activity_refill` reads ACTIVITY in every hclk cycle through four refills of each lane and fails any lane phase order other than 0, 1, 2, 3, 0 |
 | `make slow-source` | the testbench's slow_source run at the core period, offered over 7,705 cycles, and again over 9,380 cycles, which must fail on the lane window (run V3) |
 | `make reset-report` | depth, buffers by level and arrival at both corners of each routed level's core reset tree (runs P9, P10) |
 | `make loads-planted` | the no-load check of the report stages on the lane's database as built, and seen to fail on a planted loadless buffer and on a stale allowance |
-| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, the power census of both levels, scan shift, BIST, the reset check, the monitor bench, the slow-source runs, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
+| `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, the power census of both levels, scan shift, BIST, the reset check, the monitor bench, the interface cases, the slow-source runs, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
 | `make signoff SIGNOFF_RECORD=1`, `make signoff SIGNOFF_RELEASE=1` | the same, writing the figures to `runs/signoff.csv`, or judging them against the record at the release bars; the two cannot be combined |
 | `make peak-report` | the IR and EM report at peak load from the sign-off runs of both levels: power and windows, drop of each rail with its place, the two levels' drops added for each lane, the EM worst of every layer and via, the tap currents, and the drop maps |
 | `make power-census` | power by class (flops, clock buffers, clock gates, SRAMs, hold cells, other logic) and the free-running flops whose Q changes in under 1% of their clock's cycles, by register group, from one level's sign-off run (`POWER_CENSUS_RUN`, the lane's by default) into `build/checks/power/<level>.txt`; it fails on an unreadable input or a clock it cannot trace |
