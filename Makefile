@@ -28,7 +28,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state slow-source \
+.PHONY: cases model-test tests bench bench-4state lane-test lane-timing designs-check monitor-bench monitor-bench-4state slow-source \
   lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views reset-report
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
@@ -49,6 +49,13 @@ bench:
 
 lane-test:
 	$(LANE_TEST)
+
+# LANE TIMING
+# The lane alone at every even P from 12 to 24, against ceil(1024/P) x 32 + 47 cycles for
+# the first compression and the iteration bound, with its cycles from the interval list
+# to the refill.
+lane-timing:
+	sh tests/lane_timing.sh
 
 # Every testbench run in the four-state simulator.
 FOUR_STATE = build/tb/four_state
@@ -212,7 +219,7 @@ SIGNOFF_CORES ?= 12
 # Model, bench and lock at both levels, the lane through
 # detailed placement with its checks, the equivalence of the placed netlist, the early sign-off
 # of both levels, the floorplan check and the no-load check on a planted buffer.
-ci: model-test tests designs-check lane-test monitor-bench slow-source gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
+ci: model-test tests designs-check lane-test lane-timing monitor-bench slow-source gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def
