@@ -28,7 +28,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test lane-timing designs-check monitor-bench monitor-bench-4state slow-source \
+.PHONY: cases model-test tests bench bench-4state lane-test lane-timing lane-phases designs-check monitor-bench monitor-bench-4state slow-source \
   lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views reset-report
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
@@ -56,6 +56,15 @@ lane-test:
 # to the refill.
 lane-timing:
 	sh tests/lane_timing.sh
+
+# Every lane's phases at its ports in the workload, ridges and slow_source runs, the last
+# at the longest offering time. Reported only.
+LANE_PHASES = build/tb/lane_phases
+lane-phases:
+	sh tests/lane_phases.sh build
+	sh tests/lane_phases.sh run workload $(LANE_PHASES)/workload.log
+	sh tests/lane_phases.sh run ridges $(LANE_PHASES)/ridges.log
+	sh tests/lane_phases.sh run slow_source $(LANE_PHASES)/slow_source.log +offer_cycles=8812
 
 # Every testbench run in the four-state simulator.
 FOUR_STATE = build/tb/four_state
