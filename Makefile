@@ -106,8 +106,9 @@ monitor-bench-4state:
 
 # SLOW SOURCE AT THE CORE CLOCK
 # The slow_source run of the testbench at 7.143 ns with the longest offering time of
-# 7,705 cycles, then with 9,380 cycles (67.0 us at 7.143 ns), which must fail on the lane
-# window. The bench is built apart from make bench, which runs at 8.695 ns.
+# 8,812 cycles and the remainder held to its bound of 106,064 cycles, then with 10,727
+# cycles, the 115 MHz grade's 76.6 us at 7.143 ns, whose WINDOW_MAX must exceed 115,000.
+# The bench is built apart from make bench, which runs at 8.695 ns.
 SLOW_SOURCE = build/tb/slow_source
 SLOW_SOURCE_PERIOD_NS = $(CORE_PERIOD_NS)
 SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); \
@@ -115,11 +116,12 @@ SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = jso
   tb/ixr_link_monitor.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 slow-source:
 	$(STAMP) $(SLOW_SOURCE)/stamp $(SLOW_SOURCE_INPUTS) tests/slow_source.sh -- sh tests/slow_source.sh build
-	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 7705 $(SLOW_SOURCE)/offer_7705.log
-	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 9380 $(SLOW_SOURCE)/offer_9380.log; then \
-	  echo "slow-source: an offering of 9,380 cycles passed the window check"; exit 1; fi
-	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_9380.log
-	@echo "slow-source: 7,705 cycles pass, 9,380 cycles fail on the window"
+	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 8812 $(SLOW_SOURCE)/offer_8812.log 106064
+	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 10727 $(SLOW_SOURCE)/offer_10727.log; then \
+	  echo "slow-source: an offering of 10,727 cycles passed the window check"; exit 1; fi
+	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_10727.log
+	awk '/^FIGURE slow_window_cycles/ { over = $$3 > 115000 } END { exit !over }' $(SLOW_SOURCE)/offer_10727.log
+	@echo "slow-source: 8,812 cycles pass, 10,727 cycles fail on the window"
 
 # LANE SYNTHESIS
 synth-lane:

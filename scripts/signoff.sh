@@ -129,7 +129,7 @@ figure="$(grep -c ": killed in " "$log") of 3 wrong enables killed; rtl $(grep -
 record monitor-bench "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 
 step slow-source submake slow-source
-figure=$(grep -ho "FIGURE slow_window_cycles [0-9]*" build/tb/slow_source/offer_7705.log 2>/dev/null | awk '{print "window " $3 " cycles at 7,705, 9,380 fails"}')
+figure=$(grep -ho "FIGURE slow_window_cycles [0-9]*" build/tb/slow_source/offer_8812.log 2>/dev/null | awk '{print "window " $3 " cycles at 8,812, 10,727 fails"}')
 record slow-source "$(verdict)" "${figure:-no window figure}" "$log" "$seconds"
 
 step check-floorplan submake check-floorplan LANE_CHECK_DEF=build/ixr_lane/final.def TOP_CHECK_DEF="$TOP/final.def"

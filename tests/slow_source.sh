@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/slow_source.sh build | run PERIOD_NS OFFER_CYCLES LOG
+# Usage: tests/slow_source.sh build | run PERIOD_NS OFFER_CYCLES LOG [REMAINDER_BOUND]
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -22,9 +22,20 @@ case "$1" in
     "$build/ixr_tb" +test=slow_source "+period_ns=$2" "+offer_cycles=$3" > "$4" 2>&1 || true
     grep -E "^(run |slow source|window|sweep interval|longest time|a source|FIGURE slow|BENCH|.*slow source over budget|.*remainder)" "$4" || true
     grep -qx "BENCH PASS" "$4"
+
+    # The bench holds the remainder only to its own, looser bound.
+    if [ -n "$5" ]; then
+      remainder=$(sed -n 's/.*remainder R = \([0-9]*\).*/\1/p' "$4")
+      test -n "$remainder" || { echo "slow-source: no remainder in $4"; exit 1; }
+      if [ "$remainder" -gt "$5" ]; then
+        echo "slow-source: remainder $remainder over the bound of $5 cycles"
+        exit 1
+      fi
+      echo "remainder $remainder within $5 cycles"
+    fi
     ;;
   *)
-    echo "usage: tests/slow_source.sh build | run PERIOD_NS OFFER_CYCLES LOG"
+    echo "usage: tests/slow_source.sh build | run PERIOD_NS OFFER_CYCLES LOG [REMAINDER_BOUND]"
     exit 1
     ;;
 esac
