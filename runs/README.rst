@@ -904,6 +904,24 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules) on both levels
      - PASS in 1,085 s (lane) and 736 s (top); the kit's SRAMs, and at the top the lanes, black boxes
+   * - W2
+     - (c56327b)
+     - lane alone at every even P from 12 to 24 (make lane-timing), on the RTL of aae0740 and of 7883883
+     - first compression at P = 12, 16, 24: 4,137, 3,087, 4,111 before, 2,793, 2,095, 1,423 after (fixed term 40 to 47 over every even P); list to refill at most CAP + 20 (63 at P = 12)
+     - 
+     - 
+     - 
+     - 
+     - fails at every P before, passes at every P after
+   * - W3
+     - (f7bdb02)
+     - unit, every testbench run (sh tb/run_bench.sh), make slow-source and make lane-phases, on the RTL of aae0740 and of 7883883
+     - workload window 110,261 -> 107,637, interval 26,085 -> 25,749, start-up wait 2,976 -> 1,664, clean latency 5,194 / 8,170 -> 3,850 / 5,514; ridges queued 105,456 -> 104,144; tail to refill 80 at most on both; slow source 8,812 cycles: window 113,821 (remainder 105,006), 10,727 cycles: window 115,734
+     - 
+     - 
+     - 
+     - 
+     - 12 runs passed on both; limit 7,705 -> 8,812 cycles
 
 Records:
 
@@ -946,3 +964,4 @@ Records:
 - f1_integration_30.rst: release 2.1 timed at 7.143 ns (F1), the merged changes with and without the port regions (F2, M1), and the derived repair margins (M2)
 - g1_top_overflow_30.rst: the top's global-route overflow at 7.143 ns, the cells in the corridor beside lane 0, and the sample bus held whole through the first repair (G1 to G3)
 - r12_record30.rst: the record run of release 3.0 (R12) with the figures against release 2.1, its release run (R13) and the extra DRC rules (R13D)
+- w2_first_compression.rst: the lane's first compression before and after the longer up queue, the window table, tail and slow-source limit derived again (W2, W3)
