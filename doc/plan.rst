@@ -294,36 +294,56 @@ cycles. The dispatcher therefore starts a sweep only once the detector has begun
 before it. A lane then waits at most C + tail - L cycles for the detector, however many
 sweeps are queued at rx. Without that rule the fourth lane would wait three times as long,
 and the next sweep's lane would wait again for that sweep's output on vid, which ran to
-116,339 cycles in the first workload run. In steady state, and at the real 4 kHz rate where
-sweeps arrive 28,750 cycles apart, there is no wait at all.
+116,339 cycles in the first workload run. A lane that takes a sweep back to back after
+start-up can wait in the same way. At the real 4 kHz rate, where sweeps arrive 28,750
+cycles apart, there is no wait at all.
 
-The detector's tail was first estimated at 40 cycles. The workload run (run B3 in the runs
-table) measured a start-up wait of 2,976 cycles, so the tail is 2,976 + 1,027 - 2,776 =
-1,227 cycles at P = 12. The table takes that figure at every P, which is an estimate at
-P = 16 and 24.
+We measured each phase at the lane's ports (runs W2 and W3):
+
+- First compression, from the edge at which the lane takes H2 to the edge at which it
+  presents the 512th magnitude word. The lane takes one block every 32 cycles. The fixed
+  term covers the engine's fill and the words of the last block, so it depends on how many
+  cells that block holds. It measured 40 to 47 cycles over the even values of P from 12
+  to 24 (2,793 cycles at P = 12, 2,095 at 16 and 1,423 at 24), and the table takes 47 at
+  every P.
+- Detector tail and interval list, from the 512th magnitude word to the rise of the lane's
+  refill status. The detector's share, up to the lane's taking of the last list word, is
+  14 cycles and one more for each further list word, 21 with eight words. A ninth-run merge
+  holds the run builder for 3 cycles, and at P = 12 the last block's four cells can begin
+  two runs, so we take 27 cycles. The lane's share is its cap count, one block a cycle and
+  a step or two for each interval. It is longest, CAP + 20 cycles, when the first interval
+  takes all but one block of the cap and the other seven lie beyond it (63 cycles at
+  P = 12, 52 at 16 and 42 at 24). The detector's share is an estimate at P = 16 and 24,
+  where the last block carries eight words.
+- Output, from the fall of the refill status to the hub's receipt of the last output word:
+  the 1,024 words, 6 cycles before the first of them and 2 cycles on the up link.
+
+The start-up wait is counted as C + tail - L, which bounds it. A run waits less, because a
+waiting lane fills its up queue before the detector takes it. The workload run measured
+1,664 cycles at P = 12 as the largest difference between the port windows of its second
+and third sweeps and that of its first. All three are clean and offered back to back.
 
 =============================================  ===========  ===========  ===========
 Phase (cycles)                                 P = 12       P = 16       P = 24
 =============================================  ===========  ===========  ===========
 Load: 1,024 samples and 3 configuration words  1,027        1,027        1,027
-Detector wait at start-up: C + tail - L        2,976        2,272        1,600
-First compression: ceil(1024/P) x 32 + 24      2,776        2,072        1,400
-Detector tail and interval list                1,227        1,227        1,227
+Detector wait at start-up: C + tail - L        1,862        1,147        465
+First compression: ceil(1024/P) x 32 + 47      2,799        2,095        1,423
+Detector tail and interval list                90           79           69
 Iterations: 2P x iteration bound               24 x 4,256   32 x 3,200   48 x 2,208
                                                = 102,144    = 102,400    = 105,984
-Output                                         1,024        1,024        1,024
-Total                                          111,174      110,022      112,262
-Margin to 115,000                              3,826        4,978        2,738
+Output: 1,024 words and 7 cycles               1,031        1,031        1,031
+Total                                          108,953      107,779      109,999
+Margin to 115,000                              6,047        7,221        5,001
 =============================================  ===========  ===========  ===========
 
-The workload run measured a window of 110,261 cycles at P = 12, within the table's 111,174,
-because its iterations took at most 4,214 cycles against the bound of 4,256. The measured
-margin is 115,000 - 110,261 = 4,739 cycles. In steady state the window at P = 12 is about
-111,174 - 2,976 = 108,198 cycles by the table, and the run measured 104,341 to 109,468 after start-up, so
-the mean interval between accepted sweeps with back-to-back input is about a quarter of it.
-The run measured 26,085 cycles, within the 28,750 of 4 kHz. The margin absorbs back-pressure
-on vid. The measured SRAM is read until the output ends, so the lane's next load starts
-after it.
+The workload run measured a window of 107,637 cycles at P = 12 (run W3), within the table's
+108,953, because its iterations took at most 4,214 cycles against the bound of 4,256. The
+measured margin is 115,000 - 107,637 = 7,363 cycles. After start-up the run measured
+windows of 102,997 to 106,869 cycles, so the mean interval between accepted sweeps with
+back-to-back input is about a quarter of that. The run measured 25,749 cycles, within the
+28,750 of 4 kHz. The margin absorbs back-pressure on vid. The measured SRAM is read until
+the output ends, so the lane's next load starts after it.
 
 The workload run checks three goals: window_cycles at most 115,000, sweep_cycles at most
 28,750 and iterations at least 2P. iteration_cycles is reported.
@@ -333,11 +353,11 @@ Slow source
 
 A front end need not offer a sweep at full rate. When it spreads the 1,024 samples over T
 cycles, a lane's window is its load of T + 3 cycles (the samples and the three configuration
-words, as in the table's first row) plus a remainder. Once T exceeds C + tail = 4,003 cycles
+words, as in the table's first row) plus a remainder. Once T exceeds C + tail = 2,889 cycles
 the detector has finished the sweep before, so the remainder does not depend on T, and by
 the table it is at most
 
-  2,776 + 1,227 + 24 x 4,256 + 1,024 = 107,171 cycles at P = 12
+  2,799 + 90 + 24 x 4,256 + 1,031 = 106,064 cycles at P = 12
 
 for the first compression, the detector's tail and list, the iterations at their bound and
 the output. A run's window stays below this bound whenever its iterations are shorter than
@@ -349,22 +369,25 @@ two of its windows must fit in 115,000 cycles. We keep 121 cycles for the latter
 
 - The release, 4 cycles. The collector frees the lane when it passes the last up word on
   to vid, and the next sof can be taken once the ownership has cleared and rx_ready has
-  risen. In run B4 the window at the ports is WINDOW_MAX + 3 (slow_source and workload),
+  risen. In run W3 the window at the ports is WINDOW_MAX + 3 (slow_source and workload),
   and the workload takes the sof four sweeps on in the cycle after the lane's last vid word.
 - Back-pressure on vid, 117 cycles (1.02 us at 115 MHz, 0.84 us at 140 MHz). Every cycle
   with vid_ready low while a sweep leaves makes its window a cycle longer.
 
-T may therefore be at most 115,000 - 3 - 107,171 - 4 - 117 = 7,705 cycles, which is
-67.0 us at 8.695 ns and 55.0 us at 7.143 ns. This is the longest offering time of the
+T may therefore be at most 115,000 - 3 - 106,064 - 4 - 117 = 8,812 cycles, which is
+76.6 us at 8.695 ns and 62.9 us at 7.143 ns. This is the longest offering time of the
 interface, and it is stated in cycles, since the window is. A slower source,
 or a video processor that holds vid_ready low for longer while a sweep leaves, can make a
 lane's turn longer than four sweep periods, and a 4 kHz source then falls behind by the
 excess every four sweeps.
 
-The slow_source run of the testbench offers every sweep over 7,705 cycles and fails a
-remainder over the bound. In run B4 it measured a window of 114,059 cycles (remainder
-106,351, below the bound because its iterations stay under 4,256 cycles), a sweep interval
-of 27,942 cycles and at most 112,528 cycles between two sweeps of one lane.
+The testbench's slow_source run offers every sweep over 7,705 cycles unless
+``+offer_cycles`` sets another time. It fails a window over 115,000 cycles, a sweep interval
+over 28,750 cycles and a remainder over its own bound of 107,171 cycles, which lies above
+this one. ``make slow-source`` runs it at the core clock over 8,812 cycles and fails a
+remainder over 106,064 cycles. In run W3 it measured a window of 113,821 cycles (remainder
+105,006, below the bound because its iterations stay under 4,256 cycles), a sweep interval
+of 27,883 cycles and at most 112,290 cycles between two sweeps of one lane.
 
 Units
 -----
@@ -1429,13 +1452,14 @@ The interface states both limits in cycles, because the lane window is a budget 
 =================================  ============  ===========  ===========
 Limit                              Cycles        At 115 MHz   At 140 MHz
 =================================  ============  ===========  ===========
-Longest offering of a sweep        7,705         67.0 us      55.0 us
+Longest offering of a sweep        8,812         76.6 us      62.9 us
 vid back-pressure while a sweep    117           1.02 us      0.84 us
 leaves
 Sweep interval at the maximum PRF  28,750        250 us       205 us
                                                  (4 kHz)      (4.87 kHz)
 =================================  ============  ===========  ===========
 
-A source that took the 67.0 us of the 115 MHz grade at 140 MHz would use 9,380 cycles, and
-its lane window would be 9,380 + 3 + 107,171 + 4 + 117 = 116,675 cycles, 1,675 over the four
-sweep periods, so a 4.87 kHz source would fall behind every four sweeps.
+A source that took the 76.6 us of the 115 MHz grade at 140 MHz would use 10,727 cycles, and
+its lane window could reach 10,727 + 3 + 106,064 + 4 + 117 = 116,915 cycles, 1,915 over the
+four sweep periods, so a 4.87 kHz source would fall behind every four sweeps. The
+slow_source run at that pace measured a window of 115,734 cycles (run W3).
