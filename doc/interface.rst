@@ -98,8 +98,8 @@ sweep short, and the next sweep that reaches a lane is the one begun by the sour
 sof.
 
 The source may spread a sweep's 1,024 samples over a longer time, with rx_valid low between
-them, up to 7,705 cycles of clk, the longest offering time that :doc:`plan` (Slow source)
-derives from the lane window. That is 55.0 us at 140 MHz and 67.0 us at 115 MHz. A slower
+them, up to 8,812 cycles of clk, the longest offering time that :doc:`plan` (Slow source)
+derives from the lane window. That is 62.9 us at 140 MHz and 76.6 us at 115 MHz. A slower
 source makes the lanes' windows longer than four sweep periods at the maximum PRF (4.87 kHz
 at 140 MHz, 4 kHz at 115 MHz).
 
@@ -119,14 +119,14 @@ Because sweeps leave in order, a sweep's first word never leaves before the cycl
 previous sweep's last vid word. A sweep without intervals leaves its first word at the later
 of two points:
 
-- 5,194 cycles after its sof is taken when the detector is idle, and up to 8,170 cycles
+- 3,850 cycles after its sof is taken when the detector is idle, and up to 5,514 cycles
   after it when sweeps come back to back, since each waits for the detector to finish the
-  sweep before it (workload, runs B3 and B4)
+  sweep before it (workload, run W3)
 - the cycle after the previous sweep's last vid word
 
-Behind a sweep with intervals the second point decides. In the ridges run (run B4) five clean
+Behind a sweep with intervals the second point decides. In the ridges run (run W3) five clean
 sweeps behind refilled ones, and two behind those, each left in the cycle after the sweep
-before it, up to 105,456 cycles after its sof. A sweep with intervals takes up to its lane's
+before it, up to 104,144 cycles after its sof. A sweep with intervals takes up to its lane's
 window of 115,000 cycles. These figures hold while vid_ready stays high.
 
 AHB-Lite slave

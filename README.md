@@ -32,7 +32,7 @@ the outlines, partitions, channels, pins, layers, taps and trunks are those of 2
 |---|---|---|
 | Core clock period | 8.695 ns | 7.143 ns |
 | Maximum PRF (28,750 cycles a sweep) | 4 kHz | 4.87 kHz |
-| Longest offering of a sweep, 7,705 cycles | 67.0 us | 55.0 us |
+| Longest offering of a sweep, 8,812 cycles | 76.6 us | 62.9 us |
 | vid back-pressure while a sweep leaves, 117 cycles | 1.02 us | 0.84 us |
 
 What changed, and why:
@@ -62,7 +62,7 @@ What changed, and why:
   110.5% of the EM bar at 140 MHz on 2.1's grid (runs E1 to E3).
 - Checks. `make monitor-bench` kills the two wrong gate enables of the monitor that the
   locked testbench passes (run V1), `make slow-source` runs the slowest offering at
-  7.143 ns and shows 9,380 cycles failing on the window (run V3), and both are steps of
+  7.143 ns and shows 10,727 cycles failing on the window (run W3), and both are steps of
   make signoff and CI. The memory BIST's bist_write_data gate compares the whole word.
   `make hold-cells` counts both levels by region and by what each chain ends on and fails
   over 2.1's counts.
@@ -317,7 +317,8 @@ Figures are those of run R12, `make signoff SIGNOFF_RECORD=1` from a fresh clone
 66a5069 (`runs/README.rst`; record `runs/r12_record30.rst`), which wrote them into
 `runs/signoff.csv`. Run R13, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of aae0740
 (release 3.0), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same
-run. Release 2.1's figures are in that release's commit.
+run, except the lane window, the sweep interval and the slowest offering, which are those of
+run W3 on the RTL of commit 7883883. Release 2.1's figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -327,10 +328,10 @@ run. Release 2.1's figures are in that release's commit.
 | Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.086 ns, top +0.108 ns in func and in shift; flat +0.069 ns | 66a5069 R12, aae0740 R13 |
 | hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 66a5069 R12, aae0740 R13 |
 | Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 66a5069 R12, aae0740 R13 |
-| Lane window | at most 115,000 cycles | 110,261 (and checked by the testbench in every run) | 66a5069 R12, aae0740 R13 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 26,085 | 66a5069 R12, aae0740 R13 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | 7883883 W3 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | 7883883 W3 |
 | Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 66a5069 R12, aae0740 R13 |
-| Slowest offering of a sweep (specification, Slow source) | 7,705 cycles (55.0 us at 140 MHz) | window 114,059 cycles at 7.143 ns; 9,380 cycles fail the window (115,732) | 66a5069 R12, aae0740 R13 (make slow-source) |
+| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | 7883883 W3 (make slow-source) |
 | Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 66a5069 R12, aae0740 R13 (make monitor-bench) |
 | Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 66a5069 R12, aae0740 R13 |
 | Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 66a5069 R12, aae0740 R13 |
@@ -441,7 +442,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the monitor bench and the slow-source runs, the lane through detailed placement with its checks, the equivalence of its global placement's netlist with the RTL, the no-load check on a planted buffer (`make loads-planted`), the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
+| `make ci` | what CI runs (`.ci/run`): model self-checks, floorplan check tests, the lane-level test at P = 12 and 16, the lane timing bench at every even P, the monitor bench and the slow-source runs, the lane through detailed placement with its checks, the equivalence of its global placement's netlist with the RTL, the no-load check on a planted buffer (`make loads-planted`), the assertion mutants (`make assertion-check`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, and `--early` at both levels |
 | `make bench` | every run of the unit's testbench in Verilator |
 | `make assertion-check` | every assertion of the RTL, each on a mutant of its own (`tests/assertions/*.patch`) in a four-state testbench run that passes on the unchanged source; a patch with a `# bench:` line runs again with the assertions off and must fail on the testbench's own message; one line an assertion and a total, and it fails unless every assertion fires (1 min 36 s in run A2) |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -451,7 +452,9 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers of its clock in the top and in every lane (bar 0.15 ns at both corners) |
 | `make hold-cells` | both levels' hold cells after the tree, global route and detailed route, by region (the top's strip under lane 0, corridor and hub; beside the lane's SRAMs, by its outline and the rest) and by what each chain ends on; it fails after route over release 2.1's counts (lane 2,987, top 1,775) |
 | `make monitor-bench` | the top's monitor and register slave read over AHB against the interface's definitions of WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST, on the RTL and on a copy with three wrong gate enables, each of which must fail (run V1) |
-| `make slow-source` | the testbench's slow_source run at the core period, offered over 7,705 cycles, and again over 9,380 cycles, which must fail on the lane window (run V3) |
+| `make slow-source` | the testbench's slow_source run at the core period, offered over 8,812 cycles with the window's remainder held to 106,064 cycles, and again over 10,727 cycles, which must fail on the lane window (run W3) |
+| `make lane-timing` | the lane alone at every even P from 12 to 24, which fails a first compression over ceil(1024/P) x 32 + 47 cycles or an iteration over its bound, and reports the cycles from the interval list to the refill (run W2) |
+| `make lane-phases` | the unit's workload, ridges and slow_source runs with every lane's load, first compression, tail, refill and output printed at its ports (run W3) |
 | `make reset-report` | depth, buffers by level and arrival at both corners of each routed level's core reset tree (runs P9, P10) |
 | `make loads-planted` | the no-load check of the report stages on the lane's database as built, and seen to fail on a planted loadless buffer and on a stale allowance |
 | `make signoff` | from a clean checkout: the lane and the top to GDS, `make views`, the sign-off command whole on the lane and on the top (`build/signoff/ixr_lane`, `build/signoff/ixr`), then flat timing with the skew bars, EM at both levels, the peak-load report, the power census of both levels, scan shift, BIST, the reset check, the monitor bench, the slow-source runs, the floorplan check on the top, the overflow of the top's final global route and the hold cells by region; it ends with one line a check and the wall time, and fails unless every check passes (a miss that `signoff/pending` lists as the project's own is shown pending and named in the verdict, and does not fail it) |
