@@ -28,7 +28,7 @@ LANE_FLOW = flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/via
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/modes.tcl flow/common/clock_gates.tcl $(LANE_SDC) $(TOOL_FILES)
 LANE_ENV = FLOW_DIR=flow RESULTS_DIR=$(LANE) NETLIST=$(LANE)/synth/ixr_lane.v SDC_FILE=$(LANE_SDC) LEVEL=ixr_lane
 
-.PHONY: cases model-test tests bench bench-4state lane-test designs-check monitor-bench monitor-bench-4state slow-source interface-cases \
+.PHONY: cases model-test tests bench bench-4state lane-test lane-timing lane-phases designs-check monitor-bench monitor-bench-4state slow-source interface-cases \
   lane-p12 synth-lane floorplan-lane pdn-lane gpl-lane place-lane \
   equiv-lane early early-lane early-top check-floorplan ci signoff drc-extra drc-extra-lane views reset-report
 .PHONY: do-synth-lane do-lane-p12 do-floorplan-lane do-pdn-lane do-gpl-lane do-place-lane do-views-lane \
@@ -49,6 +49,22 @@ bench:
 
 lane-test:
 	$(LANE_TEST)
+
+# LANE TIMING
+# The lane alone at every even P from 12 to 24, against ceil(1024/P) x 32 + 47 cycles for
+# the first compression and the iteration bound, with its cycles from the interval list
+# to the refill.
+lane-timing:
+	sh tests/lane_timing.sh
+
+# Every lane's phases at its ports in the workload, ridges and slow_source runs, the last
+# at the longest offering time. Reported only.
+LANE_PHASES = build/tb/lane_phases
+lane-phases:
+	sh tests/lane_phases.sh build
+	sh tests/lane_phases.sh run workload $(LANE_PHASES)/workload.log
+	sh tests/lane_phases.sh run ridges $(LANE_PHASES)/ridges.log
+	sh tests/lane_phases.sh run slow_source $(LANE_PHASES)/slow_source.log +offer_cycles=8812
 
 # Every testbench run in the four-state simulator.
 FOUR_STATE = build/tb/four_state
@@ -90,8 +106,9 @@ monitor-bench-4state:
 
 # SLOW SOURCE AT THE CORE CLOCK
 # The slow_source run of the testbench at 7.143 ns with the longest offering time of
-# 7,705 cycles, then with 9,380 cycles (67.0 us at 7.143 ns), which must fail on the lane
-# window. The bench is built apart from make bench, which runs at 8.695 ns.
+# 8,812 cycles and the remainder held to its bound of 106,064 cycles, then with 10,727
+# cycles, the 115 MHz grade's 76.6 us at 7.143 ns, whose WINDOW_MAX must exceed 115,000.
+# The bench is built apart from make bench, which runs at 8.695 ns.
 SLOW_SOURCE = build/tb/slow_source
 SLOW_SOURCE_PERIOD_NS = $(CORE_PERIOD_NS)
 SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = json.load(open('designs/ixr.json')); \
@@ -99,11 +116,12 @@ SLOW_SOURCE_INPUTS = designs/ixr.json $(shell $(PYTHON) -c "import json; d = jso
   tb/ixr_link_monitor.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 slow-source:
 	$(STAMP) $(SLOW_SOURCE)/stamp $(SLOW_SOURCE_INPUTS) tests/slow_source.sh -- sh tests/slow_source.sh build
-	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 7705 $(SLOW_SOURCE)/offer_7705.log
-	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 9380 $(SLOW_SOURCE)/offer_9380.log; then \
-	  echo "slow-source: an offering of 9,380 cycles passed the window check"; exit 1; fi
-	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_9380.log
-	@echo "slow-source: 7,705 cycles pass, 9,380 cycles fail on the window"
+	sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 8812 $(SLOW_SOURCE)/offer_8812.log 106064
+	if sh tests/slow_source.sh run $(SLOW_SOURCE_PERIOD_NS) 10727 $(SLOW_SOURCE)/offer_10727.log; then \
+	  echo "slow-source: an offering of 10,727 cycles passed the window check"; exit 1; fi
+	grep -q "slow source over budget: window" $(SLOW_SOURCE)/offer_10727.log
+	awk '/^FIGURE slow_window_cycles/ { over = $$3 > 115000 } END { exit !over }' $(SLOW_SOURCE)/offer_10727.log
+	@echo "slow-source: 8,812 cycles pass, 10,727 cycles fail on the window"
 
 # INTERFACE CASES
 # The MBIST_CTRL request after a Test-Logic-Reset through tms, the lane's first
@@ -219,7 +237,7 @@ SIGNOFF_CORES ?= 12
 # Model, bench and lock at both levels, the lane through
 # detailed placement with its checks, the equivalence of the placed netlist, the early sign-off
 # of both levels, the floorplan check and the no-load check on a planted buffer.
-ci: model-test tests designs-check lane-test monitor-bench interface-cases slow-source gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
+ci: model-test tests designs-check lane-test lane-timing monitor-bench interface-cases slow-source gpl-lane equiv-lane check-floorplan loads-planted synth-top assertion-check
 	signoff run signoff/ixr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_lane
 	signoff run signoff/ixr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 	$(MAKE) --no-print-directory early LANE_EARLY_DEF=$(LANE)/3_gpl.def
