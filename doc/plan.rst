@@ -258,6 +258,12 @@ while a window register of P + 31 samples shifts by one, and a block of P output
 read port keeps up. The next block's window is loaded while the current one runs. The
 accumulate loop is one cycle by architecture.
 
+In the first compression each block sends its P/2 magnitude words up. The lane reserves
+them in its up queue when it takes the block, two block slots before it pushes them, so
+three blocks' words are reserved at once. The up queue therefore holds 3 x P/2 + 1 entries,
+19 at P = 12, with one for the echoed H0. With up_ready high the lane then takes one block
+every 32 cycles at every P.
+
 Each single-port SRAM is either read or written in a phase, never both:
 
 ======================  ==============  ==================  ====================

@@ -2,18 +2,16 @@
 
 module lane_rate_tb #(
   parameter int ACCUMULATORS = 12,
-  parameter int PIPELINE_ALLOWANCE = 32   // cycles over the lane window table
+  parameter int PORT_ALLOWANCE = 4   // cycles over the lane window table
 );
 
   import ixr_pkg::*;
 
-  // The table's fixed term of 24 cycles leaves out about 20 cycles of the lane's
-  // pipeline, and the port registers at both ends add a few more. One block slot
-  // of allowance covers both at every P.
+  // The port registers at both ends may add a cycle or two to the table's count.
   localparam int SLOT = 32;
   localparam int BLOCKS = (CELLS + ACCUMULATORS - 1) / ACCUMULATORS;
-  localparam int SPEC_CYCLES = BLOCKS * SLOT + 24;
-  localparam int BOUND = SPEC_CYCLES + PIPELINE_ALLOWANCE;
+  localparam int SPEC_CYCLES = BLOCKS * SLOT + 47;
+  localparam int BOUND = SPEC_CYCLES + PORT_ALLOWANCE;
 
   // DUT PORTS
   logic clk = 1'b0;
