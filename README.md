@@ -32,7 +32,7 @@ the outlines, partitions, channels, pins, layers, taps and trunks are those of 2
 |---|---|---|
 | Core clock period | 8.695 ns | 7.143 ns |
 | Maximum PRF (28,750 cycles a sweep) | 4 kHz | 4.87 kHz |
-| Longest offering of a sweep, 8,812 cycles | 76.6 us | 62.9 us |
+| Longest offering of a sweep, 7,705 cycles | 67.0 us | 55.0 us |
 | vid back-pressure while a sweep leaves, 117 cycles | 1.02 us | 0.84 us |
 
 What changed, and why:
@@ -62,7 +62,7 @@ What changed, and why:
   110.5% of the EM bar at 140 MHz on 2.1's grid (runs E1 to E3).
 - Checks. `make monitor-bench` kills the two wrong gate enables of the monitor that the
   locked testbench passes (run V1), `make slow-source` runs the slowest offering at
-  7.143 ns and shows 10,727 cycles failing on the window (run W3), and both are steps of
+  7.143 ns and shows 9,380 cycles failing on the window (run V3), and both are steps of
   make signoff and CI. The memory BIST's bist_write_data gate compares the whole word.
   `make hold-cells` counts both levels by region and by what each chain ends on and fails
   over 2.1's counts.
