@@ -1,7 +1,7 @@
 // Lane sequencer: sweep load, engine block schedule, SRAM reads and output.
 module ixr_lane_sequencer #(
   parameter int ACCUMULATORS = ixr_pkg::ACCUMULATORS,
-  parameter int CREDIT_BITS = 5
+  parameter int CREDIT_BITS = $clog2(3 * (ACCUMULATORS / 2) + 2)
 ) (
   input  logic        clk,
   input  logic        rst_n,
