@@ -155,16 +155,17 @@ reason = "scan flops are swapped in after the floorplan and the top's own chains
 
 # POWER
 
-# The ten supply taps where the chip's rings meet the TopMetal2 straps: three
-# pairs on the west edge at lanes 0, 2 and 3, two pairs on the south edge
-# under the hub. The top's grid script writes the same points to
-# build/ixr/power_sources.txt from the straps it draws.
+# The ten supply taps where the chip's rings meet the block on TopMetal2, 1 um
+# inside the edge: three pairs on the west edge at the straps beside lanes 0,
+# 2 and 3, two pairs on the south edge under the hub at the stubs that run
+# down from the first straps. The top's grid script writes the same points to
+# build/ixr/power_sources.txt from the shapes it draws.
 [power]
 mode = "func"
 from_ns = "hub_peak_start_ns"
 to_ns = "hub_peak_end_ns"
-sources.VDD = [["TopMetal2", 1.000, 662.000], ["TopMetal2", 1.000, 1742.000], ["TopMetal2", 1.000, 2882.000], ["TopMetal2", 2293.653, 62.000], ["TopMetal2", 2867.066, 62.000]]
-sources.VSS = [["TopMetal2", 1.000, 642.000], ["TopMetal2", 1.000, 1782.000], ["TopMetal2", 1.000, 2862.000], ["TopMetal2", 2293.653, 42.000], ["TopMetal2", 2867.066, 42.000]]
+sources.VDD = [["TopMetal2", 1.000, 662.000], ["TopMetal2", 1.000, 1742.000], ["TopMetal2", 1.000, 2882.000], ["TopMetal2", 2275.280, 1.000], ["TopMetal2", 2875.280, 1.000]]
+sources.VSS = [["TopMetal2", 1.000, 642.000], ["TopMetal2", 1.000, 1782.000], ["TopMetal2", 1.000, 2862.000], ["TopMetal2", 2260.280, 1.000], ["TopMetal2", 2860.280, 1.000]]
 
 # DECKS
 
