@@ -904,6 +904,33 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules) on both levels
      - PASS in 1,085 s (lane) and 736 s (top); the kit's SRAMs, and at the top the lanes, black boxes
+   * - E4
+     - b47aa2d
+     - top, release 3.0's grid with the south taps' sources on the first straps, power and ir at -j 6, make em, make peak-report (lane power from the lane's own run of the same build)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - drop 8.01 / 6.56 mV, worst sum 7.74 mV; EM top 91.2% (Metal1, over 90%); south taps 26.5 mA VDD and 23.9 mA VSS of 116.5 mA
+   * - E5
+     - 5f57043
+     - top, the south taps as 10 um TopMetal2 stubs to the die's edge, make views from the grid stage, power and ir at -j 6, make em, make peak-report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - peak report PASS: drop 8.23 / 6.87 mV, worst sum 7.99 mV (lane 1, VDD); EM top 86.7%, lane 76.8%, stubs up to 38.4%; south taps 24.0 and 20.3 mA
+   * - E5D
+     - 5f57043
+     - top, the kit's KLayout deck on two 240 x 160 um windows of E5's GDS around the south taps (main rules, no density)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 inside the windows (only markers on the cut edges, as on E4's GDS)
+     - trial, not sign-off; a planted 1 um gap gave TM2.b
 
 Records:
 
@@ -946,3 +973,4 @@ Records:
 - f1_integration_30.rst: release 2.1 timed at 7.143 ns (F1), the merged changes with and without the port regions (F2, M1), and the derived repair margins (M2)
 - g1_top_overflow_30.rst: the top's global-route overflow at 7.143 ns, the cells in the corridor beside lane 0, and the sample bus held whole through the first repair (G1 to G3)
 - r12_record30.rst: the record run of release 3.0 (R12) with the figures against release 2.1, its release run (R13) and the extra DRC rules (R13D)
+- e4_south_taps.rst: the south supply taps as TopMetal2 stubs to the die's edge, with the drops, EM and tap currents before (E4) and after (E5), and a window DRC (E5D)
