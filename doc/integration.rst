@@ -7,10 +7,11 @@ integration what it needs to place, connect, power, time and test the block.
 
 Figures come from the routed layouts in the runs table. Release 3.0 closes the same
 design at a core clock of 7.143 ns (140 MHz); a 115 MHz part is the same layout run
-slower. Its record run R12 gave the grid, power, tap and scan figures below (R12's peak
-report). Outline and pin figures are release 1.0's (runs R1T and R1L), which releases 2.0
-to 3.0 keep: the outlines, the partitions and the top's pins did not move.
-The peak-load figures are printed by ``make peak-report``.
+slower. Its record run R12 gave the scan figures below. The supply taps, power, drops
+and current density are those of run E5, on the grid with the south taps' stubs (that
+run's peak report). Outline and pin figures are release 1.0's (runs R1T and R1L), which
+releases 2.0 to 3.0 keep: the outlines, the partitions and the top's signal pins did not
+move. The peak-load figures are printed by ``make peak-report``.
 
 Outline
 -------
@@ -166,28 +167,40 @@ Power
 -----
 
 TopMetal2 carries only VDD and VSS, as horizontal straps 10 um wide on a 60 um pitch over
-the whole L. The chip's rings meet them at ten taps on TopMetal2, three pairs on the west
-edge and two pairs on the south edge. The currents below are those of the top's static IR
-run at the composed peak load, taken from its current tables as the current that leaves
-each 10 um tap.
+the whole L. The chip's rings meet the block at ten taps on TopMetal2, each a pin of the
+block on the die's edge:
 
-=====  =====================  ===============  =======================
-Net    Tap (x, y in um)       Current at peak  At 1.25 times peak
-=====  =====================  ===============  =======================
-VDD    west (1, 662)          31.1 mA          38.8 mA
-VDD    west (1, 1,742)        32.1 mA          40.2 mA
-VDD    west (1, 2,882)        26.6 mA          33.3 mA
-VDD    south (2,293.65, 62)   13.8 mA          17.3 mA
-VDD    south (2,867.07, 62)   11.7 mA          14.6 mA
-VSS    west (1, 642)          31.4 mA          39.3 mA
-VSS    west (1, 1,782)        33.6 mA          42.1 mA
-VSS    west (1, 2,862)        27.3 mA          34.1 mA
-VSS    south (2,293.65, 42)   12.7 mA          15.8 mA
-VSS    south (2,867.07, 42)   10.3 mA          12.8 mA
-=====  =====================  ===============  =======================
+- Three pairs on the west edge, at the strap ends beside lanes 0, 2 and 3. The pin is the
+  strap's own 10 um, and the strap is 20 um wide from the edge to 50 um into its lane.
+- Two pairs on the south edge under the hub, at stubs 10 um wide that run from the edge up
+  to the first VSS strap (y 37 to 47) and the first VDD strap (y 57 to 67). The VSS strap
+  is cut 5 um clear of each VDD stub.
 
-Run R12, from ``make peak-report`` on that run's current tables: the current in the grid's
-TopMetal2 node nearest each tap, for the 138.38 mW drawn at 1.20 V and 140 MHz.
+The currents below are those of the top's static IR run at the composed peak load, with
+an ideal supply 1 um inside the edge at each tap, taken from its current tables as the
+current that leaves the tap.
+
+=====  =====================  ========================  ===============  ===================
+Net    Tap (x, y in um)       Pin on the edge (um)      Current at peak  At 1.25 times peak
+=====  =====================  ========================  ===============  ===================
+VDD    west (1, 662)          y 657 to 667              33.0 mA          41.2 mA
+VDD    west (1, 1,742)        y 1,737 to 1,747          32.7 mA          40.9 mA
+VDD    west (1, 2,882)        y 2,877 to 2,887          26.8 mA          33.4 mA
+VDD    south (2,275.28, 1)    x 2,270.28 to 2,280.28    12.6 mA          15.8 mA
+VDD    south (2,875.28, 1)    x 2,870.28 to 2,880.28    11.4 mA          14.3 mA
+VSS    west (1, 642)          y 637 to 647              34.1 mA          42.6 mA
+VSS    west (1, 1,782)        y 1,777 to 1,787          34.6 mA          43.3 mA
+VSS    west (1, 2,862)        y 2,857 to 2,867          27.5 mA          34.3 mA
+VSS    south (2,260.28, 1)    x 2,255.28 to 2,265.28    10.4 mA          13.0 mA
+VSS    south (2,860.28, 1)    x 2,855.28 to 2,865.28    9.9 mA           12.4 mA
+=====  =====================  ========================  ===============  ===================
+
+Run E5, from ``make peak-report`` on that run's current tables, for the 139.84 mW drawn at
+1.20 V and 140 MHz.
+
+The ends of the TopMetal1 straps on the south edge are pins of VDD and VSS in the abstract
+as well (6 um wide). The figures here assume that the chip feeds the block at the ten taps
+alone.
 
 Peak load is composed: every lane counts with the power of its own run in a window in which
 it iterates, and the hub's cells with a window in which a sweep loads while the detector
@@ -196,14 +209,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =====================  =====================  =======
 Figure                                      VDD                    VSS                    Run
 ==========================================  =====================  =====================  =======
-Power of one lane                           30.98 mW                                      R12
-Power of the block, lanes included          138.38 mW                                     R12
-Hub's window in the workload                95.16 to 102.46 us                            R12
-Drop inside a lane (limit 0.6%)             0.82 mV (0.07%)        0.79 mV (0.07%)        R12
-Drop at the top (limit 1.0%)                7.72 mV (0.64%)        6.12 mV (0.51%)        R12
-Worst summed drop, tap to a lane's cells    7.89 mV (0.66%),       6.91 mV (0.58%),       R12
+Power of one lane                           31.02 mW                                      E5
+Power of the block, lanes included          139.84 mW                                     E5
+Hub's window in the workload                66.86 to 74.06 us                             E5
+Drop inside a lane (limit 0.6%)             0.62 mV (0.05%)        0.68 mV (0.06%)        E5
+Drop at the top (limit 1.0%)                8.23 mV (0.69%)        6.87 mV (0.57%)        E5
+Worst summed drop, tap to a lane's cells    7.99 mV (0.67%),       7.15 mV (0.60%),       E5
 (bar 1.6%, 19.2 mV)                         lane 1                 lane 1
-Drop left to the chip before the taps       11.31 mV               12.29 mV               R12
+Drop left to the chip before the taps       11.21 mV               12.05 mV               E5
 ==========================================  =====================  =====================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -211,22 +224,25 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-In run R12 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742)
-carries 74.8% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak) and the widest
-TopMetal2 strap 51.1%, so the chip's connection to each west tap must cover the full width
-of its strap. The block's worst item is a VDD Metal1 rail in a lane, at (1,370.2, 499.0)
-in the lane's frame, with 83.0% of the bar; the top's own worst is a VDD Metal1 rail in
-the hub at (1,993.0, 64.3), with 77.4%.
+In run E5 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
+76.0% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak), the 20 um TopMetal2
+strap at a west tap 52.7% and the south stubs at most 38.4%. A west tap carries up to
+34.6 mA at peak, more than the 32.9 mA that 10 um of TopMetal2 may carry, so the chip's
+connection there must cover the strap's full 20 um at the edge, not only the pin. At a
+south tap it must cover the stub's 10 um. The block's worst item is the top's VDD Metal1
+rail in the hub at (2,123.2, 102.1), with 86.7%. The lanes' worst is a VDD Metal1 rail at
+(1,049.6, 521.6) in the lane's frame, with 76.8%.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R12 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run E5 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------
 
-- VDD and VSS rings on TopMetal2 that meet the ten taps, sized for the currents above.
+- VDD and VSS rings on TopMetal2 that meet the ten taps as the Power section states, sized
+  for the currents above.
 - Metal fill on every layer over the block, and the PDK's density rules checked on the
   chip. The block's GDS contains filler cells but no metal fill.
 - The seal ring, which belongs to the chip's outline.
