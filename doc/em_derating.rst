@@ -156,6 +156,8 @@ peak (149.2 mW), against the bars above.
   rails carry their cells' current and little else.
 - A west tap feeds about 33 mA into one TopMetal2 strap, the whole of what 10 um may carry
   (41.1 mA at 1.25 times). That strap is 20 um wide from the die edge to the lane.
+- A south tap feeds 10 to 13 mA at peak through a TopMetal2 stub from the die edge to its
+  strap. The stubs are 10 um wide like the straps, and carry at most 38% of the bar (run E5).
 
 =========================================  ========  ============  ===========  ===========
 Item (run T10)                             Size      Bar           Worst        Share

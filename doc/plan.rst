@@ -787,14 +787,19 @@ Power and current
 ~~~~~~~~~~~~~~~~~
 
 - The top routes signals up to TopMetal1. TopMetal2 carries only power: horizontal straps
-  over the whole L, fed from the west edge, with TopMetal1 verticals in the hub, the channels
-  and the margins, fed from the south edge. Lanes join the TopMetal2 straps at their
-  TopMetal1 supply straps.
-- Five VDD and five VSS taps on TopMetal2: three pairs on the west edge at lanes 0, 2 and 3,
-  and two pairs on the south edge under the hub. A west tap feeds its lane's share into one
-  strap, which is drawn 20 um wide from the edge across the lane's first strap pair. The
-  lane takes the current there on that pair, 10 um wide, since release 1.1's 4 um strap
-  beside a west tap carried 96.9% of the EM bar.
+  over the whole L, fed from the west and south edges, with TopMetal1 verticals in the hub,
+  the channels and the margins. Lanes join the TopMetal2 straps at their TopMetal1 supply
+  straps.
+- Five VDD and five VSS taps on TopMetal2, each a pin of the block on its edge: three pairs
+  on the west edge at lanes 0, 2 and 3, and two pairs on the south edge under the hub. A
+  west tap feeds its lane's share into one strap, which is drawn 20 um wide from the edge
+  across the lane's first strap pair. The lane takes the current there on that pair, 10 um
+  wide, since release 1.1's 4 um strap beside a west tap carried 96.9% of the EM bar.
+- No strap reaches the south edge, because the first VSS strap lies 37 um and the first VDD
+  strap 57 um inside it. A south tap is therefore a pair of 10 um stubs from the edge to
+  those two straps. The VDD stub crosses the VSS strap, which is cut 5 um clear of it
+  between two of its via stacks. A south tap carries up to 12.6 mA at peak, 38% of what
+  10 um may carry at the EM bar. Sign-off feeds every tap 1 um inside the edge.
 - The TopMetal1 verticals reach the rails through stacked vias of three cuts a layer, which
   carry the most that a rail can bring from both sides. Longer arrays took 12 of the 83
   vertical tracks of a 40 um channel under each strap. VDD and VSS verticals both run the
@@ -815,10 +820,10 @@ Power and current
   1.20 V) and 1.0% at the top (12.0 mV). The top's thick TopMetal2 (0.0145 ohm/sq) carries the
   current of all four lanes over up to 3.4 mm, while a lane's grid spreads a quarter of it
   over Metal5 (0.103 ohm/sq) and TopMetal1, with no TopMetal1 straps in its band.
-- At the release build (runs R1L and R1T) the lane's peak is 31.51 mW and the top's 149.04
-  mW. The top drops 9.40 mV on VDD and 7.84 mV on VSS, a lane 1.46 mV and 1.55 mV, and the
-  worst sum from a tap to a lane's cells is 9.61 mV (lane 1, VDD), half of the 1.6%. The
-  runs table's release record gives every figure with its place.
+- On the layout with the south stubs at 140 MHz (run E5) a lane's peak is 31.02 mW and the
+  block's 139.84 mW. The top drops 8.23 mV on VDD and 6.87 mV on VSS, a lane 0.62 mV and
+  0.68 mV, and the worst sum from a tap to a lane's cells is 7.99 mV (lane 1, VDD), 42% of
+  the 1.6%. The run's record gives every figure with its place.
 - Current density on every grid wire and via stays under 0.257 of the LEF's
   DCCURRENTDENSITY at 1.25 times peak power. :doc:`em_derating` derives the factor and lists
   the limit of each layer.
@@ -1415,10 +1420,12 @@ current sideways from the last pair. The lane's grid therefore changes in three 
   rails, so the rails carry about 23% of the band's sideways current instead of 38%.
 
 The bands keep no TopMetal1, and the taps and trunks stay. The lane's worst item is then
-87.1% of the bar and the top's 74.5% (run E3), and 83.0% and 77.4% on the released layout
-(runs R12, R13). The top's grid is unchanged: release 2.1's
-worst top item, the Metal1 rail in the corridor between lane 2 and lane 1, is now under 50%,
-and the top's worst item is a rail under the hub's clock drivers.
+87.1% of the bar and the top's 74.5% (run E3). The top keeps release 2.1's straps, and its
+south taps are stubs from the edge to the first straps (Power and current), where the
+chip's TopMetal2 rings can reach them. Release 2.1's worst top item, the Metal1 rail in
+the corridor between lane 2 and lane 1, is now under 50%. On that grid the lane's worst
+item is 76.8% of the bar and the top's 86.7%, a VDD rail in the hub at (2,123.2, 102.1) um
+beside a 16x clock buffer (run E5).
 
 Offering limit and back-pressure at each grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
