@@ -317,7 +317,9 @@ Figures are those of run R12, `make signoff SIGNOFF_RECORD=1` from a fresh clone
 66a5069 (`runs/README.rst`; record `runs/r12_record30.rst`), which wrote them into
 `runs/signoff.csv`. Run R13, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of aae0740
 (release 3.0), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same
-run. Release 2.1's figures are in that release's commit.
+run. The supply taps, static drop and current density are those of run E5 (record
+`runs/e4_south_taps.rst`) on the layout of 5f57043, whose south taps reach the die's edge.
+Release 2.1's figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -338,9 +340,9 @@ run. Release 2.1's figures are in that release's commit.
 | Channels between partitions | at most 40 um | 40 um | 66a5069 R12, aae0740 R13 |
 | Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
 | Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, west and south edges, 10.3 to 33.6 mA each at peak | 66a5069 R12, aae0740 R13 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.07%, top 0.64% (138.38 mW), worst sum 0.66% (lane 1, VDD, 7.89 mV) | 66a5069 R12, aae0740 R13 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 83.0% of that bar (Metal1), top 77.4% (Metal1) | 66a5069 R12, aae0740 R13 (`make em`) |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.9 to 34.6 mA each at peak | 5f57043 E5 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.69% (139.84 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | 5f57043 E5 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 86.7% (Metal1) | 5f57043 E5 (`make em`) |
 | Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 66a5069 R12, aae0740 R13 |
 | Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.044 ns, fast 0.046 ns | 66a5069 R12, aae0740 R13 |
 | Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 242 gates: slow 0.138 ns, fast 0.057 ns | 66a5069 R12, aae0740 R13 |
