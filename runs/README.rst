@@ -920,8 +920,8 @@ working tree that this commit then took in.
      - n/a
      - n/a
      - n/a
-     - not run
-     - peak report PASS: drop 8.23 / 6.87 mV, worst sum 7.99 mV (lane 1, VDD); EM top 86.7%, lane 76.8%, stubs up to 38.4%; south taps 24.0 and 20.3 mA
+     - 0 (sign-off drc, main rules)
+     - peak report PASS: drop 8.23 / 6.87 mV, worst sum 7.99 mV (lane 1, VDD); EM top 86.7%, lane 76.8%, stubs up to 38.4%; south taps 24.0 and 20.3 mA; sign-off grid, routing, lvs and drc pass, each alone
    * - E5D
      - 5f57043
      - top, the kit's KLayout deck on two 240 x 160 um windows of E5's GDS around the south taps (main rules, no density)

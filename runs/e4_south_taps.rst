@@ -92,6 +92,10 @@ E4, over release 3.0's 90%, and 86.7% in E5. The Metal5 and TopVia1 worst items 
 at (2,845.7, 45.0) um, where the second south tap's VSS current leaves the cut strap for the
 nearest VSS stack. The grid needed no further change.
 
+The sign-off command's grid, routing, LVS and DRC checks (main rules), each run alone at
+``-j 6`` with its own ``--out`` folder, pass on E5's layout, in 25 s, 88 s, 339 s and
+453 s. LVS and DRC take the lanes as black boxes by their own passing run.
+
 A window DRC trial (E5D) cut two 240 x 160 um windows of the top's GDS around the south
 taps and ran the kit's KLayout deck on them (main rules, no density, no extra rules). Every
 marker lies on a window's cut edge, 249 and 325, as on E4's GDS at the same windows, and
@@ -105,8 +109,8 @@ What failed or went unchecked:
   nothing, since the pin merged with the metal and a short is no DRC rule. It was seen in
   the GDS's shapes, and its power run was stopped. The grid stage's check for VSS shapes
   near a VDD stub fails on that layout.
-- No whole sign-off run was made on E5. Grid, routing, antenna, DRC and LVS of the changed
-  top were not run, and DRC only in the two windows above.
+- No whole sign-off run was made on E5. Its antenna, timing and electrical checks, the
+  kit's extra DRC rules and density were not run.
 - The lane's whole run that both tops took their lane power from verdicts FAIL on its record
   check alone, since the RTL of b47aa2d moves its figures from R12's.
 - The abstract also has pins at the south ends of the TopMetal1 straps, 57 a net, 6 um
