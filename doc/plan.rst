@@ -839,10 +839,12 @@ Power and current
   (lane_peak_start_ns to lane_peak_end_ns of the workload). At the top every lane counts with
   that power, and the hub's cells take a window in which a sweep loads and the detector runs
   (hub_peak_start_ns to hub_peak_end_ns). We take the first such window after the history
-  is full, 115.8 to 124.5 us into the workload, where sweep 4 loads while sweep 3 is
-  detected. Counted in windows of the same 8.7 us over the whole workload, the hub's
-  toggles there are 98% of the highest window's, while the first window at start-up has
-  only 43%, because the history SRAMs still read back zeros (tb/run_activity.sh).
+  is full, where sweep 4 loads while sweep 3 is detected, 66.9 to 74.1 us into the
+  workload (run R14). A window at start-up is lighter, because the history SRAMs still
+  read back zeros. In release 2.0's workload the hub toggled in the chosen window 98% as
+  often as in the busiest window of the same length and 43% in the first one
+  (tb/run_activity.sh). That count was not repeated, since the script's traced build stops
+  with an internal error of the installed Verilator.
 - Static IR drop is at most 2% per rail at 1.25 times peak power, which is 1.6% at the
   measured peak because drop scales with current. The drops of the two levels add along the
   path from a tap to a lane's cells, so we share the 1.6% as 0.6% inside a lane (7.2 mV at
