@@ -193,9 +193,10 @@ Where the figures are used
 Figures of the release build
 ----------------------------
 
-The release build (runs R1L and R1T, ``make signoff`` at commit 319e080) keeps the factor
-of 0.367 and the bar of 0.257. Its EM check passes at both levels. The worst item of the
-lane is a Metal1 rail at 77.5% of the bar, and that of the top the TopMetal1 link beside the
-west tap at (1, 1,742) at 96.9%. Every layer and via with its worst place, the peak windows,
-the drops of both levels and their sum are in the runs record "R1: the release build",
-printed by ``make peak-report``.
+The build of release 3.1 (run R14, ``make signoff SIGNOFF_RECORD=1`` at commit e773696)
+keeps the factor of 0.367 and the bar of 0.257. Its EM check passes at both levels. The
+worst item of the lane is a VDD Metal1 rail at (1,049.6, 521.6) um in the lane's frame, at
+76.8% of the bar, and that of the top a VDD Metal1 rail in the hub at (2,123.2, 102.1) um
+beside a clock buffer, at 86.7%. The top's TopMetal1 reads 76.0% and its TopMetal2 52.7%.
+Every layer and via with its worst place, the peak windows, the drops of both levels and
+their sum are printed by ``make peak-report`` and kept in the run's record.

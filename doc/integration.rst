@@ -5,13 +5,13 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts in the runs table. Release 3.0 closes the same
-design at a core clock of 7.143 ns (140 MHz); a 115 MHz part is the same layout run
-slower. Its record run R12 gave the scan figures below. The supply taps, power, drops
-and current density are those of run E5, on the grid with the south taps' stubs (that
-run's peak report). Outline and pin figures are release 1.0's (runs R1T and R1L), which
-releases 2.0 to 3.0 keep: the outlines, the partitions and the top's signal pins did not
-move. The peak-load figures are printed by ``make peak-report``.
+Figures come from the routed layouts in the runs table. Release 3.1 closes the design at
+a core clock of 7.143 ns (140 MHz); a 115 MHz part is the same layout run slower. Its
+record run R14 gave the scan, supply tap, power, drop and current density figures below
+(that run's peak report, which equals run E5's on the same layout). Outline and pin
+figures are release 1.0's (runs R1T and R1L), which later releases keep: the outlines,
+the partitions and the top's signal pins did not move. The peak-load figures are printed
+by ``make peak-report``.
 
 Outline
 -------
@@ -144,7 +144,7 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R12.
+R14.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
@@ -153,7 +153,7 @@ scan_in/out[6:0]       clk             7, top's own            450
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
-scan_in/out[10+9i+j]   clk             chain j of lane i       483
+scan_in/out[10+9i+j]   clk             chain j of lane i       495
 =====================  ==============  ======================  ===================
 
 ========  =======  =========  ==========================================================
@@ -195,7 +195,7 @@ VSS    south (2,260.28, 1)    x 2,255.28 to 2,265.28    10.4 mA          13.0 mA
 VSS    south (2,860.28, 1)    x 2,855.28 to 2,865.28    9.9 mA           12.4 mA
 =====  =====================  ========================  ===============  ===================
 
-Run E5, from ``make peak-report`` on that run's current tables, for the 139.84 mW drawn at
+Run R14, from ``make peak-report`` on that run's current tables, for the 139.84 mW drawn at
 1.20 V and 140 MHz.
 
 The ends of the TopMetal1 straps on the south edge are pins of VDD and VSS in the abstract
@@ -209,14 +209,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =====================  =====================  =======
 Figure                                      VDD                    VSS                    Run
 ==========================================  =====================  =====================  =======
-Power of one lane                           31.02 mW                                      E5
-Power of the block, lanes included          139.84 mW                                     E5
-Hub's window in the workload                66.86 to 74.06 us                             E5
-Drop inside a lane (limit 0.6%)             0.62 mV (0.05%)        0.68 mV (0.06%)        E5
-Drop at the top (limit 1.0%)                8.23 mV (0.69%)        6.87 mV (0.57%)        E5
-Worst summed drop, tap to a lane's cells    7.99 mV (0.67%),       7.15 mV (0.60%),       E5
+Power of one lane                           31.02 mW                                      R14
+Power of the block, lanes included          139.84 mW                                     R14
+Hub's window in the workload                66.86 to 74.06 us                             R14
+Drop inside a lane (limit 0.6%)             0.62 mV (0.05%)        0.68 mV (0.06%)        R14
+Drop at the top (limit 1.0%)                8.23 mV (0.69%)        6.87 mV (0.57%)        R14
+Worst summed drop, tap to a lane's cells    7.99 mV (0.67%),       7.15 mV (0.60%),       R14
 (bar 1.6%, 19.2 mV)                         lane 1                 lane 1
-Drop left to the chip before the taps       11.21 mV               12.05 mV               E5
+Drop left to the chip before the taps       11.21 mV               12.05 mV               R14
 ==========================================  =====================  =====================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -224,7 +224,7 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-In run E5 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
+In run R14 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
 76.0% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak), the 20 um TopMetal2
 strap at a west tap 52.7% and the south stubs at most 38.4%. A west tap carries up to
 34.6 mA at peak, more than the 32.9 mA that 10 um of TopMetal2 may carry, so the chip's
@@ -236,7 +236,7 @@ rail in the hub at (2,123.2, 102.1), with 86.7%. The lanes' worst is a VDD Metal
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run E5 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R14 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------
@@ -274,4 +274,5 @@ ixr_fast.spef
 ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
-The views of the release build (commit 319e080) passed ``signoff`` at both levels.
+These are the views of the build of commit e773696, release 3.1's layout, which passed
+``signoff`` at both levels in its record run R14.

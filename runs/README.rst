@@ -949,6 +949,24 @@ working tree that this commit then took in.
      - n/a
      - 0 inside the windows (only markers on the cut edges, as on E4's GDS)
      - trial, not sign-off; a planted 1 um gap gave TM2.b
+   * - F4
+     - (f1b5e85)
+     - lane and top on the mended RTL with release 3.0's grid, make views at 4 threads, then make signoff at -j 8 on that build (not recorded)
+     - lane +0.400, top +0.484, flat +0.339
+     - 0
+     - lane +0.088, top +0.112, flat +0.071
+     - 46 by the router, 264 gcell table (pending)
+     - clean (sign-off)
+     - every check passes but the record (the bench's window, latency and peak-window figures moved with the first compression); 31.02 / 139.84 mW; EM 76.8% / 91.2%; hold cells 991 / 547; the top's global route first stopped on a loadless repair inverter (flow fix f1b5e85); 65 min 56 s
+   * - R14
+     - e773696
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone, empty HOME, -j 12
+     - lane +0.400, top +0.484, flat +0.339
+     - 0
+     - lane +0.088, top +0.112, flat +0.071
+     - 46 by the router, 264 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF, lane 28 and top 29 checks (lock not applicable where the clone stood); 31.02 / 139.84 mW; EM 76.8% / 86.7%; hold cells 991 / 547; 68 min 27 s
 
 Records:
 
@@ -993,3 +1011,4 @@ Records:
 - r12_record30.rst: the record run of release 3.0 (R12) with the figures against release 2.1, its release run (R13) and the extra DRC rules (R13D)
 - w2_first_compression.rst: the lane's first compression before and after the longer up queue, the window table, tail and slow-source limit derived again (W2, W3)
 - e4_south_taps.rst: the south supply taps as TopMetal2 stubs to the die's edge, with the drops, EM and tap currents before (E4) and after (E5), and a window DRC (E5D)
+- r14_record31.rst: the first build of the mended RTL (F4) and the record run of release 3.1 (R14) with the figures against release 3.0

@@ -11,11 +11,63 @@ BIST through an IEEE 1149.1 TAP.
 
 ![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The routed top of release 3.0 (the build of commit 66a5069 in run R12, drawn from the
+The routed top of release 3.1 (the build of commit e773696 in run R14, drawn from the
 routed DEF by `make routed-pictures`). The routed lane is
 `doc/images/ixr_lane_routed.png`, the congestion map of the top's final global route
 `doc/images/ixr_congestion.png`, and the drop maps `doc/images/ixr_drop.png` and
 `doc/images/ixr_lane_drop.png`.
+
+## Release 3.1
+
+Release 3.1 is release 3.0 with four defects mended, at the same 140 MHz grade. The lanes'
+ports, P = 12, the outlines, partitions, pins and layers are unchanged. Both levels were laid
+out again from the mended RTL, and no ECO was used.
+
+- TAP. Test-Logic-Reset clears the MBIST_CTRL request whether trst_n or tms reaches it, so
+  a JTAG session that ends with a tms reset ends the BIST hold and rx_ready returns.
+- Lane. The up queue holds 3 x P/2 + 1 entries (19 at P = 12), so the first compression
+  takes one block every 32 cycles at every P (2,793 cycles from H2 to the 512th magnitude
+  word at P = 12). The lane window table, the detector tail, the longest offering time
+  (8,812 cycles) and the clean-sweep latencies are measured and stated again in the
+  specification (Lane window, Slow source) and the interface (runs W2, W3).
+- Monitor. ACTIVITY shows a lane's output phase from the end of its refill.
+- Supply. The two south tap pairs are TopMetal2 stubs from the die's south edge to the
+  first straps, pins of the abstract, and the sign-off's power sources stand on them (runs
+  E4, E5; integration notes, Power).
+- Tests. `make interface-cases` runs one bench for each of the first three defects, each
+  seen to fail on release 3.0's RTL; `make lane-timing` checks the first compression and
+  the iterations at every even P, and `make slow-source` runs the new longest offering and
+  a failing one. All three are in CI.
+
+| Grade | 115 MHz | 140 MHz |
+|---|---|---|
+| Core clock period | 8.695 ns | 7.143 ns |
+| Maximum PRF (28,750 cycles a sweep) | 4 kHz | 4.87 kHz |
+| Longest offering of a sweep, 8,812 cycles | 76.6 us | 62.9 us |
+| vid back-pressure while a sweep leaves, 117 cycles | 1.02 us | 0.84 us |
+
+From a fresh clone of e773696, `make signoff SIGNOFF_RECORD=1` (run R14, 68 min 27 s) gave
+SIGNOFF PASS for the lane (28 checks) and the top (29 checks), with the goals on period
+(7.143 ns) and power (lane 31.02 mW of 31.6, block 139.84 mW of 148) met and every project
+check passing; top-overflow stays pending, now worse than 2.1 on both counts (Open work).
+The clone stood where the sign-off command finds no lock to compare, so its lock check did
+not apply. Its figures went into `runs/signoff.csv` (record `runs/r14_record31.rst`).
+
+| Figure | Release 3.0 (R12) | Release 3.1 (R14) |
+|---|---|---|
+| Power at the composed peak, lane / block | 30.98 / 138.38 mW | 31.02 / 139.84 mW |
+| Sign-off slack, lane setup / hold | +0.364 / +0.086 ns | +0.400 / +0.088 ns |
+| Sign-off slack, top setup / hold | +0.511 / +0.108 ns | +0.484 / +0.112 ns |
+| Flat setup / hold | +0.332 / +0.069 ns | +0.339 / +0.071 ns |
+| Link skew, slow / fast | 0.044 / 0.046 ns | 0.048 / 0.041 ns |
+| Gated branches, slow / fast | 0.138 / 0.057 ns (242 gates) | 0.102 / 0.061 ns (254 gates) |
+| Hold cells after route, lane / top | 917 / 701 | 991 / 547 |
+| Synthesized cells, lane / top | 17,460 / 10,885 | 17,587 / 10,920 |
+| Lane utilization, routed | 52.9% | 53.3% |
+| EM worst, lane / top | 83.0% / 77.4% | 76.8% / 86.7% |
+| Static drop at the top, worst sum | 7.72 mV, 7.89 mV (south sources on the straps) | 8.23 mV, 7.99 mV |
+| Workload window, sweep interval | 110,261 / 26,085 cycles | 107,637 / 25,749 cycles |
+| Top's global route, router's total / gcell table | 16 / 257 | 46 / 264 |
 
 ## Release 3.0
 
@@ -313,68 +365,66 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 ## Targets and measured results
 
-Figures are those of run R12, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
-66a5069 (`runs/README.rst`; record `runs/r12_record30.rst`), which wrote them into
-`runs/signoff.csv`. Run R13, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of aae0740
-(release 3.0), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same
-run, except the lane window, the sweep interval and the slowest offering, which are those of
-run W3 on the RTL of commit 7883883, and the supply taps, static drop and current density,
-which are those of run E5 (record `runs/e4_south_taps.rst`) on the layout of 5f57043.
-Release 2.1's figures are in that release's commit.
+Figures are those of run R14, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
+e773696 (`runs/README.rst`; record `runs/r14_record31.rst`), which wrote them into
+`runs/signoff.csv`. Testbench figures are the sign-off command's bench in the same run.
+The lane window and slow-source figures equal those of run W3 on the RTL, and the taps,
+drops and current density those of run E5 on the same layout. Release 3.0's figures are in
+that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 66a5069 R12, aae0740 R13 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 30.98 mW, block 138.38 mW (sign-off power_mw, goals of both configurations) | 66a5069 R12, aae0740 R13 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.364 ns, top +0.511 ns (sign-off, extracted); both levels flat +0.332 ns | 66a5069 R12, aae0740 R13 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.086 ns, top +0.108 ns in func and in shift; flat +0.069 ns | 66a5069 R12, aae0740 R13 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 66a5069 R12, aae0740 R13 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 66a5069 R12, aae0740 R13 |
-| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | 7883883 W3 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | 7883883 W3 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 66a5069 R12, aae0740 R13 |
-| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | 7883883 W3 (make slow-source) |
-| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 66a5069 R12, aae0740 R13 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 66a5069 R12, aae0740 R13 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 66a5069 R12, aae0740 R13 |
-| Partition utilization | 53% | 52.9% routed (floorplan check) | 66a5069 R12, aae0740 R13 |
-| Channels between partitions | at most 40 um | 40 um | 66a5069 R12, aae0740 R13 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 66a5069 R12, aae0740 R13 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.9 to 34.6 mA each at peak | 5f57043 E5 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.69% (139.84 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | 5f57043 E5 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 86.7% (Metal1) | 5f57043 E5 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 66a5069 R12, aae0740 R13 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.044 ns, fast 0.046 ns | 66a5069 R12, aae0740 R13 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 242 gates: slow 0.138 ns, fast 0.057 ns | 66a5069 R12, aae0740 R13 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 917, top 701 | 66a5069 R12, aae0740 R13 |
-| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on both levels' GDS (862 rules, run R13D) | 66a5069 R12, aae0740 R13 |
-| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 16 tracks over by the router's total, 257 in the gcell table, detailed route clean; open in `signoff/pending` | 66a5069 R12, aae0740 R13 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 66a5069 R12, aae0740 R13 |
-| Lane size (estimate) | about 17,000 cells | 17,460 cells at synthesis (sign-off's count) at P = 12 | 66a5069 R12, aae0740 R13 |
-| Top's own size (estimate) | about 10,000 cells | 10,885 cells at synthesis (sign-off's count) | 66a5069 R12, aae0740 R13 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 483 a lane, 10 at the top; all 46 shift on the routed netlists | 66a5069 R12, aae0740 R13 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 66a5069 R12, aae0740 R13 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 96.9%, mutants 100%, control mutants 75% (top); 100%, 99.3%, 96.7%, 85% (lane) | 66a5069 R12, aae0740 R13 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | e773696 R14 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.84 mW (sign-off power_mw, goals of both configurations) | e773696 R14 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.484 ns (sign-off, extracted); both levels flat +0.339 ns | e773696 R14 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.112 ns in func and in shift; flat +0.071 ns | e773696 R14 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | e773696 R14 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | e773696 R14 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | e773696 R14 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | e773696 R14 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | e773696 R14 |
+| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | e773696 R14 (make slow-source) |
+| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | e773696 R14 (make monitor-bench) |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | e773696 R14 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | e773696 R14 |
+| Partition utilization | 53% | 53.3% routed (floorplan check) | e773696 R14 |
+| Channels between partitions | at most 40 um | 40 um | e773696 R14 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | e773696 R14 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | e773696 R14 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.9 to 34.6 mA each at peak | e773696 R14 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.69% (139.84 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | e773696 R14 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 86.7% (Metal1) | e773696 R14 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | e773696 R14 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.048 ns, fast 0.041 ns | e773696 R14 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | e773696 R14 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 547 | e773696 R14 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules not run on this release's GDS (release 3.0's clean in run R13D) | e773696 R14 |
+| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 46 tracks over by the router's total, 264 in the gcell table, detailed route clean; open in `signoff/pending`, and worse than 2.1 on both counts | e773696 R14 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | e773696 R14 |
+| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | e773696 R14 |
+| Top's own size (estimate) | about 10,000 cells | 10,920 cells at synthesis (sign-off's count) | e773696 R14 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | e773696 R14 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | e773696 R14 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | e773696 R14 |
 
 ## Open work
 
-- The top's full global route ends 16 tracks over by the router's total (Metal3 1,
-  Metal4 3, Metal5 12) and 257 in the gcell table, against the plan's zero; the detailed
-  route is clean (run R12). Release 2.1 ended at 31 and 111 and release 2.0 at 4. Of the
-  gcell table's tracks, 241 are on TopMetal1 in gcells of capacity 2 holding 3 tracks along lane 1's west
-  edge and under the sample bus over lane 1's west band, which the router's own table does
-  not count as over; the cause of the difference was not traced. Holding the sample nets
-  through the first repair took the router's count from 65 to 16 (run G2); two other
-  attempts were not kept (G1, G3). It stands in `signoff/pending`, with release 2.0's
-  attempts in runs/p1_respin_routing.rst and 3.0's in runs/g1_top_overflow_30.rst. The lane 2
-  and lane 3 link and scan repeaters that stand in the corridor beside lane 0 are the next
-  lever.
-- The slowest gated branch reads 0.138 ns at slow against the bar of 0.15 ns: a gate of the
-  lane's engine under the tree net that also feeds the three SRAM clock buffers. Placing
-  those buffers for the least delay on that net brought it to 0.102 ns in trial S2, which
-  was not kept because its top then failed a scan port path; the trial was not repeated on
-  the final build.
+- The top's full global route ends 46 tracks over by the router's total (Metal2 5,
+  Metal3 4, Metal4 11, Metal5 26) and 264 in the gcell table, against the plan's zero; the
+  detailed route is clean (run R14). Release 3.0 ended at 16 and 257, release 2.1 at 31 and
+  111 and release 2.0 at 4, so this release misses 3.0's aim of no worse than 2.1 on both
+  counts. Every gcell over outside TopMetal1 is one track over, in the corridor between
+  lane 0 and lane 1 from the hub's top edge to the channel above lane 0 and along the two
+  lanes' edges. The flow is release 3.0's; on its rebuilt layout the same route gives 16
+  (run F4's comparison in `runs/r14_record31.rst`). In the new placement 16 of the 32 rx
+  sample registers start west of lane 1's edge, in the soft-blocked corridor at the hub's
+  height, against 2 in the rebuilt 3.0 layout; that this causes the overflow was not shown. No attempt was made in
+  this release. The gcell table's TopMetal1 tracks (218) are in gcells of capacity 2, which
+  the router's own table does not count as over. It stands in `signoff/pending`, with
+  release 2.0's attempts in runs/p1_respin_routing.rst and 3.0's in
+  runs/g1_top_overflow_30.rst.
+- The slowest gated branch reads 0.102 ns at slow against the bar of 0.15 ns (run R14,
+  254 gates).
 - The SRAM clock lead is built by the tree stage on placement estimates and not adjusted
   after route; the record gives the leads at both corners as built.
 - The route stage aims the lanes' clock leads at +0.01 ns at the slow corner. With the
@@ -383,17 +433,18 @@ Release 2.1's figures are in that release's commit.
   0.875 of the flow's capacitance, 1.48 times its resistance). Which extraction is nearer
   the silicon on the trunks was not checked. The route stage can size or remove a lane's
   buffer, not add one.
-- The sign-off command's mutants leave survivors (run R12). In the lane configuration they
-  are release 2.1's four: down_valid stuck at 1 in the interval logic, an inverted
+- The sign-off command's mutants leave survivors (run R14). In the lane configuration they
+  are release 2.1's four (down_valid stuck at 1 in the interval logic, an inverted
   slot_cycle bit, STATE_COLLECT's case match stuck at 1 and bist_write stuck at 0 in the
-  estimate SRAM's read. In the top's draw, which follows the netlist, three are 2.1's (the
-  case match of list_done, a bit of the lane BIST's wait_count and `&lane_done` inverted in
-  the memory BIST), and two are new to this draw: a constant bit inverted in the results
-  block's MODE_ESTIMATE arm (u_lane3.u_results.write_word) and down_pop stuck at 1 in the
-  sequencer's header_write (u_lane1). Run B7 showed 2.0's survivors change no output of
+  estimate SRAM's read) and one new to this draw, `phase == PHASE_IDLE` stuck at 1 in the
+  sequencer's idle status. In the top's draw, which follows the netlist, five are those of
+  release 3.0 (the case match of list_done, a bit of the lane BIST's wait_count,
+  `&lane_done` inverted in the memory BIST, a constant bit in the results block's
+  MODE_ESTIMATE arm and down_pop stuck at 1 in header_write), and one is new,
+  u_lane3.measured_write_reg never reset. Run B7 showed 2.0's survivors change no output of
   `ixr` by planting each with a digest of every output at every clock edge, and four of them
   show only at a lane's own ports, which the sign-off's bench rule keeps out of reach. The
-  two new ones were not planted by hand in this release, and no test kills any of them.
+  survivors new since 2.1 were not planted by hand, and no test kills any of them.
 - The meeting runs (`tb/ixr_meet_tb.sv`) are an extra bench of both configurations, so the
   sign-off command runs them in its coverage and mutant checks but not at a release or on
   the netlists. At a meeting between two real codes they do not check which code the sweep
@@ -411,9 +462,8 @@ Release 2.1's figures are in that release's commit.
   the whole design.
 - The locked testbench still names the 28,750-cycle sweep interval 4 kHz; at 7.143 ns it is
   4.87 kHz.
-- The hold cells fell well under release 2.1's with the derived hold margins (lane 917,
-  top 701 after route). The lane's utilization after detailed placement is 50.7%, near the
-  band's lower edge.
+- The hold cells stay well under release 2.1's (lane 991, top 547 after route, run R14). The
+  lane's utilization after detailed placement is 51.2%, near the band's lower edge.
 - After a change between real codes, cells beside a strong target can be excised for two
   sweeps at a low ridge threshold (review row F2); the rule accepts this.
 - The lane's grid builder adds one short 10 um strap pair above the estimate SRAM at 813 um,
