@@ -275,4 +275,5 @@ ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
 These are the views of the build of commit e773696, release 3.1's layout, which passed
-``signoff`` at both levels in its record run R14.
+``signoff`` at both levels in its record run R14 and again, from a fresh clone of release
+3.1 (6011661), in its release run R15.

@@ -967,6 +967,24 @@ working tree that this commit then took in.
      - 46 by the router, 264 gcell table (pending)
      - clean (sign-off)
      - SIGNED OFF, lane 28 and top 29 checks (lock not applicable where the clone stood); 31.02 / 139.84 mW; EM 76.8% / 86.7%; hold cells 991 / 547; 68 min 27 s
+   * - R15
+     - 6011661
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone beside the lock, empty HOME, -j 12
+     - lane +0.400, top +0.484, flat +0.339
+     - 0
+     - lane +0.088, top +0.112, flat +0.071
+     - 46 by the router, 264 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF at the release bars, lane 30 and top 31 checks, record 37 of 37 and 38 of 38, every summary line of R14 repeated; 76 min 8 s
+   * - R15D
+     - e773696
+     - lane and top, the kit's extra DRC rules on R14's GDS (make drc-extra-lane and make drc-extra, -j 3 each)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules) on both levels
+     - PASS in 26 min 10 s (lane) and 23 min 47 s (top); the kit's SRAMs, and at the top the lanes, black boxes
 
 Records:
 
@@ -1011,4 +1029,4 @@ Records:
 - r12_record30.rst: the record run of release 3.0 (R12) with the figures against release 2.1, its release run (R13) and the extra DRC rules (R13D)
 - w2_first_compression.rst: the lane's first compression before and after the longer up queue, the window table, tail and slow-source limit derived again (W2, W3)
 - e4_south_taps.rst: the south supply taps as TopMetal2 stubs to the die's edge, with the drops, EM and tap currents before (E4) and after (E5), and a window DRC (E5D)
-- r14_record31.rst: the first build of the mended RTL (F4) and the record run of release 3.1 (R14) with the figures against release 3.0
+- r14_record31.rst: the first build of the mended RTL (F4), the record run of release 3.1 (R14) with the figures against release 3.0, its release run (R15) and the extra DRC rules (R15D)

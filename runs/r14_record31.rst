@@ -118,3 +118,28 @@ which fails::
 
 Not run here: the kit's extra DRC rules, CI, and tb/run_activity.sh, whose traced build
 stops with an internal error of the installed Verilator.
+
+R15: the release run of release 3.1
+-----------------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of 6011661, which adds R14's figures
+in ``runs/signoff.csv``, its pictures and documents to e773696, cloned in ``/work/r15``
+beside the lock, with the build folder empty, an empty HOME, 4 layout threads and the
+sign-off command at -j 12. Wall time 76 min 8 s. Both levels passed at the release bars,
+the lane with 30 checks and the top with 31, the lock check among them and the record check 37 of 37 and 38 of
+38 within 2% of R14, and the summary repeated R14's line for line::
+
+    signoff-ixr_lane PASS  30 passed; setup_slack_ns=0.39958 hold_slack_ns=0.087689
+    signoff-ixr      PASS  31 passed; setup_slack_ns=0.48393 hold_slack_ns=0.11189
+    global-route     PENDING router's total 46 (Metal1 0, Metal2 5, Metal3 4, Metal4 11, Metal5 26, TopMetal1 0), gcell table 264
+    make signoff: SIGNED OFF, open in signoff/pending: top-overflow
+
+R15D: the kit's extra DRC rules
+-------------------------------
+
+On R14's build, while R15 ran: ``make drc-extra-lane`` at -j 3 (26 min 10 s) ran 862 rules
+on the lane's GDS, the kit's 512x64 SRAMs black boxes, and ``make drc-extra`` at -j 3
+(23 min 47 s) the same 862 rules on the top's GDS, the lanes black boxes by their passing
+run of R14 and the history SRAMs the kit's. Both passed with no marker. Density was not
+checked, as in every release. R14's and R15's layouts come from the same commit's flow at
+the same thread count.

@@ -51,7 +51,13 @@ SIGNOFF PASS for the lane (28 checks) and the top (29 checks), with the goals on
 (7.143 ns) and power (lane 31.02 mW of 31.6, block 139.84 mW of 148) met and every project
 check passing; top-overflow stays pending, now worse than 2.1 on both counts (Open work).
 The clone stood where the sign-off command finds no lock to compare, so its lock check did
-not apply. Its figures went into `runs/signoff.csv` (record `runs/r14_record31.rst`).
+not apply. Its figures went into `runs/signoff.csv` (record `runs/r14_record31.rst`). From a
+fresh clone of 6011661, which adds R14's figures and documents to e773696,
+`make signoff SIGNOFF_RELEASE=1` (run R15, 76 min 8 s) gave SIGNOFF PASS at the release bars
+for the lane (30 checks) and the top (31 checks), with the lock and record checks passing
+and every summary line of R14 repeated; top-overflow stays pending. The kit's extra DRC
+rules (862) found no marker on either level's GDS of R14's build (run R15D). Release 3.1 is
+commit 6011661. Commits after it change documents, records and the tools' README only.
 
 | Figure | Release 3.0 (R12) | Release 3.1 (R14) |
 |---|---|---|
@@ -367,45 +373,46 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 Figures are those of run R14, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
 e773696 (`runs/README.rst`; record `runs/r14_record31.rst`), which wrote them into
-`runs/signoff.csv`. Testbench figures are the sign-off command's bench in the same run.
+`runs/signoff.csv`. Run R15, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of 6011661
+(release 3.1), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same run.
 The lane window and slow-source figures equal those of run W3 on the RTL, and the taps,
 drops and current density those of run E5 on the same layout. Release 3.0's figures are in
 that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | e773696 R14 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.84 mW (sign-off power_mw, goals of both configurations) | e773696 R14 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.484 ns (sign-off, extracted); both levels flat +0.339 ns | e773696 R14 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.112 ns in func and in shift; flat +0.071 ns | e773696 R14 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | e773696 R14 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | e773696 R14 |
-| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | e773696 R14 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | e773696 R14 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | e773696 R14 |
-| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | e773696 R14 (make slow-source) |
-| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | e773696 R14 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | e773696 R14 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | e773696 R14 |
-| Partition utilization | 53% | 53.3% routed (floorplan check) | e773696 R14 |
-| Channels between partitions | at most 40 um | 40 um | e773696 R14 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | e773696 R14 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | e773696 R14 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.9 to 34.6 mA each at peak | e773696 R14 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.69% (139.84 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | e773696 R14 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 86.7% (Metal1) | e773696 R14 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | e773696 R14 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.048 ns, fast 0.041 ns | e773696 R14 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | e773696 R14 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 547 | e773696 R14 |
-| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules not run on this release's GDS (release 3.0's clean in run R13D) | e773696 R14 |
-| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 46 tracks over by the router's total, 264 in the gcell table, detailed route clean; open in `signoff/pending`, and worse than 2.1 on both counts | e773696 R14 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | e773696 R14 |
-| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | e773696 R14 |
-| Top's own size (estimate) | about 10,000 cells | 10,920 cells at synthesis (sign-off's count) | e773696 R14 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | e773696 R14 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | e773696 R14 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | e773696 R14 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | e773696 R14, 6011661 R15 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.84 mW (sign-off power_mw, goals of both configurations) | e773696 R14, 6011661 R15 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.484 ns (sign-off, extracted); both levels flat +0.339 ns | e773696 R14, 6011661 R15 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.112 ns in func and in shift; flat +0.071 ns | e773696 R14, 6011661 R15 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | e773696 R14, 6011661 R15 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | e773696 R14, 6011661 R15 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | e773696 R14, 6011661 R15 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | e773696 R14, 6011661 R15 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | e773696 R14, 6011661 R15 |
+| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | e773696 R14, 6011661 R15 (make slow-source) |
+| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | e773696 R14, 6011661 R15 (make monitor-bench) |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | e773696 R14, 6011661 R15 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | e773696 R14, 6011661 R15 |
+| Partition utilization | 53% | 53.3% routed (floorplan check) | e773696 R14, 6011661 R15 |
+| Channels between partitions | at most 40 um | 40 um | e773696 R14, 6011661 R15 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | e773696 R14, 6011661 R15 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | e773696 R14, 6011661 R15 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.9 to 34.6 mA each at peak | e773696 R14, 6011661 R15 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.69% (139.84 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | e773696 R14, 6011661 R15 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 86.7% (Metal1) | e773696 R14, 6011661 R15 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | e773696 R14, 6011661 R15 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.048 ns, fast 0.041 ns | e773696 R14, 6011661 R15 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | e773696 R14, 6011661 R15 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 547 | e773696 R14, 6011661 R15 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on both levels' GDS (862 rules, run R15D) | e773696 R14, 6011661 R15 |
+| Global route of the top (plan; release 3.0 no worse than 2.1's 31 / 111) | no overflow | 46 tracks over by the router's total, 264 in the gcell table, detailed route clean; open in `signoff/pending`, and worse than 2.1 on both counts | e773696 R14, 6011661 R15 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | e773696 R14, 6011661 R15 |
+| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | e773696 R14, 6011661 R15 |
+| Top's own size (estimate) | about 10,000 cells | 10,920 cells at synthesis (sign-off's count) | e773696 R14, 6011661 R15 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | e773696 R14, 6011661 R15 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | e773696 R14, 6011661 R15 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | e773696 R14, 6011661 R15 |
 
 ## Open work
 
