@@ -57,7 +57,10 @@ fresh clone of 6011661, which adds R14's figures and documents to e773696,
 for the lane (30 checks) and the top (31 checks), with the lock and record checks passing
 and every summary line of R14 repeated; top-overflow stays pending. The kit's extra DRC
 rules (862) found no marker on either level's GDS of R14's build (run R15D). Release 3.1 is
-commit 6011661. Commits after it change documents, records and the tools' README only.
+commit 6011661. Commits after it change documents, records and files under tools/ only:
+cb8bac8 names the reset in the lane's equivalence job, which `make ci` runs and
+`make signoff` does not. Without it `make ci` on 6011661 ends inconclusive at that job,
+because the 19-entry up queue's read pointer has values that no reset reaches.
 
 | Figure | Release 3.0 (R12) | Release 3.1 (R14) |
 |---|---|---|
