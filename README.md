@@ -57,10 +57,13 @@ fresh clone of 6011661, which adds R14's figures and documents to e773696,
 for the lane (30 checks) and the top (31 checks), with the lock and record checks passing
 and every summary line of R14 repeated; top-overflow stays pending. The kit's extra DRC
 rules (862) found no marker on either level's GDS of R14's build (run R15D). Release 3.1 is
-commit 6011661. Commits after it change documents, records and files under tools/ only:
-cb8bac8 names the reset in the lane's equivalence job, which `make ci` runs and
-`make signoff` does not. Without it `make ci` on 6011661 ends inconclusive at that job,
-because the 19-entry up queue's read pointer has values that no reset reaches.
+commit 6011661. Two later commits change checks that `make ci` runs and `make signoff`
+does not, and no input of the layout: cb8bac8 names the reset in the lane's equivalence
+job, which ended inconclusive on 6011661 because the 19-entry up queue's read pointer has
+values that no reset reaches, and db58454 updates two assertion mutants (the up queue's
+patch no longer applied, and the pacing mutant is caught by the testbench in ridges, no
+longer in workload). `make ci` on 6011661 itself fails at those two steps. The other
+commits after it change documents and records only.
 
 | Figure | Release 3.0 (R12) | Release 3.1 (R14) |
 |---|---|---|
