@@ -63,7 +63,7 @@ job, which ended inconclusive on 6011661 because the 19-entry up queue's read po
 values that no reset reaches, and db58454 updates two assertion mutants (the up queue's
 patch no longer applied, and the pacing mutant is caught by the testbench in ridges, no
 longer in workload). `make ci` on 6011661 itself fails at those two steps. The other
-commits after it change documents and records only.
+commits after it change documents, records and the tools' README only.
 
 | Figure | Release 3.0 (R12) | Release 3.1 (R14) |
 |---|---|---|
