@@ -76,13 +76,16 @@ module ixr_tap (
   end
 
   // INSTRUCTION REGISTER
+  // Every action of Test-Logic-Reset is taken on the edge that enters the state, because
+  // tck may stop there and no later edge is owed.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'b0001;
       instruction <= INSTR_IDCODE;
+    end else if (state_next == TEST_LOGIC_RESET) begin
+      instruction <= INSTR_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= INSTR_IDCODE;
         CAPTURE_IR:       ir_shift <= 4'b0001;
         SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
         UPDATE_IR:        instruction <= ir_shift;
@@ -121,10 +124,10 @@ module ixr_tap (
     if (!trst_n) begin
       dr_shift <= '0;
       bist_request <= 1'b0;
+    end else if (state_next == TEST_LOGIC_RESET) begin
+      bist_request <= 1'b0;
     end else begin
       case (state)
-        // Test-Logic-Reset clears the request, whichever way it is reached.
-        TEST_LOGIC_RESET: bist_request <= 1'b0;
         CAPTURE_DR: begin
           case (instruction)
             INSTR_IDCODE:       dr_shift <= IDCODE;
