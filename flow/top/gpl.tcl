@@ -170,6 +170,30 @@ foreach inst $link_buffers {
   $inst setPlacementStatus PLACED
 }
 
+# SAMPLE REGISTERS
+# Global placement keeps to neither lane 1's outline nor the corridor's soft blockage, and
+# the notch's pins draw the cells on the sample ports up and west. Legalizing then put them
+# in the corridor, up to 670 um above the hub, and the clock followed them with a branch
+# of its own. They are moved into the hub below lane 1 before legalizing.
+set sample_east [expr {[$lane1_box xMin] + 5 * $dbu}]
+set sample_top [expr {[$lane1_box yMin] - 15 * $dbu}]
+set sample_moved 0
+foreach port [$block getBTerms] {
+  if {![regexp {^rx_(data\[\d+\]|valid|sof|ready)$} [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {$x < $sample_east || $y + $height > $sample_top} {
+      $inst setLocation [expr {max($x, $sample_east)}] [expr {min($y, $sample_top - $height)}]
+      incr sample_moved
+    }
+  }
+}
+puts "sample cells moved into the hub: $sample_moved"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
