@@ -124,9 +124,9 @@ if {[array size lane_inst] != 4} {
 # The channels and margins of the west arm carry the far lanes' buses, the sample bus and
 # the clock trunks. Their rows between the lanes have no strap of their own, because the
 # TopMetal2 pitch does not line up with the lane pitch, so they are blocked for cells. The
-# upright corridor beside the lanes keeps a soft blockage: the global placer keeps its
-# registers in the hub, while repair buffers and the lanes' antenna diodes may stand there.
-# The south margin stays open for the video bus.
+# upright corridor beside the lanes keeps a soft blockage, so that repair buffers and the
+# lanes' antenna diodes may stand there. Global placement does not keep to it. The south
+# margin stays open for the video bus.
 set lane_east [[$lane_inst(0) getBBox] xMax]
 odb::dbBlockage_create $block [$die xMin] [[$lane_inst(0) getBBox] yMin] $lane_east [$die yMax]
 set arm_blockage [odb::dbBlockage_create $block $lane_east [[$lane_inst(0) getBBox] yMin] \
@@ -134,8 +134,8 @@ set arm_blockage [odb::dbBlockage_create $block $lane_east [[$lane_inst(0) getBB
 $arm_blockage setSoft
 
 # The margin between lane 1 and the notch is held for wires in the same way. Without it the
-# placer put the dispatcher's lane registers there, next to the sample pins, and the far
-# lanes' buses turned east along it instead of running south to the hub.
+# placer put the dispatcher's lane registers there, next to the sample pins. Lane 3's
+# streams run along it to their columns over lane 1, with one buffer each in its rows.
 set strip_blockage [odb::dbBlockage_create $block $notch_x [[$lane_inst(1) getBBox] yMax] \
   [$die xMax] $notch_y]
 $strip_blockage setSoft
