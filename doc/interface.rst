@@ -301,7 +301,8 @@ others     BYPASS         1       0                                            n
 Capture-IR loads 4'b0001. IDCODE holds version 1 in bits 31:28, part number 16'hD0E0 in bits
 27:12, manufacturer 0 in bits 11:1 (set at chip integration) and 1 in bit 0.
 Test-Logic-Reset, reached through trst_n or through tms high on five rising edges of tck,
-selects IDCODE and clears the MBIST_CTRL request. The TAP stays there while trst_n is low,
+selects IDCODE and clears the MBIST_CTRL request. Through tms both take effect on the rising
+edge that enters the state, so tck may stop low there. The TAP stays there while trst_n is low,
 and it leaves Test-Logic-Reset only with tms low, so an IDCODE read can start at the first
 tck edge after trst_n ends.
 

@@ -730,7 +730,7 @@ lanes 2 and 3 (runs T5 and T6 in the runs table).
 Lane 2's stream pins face the corridor beside lane 1. The lanes' 10 um halos would leave
 too narrow a strip there for rows, so the corridor beside lane 1 has rows of its own 2 um
 from each lane, and lane 2's port diodes and repair buffers stand beside its pins. Over
-the hub's top 60 um the corridor has no rows, because the far lanes' buses turn there from
+the hub's top 60 um the corridor has no rows, because lane 2's buses turn there from
 the hub into the corridor (run T9).
 
 Data flow sets the plan. The hub sits on the south edge, where the AHB, test and clock pins
@@ -765,9 +765,15 @@ pins lie west of the hub and the top's own chains under it.
 Lane links
 ~~~~~~~~~~
 
-A lane has 103 pins: 102 signals and clk. The far lanes' buses run from the hub up the
-corridor and over lane 0's east band. Track counts come from the kit's LEF pitches (Metal2
-and Metal4 0.48 um, Metal3 and Metal5 0.42 um, TopMetal1 3.28 um).
+A lane has 103 pins: 102 signals and clk. Lane 2's buses run from the hub up the corridor.
+Lane 3's 74 stream wires come down the corridor from its pins only as far as the margin
+above lane 1, turn east along it and run straight down over lane 1 on TopMetal1 to its link
+cells under lane 1. Each has a buffer in the margin and one above the link cells, in one
+column of its own between 305 and 695 um from lane 1's west edge, clear of lane 1's straps.
+The wire between them is held through the whole flow, so that no repair moves it. Lane 3's
+other 28 signals (scan, status, BIST, reset and test) run the whole corridor to the south
+edge. Track counts come from the kit's LEF pitches (Metal2 and Metal4 0.48 um, Metal3 and
+Metal5 0.42 um, TopMetal1 3.28 um).
 
 Release 1.0 laid the router's TopMetal1 tracks 2.28 um apart, the pitch in the flow
 platform's copy of the technology LEF. That pitch lies under the layer's own width and
@@ -781,14 +787,13 @@ in the margin cut the tracks (run P1).
 =====================================  ==============  ======  ============================  =====
 Route                                  Layers          Tracks  Planned wires                 Use
 =====================================  ==============  ======  ============================  =====
-Corridor beside lane 0                 Metal2, Metal4  164     lane 2 (102)                  62%
+Corridor beside lane 0                 Metal2, Metal4  164     lane 2 (102), lane 3 (28)     79%
 Corridor                               TopMetal1       12      supply straps (6 tracks),     83%
                                                                trunks to lanes 2 and 3
-Band over lane 0 (400 um)              TopMetal1       121     lane 3 (102)                  84%
 Corridor from lane 2's ports up        Metal2, Metal4  164     lane 3 (102)                  62%
-Band over lane 1's west part (281 um)  TopMetal1       85      sample wires (35), spill of   41%
-                                                               lanes 2 and 3
-Lane 1 between its straps (925 um)     TopMetal1       282     spill of lanes 2 and 3
+Margin above lane 1 (30 um)            Metal3, Metal5  140     lane 3's streams (74)         53%
+Lane 1, 305 to 695 um (330 um clear)   TopMetal1       100     lane 3's streams (74)         74%
+Band over lane 1's west part (281 um)  TopMetal1       85      sample wires (35)             41%
 Channel under lane 2 or lane 3         Metal3, Metal5  190     one lane's streams (74)       39%
 South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0's streams    14%
                                                                (74)
@@ -801,16 +806,17 @@ strap, and the margin above lane 1 has no strap of the top over it, so the wires
 on every track. Release 1.0 ran them between three strap pairs, which took 15 of the 60
 tracks, and cut the rest by half against the shorts at the old pitch.
 
-Lanes 2 and 3 spill onto TopMetal1 over lane 1 wherever the corridor and the strip under
-lane 0 are full, about 57 links in release 1.0. The band over lane 1 leaves 50 tracks
-beside the sample wires and lane 1's TopMetal1 between its straps another 282, so the
-spill has room over lane 1 (make congestion-map prints the guides against these routes).
+Lane 3's streams leave the corridor beside lane 0 because that stretch cannot carry both
+far lanes. With lane 2's and lane 3's buses and their repeaters it held about 150 wires
+across its 164 tracks, and small changes of placement tipped its gcells over by one track
+each, at its mouth above the hub, at lane 0's north corner and in the columns along the
+lanes' edges (make congestion-map prints the guides against these routes).
 
 The table checks capacity and is not a route. The global route of the top must finish with
-zero overflow. Each link is one cycle between registered ports. The longest run, from the
-hub to lane 3's pins, is about 2.2 mm on TopMetal1, or about 0.25 pF at 0.11 fF/um (area and
-edge capacitance from the LEF, coupling aside) *(estimate)*. Its wire resistance is about 30 ohm, so the delay is set by the driver.
-No repeater can stand over a lane, so the hub's drivers are sized for the whole run.
+zero overflow. Each link is one cycle between registered ports. The longest stretch without
+a repeater is lane 3's run down over lane 1, about 1.1 mm on TopMetal1, or about 0.12 pF at
+0.11 fF/um (area and edge capacitance from the LEF, coupling aside) *(estimate)*, driven by
+a sg13g2_buf_4 at either end. No repeater can stand over a lane.
 
 Power and current
 ~~~~~~~~~~~~~~~~~
