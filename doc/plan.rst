@@ -757,7 +757,11 @@ Total                                                                           
 
 The sample pins lie near the inner corner on both inner edges: rx_valid, rx_sof, rx_ready and
 rx_data[7:0] on the upright edge 90 to 124 um above the corner, where the corridor beside
-them is least crowded, and the other 24 on the level edge east of the corner. The
+them is least crowded, and the other 24 on the level edge east of the corner. Their
+registers stand in the hub's west end below lane 1. The pins draw some of them over lane 1
+in global placement, which keeps to no soft blockage, so the placement stage moves every
+cell on the sample ports that lies west of lane 1's edge or within 15 um of its south edge
+into the hub before legalizing. The
 video pins lie at the south end of the west edge. The clock and reset pins sit near the
 hub's west end, by the clock root. The AHB and TAP pins lie under the hub. The lanes' scan
 pins lie west of the hub and the top's own chains under it.

@@ -66,7 +66,9 @@ Runs
 G4 is release 3.1's flow on the TAP-mended RTL. Its changed TAP moved nothing near the
 corridor, yet the route ended 91 tracks over by the router's total (Metal2 13, Metal3 2,
 Metal4 18, Metal5 58): the corridor's mouth took 19 tracks on Metal2 and Metal4, and the
-Metal5 columns along the two lanes' edges 56.
+Metal5 columns along the two lanes' edges 56. Its gcell table read 497, 406 of them on
+TopMetal1 along the lanes' edges (run again on 18540d4 for the table, with the same
+router's total).
 
 G5 takes lane 3's 74 stream wires out of the corridor beside lane 0. The placement stage
 put a buffer for each in the margin above lane 1 and one above lane 3's link cells under
@@ -113,7 +115,7 @@ Run                        Router's total             Gcell table     Route stag
 =========================  =========================  ==============  =================
 R15 (release 3.1)          46 (Metal2 5, Metal3 4,    264             +0.381 / +0.092
                            Metal4 11, Metal5 26)
-G4, TAP mend               91 (13, 2, 18, 58)         not written     +0.488 / +0.098
+G4, TAP mend               91 (13, 2, 18, 58)         497             +0.488 / +0.098
 G5, buffers after          2 (TopMetal1 2)            148             +0.416 / +0.101
 placement
 G6, buffers before         1 (Metal3 1)               1               +0.464 / +0.097

@@ -517,7 +517,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers of its clock in the top and in every lane (bar 0.15 ns at both corners) |
 | `make hold-cells` | both levels' hold cells after the tree, global route and detailed route, by region (the top's strip under lane 0, corridor and hub; beside the lane's SRAMs, by its outline and the rest) and by what each chain ends on; it fails after route over release 2.1's counts (lane 2,987, top 1,775) |
 | `make monitor-bench` | the top's monitor and register slave read over AHB against the interface's definitions of WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST, on the RTL and on a copy with three wrong gate enables, each of which must fail (run V1) |
-| `make interface-cases` | three Verilator benches of their own against the interface and the specification, each with one result line: `tap_reset` writes MBIST_CTRL 1, takes the TAP to Test-Logic-Reset with tms and expects the BIST run to complete, rx_ready to return and MBIST_CTRL to read 0; `lane_rate` times the lane's first compression at P = 12 and 16 from H2 to the 512th magnitude word against ceil(1024/P) x 32 + 47 cycles with 4 cycles for the port registers (`LANE_RATE_P` sets other values of P) and fails a gap of more than a block slot between magnitude words; `activity_refill` reads ACTIVITY in every hclk cycle through four refills of each lane and fails any lane phase order other than 0, 1, 2, 3, 0 |
+| `make interface-cases` | four Verilator benches of their own against the interface and the specification, each with one result line: `tap_reset` writes MBIST_CTRL 1, takes the TAP to Test-Logic-Reset with tms and expects the BIST run to complete, rx_ready to return and MBIST_CTRL to read 0; `tap_stopped_tck` does the same from Shift-DR with exactly five tms-high edges, stops tck low in Test-Logic-Reset and expects rx_ready back within 300 us with tck stopped; `lane_rate` times the lane's first compression at P = 12 and 16 from H2 to the 512th magnitude word against ceil(1024/P) x 32 + 47 cycles with 4 cycles for the port registers (`LANE_RATE_P` sets other values of P) and fails a gap of more than a block slot between magnitude words; `activity_refill` reads ACTIVITY in every hclk cycle through four refills of each lane and fails any lane phase order other than 0, 1, 2, 3, 0 |
 | `make slow-source` | the testbench's slow_source run at the core period, offered over 8,812 cycles with the window's remainder held to 106,064 cycles, and again over 10,727 cycles, which must fail on the lane window (run W3) |
 | `make lane-timing` | the lane alone at every even P from 12 to 24, which fails a first compression over ceil(1024/P) x 32 + 47 cycles or an iteration over its bound, and reports the cycles from the interval list to the refill (run W2) |
 | `make lane-phases` | the unit's workload, ridges and slow_source runs with every lane's load, first compression, tail, refill and output printed at its ports (run W3) |
