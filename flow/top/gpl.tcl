@@ -172,9 +172,9 @@ foreach inst $link_buffers {
 
 # SAMPLE REGISTERS
 # Global placement keeps to neither lane 1's outline nor the corridor's soft blockage, and
-# the notch's pins draw the cells on the sample ports up and west. Legalizing then put them
-# in the corridor, up to 670 um above the hub, and the clock followed them with a branch
-# of its own. They are moved into the hub below lane 1 before legalizing.
+# the notch's pins draw some cells on the sample ports up over lane 1. Legalizing then put
+# them in the corridor, up to 670 um above the hub, and the clock followed them with a
+# branch of its own. They are moved down into the hub below lane 1 before legalizing.
 set sample_east [expr {[$lane1_box xMin] + 5 * $dbu}]
 set sample_top [expr {[$lane1_box yMin] - 15 * $dbu}]
 set sample_moved 0
@@ -186,7 +186,7 @@ foreach port [$block getBTerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set height [[$inst getMaster] getHeight]
-    if {$x < $sample_east || $y + $height > $sample_top} {
+    if {$y + $height > $sample_top} {
       $inst setLocation [expr {max($x, $sample_east)}] [expr {min($y, $sample_top - $height)}]
       incr sample_moved
     }
