@@ -69,15 +69,17 @@ foreach inst [$block getInsts] {
 }
 
 # The sample wires drop onto TopMetal1 in the margin above lane 1 and run down its west
-# band, and spilled buses beside it. Straps of the top in that margin would cut the tracks
-# where the wires enter the lane, so the margin over the band and one strap pitch east of
-# it is blocked too. Its rows take their supply along the rails from the straps on either
-# side.
+# band. Straps of the top in that margin would cut the tracks where the wires enter the
+# lane, so the margin over the band and one strap pitch east of it is blocked too, all but
+# the band's first 20 um. There one strap pair feeds the rows that hold the sample ports'
+# buffers, 24 buffers on 1.1 mm wires, whose current had reached 94.6% of the EM bar on
+# a rail fed only from the corridor. The other rows take their supply along the rails from
+# the straps on either side.
 source $::env(FLOW_DIR)/lane/bands.tcl
 set lane1 [[$block findInst u_lane1] getBBox]
 set notch_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 lappend lane_blocks [odb::dbObstruction_create $block $top_metal1 \
-  [expr {[$lane1 xMin] + round([lindex $band_west 0] * [$block getDbUnitsPerMicron])}] [$lane1 yMax] \
+  [expr {[$lane1 xMin] + round(([lindex $band_west 0] + 20.0) * [$block getDbUnitsPerMicron])}] [$lane1 yMax] \
   [expr {[$lane1 xMin] + round(([lindex $band_west 1] + 60.0) * [$block getDbUnitsPerMicron])}] $notch_y]
 
 pdngen
