@@ -806,9 +806,12 @@ South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0'
 Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the
 corridor. The sample wires from both inner edges turn the inner corner and run down over
 lane 1's west band on TopMetal1, which keeps them out of the corridor. The band has no
-strap, and the margin above lane 1 has no strap of the top over it, so the wires enter it
-on every track. Release 1.0 ran them between three strap pairs, which took 15 of the 60
-tracks, and cut the rest by half against the shorts at the old pitch.
+strap, and the margin above lane 1 has one strap pair of the top over the band's first
+20 um and none over the rest, so the wires enter the band on all but those tracks. The pair
+feeds the margin's rows where the 24 buffers of the level sample pins stand, which the
+corridor's straps alone fed at 94.6% of the EM bar. Release 1.0 ran the wires between three
+strap pairs, which took 15 of the 60 tracks, and cut the rest by half against the shorts
+at the old pitch.
 
 Lane 3's streams leave the corridor beside lane 0 because that stretch cannot carry both
 far lanes. With lane 2's and lane 3's buses and their repeaters it held about 150 wires

@@ -1,5 +1,5 @@
-G4 to G6: the top's global-route overflow at release 3.2
-========================================================
+G4 to G10: the top's global-route overflow at release 3.2
+=========================================================
 
 Release 3.1's top (runs R14, R15) ended its full global route, the one that the detailed
 route follows, 46 tracks over by the router's total and 264 in the gcell table, where the
@@ -105,9 +105,38 @@ setup fell to +0.077 ns. Not kept.
 
 G8 moves the cells on the sample ports that global placement leaves west of lane 1's edge
 or less than 15 um below lane 1 (23 of 38) into the hub before legalizing, and changes
-nothing else. Top EM 78.8% (a VDD rail of the margin above lane 1, which now holds lane 3's
-margin buffers and is fed from its ends), power 139.46 mW (``--only power,ir`` on the
-build). Kept (fe60c72).
+nothing else. Top EM 78.8% (a VDD rail of the margin above lane 1), power 139.46 mW
+(``--only power,ir`` on the build). Its record run R16 (``make signoff SIGNOFF_RECORD=1``
+from a fresh clone of 12795ea, 51 min 16 s) signed off both levels but failed flat timing
+at the slow corner::
+
+    flat timing: skew slow  u_lane1 hub to lane launch 2.503 ns ( 38) capture 2.634 ns ( 38) skew +0.131 ns, -0.037 to +0.193
+    flat timing: gated slow  hub     clk  u_detect.g_read[1].u_read_gate.u_cell         32 registers at 2.739 ns, ungated 2.516 ns, offset +0.223 ns
+    flat timing: slow  link skew FAIL, worst 0.131 ns of 0.10
+    flat timing: slow  gated branches FAIL, worst 0.223 ns of 0.15 over 254 gates
+
+The hub's new clock tree was 0.3 ns shorter than R15's in its west and centre (ungated
+registers 2.49 to 2.55 ns against 2.79 to 2.83 ns) but not at its east end (2.72 ns beyond
+x 3,200 um), where two sg13g2_buf_1 in series, placed by the tree builder to balance, drive
+the last branch. Moving 23 cells had rebuilt the tree's top levels. Not kept.
+
+G9 moves only the cells that global placement leaves above the hub, over lane 1 (5 of 38),
+down into it (7757bb2). Flat timing on the flow's extraction, which reproduced R16's
+figures within 0.01 ns, passed (link skew 0.060 / 0.051 ns, gated branches 0.119 /
+0.061 ns), the router's total was 1, and the top's worst grid wire read 94.6% of the EM bar:
+the VSS rail of the margin's lowest row at (1,715.5, 1,693.4) um. Ten of the 24 buffers of
+the level sample pins stood in that row, each drawing 7 to 14 uW on its 1.1 mm wire, and
+the margin over lane 1's west band had no strap of the top, so the row was fed from the
+corridor alone. Not kept; its record run was stopped by hand once G10 changed the grid.
+
+G10 takes the band's first 20 um out of the margin's TopMetal1 obstruction, so that the
+grid builder puts one strap pair there (VSS at x 1,762.3 um, VDD at 1,774.3 um), beside
+those buffers (x 1,720 to 1,766 um) (597c997). Top EM 82.4% (a hub VDD rail at (1,775.1, 102.1) um), the
+margin's vias 20.1%, power 139.67 mW, flat timing on the flow's extraction setup +0.190 ns
+(vid_ready into the collector, +0.397 on G9), link skew 0.062 / 0.051 ns, gated branches
+0.114 / 0.061 ns. Its router's total and gcell table read 2, both TopMetal1 gcells of
+capacity 2 at lane 1's north edge beside the new pair (x 1,771 to 1,786 um), where the
+sample wires enter the band. Kept; the record run R17 is its layout.
 
 =========================  =========================  ==============  =================
 Run                        Router's total             Gcell table     Route stage setup
@@ -123,20 +152,25 @@ placement
 G7, sample region          83 (Metal3 82,             83              +0.077 / +0.096
                            TopMetal1 1)
 G8, sample cells moved     5 (Metal3 4, TopMetal1 1)  5               +0.439 / +0.096
+G9, only those above the   1                          not written     +0.397 / +0.095
+hub moved
+G10, margin strap pair     2 (TopMetal1 2)            2               +0.197 / +0.097
 (kept)
 =========================  =========================  ==============  =================
 
-G8's Metal3 tracks lie in the strip under lane 0 between x 1,641 and 1,728 um, within 80 um
-of the die's south edge, each gcell of capacity 17 crossed by 9 to 13 wires, 6 to 11 of
-them scan chains of the top and the lanes; its TopMetal1 track is at lane 1's north edge
-(2,253.6, 1,670.4 um). G6's one track was in the same strip. The corridor beside lane 0 now
-carries lane 2's links and the far lanes' scan, reset and test wires, its tightest gcells
-at 125% of what the router's estimate says detailed routing can fill, and none over. The
-detailed route was clean on G5, G6 and G8.
+G6's and G8's Metal3 tracks lay in the strip under lane 0 between x 1,634 and 1,728 um,
+within 80 um of the die's south edge, each gcell of capacity 17 crossed by 9 to 13 wires, 6
+to 11 of them scan chains of the top and the lanes. G10 has none there. The corridor beside
+lane 0 now carries lane 2's links and the far lanes' scan, reset and test wires, its
+tightest gcells at 125% of what the router's estimate says detailed routing can fill, and
+none over. The detailed route was clean on every run from G5 on.
 
 Not checked
 -----------
 
-- The sign-off figures of G4, G5 and G7, which ran through the detailed route only, and of
-  G8 beyond power, drop and EM (the record run R16 is G8's layout).
+- The sign-off figures of G4, G5 and G7, which ran through the detailed route only, and
+  those of G9 beyond power, drop, EM and flat timing on the flow's extraction.
+- Why the hub's tree came out unbalanced in G8 and balanced in G9 and G10. The tree builder
+  balances on placement estimates, and nothing after it corrects the hub's own skew; the
+  flat timing check is what catches it.
 - Whether a different order of the columns would shorten the links in the margin.
