@@ -853,7 +853,7 @@ Power and current
   that power, and the hub's cells take a window in which a sweep loads and the detector runs
   (hub_peak_start_ns to hub_peak_end_ns). We take the first such window after the history
   is full, where sweep 4 loads while sweep 3 is detected, 66.9 to 74.1 us into the
-  workload (run R14). A window at start-up is lighter, because the history SRAMs still
+  workload (run R17). A window at start-up is lighter, because the history SRAMs still
   read back zeros. In release 2.0's workload the hub toggled in the chosen window 98% as
   often as in the busiest window of the same length and 43% in the first one
   (tb/run_activity.sh). That count was not repeated, since the script's traced build stops
@@ -864,8 +864,8 @@ Power and current
   1.20 V) and 1.0% at the top (12.0 mV). The top's thick TopMetal2 (0.0145 ohm/sq) carries the
   current of all four lanes over up to 3.4 mm, while a lane's grid spreads a quarter of it
   over Metal5 (0.103 ohm/sq) and TopMetal1, with no TopMetal1 straps in its band.
-- On the layout with the south stubs at 140 MHz (run E5) a lane's peak is 31.02 mW and the
-  block's 139.84 mW. The top drops 8.23 mV on VDD and 6.87 mV on VSS, a lane 0.62 mV and
+- On release 3.2's layout at 140 MHz (run R17) a lane's peak is 31.02 mW and the block's
+  139.67 mW. The top drops 7.87 mV on VDD and 6.60 mV on VSS, a lane 0.62 mV and
   0.68 mV, and the worst sum from a tap to a lane's cells is 7.99 mV (lane 1, VDD), 42% of
   the 1.6%. The run's record gives every figure with its place.
 - Current density on every grid wire and via stays under 0.257 of the LEF's

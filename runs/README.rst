@@ -985,6 +985,96 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules) on both levels
      - PASS in 26 min 10 s (lane) and 23 min 47 s (top); the kit's SRAMs, and at the top the lanes, black boxes
+   * - G4
+     - (18540d4)
+     - top, release 3.1's flow on the TAP-mended RTL, through detailed route
+     - +0.488 (flow, routed)
+     - 
+     - +0.098 (flow, routed)
+     - 91 by the router (Metal2 13, Metal3 2, Metal4 18, Metal5 58), 497 gcell table
+     - 0 (router)
+     - the corridor beside lane 0 at its mouth and the Metal5 columns along the lanes' edges
+   * - G5
+     - (18540d4)
+     - top, lane 3's stream wires over lane 1 between two buffers inserted after global placement
+     - +0.416 (flow, routed)
+     - 
+     - +0.101 (flow, routed)
+     - 2 by the router (TopMetal1 2), 148 gcell table
+     - 0 (router)
+     - not kept: columns clamped to the link cells' west edge, held wires bunched in one TopMetal1 column
+   * - G6
+     - 236a967
+     - top, the two buffers of each lane 3 link set in spread columns before global placement
+     - +0.464 (flow, routed)
+     - 
+     - +0.097 (flow, routed)
+     - 1 by the router (Metal3 1), 1 gcell table
+     - 0 (router)
+     - kept
+   * - F5
+     - (236a967)
+     - lane and top, make signoff on G6's build (not recorded)
+     - lane +0.400, top +0.502, flat +0.339
+     - 0
+     - lane +0.088, top +0.124, flat +0.071
+     - 1 by the router, 1 gcell table (pending)
+     - clean (sign-off)
+     - every check but the record (wire length 2.4% under R14's); top EM 96.2% (hub rail under a 16x clock buffer whose branch ran up the corridor to 4 sample registers), over the 90% target; 52 min 16 s
+   * - G7
+     - (236a967)
+     - top, the cells on the sample ports held in a region of the hub's west end
+     - +0.077 (flow, routed)
+     - 
+     - +0.096 (flow, routed)
+     - 83 by the router (Metal3 82), 83 gcell table
+     - 0 (router)
+     - not kept: the region fenced the hub's west end and its cells moved into the strip under lane 0
+   * - G8
+     - fe60c72
+     - top, the sample-port cells west of lane 1's edge or within 15 um of its south edge moved into the hub before legalizing (23)
+     - +0.439 (flow, routed)
+     - 
+     - +0.096 (flow, routed)
+     - 5 by the router (Metal3 4, TopMetal1 1), 5 gcell table
+     - 0 (router)
+     - top EM 78.8%, power 139.46 mW (--only power,ir)
+   * - R16
+     - 12795ea
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone of G8's layout, empty HOME, -j 12
+     - lane +0.400, top +0.464, flat +0.339
+     - 0
+     - lane +0.088, top +0.109, flat +0.071
+     - 5 by the router, 5 gcell table (pending)
+     - clean (sign-off)
+     - NOT SIGNED OFF: flat timing failed at slow, link skew 0.131 ns (lane 1) and gated branches 0.223 ns (hub's u_detect gates); both levels SIGNOFF PASS; 51 min 16 s
+   * - G9
+     - 7757bb2
+     - top, only the sample-port cells above the hub moved (5)
+     - +0.397 (flow, routed)
+     - 
+     - +0.095 (flow, routed)
+     - 1 by the router
+     - 0 (router)
+     - flat on the flow's extraction: link skew 0.060, gated 0.119 ns; top EM 94.6% (margin rail beside the level sample pins' buffers), over the 90% target; its record run stopped by hand
+   * - G10
+     - 597c997
+     - top, one strap pair of the top in the margin over lane 1's west band's first 20 um
+     - +0.197 (flow, routed)
+     - 
+     - +0.097 (flow, routed)
+     - 2 by the router (TopMetal1 2), 2 gcell table
+     - 0 (router)
+     - top EM 82.4%, power 139.67 mW; flat on the flow's extraction: setup +0.190, link skew 0.062, gated 0.114 ns; kept
+   * - R17
+     - 597c997
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone beside the lock, empty HOME, -j 12
+     - lane +0.400, top +0.405, flat +0.197
+     - 0
+     - lane +0.088, top +0.113, flat +0.071
+     - 2 by the router (TopMetal1 2), 2 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF, lane 29 and top 30 checks; 31.02 / 139.67 mW; EM 76.8% / 82.4%; link skew 0.069 / 0.052, gated 0.111 / 0.061 ns; hold cells 991 / 696; 53 min 13 s
 
 Records:
 
@@ -1030,3 +1120,5 @@ Records:
 - w2_first_compression.rst: the lane's first compression before and after the longer up queue, the window table, tail and slow-source limit derived again (W2, W3)
 - e4_south_taps.rst: the south supply taps as TopMetal2 stubs to the die's edge, with the drops, EM and tap currents before (E4) and after (E5), and a window DRC (E5D)
 - r14_record31.rst: the first build of the mended RTL (F4), the record run of release 3.1 (R14) with the figures against release 3.0, its release run (R15) and the extra DRC rules (R15D)
+- g4_top_overflow_32.rst: where release 3.1's top overflowed and why, lane 3's links taken over lane 1, the sample cells, the EM hot spots and the failed record run R16 (G4 to G10, F5, R16)
+- r17_record32.rst: the TAP case on release 3.1, the record run of release 3.2 (R17) with the figures against release 3.1, its release run and the extra DRC rules

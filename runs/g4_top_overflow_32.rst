@@ -13,18 +13,18 @@ Where the overflow lies
 
 The gcell tables of R15 and of the rebuilt release 3.0 (the build of 5416121), by region:
 
-=========================================  =========  =====  ===========
-Region                                     Layer      R15    3.0 rebuilt
-=========================================  =========  =====  ===========
-Corridor's north end, y 1,160 to 1,240 um  Metal2     4      0
-Corridor's north end                       Metal4     8      3
-Corridor's mouth above the hub, y 612-640  Metal2     1      0
-Corridor's mouth                           Metal3, 4  3      1
-Columns along the lanes' edges, y 640-1,160  Metal5   26     12
-Strip under lane 0                         Metal3     4      0
-Lane edges and over lane 1                 TopMetal1  218    241
-Total                                      all        264    257
-=========================================  =========  =====  ===========
+================================================  =========  =====  ===========
+Region                                            Layer      R15    3.0 rebuilt
+================================================  =========  =====  ===========
+Corridor's north end, y 1,160 to 1,240 um         Metal2     4      0
+Corridor's north end                              Metal4     8      3
+Corridor's mouth above the hub, y 612 to 640 um   Metal2     1      0
+Corridor's mouth                                  Metal3, 4  3      1
+Columns along the lanes' edges, y 640 to 1,160    Metal5     26     12
+Strip under lane 0                                Metal3     4      0
+Lane edges and over lane 1                        TopMetal1  218    241
+Total                                             all        264    257
+================================================  =========  =====  ===========
 
 Every gcell is one track over. To see which wires fill them we joined the route guides to
 the nets, followed each net through its buffers to the pins at its ends, and sorted the
