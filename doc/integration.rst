@@ -275,4 +275,5 @@ ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
 These are the views of the build of commit 597c997, release 3.2's layout, which passed
-``signoff`` at both levels in its record run R17.
+``signoff`` at both levels in its record run R17 and again, from a fresh clone of release
+3.2 (f6ff172), in its release run R18.

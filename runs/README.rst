@@ -1075,6 +1075,24 @@ working tree that this commit then took in.
      - 2 by the router (TopMetal1 2), 2 gcell table (pending)
      - clean (sign-off)
      - SIGNED OFF, lane 29 and top 30 checks; 31.02 / 139.67 mW; EM 76.8% / 82.4%; link skew 0.069 / 0.052, gated 0.111 / 0.061 ns; hold cells 991 / 696; 53 min 13 s
+   * - R18
+     - f6ff172
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone beside the lock, empty HOME, -j 12
+     - lane +0.400, top +0.405, flat +0.197
+     - 0
+     - lane +0.088, top +0.113, flat +0.071
+     - 2 by the router, 2 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF at the release bars, lane 30 and top 31 checks, record 37 of 37 and 38 of 38, every summary line of R17 repeated; 50 min 45 s
+   * - R18D
+     - 597c997
+     - top, the kit's extra DRC rules on R17's GDS (make drc-extra, -j 3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules)
+     - PASS in 14 min 1 s; the lanes and SRAMs black boxes; the lane's GDS differs from R14's only in its time stamps, so R15D stands for it
 
 Records:
 

@@ -79,4 +79,29 @@ to one at (1,775.1, 102.1) um; the margin strap pair's vias carry 20.1%. The top
 synthesized cells fell by 43 with the TAP mend. The lane's figures, bench figures, scan
 chains, BIST and mutants equal R14's; the top's mutant survivors are R14's six.
 
-Not run here: the kit's extra DRC rules (run R18D), CI.
+R18: the release run of release 3.2
+-----------------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of f6ff172, which adds R17's figures
+in ``runs/signoff.csv``, its pictures and documents to 597c997, cloned in ``/work/r18``
+beside the lock, with the build folder empty, an empty HOME, 4 layout threads and the
+sign-off command at -j 12. Wall time 50 min 45 s. Both levels passed at the release bars,
+the lane with 30 checks and the top with 31, the lock check among them and the record
+check 37 of 37 and 38 of 38, and every summary line equalled R17's apart from the check
+counts::
+
+    signoff-ixr_lane PASS  30 passed; setup_slack_ns=0.39958 hold_slack_ns=0.087689
+    signoff-ixr      PASS  31 passed; setup_slack_ns=0.40548 hold_slack_ns=0.11299
+    global-route     PENDING router's total 2 (Metal1 0, Metal2 0, Metal3 0, Metal4 0, Metal5 0, TopMetal1 2), gcell table 2
+    make signoff: SIGNED OFF, open in signoff/pending: top-overflow
+
+R18D: the kit's extra DRC rules
+-------------------------------
+
+On R17's build, while R18 ran: ``make drc-extra`` at -j 3 (14 min 1 s) ran 862 rules on the
+top's GDS, the lanes and SRAMs black boxes, with no marker in any of the nine report files.
+The lane was not run again: its GDS differs from R14's only in the time stamps of its
+BGNLIB and BGNSTR records (compared record by record), and R15D found no marker on it.
+
+CI: ``.ci/run`` from a fresh clone of f6ff172 with an empty HOME and SIGNOFF_CORES=6, beside
+R18, passed in 47 min 50 s.

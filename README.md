@@ -45,7 +45,15 @@ SIGNOFF PASS for the lane (29 checks) and the top (30 checks), with the goals on
 check passing; top-overflow stays pending at 2 tracks by the router's total and 2 in the
 gcell table (Open work). Its figures went into `runs/signoff.csv` (record
 `runs/r17_record32.rst`). A first record run of the layout that moved 23 sample cells
-(run R16) failed flat timing on link skew and gated branches and was not used.
+(run R16) failed flat timing on link skew and gated branches and was not used. From a fresh
+clone of f6ff172, which adds R17's figures and documents to 597c997,
+`make signoff SIGNOFF_RELEASE=1` (run R18, 50 min 45 s) gave SIGNOFF PASS at the release
+bars for the lane (30 checks) and the top (31 checks), with the lock and record checks
+passing (37 of 37, 38 of 38) and every summary line of R17 repeated; top-overflow stays
+pending. The kit's extra DRC rules (862) found no marker on R17's top GDS (run R18D); the
+lane's GDS has release 3.1's geometry, checked by run R15D. Release 3.2 is commit f6ff172,
+and the commits after it change documents and records only. `.ci/run` from a fresh clone
+of f6ff172, with an empty HOME and 6 sign-off cores beside R18, passed in 47 min 50 s.
 
 | Figure | Release 3.1 (R14) | Release 3.2 (R17) |
 |---|---|---|
@@ -423,44 +431,45 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 Figures are those of run R17, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
 597c997 (`runs/README.rst`; record `runs/r17_record32.rst`), which wrote them into
-`runs/signoff.csv`. Testbench figures are the sign-off command's bench in the same run.
+`runs/signoff.csv`. Run R18, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of f6ff172
+(release 3.2), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same run.
 The lane window and slow-source figures equal those of run W3 on the RTL. Release 3.1's
 figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 597c997 R17 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.67 mW (sign-off power_mw, goals of both configurations) | 597c997 R17 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.405 ns (sign-off, extracted); both levels flat +0.197 ns | 597c997 R17 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.113 ns in func and in shift; flat +0.071 ns | 597c997 R17 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 597c997 R17 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 597c997 R17 |
-| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | 597c997 R17 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | 597c997 R17 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 597c997 R17 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 597c997 R17, f6ff172 R18 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.67 mW (sign-off power_mw, goals of both configurations) | 597c997 R17, f6ff172 R18 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.405 ns (sign-off, extracted); both levels flat +0.197 ns | 597c997 R17, f6ff172 R18 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.113 ns in func and in shift; flat +0.071 ns | 597c997 R17, f6ff172 R18 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 597c997 R17, f6ff172 R18 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 597c997 R17, f6ff172 R18 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | 597c997 R17, f6ff172 R18 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | 597c997 R17, f6ff172 R18 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 597c997 R17, f6ff172 R18 |
 | Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | 597c997 R17 (make slow-source) |
 | Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 597c997 R17 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 597c997 R17 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 597c997 R17 |
-| Partition utilization | 53% | 53.3% routed (floorplan check) | 597c997 R17 |
-| Channels between partitions | at most 40 um | 40 um | 597c997 R17 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 597c997 R17 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 597c997 R17 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.7 mA each at peak | 597c997 R17 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.66% (139.67 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | 597c997 R17 |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 597c997 R17, f6ff172 R18 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 597c997 R17, f6ff172 R18 |
+| Partition utilization | 53% | 53.3% routed (floorplan check) | 597c997 R17, f6ff172 R18 |
+| Channels between partitions | at most 40 um | 40 um | 597c997 R17, f6ff172 R18 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 597c997 R17, f6ff172 R18 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 597c997 R17, f6ff172 R18 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.7 mA each at peak | 597c997 R17, f6ff172 R18 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.66% (139.67 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | 597c997 R17, f6ff172 R18 |
 | Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 82.4% (Metal1) | 597c997 R17 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 597c997 R17 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.069 ns, fast 0.052 ns | 597c997 R17 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.111 ns, fast 0.061 ns | 597c997 R17 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 696 | 597c997 R17 |
-| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on both levels' GDS (862 rules, run R15D) | 597c997 R17 |
-| Global route of the top (plan; no worse than release 3.0's 16 / 257) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | 597c997 R17 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 597c997 R17 |
-| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | 597c997 R17 |
-| Top's own size (estimate) | about 10,000 cells | 10,877 cells at synthesis (sign-off's count) | 597c997 R17 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | 597c997 R17 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 597c997 R17 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | 597c997 R17 |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 597c997 R17, f6ff172 R18 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.069 ns, fast 0.052 ns | 597c997 R17, f6ff172 R18 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.111 ns, fast 0.061 ns | 597c997 R17, f6ff172 R18 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 696 | 597c997 R17, f6ff172 R18 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on the top's GDS (862 rules, run R18D) and on the lane's, whose geometry is release 3.1's (run R15D) | 597c997 R17, f6ff172 R18 |
+| Global route of the top (plan; no worse than release 3.0's 16 / 257) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | 597c997 R17, f6ff172 R18 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 597c997 R17, f6ff172 R18 |
+| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | 597c997 R17, f6ff172 R18 |
+| Top's own size (estimate) | about 10,000 cells | 10,877 cells at synthesis (sign-off's count) | 597c997 R17, f6ff172 R18 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | 597c997 R17, f6ff172 R18 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 597c997 R17, f6ff172 R18 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | 597c997 R17, f6ff172 R18 |
 
 ## Open work
 
