@@ -50,7 +50,7 @@ of lane 2's links on Metal2 where 3.0 carried 39. The columns along the lanes' e
 the Metal5 steps of the links from the corridor to TopMetal1 and back (58 of lane 2's and
 49 of lane 3's along lane 1's edge in run G4 below).
 
-The sample registers were the lead of release 3.1's record: 16 of the 32 rx_data_q start
+Release 3.1's record suspected the sample registers: 16 of the 32 rx_data_q start
 west of lane 1's edge in R15 against 2 in 3.0. They stand at the hub's height (y 250 to
 500 um), below every overflowed gcell but the strip's, and few sample wires use the
 corridor. Of the 35 sample nets in R15, 27 run over lane 1 on TopMetal1, 4 over lane 0 and

@@ -479,7 +479,7 @@ figures are in that release's commit.
   sample wires enter lane 1's west band beside the margin's new strap pair. Release 3.1
   ended at 46 and 264 and release 3.0 at 16 and 257. The cause of 3.1's figure was the
   corridor beside lane 0, which carried both far lanes' links at about 80% of its tracks;
-  the rx sample registers, the lead of 3.1's record, put at most 3 wires into any
+  the rx sample registers, which 3.1's record suspected, put at most 3 wires into any
   overflowed region. It stands in `signoff/pending`, with this release's attempts in
   `runs/g4_top_overflow_32.rst`, 3.0's in `runs/g1_top_overflow_30.rst` and 2.0's in
   `runs/p1_respin_routing.rst`.
