@@ -161,9 +161,8 @@ G10, margin strap pair     2 (TopMetal1 2)            2               +0.197 / +
 G6's and G8's Metal3 tracks lay in the strip under lane 0 between x 1,634 and 1,728 um,
 within 80 um of the die's south edge, each gcell of capacity 17 crossed by 9 to 13 wires, 6
 to 11 of them scan chains of the top and the lanes. G10 has none there. The corridor beside
-lane 0 now carries lane 2's links and the far lanes' scan, reset and test wires, its
-tightest gcells at 125% of what the router's estimate says detailed routing can fill, and
-none over. The detailed route was clean on every run from G5 on.
+lane 0 now carries lane 2's links and the far lanes' scan, reset and test wires, with no
+gcell over. The detailed route was clean on every run from G5 on.
 
 Not checked
 -----------
