@@ -226,7 +226,8 @@ taps at peak if the whole path from a bump to a lane's cells is held to the same
 
 In run R17 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
 76.2% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak), the 20 um TopMetal2
-strap at a west tap 52.8% and the south stubs at most 38.2%. A west tap carries up to
+strap at a west tap 52.8% and the south stubs at most 38.2% (a tap's current over the
+stub's 10 um). A west tap carries up to
 34.7 mA at peak, more than the 32.9 mA that 10 um of TopMetal2 may carry, so the chip's
 connection there must cover the strap's full 20 um at the edge, not only the pin. At a
 south tap it must cover the stub's 10 um. The block's worst item is the top's VDD Metal1

@@ -775,8 +775,8 @@ above lane 1, turn east along it and run straight down over lane 1 on TopMetal1 
 cells under lane 1. Each has a buffer in the margin and one above the link cells, in one
 column of its own between 305 and 695 um from lane 1's west edge, clear of lane 1's straps.
 The wire between them is held through the whole flow, so that no repair moves it. Lane 3's
-other 28 signals (scan, status, BIST, reset and test) run the whole corridor to the south
-edge. Track counts come from the kit's LEF pitches (Metal2 and Metal4 0.48 um, Metal3 and
+other 28 signals (scan, status, BIST, reset and test) run the whole corridor to the hub
+and the scan pins on the south edge. Track counts come from the kit's LEF pitches (Metal2 and Metal4 0.48 um, Metal3 and
 Metal5 0.42 um, TopMetal1 3.28 um).
 
 Release 1.0 laid the router's TopMetal1 tracks 2.28 um apart, the pitch in the flow
@@ -808,8 +808,8 @@ corridor. The sample wires from both inner edges turn the inner corner and run d
 lane 1's west band on TopMetal1, which keeps them out of the corridor. The band has no
 strap, and the margin above lane 1 has one strap pair of the top over the band's first
 20 um and none over the rest, so the wires enter the band on all but those tracks. The pair
-feeds the margin's rows where the 24 buffers of the level sample pins stand, which the
-corridor's straps alone fed at 94.6% of the EM bar. Release 1.0 ran the wires between three
+feeds the margin's rows where the 24 buffers of the level sample pins stand, whose current
+the corridor's straps alone carry at over the 90% EM target. Release 1.0 ran the wires between three
 strap pairs, which took 15 of the 60 tracks, and cut the rest by half against the shorts
 at the old pitch.
 

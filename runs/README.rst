@@ -1028,7 +1028,7 @@ working tree that this commit then took in.
      - 
      - +0.096 (flow, routed)
      - 83 by the router (Metal3 82), 83 gcell table
-     - 0 (router)
+     - not checked
      - not kept: the region fenced the hub's west end and its cells moved into the strip under lane 0
    * - G8
      - fe60c72
@@ -1037,7 +1037,7 @@ working tree that this commit then took in.
      - 
      - +0.096 (flow, routed)
      - 5 by the router (Metal3 4, TopMetal1 1), 5 gcell table
-     - 0 (router)
+     - clean (sign-off, its record run R16)
      - top EM 78.8%, power 139.46 mW (--only power,ir)
    * - R16
      - 12795ea
@@ -1055,7 +1055,7 @@ working tree that this commit then took in.
      - 
      - +0.095 (flow, routed)
      - 1 by the router
-     - 0 (router)
+     - not checked
      - flat on the flow's extraction: link skew 0.060, gated 0.119 ns; top EM 94.6% (margin rail beside the level sample pins' buffers), over the 90% target; its record run stopped by hand
    * - G10
      - 597c997
@@ -1064,7 +1064,7 @@ working tree that this commit then took in.
      - 
      - +0.097 (flow, routed)
      - 2 by the router (TopMetal1 2), 2 gcell table
-     - 0 (router)
+     - clean (sign-off, its record run R17)
      - top EM 82.4%, power 139.67 mW; flat on the flow's extraction: setup +0.190, link skew 0.062, gated 0.114 ns; kept
    * - R17
      - 597c997

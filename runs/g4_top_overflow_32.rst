@@ -162,7 +162,8 @@ G6's and G8's Metal3 tracks lay in the strip under lane 0 between x 1,634 and 1,
 within 80 um of the die's south edge, each gcell of capacity 17 crossed by 9 to 13 wires, 6
 to 11 of them scan chains of the top and the lanes. G10 has none there. The corridor beside
 lane 0 now carries lane 2's links and the far lanes' scan, reset and test wires, with no
-gcell over. The detailed route was clean on every run from G5 on.
+gcell over. The router's DRC report was empty on G4, G5 and G6, and sign-off's DRC was
+clean on G8 (R16) and G10 (R17); G7 and G9 were not checked.
 
 Not checked
 -----------
