@@ -131,6 +131,7 @@ record monitor-bench "$(verdict)" "${figure:-no summary}" "$log" "$seconds"
 step interface-cases submake interface-cases
 figure=$( { sed -n 's/^tap reset: rx_ready .* \([0-9.]*\) us after .*/TAP reset \1 us;/p' "$log"
   sed -n 's/^tap stopped tck: rx_ready back \([0-9.]*\) us after .*/TAP reset with tck stopped \1 us;/p' "$log"
+  sed -n 's/^snapshot reset: \([0-9]*\) trials, values kept through the reset.*/core values kept through \1 core resets;/p' "$log"
   sed -n 's/^lane rate P = \([0-9]*\): H2 to the 512th magnitude word \([0-9-]*\) cycles.*/P = \1 \2 cycles;/p' "$log"
   sed -n 's/^activity refill: .* \([0-9]*\) read 1 after the refill$/\1/p' "$log" | awk '{ late += $1 } END { if (NR) print late " late output phases" }'
 } | paste -sd ' ' -)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tb/run_interface_cases.sh [CASE ...]   (tap_reset tap_stopped_tck lane_rate activity_refill by default)
+# Usage: tb/run_interface_cases.sh [CASE ...]   (tap_reset tap_stopped_tck lane_rate activity_refill snapshot_reset by default)
 # LANE_RATE_P lists the values of P for lane_rate (12 16 by default).
 set -u
 
@@ -25,7 +25,7 @@ build() {
 run() {
   log="build/tb/$1/run.log"
   timeout 600 "build/tb/$1/$2" "+period_ns=$period" > "$log" 2>&1
-  grep -v '^- ' "$log" | grep -E "^(ERROR|tap reset|tap stopped tck|lane rate|activity refill)" || true
+  grep -v '^- ' "$log" | grep -E "^(ERROR|tap reset|tap stopped tck|lane rate|activity refill|snapshot reset)" || true
   [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]
 }
 
@@ -39,10 +39,10 @@ note() {
   fi
 }
 
-[ $# -eq 0 ] && set -- tap_reset tap_stopped_tck lane_rate activity_refill
+[ $# -eq 0 ] && set -- tap_reset tap_stopped_tck lane_rate activity_refill snapshot_reset
 for case in "$@"; do
   case $case in
-    tap_reset|tap_stopped_tck|activity_refill)
+    tap_reset|tap_stopped_tck|activity_refill|snapshot_reset)
       build "$case" "${case}_tb" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/ixr_sram_models.sv \
         $unit_files "tb/${case}_tb.sv" && run "$case" "${case}_tb"
       note $? "$case"
