@@ -274,9 +274,11 @@ until a snapshot takes them, and each one then sets its STATUS bit.
   sweep, bit 9 while hist_count is 3, bit 10 while the dispatcher loads a sweep and bit 11
   from the start of a BIST hold until done rises.
 
-A core reset clears these values in the core, and the registers read 0 after the next
-snapshot. No snapshot is taken during a core reset, so the registers keep their last values
-until the first snapshot after it. Events that a core reset catches before a snapshot has taken them are lost.
+A core reset clears these values in the core. The registers keep the values from before the
+reset until the first snapshot after it, and then read the cleared values. A snapshot that the
+core began before the reset can still arrive during it, and it carries values from before the
+reset. Events that have not reached STATUS when a core reset begins are lost, unless a
+snapshot begun before the reset brings them.
 
 TAP
 ---

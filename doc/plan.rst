@@ -461,7 +461,10 @@ either side in any cycle:
 - The held configuration registers in the slave are not reset by hresetn. They are loaded
   only while the commit request is low and the core's acknowledge is seen low.
 - The held snapshot registers in the core are not reset by rst_n. They are loaded only while
-  the snapshot request is low and the hclk side's acknowledge is seen low.
+  the snapshot request is low and the hclk side's acknowledge is seen low, and not during a
+  core reset or before the fourth clk edge after it, when the acknowledge's synchronizer
+  shows the real acknowledge. A request raised before the reset is taken at most two hclk
+  cycles (40 ns) after the reset begins, so it finds them unchanged.
 - The BIST fail bits are not reset by rst_n. They are cleared when a run starts, and done is
   reset. Under a core reset done therefore falls while fail holds, and a capture in the TAP
   still pairs done with the results of the same run.
@@ -488,13 +491,13 @@ rst_n alone
   sweep being sent on vid stops short. rx_ready, vid_valid and every lane link are low during
   the reset. The sweep counter, the history count and the detector slot return to 0, the
   core's event accumulators and counters are cleared, and the register copies read 0 after
-  the next snapshot. The core's configuration copy is invalid after the reset, so the core
-  asks for a replay and rx_ready stays low until the slave has re-sent the held set. A
-  commit in flight completes with the held set. A BIST run in progress stops, done falls and
-  the core ignores the request until it has seen it low, so no BIST hold keeps rx_ready low
-  even while MBIST_CTRL still reads 1. SRAM contents are undefined after
-  the reset, and no SRAM word is read before it is written again. The AHB registers, STATUS
-  and the TAP are unchanged.
+  the first snapshot that follows the reset. The core's configuration copy is invalid after
+  the reset, so the core asks for a replay and rx_ready stays low until the slave has re-sent
+  the held set. A commit in flight completes with the held set. A BIST run in progress stops,
+  done falls and the core ignores the request until it has seen it low, so no BIST hold keeps
+  rx_ready low even while MBIST_CTRL still reads 1. SRAM contents are undefined after the
+  reset, and no SRAM word is read before it is written again. The AHB registers, STATUS and
+  the TAP are unchanged.
 
 hresetn alone
   The slave's registers return to their reset values, irq falls and STATUS is cleared. The
@@ -519,7 +522,9 @@ Every control flop clears asynchronously, so the lengths are set by what must ha
 clock edges while a reset is asserted. The clock-gate latches have no reset and take their
 (cleared) enable only on a low phase of the clock, and each domain's reset tree needs a full
 cycle to reach its last flop at the slow corner. Handshakes with the other domains need no
-minimum, because of the held-register rules above.
+minimum of their own, because of the held-register rules above. At the rst_n minimum the
+core's first snapshot capture after a reset comes at least nine clk cycles (64 ns at 140 MHz)
+after the reset begins, later than the take of any request raised before it.
 
 =========  ================  ==================================================================
 Reset      Minimum           Reason

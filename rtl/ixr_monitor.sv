@@ -362,6 +362,7 @@ module ixr_monitor (
 
   // SNAPSHOT HANDSHAKE
   logic ack_sync;
+  logic [1:0] settle;
   logic held_clk;
 
   ixr_sync #(.WIDTH(1)) u_ack_sync (
@@ -371,7 +372,18 @@ module ixr_monitor (
     .sync_out(ack_sync)
   );
 
-  assign snapshot_capture = !snapshot_request && !ack_sync;
+  // No capture during a core reset and until the synchronizer shows the AHB
+  // side's real acknowledge, since a request raised before the reset can
+  // still be taken and must find the held values unchanged.
+  assign snapshot_capture = (settle == 2'd3) && !snapshot_request && !ack_sync;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,8 +402,7 @@ module ixr_monitor (
     .gated_clk(held_clk)
   );
 
-  // Held values have no reset, so a core reset cannot change them while
-  // the AHB side copies them.
+  // Held values have no reset and keep the last capture through a core reset.
   always_ff @(posedge held_clk) begin
     held_sweeps <= sweeps;
     held_cap_count <= cap_count;
