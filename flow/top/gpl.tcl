@@ -161,11 +161,14 @@ foreach entry $lane3_pins {
 puts "lane 3 links held over lane 1: [llength $held_links]"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# A target density of 0.65 keeps more of the hub east of lane 0. Every wire from a cell in
+# the south strip leaves it at lane 0's southeast corner, where only the strip's height of
+# Metal3 and Metal5 tracks crosses, and at 0.6 that cut was full.
+global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
-global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
+global_placement -incremental -density 0.65 -pad_left 1 -pad_right 1
 foreach inst $link_buffers {
   $inst setPlacementStatus PLACED
 }
