@@ -193,10 +193,10 @@ Where the figures are used
 Figures of the release build
 ----------------------------
 
-The build of release 3.2 (run R17, ``make signoff SIGNOFF_RECORD=1`` at commit 597c997)
+The build of release 3.3 (run R19, ``make signoff SIGNOFF_RECORD=1`` at commit a9c7e66)
 keeps the factor of 0.367 and the bar of 0.257. Its EM check passes at both levels. The
 worst item of the lane is a VDD Metal1 rail at (1,049.6, 521.6) um in the lane's frame, at
-76.8% of the bar, and that of the top a VDD Metal1 rail in the hub at (1,775.1, 102.1) um,
-at 82.4%. The top's TopMetal1 reads 76.2% and its TopMetal2 52.8%.
+76.8% of the bar, and that of the top a VSS Metal1 rail in the south strip at
+(1,411.2, 121.0) um, at 80.7%. The top's TopMetal1 reads 76.1% and its TopMetal2 52.6%.
 Every layer and via with its worst place, the peak windows, the drops of both levels and
 their sum are printed by ``make peak-report`` and kept in the run's record.

@@ -5,9 +5,9 @@ Nordend-IXR is delivered as one hard block, ``ixr``, which contains four instanc
 hardened lane ``ixr_lane``. It runs at 1.20 V in IHP SG13G2. These notes give chip
 integration what it needs to place, connect, power, time and test the block.
 
-Figures come from the routed layouts in the runs table. Release 3.2 closes the design at
+Figures come from the routed layouts in the runs table. Release 3.3 closes the design at
 a core clock of 7.143 ns (140 MHz); a 115 MHz part is the same layout run slower. Its
-record run R17 gave the scan, supply tap, power, drop and current density figures below
+record run R19 gave the scan, supply tap, power, drop and current density figures below
 (that run's peak report). Outline and pin
 figures are release 1.0's (runs R1T and R1L), which later releases keep: the outlines,
 the partitions and the top's signal pins did not move. The peak-load figures are printed
@@ -144,12 +144,12 @@ Fail bits [2:0] are lane 0 (measured, reconstructed, estimate), [5:3] lane 1, [8
 [11:9] lane 3 and [15:12] history SRAMs 0 to 3.
 
 Every flop is on a scan chain. The chains below were traced from the final netlists of run
-R17.
+R19.
 
 =====================  ==============  ======================  ===================
 Scan ports             Domain          Chains                  Longest (flops)
 =====================  ==============  ======================  ===================
-scan_in/out[6:0]       clk             7, top's own            450
+scan_in/out[6:0]       clk             7, top's own            451
 scan_in/out[7]         hclk            1                       341
 scan_in/out[8]         tck, rising     1                       95
 scan_in/out[9]         tck, falling    1                       1
@@ -183,19 +183,19 @@ current that leaves the tap.
 =====  =====================  ========================  ===============  ===================
 Net    Tap (x, y in um)       Pin on the edge (um)      Current at peak  At 1.25 times peak
 =====  =====================  ========================  ===============  ===================
-VDD    west (1, 662)          y 657 to 667              33.0 mA          41.2 mA
-VDD    west (1, 1,742)        y 1,737 to 1,747          32.8 mA          41.0 mA
+VDD    west (1, 662)          y 657 to 667              32.9 mA          41.2 mA
+VDD    west (1, 1,742)        y 1,737 to 1,747          32.7 mA          40.9 mA
 VDD    west (1, 2,882)        y 2,877 to 2,887          26.8 mA          33.4 mA
 VDD    south (2,275.28, 1)    x 2,270.28 to 2,280.28    12.6 mA          15.7 mA
 VDD    south (2,875.28, 1)    x 2,870.28 to 2,880.28    11.3 mA          14.1 mA
-VSS    west (1, 642)          y 637 to 647              34.1 mA          42.6 mA
-VSS    west (1, 1,782)        y 1,777 to 1,787          34.7 mA          43.4 mA
+VSS    west (1, 642)          y 637 to 647              33.9 mA          42.4 mA
+VSS    west (1, 1,782)        y 1,777 to 1,787          34.6 mA          43.3 mA
 VSS    west (1, 2,862)        y 2,857 to 2,867          27.5 mA          34.3 mA
-VSS    south (2,260.28, 1)    x 2,255.28 to 2,265.28    10.3 mA          12.9 mA
-VSS    south (2,860.28, 1)    x 2,855.28 to 2,865.28    9.8 mA           12.2 mA
+VSS    south (2,260.28, 1)    x 2,255.28 to 2,265.28    10.4 mA          13.0 mA
+VSS    south (2,860.28, 1)    x 2,855.28 to 2,865.28    9.8 mA           12.3 mA
 =====  =====================  ========================  ===============  ===================
 
-Run R17, from ``make peak-report`` on that run's current tables, for the 139.67 mW drawn at
+Run R19, from ``make peak-report`` on that run's current tables, for the 139.51 mW drawn at
 1.20 V and 140 MHz.
 
 The ends of the TopMetal1 straps on the south edge are pins of VDD and VSS in the abstract
@@ -209,14 +209,14 @@ runs. The drops are static, with ideal supplies at the taps.
 ==========================================  =====================  =====================  =======
 Figure                                      VDD                    VSS                    Run
 ==========================================  =====================  =====================  =======
-Power of one lane                           31.02 mW                                      R17
-Power of the block, lanes included          139.67 mW                                     R17
-Hub's window in the workload                66.86 to 74.06 us                             R17
-Drop inside a lane (limit 0.6%)             0.62 mV (0.05%)        0.68 mV (0.06%)        R17
-Drop at the top (limit 1.0%)                7.87 mV (0.66%)        6.60 mV (0.55%)        R17
-Worst summed drop, tap to a lane's cells    7.99 mV (0.67%),       7.14 mV (0.60%),       R17
+Power of one lane                           31.02 mW                                      R19
+Power of the block, lanes included          139.51 mW                                     R19
+Hub's window in the workload                66.86 to 74.06 us                             R19
+Drop inside a lane (limit 0.6%)             0.62 mV (0.05%)        0.68 mV (0.06%)        R19
+Drop at the top (limit 1.0%)                8.01 mV (0.67%)        6.82 mV (0.57%)        R19
+Worst summed drop, tap to a lane's cells    7.98 mV (0.67%),       7.13 mV (0.59%),       R19
 (bar 1.6%, 19.2 mV)                         lane 1                 lane 1
-Drop left to the chip before the taps       11.21 mV               12.06 mV               R17
+Drop left to the chip before the taps       11.22 mV               12.07 mV               R19
 ==========================================  =====================  =====================  =======
 
 The block meets 2% per rail at 1.25 times peak with ideal taps, which is 1.6% at the
@@ -224,20 +224,20 @@ measured peak because the drop scales with current. The last row is what remains
 1.6% on the worst path, and it is the most the chip's bumps and rings may drop up to the
 taps at peak if the whole path from a bump to a lane's cells is held to the same limit.
 
-In run R17 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
-76.2% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak), the 20 um TopMetal2
-strap at a west tap 52.8% and the south stubs at most 38.2% (a tap's current over the
+In run R19 the lane's 10 um first TopMetal1 strap beside the west tap at (1, 1,742) carries
+76.1% of the EM bar (0.257 of the LEF's DC limit at 1.25 times peak), the 20 um TopMetal2
+strap at a west tap 52.6% and the south stubs at most 38.2% (a tap's current over the
 stub's 10 um). A west tap carries up to
-34.7 mA at peak, more than the 32.9 mA that 10 um of TopMetal2 may carry, so the chip's
+34.6 mA at peak, more than the 32.9 mA that 10 um of TopMetal2 may carry, so the chip's
 connection there must cover the strap's full 20 um at the edge, not only the pin. At a
-south tap it must cover the stub's 10 um. The block's worst item is the top's VDD Metal1
-rail in the hub at (1,775.1, 102.1), with 82.4%. The lanes' worst is a VDD Metal1 rail at
+south tap it must cover the stub's 10 um. The block's worst item is the top's VSS Metal1
+rail in the south strip at (1,411.2, 121.0), with 80.7%. The lanes' worst is a VDD Metal1 rail at
 (1,049.6, 521.6) in the lane's frame, with 76.8%.
 
 .. figure:: images/ixr_drop.png
    :width: 100%
 
-   Static drop of the top at peak load, VDD and VSS, run R17 (drawn by ``make peak-report``).
+   Static drop of the top at peak load, VDD and VSS, run R19 (drawn by ``make peak-report``).
 
 What the chip adds
 ------------------
@@ -275,6 +275,5 @@ ixr_fast.spef
 ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
-These are the views of the build of commit 597c997, release 3.2's layout, which passed
-``signoff`` at both levels in its record run R17 and again, from a fresh clone of release
-3.2 (f6ff172), in its release run R18.
+These are the views of the build of commit a9c7e66, release 3.3's layout, which passed
+``signoff`` at both levels in its record run R19.

@@ -808,6 +808,12 @@ South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0'
                                                                (74)
 =====================================  ==============  ======  ============================  =====
 
+The hub's own cells fill the south strip as well, and every wire between them and the rest
+of the hub crosses the strip's east end at lane 0's southeast corner, on Metal3 and Metal5
+within the strip's 136 um (650 tracks). Global placement therefore spreads the hub at a
+target density of 0.65. In release 3.3's layout about 370 such wires cross there and 612 of
+the 650 tracks are in use (run R19).
+
 Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the
 corridor. The sample wires from both inner edges turn the inner corner and run down over
 lane 1's west band on TopMetal1, which keeps them out of the corridor. The band has no
@@ -858,7 +864,7 @@ Power and current
   that power, and the hub's cells take a window in which a sweep loads and the detector runs
   (hub_peak_start_ns to hub_peak_end_ns). We take the first such window after the history
   is full, where sweep 4 loads while sweep 3 is detected, 66.9 to 74.1 us into the
-  workload (run R17). A window at start-up is lighter, because the history SRAMs still
+  workload (run R19). A window at start-up is lighter, because the history SRAMs still
   read back zeros. In release 2.0's workload the hub toggled in the chosen window 98% as
   often as in the busiest window of the same length and 43% in the first one
   (tb/run_activity.sh). That count was not repeated, since the script's traced build stops
@@ -869,9 +875,9 @@ Power and current
   1.20 V) and 1.0% at the top (12.0 mV). The top's thick TopMetal2 (0.0145 ohm/sq) carries the
   current of all four lanes over up to 3.4 mm, while a lane's grid spreads a quarter of it
   over Metal5 (0.103 ohm/sq) and TopMetal1, with no TopMetal1 straps in its band.
-- On release 3.2's layout at 140 MHz (run R17) a lane's peak is 31.02 mW and the block's
-  139.67 mW. The top drops 7.87 mV on VDD and 6.60 mV on VSS, a lane 0.62 mV and
-  0.68 mV, and the worst sum from a tap to a lane's cells is 7.99 mV (lane 1, VDD), 42% of
+- On release 3.3's layout at 140 MHz (run R19) a lane's peak is 31.02 mW and the block's
+  139.51 mW. The top drops 8.01 mV on VDD and 6.82 mV on VSS, a lane 0.62 mV and
+  0.68 mV, and the worst sum from a tap to a lane's cells is 7.98 mV (lane 1, VDD), 42% of
   the 1.6%. The run's record gives every figure with its place.
 - Current density on every grid wire and via stays under 0.257 of the LEF's
   DCCURRENTDENSITY at 1.25 times peak power. :doc:`em_derating` derives the factor and lists

@@ -1093,6 +1093,51 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 14 min 1 s; the lanes and SRAMs black boxes; the lane's GDS differs from R14's only in its time stamps, so R15D stands for it
+   * - N1
+     - (09abd47)
+     - top, the monitor mend on release 3.2's flow (global placement at density 0.6)
+     - +0.390 (flow, routed)
+     - 
+     - +0.091 (flow, routed)
+     - 6 by the router (Metal3 4, TopMetal1 2), 6 gcell table
+     - 0 (router)
+     - Metal3 over at lane 0's southeast corner in the south strip (646 of 650 tracks in the cut); not kept
+   * - N2
+     - d884285
+     - top, global placement at density 0.65
+     - +0.391 (flow, routed)
+     - 
+     - +0.094 (flow, routed)
+     - 2 by the router (TopMetal1 2), 2 gcell table
+     - 0 (router)
+     - the south strip's cut 612 of 650; top EM 80.7%; flat on the flow's extraction: setup +0.328, hold +0.071, link skew 0.068, gated 0.101 ns; kept
+   * - N3
+     - (09abd47)
+     - top, routability-driven global placement at density 0.6
+     - +0.390 (flow, routed)
+     - 
+     - +0.091 (flow, routed)
+     - 6 by the router, as N1
+     - 0 (router)
+     - N1's placement unchanged (same HPWL); not kept
+   * - R19
+     - a9c7e66
+     - lane and top, make signoff SIGNOFF_RECORD=1 from a fresh clone beside the lock, empty HOME, -j 12
+     - lane +0.400, top +0.508, flat +0.338
+     - 0
+     - lane +0.088, top +0.119, flat +0.071
+     - 2 by the router (TopMetal1 2), 2 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF, lane 29 and top 30 checks; 31.02 / 139.51 mW; EM 76.8% / 80.7%; link skew 0.063 / 0.051, gated 0.102 / 0.061 ns; hold cells 991 / 700; 51 min 54 s
+   * - R19D
+     - a9c7e66
+     - top, the kit's extra DRC rules on R19's GDS (make drc-extra, -j 12)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules)
+     - PASS in 13 min 37 s; the lanes and SRAMs black boxes
 
 Records:
 
@@ -1140,3 +1185,5 @@ Records:
 - r14_record31.rst: the first build of the mended RTL (F4), the record run of release 3.1 (R14) with the figures against release 3.0, its release run (R15) and the extra DRC rules (R15D)
 - g4_top_overflow_32.rst: where release 3.1's top overflowed and why, lane 3's links taken over lane 1, the sample cells, the EM hot spots and the failed record run R16 (G4 to G10, F5, R16)
 - r17_record32.rst: the TAP case on release 3.1, the record run of release 3.2 (R17) with the figures against release 3.1, its release run and the extra DRC rules
+- n1_snapshot_layout.rst: the top laid out with the snapshot mend, the south strip's mouth beside lane 0 and the hub's placement density (N1 to N3)
+- r19_record33.rst: the snapshot case on release 3.2, the record run of release 3.3 (R19) with the figures against release 3.2, and the extra DRC rules

@@ -26,20 +26,23 @@ their 650 tracks, those 20 um further west or east about 560.
 
 We counted the hub cells placed in the strip west of the column and the nets whose Metal3
 or Metal5 guides cross it (each net's west ends are hub cells in the strip; lane 0's ports
-and the scan pins account for under 20 nets).
+and the scan pins account for under 20 nets). The nets are counted over the strip's height;
+the message of commit d884285 gives the counts up to y 108 um (360 for N1, 301 for N2).
 
 =========================  ==============  ==============  ==============
 Run                        Cells west      Nets crossing   Tracks used
 =========================  ==============  ==============  ==============
-Release 3.2 (R17)          3,078           333             617 of 650
-N1 (density 0.6)           2,975           360             646 of 650
-N2 (density 0.65)          2,418           301             612 of 650
+Release 3.2 (R17)          3,078           400             617 of 650
+N1 (density 0.6)           2,975           431             646 of 650
+N2 (density 0.65)          2,418           372             612 of 650
 =========================  ==============  ==============  ==============
 
 The cells in the strip are the hub's spill, mostly the AHB slave, the monitor, the core's
-configuration copy and their repair and hold cells, which serve the hub east of the column. Global placement spreads the hub to its target density, so a higher target keeps
-more of it east of lane 0. Release 3.2's own placement had left the cut with 33 tracks;
-N1's differs from it by the new cells only, and the cut went over.
+configuration copy and their repair and hold cells, which serve the hub east of the column.
+Global placement spreads the hub to its target density, so a higher target keeps more of it
+east of lane 0. Release 3.2's placement had left the cut 33 tracks. N1's netlist differs
+from release 3.2's by the new cells only, but its placement is a new one, and the cut went
+over.
 
 N2: target density 0.65
 -----------------------

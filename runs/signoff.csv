@@ -21,20 +21,20 @@ ixr,bench_startup_wait_cycles,1664
 ixr,bench_sweep_cycles,25749
 ixr,bench_window_cycles,107637
 ixr,bench_window_steady_cycles,106869
-ixr,cell_area_um2,371491
+ixr,cell_area_um2,371927
 ixr,core_area_um2,1.16821e+07
 ixr,die_area_um2,1.177e+07
-ixr,excepted_endpoints,5654
+ixr,excepted_endpoints,5658
 ixr,exceptions,11
-ixr,hold_slack_ns,0.112991
+ixr,hold_slack_ns,0.119198
 ixr,iteration_count_margin,0
 ixr,max_delays_ns,211.429
 ixr,period_ns,7.143
-ixr,power_mw,139.667
-ixr,setup_slack_ns,0.405479
-ixr,synth_cells,10877
-ixr,timed_endpoints,20809
-ixr,wire_length_um,1.78889e+06
+ixr,power_mw,139.506
+ixr,setup_slack_ns,0.508139
+ixr,synth_cells,10882
+ixr,timed_endpoints,20821
+ixr,wire_length_um,1.79704e+06
 ixr_lane,bench_accumulators,12
 ixr_lane,bench_clean_latency_cycles,5514
 ixr_lane,bench_clean_latency_idle_cycles,3850

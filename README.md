@@ -11,11 +11,54 @@ BIST through an IEEE 1149.1 TAP.
 
 ![Routed top: lanes 0, 2 and 3 on the west arm, lane 1 and the hub with the four history SRAMs on the southeast arm, the northeast quarter left to the front end; cells in tan, macros in grey, supply straps in orange, signal wires in blue and purple](doc/images/ixr_routed.png)
 
-The routed top of release 3.2 (the build of commit 597c997 in run R17, drawn from the
+The routed top of release 3.3 (the build of commit a9c7e66 in run R19, drawn from the
 routed DEF by `make routed-pictures`). The routed lane is
 `doc/images/ixr_lane_routed.png`, the congestion map of the top's final global route
 `doc/images/ixr_congestion.png`, and the drop maps `doc/images/ixr_drop.png` and
 `doc/images/ixr_lane_drop.png`.
+
+## Release 3.3
+
+Release 3.3 is release 3.2 with the core values' snapshot mended and the top laid out
+again, at the same 140 MHz grade. The lane is release 3.1's layout, unchanged, and the
+ports, P = 12, outlines, partitions, pins and layers are those of 3.1. No ECO was used.
+
+- Core values. The monitor captures no snapshot during a core reset, nor before the fourth
+  clk edge after it, when the acknowledge's synchronizer shows the AHB side's real
+  acknowledge. A request raised before the reset is then taken with the values from
+  before it, so SWEEPS to ACTIVITY keep their last values through a core reset and read 0
+  after the first snapshot that follows it (interface, Core values).
+  `tb/snapshot_reset_tb.sv`, a case of `make interface-cases`, drops rst_n for 3 us in each
+  clk cycle of a snapshot period (21 trials). It fails on release 3.2 (values read 0 during
+  the reset at 5 of the 21 offsets) and passes.
+- Top placement. Global placement spreads the hub at a target density of 0.65 (0.6 before).
+  Every wire from a hub cell in the south strip leaves it at lane 0's southeast corner on
+  Metal3 and Metal5, and with the mend laid out at 0.6 that cut went 4 tracks over
+  (run N1); at 0.65 it keeps 38 of its 650 tracks free (runs N2, R19).
+
+From a fresh clone of a9c7e66, `make signoff SIGNOFF_RECORD=1` (run R19, 51 min 54 s) gave
+SIGNOFF PASS for the lane (29 checks) and the top (30 checks), with the goals on period
+(7.143 ns) and power (lane 31.02 mW of 31.6, block 139.51 mW of 148) met and every project
+check passing; top-overflow stays pending at 2 tracks by the router's total and 2 in the
+gcell table (Open work). Its figures went into `runs/signoff.csv` (records
+`runs/n1_snapshot_layout.rst` and `runs/r19_record33.rst`). The kit's extra DRC rules (862)
+found no marker on R19's top GDS (run R19D); the lane's GDS has release 3.1's geometry,
+checked by run R15D.
+
+| Figure | Release 3.2 (R17) | Release 3.3 (R19) |
+|---|---|---|
+| Power at the composed peak, lane / block | 31.02 / 139.67 mW | 31.02 / 139.51 mW |
+| Sign-off slack, lane setup / hold | +0.400 / +0.088 ns | +0.400 / +0.088 ns |
+| Sign-off slack, top setup / hold | +0.405 / +0.113 ns | +0.508 / +0.119 ns |
+| Flat setup / hold | +0.197 / +0.071 ns | +0.338 / +0.071 ns |
+| Link skew, slow / fast | 0.069 / 0.052 ns | 0.063 / 0.051 ns |
+| Gated branches, slow / fast (254 gates) | 0.111 / 0.061 ns | 0.102 / 0.061 ns |
+| Hold cells after route, lane / top | 991 / 696 | 991 / 700 |
+| Synthesized cells, top | 10,877 | 10,882 |
+| Top's longest own scan chain (clk) | 450 flops | 451 flops |
+| EM worst, lane / top | 76.8% / 82.4% | 76.8% / 80.7% |
+| Static drop at the top, VDD / VSS; worst sum | 7.87 / 6.60 mV; 7.99 mV | 8.01 / 6.82 mV; 7.98 mV |
+| Top's global route, router's total / gcell table | 2 / 2 | 2 / 2 |
 
 ## Release 3.2
 
@@ -429,70 +472,73 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 ## Targets and measured results
 
-Figures are those of run R17, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
-597c997 (`runs/README.rst`; record `runs/r17_record32.rst`), which wrote them into
-`runs/signoff.csv`. Run R18, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of f6ff172
-(release 3.2), judged them at the release bars and printed the same figures. Testbench figures are the sign-off command's bench in the same run.
-The lane window and slow-source figures equal those of run W3 on the RTL. Release 3.1's
+Figures are those of run R19, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
+a9c7e66 (`runs/README.rst`; record `runs/r19_record33.rst`), which wrote them into
+`runs/signoff.csv`. Testbench figures are the sign-off command's bench in the same run.
+The lane window and slow-source figures equal those of run W3 on the RTL. Release 3.2's
 figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | 597c997 R17, f6ff172 R18 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.67 mW (sign-off power_mw, goals of both configurations) | 597c997 R17, f6ff172 R18 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.405 ns (sign-off, extracted); both levels flat +0.197 ns | 597c997 R17, f6ff172 R18 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.113 ns in func and in shift; flat +0.071 ns | 597c997 R17, f6ff172 R18 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | 597c997 R17, f6ff172 R18 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | 597c997 R17, f6ff172 R18 |
-| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | 597c997 R17, f6ff172 R18 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | 597c997 R17, f6ff172 R18 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | 597c997 R17, f6ff172 R18 |
-| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | 597c997 R17 (make slow-source) |
-| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | 597c997 R17 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | 597c997 R17, f6ff172 R18 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | 597c997 R17, f6ff172 R18 |
-| Partition utilization | 53% | 53.3% routed (floorplan check) | 597c997 R17, f6ff172 R18 |
-| Channels between partitions | at most 40 um | 40 um | 597c997 R17, f6ff172 R18 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | 597c997 R17, f6ff172 R18 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | 597c997 R17, f6ff172 R18 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.7 mA each at peak | 597c997 R17, f6ff172 R18 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.66% (139.67 mW), worst sum 0.67% (lane 1, VDD, 7.99 mV) | 597c997 R17, f6ff172 R18 |
-| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 82.4% (Metal1) | 597c997 R17 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | 597c997 R17, f6ff172 R18 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.069 ns, fast 0.052 ns | 597c997 R17, f6ff172 R18 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.111 ns, fast 0.061 ns | 597c997 R17, f6ff172 R18 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 696 | 597c997 R17, f6ff172 R18 |
-| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on the top's GDS (862 rules, run R18D) and on the lane's, whose geometry is release 3.1's (run R15D) | 597c997 R17, f6ff172 R18 |
-| Global route of the top (plan; no worse than release 3.0's 16 / 257) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | 597c997 R17, f6ff172 R18 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | 597c997 R17, f6ff172 R18 |
-| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | 597c997 R17, f6ff172 R18 |
-| Top's own size (estimate) | about 10,000 cells | 10,877 cells at synthesis (sign-off's count) | 597c997 R17, f6ff172 R18 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | 597c997 R17, f6ff172 R18 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | 597c997 R17, f6ff172 R18 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | 597c997 R17, f6ff172 R18 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | a9c7e66 R19 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.51 mW (sign-off power_mw, goals of both configurations) | a9c7e66 R19 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.508 ns (sign-off, extracted); both levels flat +0.338 ns | a9c7e66 R19 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.119 ns in func and in shift; flat +0.071 ns | a9c7e66 R19 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | a9c7e66 R19 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | a9c7e66 R19 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | a9c7e66 R19 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | a9c7e66 R19 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | a9c7e66 R19 |
+| Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | a9c7e66 R19 (make slow-source) |
+| Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | a9c7e66 R19 (make monitor-bench) |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | a9c7e66 R19 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | a9c7e66 R19 |
+| Partition utilization | 53% | 53.3% routed (floorplan check) | a9c7e66 R19 |
+| Channels between partitions | at most 40 um | 40 um | a9c7e66 R19 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | a9c7e66 R19 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | a9c7e66 R19 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.6 mA each at peak | a9c7e66 R19 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.67% (139.51 mW), worst sum 0.67% (lane 1, VDD, 7.98 mV) | a9c7e66 R19 |
+| Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 80.7% (Metal1) | a9c7e66 R19 (`make em`) |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | a9c7e66 R19 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.063 ns, fast 0.051 ns | a9c7e66 R19 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | a9c7e66 R19 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 700 | a9c7e66 R19 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on the top's GDS (862 rules, run R19D) and on the lane's, whose geometry is release 3.1's (run R15D) | a9c7e66 R19 |
+| Global route of the top (plan; release 3.3: no worse than release 3.2's 2 / 2) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.2: 2 and 2; 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | a9c7e66 R19 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | a9c7e66 R19 |
+| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | a9c7e66 R19 |
+| Top's own size (estimate) | about 10,000 cells | 10,882 cells at synthesis (sign-off's count) | a9c7e66 R19 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | a9c7e66 R19 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | a9c7e66 R19 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | a9c7e66 R19 |
 
 ## Open work
 
 - The top's full global route ends 2 tracks over by the router's total and 2 in the gcell
-  table, against the plan's zero; the detailed route is clean (run R17). Both are TopMetal1
-  gcells of capacity 2 holding 3 at lane 1's north edge (x 1,771 to 1,786 um), where the
-  sample wires enter lane 1's west band beside the margin's new strap pair. Release 3.1
-  ended at 46 and 264 and release 3.0 at 16 and 257. The cause of 3.1's figure was the
-  corridor beside lane 0, which carried both far lanes' links at about 80% of its tracks;
-  the rx sample registers, which 3.1's record suspected, put at most 3 wires into any
-  overflowed region. It stands in `signoff/pending`, with this release's attempts in
+  table, against the plan's zero; the detailed route is clean (run R19). Both are TopMetal1
+  gcells of capacity 2 holding 3 at lane 1's north edge, one at x 1,771 um, where the
+  sample wires enter lane 1's west band beside the margin's strap pair, and one at
+  x 2,254 um on a column of lane 3's stream wires. Release 3.2 ended at 2 and 2, release 3.1
+  at 46 and 264 and release 3.0 at 16 and 257. The south strip's mouth beside lane 0 has
+  38 of its 650 Metal3 and Metal5 tracks free (run R19); it went 4 over with the hub at
+  the former density (run N1), so a placement change of the hub can reach it again. The
+  cause of 3.1's figure was the corridor beside lane 0, which carried both far lanes' links
+  at about 80% of its tracks; the rx sample registers, which 3.1's record suspected, put at
+  most 3 wires into any overflowed region. It stands in `signoff/pending`, with this
+  release's layouts in `runs/n1_snapshot_layout.rst`, 3.2's attempts in
   `runs/g4_top_overflow_32.rst`, 3.0's in `runs/g1_top_overflow_30.rst` and 2.0's in
   `runs/p1_respin_routing.rst`.
 - The hub's clock tree is balanced by the tree builder on placement estimates, and no later
   step corrects its own skew. A layout that moved 23 sample cells into the hub (run R16)
   came out with the tree's east end 0.2 ns late at slow and failed flat timing (link skew
-  0.131 ns, gated branches 0.223 ns); release 3.2's layout passes with 0.069 and 0.111 ns.
+  0.131 ns, gated branches 0.223 ns); release 3.3's layout passes with 0.063 and 0.102 ns.
   The flat timing check is what guards this, and a change of the top's placement can meet
   it again.
-- The top's worst setup path at the flat level is vid_ready into the collector, +0.197 ns
-  (run R17), which moves with the collector's placement against the video pins (+0.397 ns
-  at the route stage of run G9 and +0.339 ns flat in release 3.1).
-- The slowest gated branch reads 0.111 ns at slow against the bar of 0.15 ns (run R17,
+- The top's worst setup path at the flat level is vid_ready into the collector, +0.338 ns
+  (run R19, +0.197 ns in release 3.2), which moves with the collector's placement against
+  the video pins.
+- The slowest gated branch reads 0.102 ns at slow against the bar of 0.15 ns (run R19,
   254 gates).
 - The SRAM clock lead is built by the tree stage on placement estimates and not adjusted
   after route; the record gives the leads at both corners as built.
@@ -502,7 +548,7 @@ figures are in that release's commit.
   0.875 of the flow's capacitance, 1.48 times its resistance). Which extraction is nearer
   the silicon on the trunks was not checked. The route stage can size or remove a lane's
   buffer, not add one.
-- The sign-off command's mutants leave survivors (run R17, the same as R14's). In the lane configuration they
+- The sign-off command's mutants leave survivors (run R19, the same as R14's and R17's). In the lane configuration they
   are release 2.1's four (down_valid stuck at 1 in the interval logic, an inverted
   slot_cycle bit, STATE_COLLECT's case match stuck at 1 and bist_write stuck at 0 in the
   estimate SRAM's read) and one new to this draw, `phase == PHASE_IDLE` stuck at 1 in the
@@ -529,9 +575,16 @@ figures are in that release's commit.
   R12); the sign-off command does not run that bench, and it drives the monitor's ports
   directly, with the pulse timing read from the lane sequencer rather than from a run of
   the whole design.
+- `tb/snapshot_reset_tb.sv` holds each core reset for 3 us. It shows that the monitor
+  captures nothing during a reset, but not that the capture waits for the acknowledge's
+  synchronizer after a reset of the minimum length: a settle count that enabled the capture
+  from the first clk edge after the reset would pass it. The wait's reason is argued in the
+  specification (Clocks, modes and crossings), not tested. The bench finds the
+  request's rise by the internal name `dut.u_monitor.snapshot_request`, only to time the
+  resets.
 - The locked testbench still names the 28,750-cycle sweep interval 4 kHz; at 7.143 ns it is
   4.87 kHz.
-- The hold cells stay well under release 2.1's (lane 991, top 696 after route, run R17). The
+- The hold cells stay well under release 2.1's (lane 991, top 700 after route, run R19). The
   lane's utilization after detailed placement is 51.2%, near the band's lower edge.
 - After a change between real codes, cells beside a strong target can be excised for two
   sweeps at a low ridge threshold (review row F2); the rule accepts this.
@@ -573,7 +626,7 @@ pip leaves a NumPy already on Python's path in place), and the IHP SG13G2 PDK in
 | `make flat-timing` | both levels timed flat on the sign-off runs' parasitics, setup and hold in both modes at both corners, with the clock skew between the hub's link registers and each lane's port registers (bar 0.10 ns at both corners) and each clock gate's branch against the ungated registers of its clock in the top and in every lane (bar 0.15 ns at both corners) |
 | `make hold-cells` | both levels' hold cells after the tree, global route and detailed route, by region (the top's strip under lane 0, corridor and hub; beside the lane's SRAMs, by its outline and the rest) and by what each chain ends on; it fails after route over release 2.1's counts (lane 2,987, top 1,775) |
 | `make monitor-bench` | the top's monitor and register slave read over AHB against the interface's definitions of WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST, on the RTL and on a copy with three wrong gate enables, each of which must fail (run V1) |
-| `make interface-cases` | four Verilator benches of their own against the interface and the specification, each with one result line: `tap_reset` writes MBIST_CTRL 1, takes the TAP to Test-Logic-Reset with tms and expects the BIST run to complete, rx_ready to return and MBIST_CTRL to read 0; `tap_stopped_tck` does the same from Shift-DR with exactly five tms-high edges, stops tck low in Test-Logic-Reset and expects rx_ready back within 300 us with tck stopped; `lane_rate` times the lane's first compression at P = 12 and 16 from H2 to the 512th magnitude word against ceil(1024/P) x 32 + 47 cycles with 4 cycles for the port registers (`LANE_RATE_P` sets other values of P) and fails a gap of more than a block slot between magnitude words; `activity_refill` reads ACTIVITY in every hclk cycle through four refills of each lane and fails any lane phase order other than 0, 1, 2, 3, 0 |
+| `make interface-cases` | five Verilator benches of their own against the interface and the specification, each with one result line: `tap_reset` writes MBIST_CTRL 1, takes the TAP to Test-Logic-Reset with tms and expects the BIST run to complete, rx_ready to return and MBIST_CTRL to read 0; `tap_stopped_tck` does the same from Shift-DR with exactly five tms-high edges, stops tck low in Test-Logic-Reset and expects rx_ready back within 300 us with tck stopped; `lane_rate` times the lane's first compression at P = 12 and 16 from H2 to the 512th magnitude word against ceil(1024/P) x 32 + 47 cycles with 4 cycles for the port registers (`LANE_RATE_P` sets other values of P) and fails a gap of more than a block slot between magnitude words; `activity_refill` reads ACTIVITY in every hclk cycle through four refills of each lane and fails any lane phase order other than 0, 1, 2, 3, 0; `snapshot_reset` drops rst_n for 3 us in each clk cycle of a snapshot period and expects SWEEPS to ACTIVITY to keep their values through the reset and read 0 after it |
 | `make slow-source` | the testbench's slow_source run at the core period, offered over 8,812 cycles with the window's remainder held to 106,064 cycles, and again over 10,727 cycles, which must fail on the lane window (run W3) |
 | `make lane-timing` | the lane alone at every even P from 12 to 24, which fails a first compression over ceil(1024/P) x 32 + 47 cycles or an iteration over its bound, and reports the cycles from the interval list to the refill (run W2) |
 | `make lane-phases` | the unit's workload, ridges and slow_source runs with every lane's load, first compression, tail, refill and output printed at its ports (run W3) |
