@@ -276,4 +276,5 @@ ixr_func.sdc, ixr_shift.sdc           constraints of modes func and shift
 ====================================  ================================================
 
 These are the views of the build of commit a9c7e66, release 3.3's layout, which passed
-``signoff`` at both levels in its record run R19.
+``signoff`` at both levels in its record run R19 and again, from a fresh clone of release
+3.3 (9f6fef5), in its release run R20.

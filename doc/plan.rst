@@ -809,9 +809,9 @@ South strip (160 um)                   Metal3, Metal5  760     vid (35), lane 0'
 =====================================  ==============  ======  ============================  =====
 
 The hub's own cells fill the south strip as well, and every wire between them and the rest
-of the hub crosses the strip's east end at lane 0's southeast corner, on Metal3 and Metal5
-within the strip's 136 um (650 tracks). Global placement therefore spreads the hub at a
-target density of 0.65. In release 3.3's layout about 370 such wires cross there and 612 of
+of the hub crosses the strip's east end at lane 0's southeast corner, on Metal3 and Metal5.
+In the placed layout the strip is 136 um high there, which gives 650 tracks, not the first
+plan's 760. Global placement therefore spreads the hub at a target density of 0.65. In release 3.3's layout about 370 such wires cross there and 612 of
 the 650 tracks are in use (run R19).
 
 Lane 1 stands R0, so its port cluster sits above the hub and none of its wires enter the

@@ -1138,6 +1138,15 @@ working tree that this commit then took in.
      - n/a
      - 0 (862 rules)
      - PASS in 13 min 37 s; the lanes and SRAMs black boxes
+   * - R20
+     - 9f6fef5
+     - lane and top, make signoff SIGNOFF_RELEASE=1 from a fresh clone beside the lock, empty HOME, -j 12
+     - lane +0.400, top +0.508, flat +0.338
+     - 0
+     - lane +0.088, top +0.119, flat +0.071
+     - 2 by the router, 2 gcell table (pending)
+     - clean (sign-off)
+     - SIGNED OFF at the release bars, lane 30 and top 31 checks, record 37 of 37 and 38 of 38, every summary line of R19 repeated; 58 min 10 s
 
 Records:
 
@@ -1186,4 +1195,4 @@ Records:
 - g4_top_overflow_32.rst: where release 3.1's top overflowed and why, lane 3's links taken over lane 1, the sample cells, the EM hot spots and the failed record run R16 (G4 to G10, F5, R16)
 - r17_record32.rst: the TAP case on release 3.1, the record run of release 3.2 (R17) with the figures against release 3.1, its release run and the extra DRC rules
 - n1_snapshot_layout.rst: the top laid out with the snapshot mend, the south strip's mouth beside lane 0 and the hub's placement density (N1 to N3)
-- r19_record33.rst: the snapshot case on release 3.2, the record run of release 3.3 (R19) with the figures against release 3.2, and the extra DRC rules
+- r19_record33.rst: the snapshot case on release 3.2, the record run of release 3.3 (R19) with the figures against release 3.2, the extra DRC rules (R19D) and its release run (R20)

@@ -95,6 +95,23 @@ top's GDS, with the lanes and SRAMs as black boxes, in 13 min 37 s:
     ran 862 KLayout rules; markers in .../signoff/ixr_extra/drc
     drc_violations 0
 
+R20: the release run
+--------------------
+
+``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of 9f6fef5 (release 3.3) in a folder
+beside the lock, empty HOME, 4 layout threads and 12 sign-off jobs, 58 min 10 s, with a
+local CI run beside it:
+
+::
+
+    signoff-ixr_lane PASS  30 passed; setup_slack_ns=0.39958 hold_slack_ns=0.087689
+    signoff-ixr      PASS  31 passed; setup_slack_ns=0.50814 hold_slack_ns=0.1192
+    make signoff: SIGNED OFF, open in signoff/pending: top-overflow
+
+The lock and record checks passed at both levels (37 of 37 and 38 of 38 figures within
+their tolerance of R19's), and every summary line of R19 came out the same apart from the
+check counts.
+
 Not run
 -------
 

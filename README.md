@@ -43,7 +43,12 @@ check passing; top-overflow stays pending at 2 tracks by the router's total and 
 gcell table (Open work). Its figures went into `runs/signoff.csv` (records
 `runs/n1_snapshot_layout.rst` and `runs/r19_record33.rst`). The kit's extra DRC rules (862)
 found no marker on R19's top GDS (run R19D); the lane's GDS has release 3.1's geometry,
-checked by run R15D.
+checked by run R15D. From a fresh clone of 9f6fef5, which adds R19's figures and documents
+to a9c7e66, `make signoff SIGNOFF_RELEASE=1` (run R20, 58 min 10 s) gave SIGNOFF PASS at
+the release bars for the lane (30 checks) and the top (31 checks), with the lock and record
+checks passing (37 of 37, 38 of 38) and every summary line of R19 repeated; top-overflow
+stays pending. Release 3.3 is commit 9f6fef5, and the commits after it change documents
+and records only.
 
 | Figure | Release 3.2 (R17) | Release 3.3 (R19) |
 |---|---|---|
@@ -474,44 +479,46 @@ at 3,440.48 x 3,421.04 um. Release 1.0 is rebuilt from its own commit.
 
 Figures are those of run R19, `make signoff SIGNOFF_RECORD=1` from a fresh clone of commit
 a9c7e66 (`runs/README.rst`; record `runs/r19_record33.rst`), which wrote them into
-`runs/signoff.csv`. Testbench figures are the sign-off command's bench in the same run.
+`runs/signoff.csv`. Run R20, `make signoff SIGNOFF_RELEASE=1` from a fresh clone of 9f6fef5
+(release 3.3), judged them at the release bars and printed the same figures. Testbench
+figures are the sign-off command's bench in the same run.
 The lane window and slow-source figures equal those of run W3 on the RTL. Release 3.2's
 figures are in that release's commit.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | a9c7e66 R19 |
-| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.51 mW (sign-off power_mw, goals of both configurations) | a9c7e66 R19 |
-| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.508 ns (sign-off, extracted); both levels flat +0.338 ns | a9c7e66 R19 |
-| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.119 ns in func and in shift; flat +0.071 ns | a9c7e66 R19 |
-| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | a9c7e66 R19 |
-| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | a9c7e66 R19 |
-| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | a9c7e66 R19 |
-| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | a9c7e66 R19 |
-| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | a9c7e66 R19 |
+| Core clock (release 3.0) | 7.143 ns (140 MHz), goal on period_ns at both levels | 7.143 ns in both configurations | a9c7e66 R19, 9f6fef5 R20 |
+| Power at the composed peak on the locked workload (release 3.0) | lane at most 31.6 mW, block at most 148 mW | lane 31.02 mW, block 139.51 mW (sign-off power_mw, goals of both configurations) | a9c7e66 R19, 9f6fef5 R20 |
+| Setup at slow 1.08 V 125 C, OCV 5%, 260 ps | at least +0.10 ns at both levels and flat | lane +0.400 ns, top +0.508 ns (sign-off, extracted); both levels flat +0.338 ns | a9c7e66 R19, 9f6fef5 R20 |
+| Hold at the fast corner, 50 ps | at least +0.03 ns, func and shift, both levels and flat | lane +0.088 ns, top +0.119 ns in func and in shift; flat +0.071 ns | a9c7e66 R19, 9f6fef5 R20 |
+| hclk 50 MHz, tck 20 MHz, shift 25 MHz | 20 ns, 50 ns, 40 ns | met (sign-off slack check) | a9c7e66 R19, 9f6fef5 R20 |
+| Sample path, rx port to the measured SRAM write | at most 8 cycles | 5 cycles for every sample in every testbench run | a9c7e66 R19, 9f6fef5 R20 |
+| Lane window | at most 115,000 cycles | 107,637 (and checked by the testbench in every run) | a9c7e66 R19, 9f6fef5 R20 |
+| Sweep interval, back to back | at most 28,750 cycles (4.87 kHz at 140 MHz) | 25,749 | a9c7e66 R19, 9f6fef5 R20 |
+| Iterations a sweep | at least 2P = 24 | 24 (iteration 4,214 cycles) | a9c7e66 R19, 9f6fef5 R20 |
 | Slowest offering of a sweep (specification, Slow source) | 8,812 cycles (62.9 us at 140 MHz) | window 113,821 cycles at 7.143 ns; 10,727 cycles fail the window (115,734) | a9c7e66 R19 (make slow-source) |
 | Monitor registers (interface) | as defined | WINDOW_MAX, ITERATION_MAX and ITERATIONS_LAST equal their definitions; 3 of 3 wrong gate enables fail | a9c7e66 R19 (make monitor-bench) |
-| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | a9c7e66 R19 |
-| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | a9c7e66 R19 |
-| Partition utilization | 53% | 53.3% routed (floorplan check) | a9c7e66 R19 |
-| Channels between partitions | at most 40 um | 40 um | a9c7e66 R19 |
-| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | a9c7e66 R19 |
-| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | a9c7e66 R19 |
-| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.6 mA each at peak | a9c7e66 R19 |
-| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.67% (139.51 mW), worst sum 0.67% (lane 1, VDD, 7.98 mV) | a9c7e66 R19 |
+| Lane outline (frozen) | at most 1,747,000 um2 | 1,746,614 um2 (1,650.24 x 1,058.40 um) | a9c7e66 R19, 9f6fef5 R20 |
+| Die bounding box (frozen) | at most 11,771,000 um2 | 11,770,000 um2 (3,440.48 x 3,421.04 um) | a9c7e66 R19, 9f6fef5 R20 |
+| Partition utilization | 53% | 53.3% routed (floorplan check) | a9c7e66 R19, 9f6fef5 R20 |
+| Channels between partitions | at most 40 um | 40 um | a9c7e66 R19, 9f6fef5 R20 |
+| Partition signal layers | Metal1 to Metal5 | held (sign-off routing check) | a9c7e66 R19, 9f6fef5 R20 |
+| Top signal layers, TopMetal2 power only | TopMetal1 | held (sign-off routing check) | a9c7e66 R19, 9f6fef5 R20 |
+| Supply taps | five VDD and five VSS on TopMetal2 | 5 + 5, pins on the west and south edges, 9.8 to 34.6 mA each at peak | a9c7e66 R19, 9f6fef5 R20 |
+| Static IR drop at the measured peak (1.6% is 2% at 1.25 times) | lane 0.6%, top 1.0%, sum 1.6% | lane 0.06%, top 0.67% (139.51 mW), worst sum 0.67% (lane 1, VDD, 7.98 mV) | a9c7e66 R19, 9f6fef5 R20 |
 | Grid current density at 1.25 times peak | under 0.257 of the LEF limit, and (release 3.0) at most 90% of that bar | lane 76.8% of that bar (Metal1), top 80.7% (Metal1) | a9c7e66 R19 (`make em`) |
-| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | a9c7e66 R19 |
-| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.063 ns, fast 0.051 ns | a9c7e66 R19 |
-| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | a9c7e66 R19 |
-| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 700 | a9c7e66 R19 |
-| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on the top's GDS (862 rules, run R19D) and on the lane's, whose geometry is release 3.1's (run R15D) | a9c7e66 R19 |
-| Global route of the top (plan; release 3.3: no worse than release 3.2's 2 / 2) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.2: 2 and 2; 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | a9c7e66 R19 |
-| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | a9c7e66 R19 |
-| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | a9c7e66 R19 |
-| Top's own size (estimate) | about 10,000 cells | 10,882 cells at synthesis (sign-off's count) | a9c7e66 R19 |
-| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | a9c7e66 R19 |
-| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | a9c7e66 R19 |
-| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | a9c7e66 R19 |
+| Clock trunks | twice minimum width and spacing | rule clock_trunk on the root-to-lane nets | a9c7e66 R19, 9f6fef5 R20 |
+| Link skew, hub to lane and lane to hub (plan) | within 0.10 ns at both corners | slow 0.063 ns, fast 0.051 ns | a9c7e66 R19, 9f6fef5 R20 |
+| Gated branches against ungated registers (plan) | within 0.15 ns at both corners, both levels | 254 gates: slow 0.102 ns, fast 0.061 ns | a9c7e66 R19, 9f6fef5 R20 |
+| Hold cells after route (release 3.0) | at most 2.1's, lane 2,987 and top 1,775 | lane 991, top 700 | a9c7e66 R19, 9f6fef5 R20 |
+| DRC, LVS | clean | both levels clean in sign-off; the kit's extra rules clean on the top's GDS (862 rules, run R19D) and on the lane's, whose geometry is release 3.1's (run R15D) | a9c7e66 R19, 9f6fef5 R20 |
+| Global route of the top (plan; release 3.3: no worse than release 3.2's 2 / 2) | no overflow | 2 tracks over by the router's total and 2 in the gcell table, both TopMetal1 at lane 1's north edge (release 3.2: 2 and 2; 3.1: 46 and 264), detailed route clean; open in `signoff/pending` | a9c7e66 R19, 9f6fef5 R20 |
+| Drivers without load (plan) | none but the unread AHB inputs | none; 9 unread AHB inputs named with their reasons | a9c7e66 R19, 9f6fef5 R20 |
+| Lane size (estimate) | about 17,000 cells | 17,587 cells at synthesis (sign-off's count) at P = 12 | a9c7e66 R19, 9f6fef5 R20 |
+| Top's own size (estimate) | about 10,000 cells | 10,882 cells at synthesis (sign-off's count) | a9c7e66 R19, 9f6fef5 R20 |
+| Full scan | every flop, chains of about 500 | 9 chains of at most 495 a lane, 10 at the top; all 46 shift on the routed netlists | a9c7e66 R19, 9f6fef5 R20 |
+| BIST on the final netlists | pass, and fail on a fault | passes on good memories, flags a stuck bit in a 512x64 (0100) and a 512x32 SRAM (2000); no unknown control output after reset | a9c7e66 R19, 9f6fef5 R20 |
+| Testbench quality | coverage and mutants | lines 99.6%, branches 97.0%, mutants 96.7%, control mutants 75% (top); 100%, 99.3%, 96.7%, 80% (lane) | a9c7e66 R19, 9f6fef5 R20 |
 
 ## Open work
 
