@@ -112,6 +112,10 @@ The lock and record checks passed at both levels (37 of 37 and 38 of 38 figures 
 their tolerance of R19's), and every summary line of R19 came out the same apart from the
 check counts.
 
+Beside it, ``.ci/run`` from another fresh clone of 9f6fef5, with an empty HOME and
+SIGNOFF_CORES=4, passed (exit 0) in 78 min 9 s; make interface-cases there ran
+snapshot_reset with the same 21 trials.
+
 Not run
 -------
 

@@ -48,7 +48,8 @@ to a9c7e66, `make signoff SIGNOFF_RELEASE=1` (run R20, 58 min 10 s) gave SIGNOFF
 the release bars for the lane (30 checks) and the top (31 checks), with the lock and record
 checks passing (37 of 37, 38 of 38) and every summary line of R19 repeated; top-overflow
 stays pending. Release 3.3 is commit 9f6fef5, and the commits after it change documents
-and records only.
+and records only. `.ci/run` from a fresh clone of 9f6fef5, with an empty HOME and 4
+sign-off cores beside R20, passed in 78 min 9 s.
 
 | Figure | Release 3.2 (R17) | Release 3.3 (R19) |
 |---|---|---|
