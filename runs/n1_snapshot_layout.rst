@@ -1,8 +1,8 @@
 N1 to N3: the top laid out with the snapshot mend
 =================================================
 
-The monitor's mend adds two flops and three gates to the hub (top synthesis 10,366 logic
-cells with 3,588 registers and 514 buffers). The lane was kept. Each run built the top from
+The monitor's mend adds a 2-bit count and its logic to the hub (top synthesis 10,366 logic
+cells with 3,588 registers, two more than release 3.2, and 514 buffers). The lane was kept. Each run built the top from
 synthesis to the routed database at 4 threads in about 2.5 minutes, on a copy of release
 3.2's build, and was judged at the route stage's full global route of the repaired netlist.
 
@@ -60,14 +60,14 @@ over anywhere.
     Total          1823375        255842           14.03%             0 /  1 /  2
 
 N2's quick checks, before the record run (flat timing on the route stage's extraction; EM
-from sign-off's power and ir checks on N2's views):
+from sign-off's power and ir checks on N2's views), against release 3.2's record run:
 
 ===========================================  ===============  ===============
-Figure                                       Release 3.2      N2
+Figure                                       Release 3.2 R17  N2
 ===========================================  ===============  ===============
 Global route, router / gcell table           2 / 2            2 / 2
 Placement HPWL                               1,584,137 um     1,564,857 um
-Route stage slack, setup slow / hold fast    +0.401 / +0.091  +0.391 / +0.094
+Route stage slack, setup slow / hold fast    +0.197 / +0.097  +0.391 / +0.094
 Flat setup / hold                            +0.197 / +0.071  +0.328 / +0.071
 Link skew, slow / fast                       0.069 / 0.052    0.068 / 0.046
 Gated branches, slow / fast                  0.111 / 0.061    0.101 / 0.061
